@@ -1,0 +1,556 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst : ports, registers and behaviour at the boundaries
+.. ---------------------------------------------------------------------------
+
+=================================
+Vellum-MFA interface specification
+=================================
+
+Vellum-MFA aligns eight 100G ODU4 line ports to the system frame and tags
+every byte for the TDM slot switch. Each line port is one partition
+(``mfa_port``). The top level (``vellum_mfa``) holds eight partitions, the APB3
+slave, the system frame timing, configuration and alarm distribution, the MBIST
+sequencer and test access. This document gives what is seen at the ports and
+registers of both levels, fully enough to verify the design from it. Sizes are
+given for ``TRIBUTARIES`` = 80. Clock cycles are ``core_clk`` cycles unless
+stated otherwise.
+
+1. Frame format
+===============
+
+1.1 Words and positions
+-----------------------
+
+An ODU4 frame of 4 rows by 3,824 columns arrives as 956 words of 16 bytes, 239
+words a row. Byte lane ``i`` of a word is ``data[127-8*i -: 8]``, so lane 0
+holds the first byte in transmission order. Word ``w`` of a frame (0 to 955)
+lies in row ``r = w / 239`` (0 to 3). Lane ``i`` of word ``w`` holds column
+``c = 16*(w mod 239) + i + 1`` (1 to 3,824) of row ``r``.
+
+The overhead bytes that the design reads are listed in the following table.
+
+========  ====  ====  ========================================================
+Byte      Word  Lane  Use
+========  ====  ====  ========================================================
+MFAS      0     6     Multiframe alignment signal, counts 0 to 255
+JC1       0     15    Justification control, C\ :sub:`m` bits 13 to 6
+JC2       239   15    C\ :sub:`m` bits 5 to 0 in bits 7 to 2, II in bit 1, DI in bit 0
+JC3       478   15    CRC-8 over JC1 and JC2
+PSI       717   14    Payload structure identifier, byte number MFAS
+OMFI      717   15    OPU multiframe identifier, counts 0 to 79
+========  ====  ====  ========================================================
+
+The CRC-8 uses the polynomial x\ :sup:`8` + x\ :sup:`3` + x\ :sup:`2` + 1,
+starts at 0, has no final inversion, and runs over JC1 then JC2, most
+significant bit first. The JC is good when the CRC equals JC3.
+
+1.2 Byte classes and tributary slots
+------------------------------------
+
+Every byte lane carries a class, a tributary slot and a tributary.
+
+=====  ===========  ============================================  ========================
+Code   Class        Bytes                                         Slot and tributary
+=====  ===========  ============================================  ========================
+0      overhead     Columns 1 to 16                               0 and 127
+1      payload      Columns 17 to 3,816                           From the position, map
+2      stuff        Columns 3,817 to 3,824 (fixed stuff)          0 and 127
+3      invalid      Every lane of an invalid word                 0 and 127
+=====  ===========  ============================================  ========================
+
+The 80 tributary slots interleave byte by byte over the payload of all four
+rows. A payload byte in row ``r`` and column ``c`` is in slot
+``(3800*r + c - 17) mod 80``. Its tributary is that of the slot in the active
+map (section 4.6), or 127 when the slot is unassigned.
+
+1.3 Multiframes
+---------------
+
+MFAS counts frames modulo 256. PSI byte ``n`` is carried in the frame whose
+MFAS is ``n``. PSI bytes 2 to 81 are the multiplex structure identifiers (MSI)
+of slots 0 to 79. An MSI byte holds the occupied flag in bit 7 and the
+tributary number in bits 6 to 0.
+
+OMFI counts frames modulo 80. The JC bytes of a frame belong to the tributary
+slot whose number equals that frame's OMFI.
+
+2. Partition ports
+==================
+
+The partition ``mfa_port`` has the ports in the following table. Widths follow
+from the package ``mfa_pkg``: 16 lanes, 7-bit slots and tributaries, 2-bit
+classes and 16 scan chains.
+
+====================  ====  =====  ======  =====================================================
+Port                  Dir   Width  Edge    Function
+====================  ====  =====  ======  =====================================================
+``core_clk``          in    1      north   Core clock, 1.125 GHz
+``core_rst_n``        in    1      north   Synchronous reset, active low
+``line_data``         in    128    west    Line word
+``line_valid``        in    1      west    ``line_data`` holds a word
+``line_sof``          in    1      west    The word is word 0 of a frame
+``tdm_data``          out   128    east    Aligned word
+``tdm_valid``         out   1      east    The outputs hold a word
+``tdm_sof``           out   1      east    The word is word 0 of a system frame
+``tdm_slot``          out   112    east    Slot of lane ``i`` in bits ``7*i+6:7*i``
+``tdm_trib``          out   112    east    Tributary of lane ``i`` in bits ``7*i+6:7*i``
+``tdm_class``         out   32     east    Class of lane ``i`` in bits ``2*i+1:2*i``
+``tdm_jc_valid``      out   1      east    Justification sideband holds a value
+``tdm_jc_slot``       out   7      east    Slot of the justification value
+``tdm_jc_trib``       out   7      east    Tributary of that slot in the active map
+``tdm_jc_cm``         out   14     east    Accepted C\ :sub:`m` of the slot
+``tdm_jc_err``        out   1      east    The frame's JC failed its CRC
+``sys_fp``            in    1      north   System frame pulse
+``sys_mfp``           in    1      north   System multiframe pulse, with ``sys_fp``
+``sys_swap``          in    1      north   Map swap, with ``sys_mfp``
+``cfg_req``           in    1      north   Configuration request, one cycle
+``cfg_write``         in    1      north   The request is a write
+``cfg_addr``          in    10     north   Register word address
+``cfg_wdata``         in    32     north   Write data
+``cfg_rdata``         out   32     north   Read data, with ``cfg_ack``
+``cfg_ack``           out   1      north   The request is done, one cycle
+``alm_summary``       out   1      north   Any enabled alarm is set
+``port_en``           in    1      north   Port enable
+``mbist_start``       in    1      north   Starts MBIST, one cycle
+``mbist_done``        out   1      north   MBIST has finished since the last start
+``mbist_fail``        out   1      north   MBIST found a fault
+``test_mode``         in    1      north   Test mode, 0 in operation
+``scan_en``           in    1      north   Scan shift enable, 0 in operation
+``scan_in``           in    16     north   Scan chain inputs
+``scan_out``          out   16     north   Scan chain outputs
+====================  ====  =====  ======  =====================================================
+
+Every ``tdm_*`` output is 0 in a cycle in which ``tdm_valid`` is 0. The
+justification sideband is 0 in every cycle in which ``tdm_jc_valid`` is 0.
+
+3. Line side
+============
+
+3.1 Input words
+---------------
+
+A word is taken in every cycle in which ``line_valid`` is 1. There is no
+backpressure. ``line_sof`` is read only together with ``line_valid``. Words
+that arrive while the data path is in reset (core reset, port disabled, MBIST
+running, section 6) are discarded.
+
+The line's valid pattern must stay within 16 words of its mean rate over any
+window: in any window the number of valid words differs from the window's
+length times the mean rate by at most 16. The OTU4 pattern of 239 words followed
+by a 16-cycle gap meets this bound. Within the bound, read and write never meet
+(section 4.4).
+
+3.2 Frame lock
+--------------
+
+The frame tracker counts valid words from ``line_sof``. The position of the
+next word is expected to wrap to 0 after 956 words.
+
+* A ``line_sof`` at the expected wrap is good. It sets frame lock and clears
+  the count of missing starts.
+* A ``line_sof`` at any other position is misplaced. The position restarts at
+  0, frame lock is cleared, and the frame being written is marked bad.
+* A word at the expected wrap without ``line_sof`` is a missing start. While
+  frame lock is set and fewer than three starts in a row are missing, the word
+  is taken as word 0. The third missing start in a row clears frame lock.
+
+Before the first ``line_sof`` after reset frame lock is clear and no frame is
+written. Loss of frame lock sets alarm ``LOF``.
+
+3.3 Multiframe lock
+-------------------
+
+While frame lock is set, MFAS is read from word 0. MFAS lock is set after two
+frames in a row whose MFAS is one more (modulo 256) than the frame before, and
+cleared after three frames in a row in which it is not, or when frame lock is
+cleared. Loss of MFAS lock sets alarm ``LOM``.
+
+OMFI is read from word 717 and locked in the same way, modulo 80. While OMFI
+lock is set, the tracker predicts each frame's OMFI at word 0 as the last OMFI
+plus 1, modulo 80. The captured OMFI is checked against the prediction. A
+mismatch sets alarm ``OMFI_MISMATCH`` and counts toward the loss of OMFI lock.
+Loss of OMFI lock sets alarm ``LOMFI``.
+
+3.4 Frame-start table
+---------------------
+
+Each frame start written while frame lock is set (section 3.2) takes an entry
+in a three-entry table. An entry holds the buffer address of word 0, the MFAS,
+the predicted OMFI and its valid flag, and the frame's decoded justification
+(section 3.6). The oldest unread entry is replaced when a fourth frame starts.
+A frame cut short by a misplaced ``line_sof`` is marked bad in its entry.
+
+3.5 Slot checker
+----------------
+
+While frame and MFAS lock are set and the frame's MFAS is 2 to 81, the MSI
+byte of slot ``MFAS - 2`` is taken from word 717. The slot checker keeps, for
+each slot, an accepted MSI, a candidate and a count, in a 128x64 SRAM. An
+entry whose valid flag (in flops, cleared by reset) is clear reads as all
+zeros.
+
+* An MSI equal to the candidate increments the count, up to 3. A different
+  MSI becomes the candidate with a count of 1.
+* When the count reaches MSI_ACCEPT (3 after reset) the candidate becomes the
+  accepted MSI. With the reset value an MSI is accepted after three PSI
+  multiframes (768 frames) in a row.
+
+Each time a slot's MSI is processed, its accepted MSI is compared with the
+slot's entry in the active map. The slot mismatches when the occupied flags
+differ, or when both are set and the tributaries differ. A slot's mismatch
+flag rises with alarm ``MSI_MISMATCH``.
+
+A tributary mismatches when any slot that the active map gives it, or that an
+accepted MSI gives it, mismatches. The tributary flags (``TRIB_STATUS``) are
+refreshed from the slot flags and the active map within 128 cycles of any
+change.
+
+3.6 Overhead decoder
+--------------------
+
+While frame and OMFI lock are set, the JC bytes of each frame are decoded for
+slot ``s``, the frame's predicted OMFI. The decoder keeps for each slot the
+accepted C\ :sub:`m`, an accepted flag, a count of good JCs in a row and a
+saturating count of CRC errors, in a 128x64 SRAM with valid flags in flops as
+in section 3.5.
+
+* A good JC increments the good count, up to 2. When the count is 2 the JC's
+  C\ :sub:`m` becomes the accepted value and the accepted flag is set.
+* A JC that fails its CRC clears the good count, increments the error count,
+  and leaves the accepted value as it was.
+
+After reset, a slot accepts its first value on the second good JC in a row.
+The table entry of the frame receives the slot, the accepted C\ :sub:`m` after
+the update, and whether the CRC failed. A failed CRC sets alarm ``JC_CRC``.
+
+4. Frame buffer and read side
+=============================
+
+4.1 Buffer
+----------
+
+The frame buffer is a circular buffer of 1,024 words in four banks of 256
+words, interleaved by the two low address bits. Word ``a`` lies in bank
+``a mod 4`` at row ``a / 4``. Every word taken while frame lock is set is
+written at the next write address. Words taken without frame lock are not
+written.
+
+4.2 Bank conflicts
+------------------
+
+Reads have priority over writes. A write whose bank is read in the same cycle
+is placed in that bank's one-word holding register and written at the first
+cycle in which the bank is not read, which is the next cycle, or the one after
+it after a jump of the read address. The next write to that bank comes at least
+four words later, so a holding register is never needed twice at once. A read
+never returns a word that is still in a holding register, because such a read
+counts as read meeting write (section 4.4).
+
+4.3 Read cadence
+----------------
+
+The read side reads one frame of 956 words for each system frame pulse. Word 0
+is read in the cycle after ``sys_fp`` is registered. Each later cycle adds
+``RATE.FRACTION`` to a 16-bit accumulator that starts at 0 at the pulse, and
+reads the next word on each carry out. With ``RATE.FULL`` set a word is read in
+every cycle. Word ``k`` is therefore read ``ceil(65536*k/FRACTION)`` cycles
+after word 0, or ``k`` cycles with ``FULL``. After word 955 the read side waits
+for the next pulse.
+
+For the 1,313- and 1,314-cycle frames of the ODU4 rate, word 955 must be read
+by cycle 1,312 after the pulse, so ``FRACTION`` must be at least
+65536 * 955 / 1,312 = 47,703.4. The reset value is 47,704 (0.727905 words per
+cycle). A pulse that comes before word 955 has been read ends the frame and
+sets alarm ``CADENCE_SHORT``.
+
+4.4 Frame choice and slips
+--------------------------
+
+At each pulse the read side takes the oldest unread good entry of the
+frame-start table. The fill is the number of words written since that entry's
+word 0, from 0 to 1,024.
+
+==========================  =========================================================
+Fill at the pulse           Action
+==========================  =========================================================
+No entry                    Insert: one frame of invalid words is read, nothing consumed
+Less than 24                Insert, and alarm ``SLIP_INSERT``
+24 to 1,000                 The entry's frame is read
+More than 1,000             Delete: the entry is dropped and the next one is read
+                            (insert if there is none), and alarm ``SLIP_DELETE``
+==========================  =========================================================
+
+The guards of 24 words leave 20 words of hysteresis between the two slip
+thresholds, which are 956 words apart: a fill of 23 becomes at least
+23 + 956 - 16 = 963 after an insert, and a fill of 1,001 becomes at least
+1,001 - 956 - 16 = 29 after a delete, for a line within the deviation bound.
+
+While a frame is read, the read meets the write when a word is read that has
+not been written to its bank (fill 0, or the word still held), and the write
+meets the read when the fill reaches 1,024. Either marks every remaining word
+of the frame invalid and sets alarm ``UNDERRUN`` or ``OVERRUN``. A frame
+whose entry is marked bad is read as invalid words from the word at which it
+was cut short.
+
+4.5 East port
+-------------
+
+Each word read leaves on the east port with ``tdm_valid`` set, and word 0 of a
+frame with ``tdm_sof`` set. Inserted and invalid words carry ``tdm_data`` of 0
+and class 3 in every lane.
+
+The latency is fixed. When ``sys_fp`` is 1 at the partition port in cycle
+``n``, ``tdm_sof`` and ``tdm_valid`` are 1 at the east port in cycle ``n + 6``.
+Every partition has the same latency, so all eight ports deliver word 0 of a
+system frame in the same cycle.
+
+The justification sideband of a frame leaves with its word 717, for every fill,
+when the frame's entry has a decoded JC. It carries the slot, the slot's
+tributary in the active map, the accepted C\ :sub:`m` and the CRC error flag.
+
+4.6 Slot maps and swaps
+-----------------------
+
+The slot maps are an active and a standby map of 80 entries in flops. An entry
+holds the occupied flag in bit 7 and the tributary in bits 6 to 0, the same
+format as an MSI. Configuration writes go to the standby map. When ``sys_mfp``
+and ``sys_swap`` are both 1 with ``sys_fp``, the standby map is copied to the
+active map, and the frame that starts at that pulse and every later frame are
+tagged with the new map, including their justification sideband. A standby
+write in the cycle of the copy is not copied. Both maps are cleared by reset,
+so every slot is unassigned.
+
+5. Partition registers
+======================
+
+The configuration bus carries one request at a time. ``cfg_req`` is 1 for one
+cycle with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. ``cfg_ack`` is 1 for
+one cycle, at most 16 cycles later, with ``cfg_rdata`` for a read (0 for a
+write). A new request may be given in the cycle after ``cfg_ack``. Unmapped
+addresses read 0 and ignore writes. The configuration bus, the registers, the
+maps, the alarms and MBIST work whether the port is enabled or not.
+
+The registers are listed in the following table. Addresses are word addresses
+on ``cfg_addr``. RW1C bits are cleared by writing 1.
+
+==============  ==========  ======  =======  ==================================================
+Address         Name        Access  Reset    Fields
+==============  ==========  ======  =======  ==================================================
+0x000           PORT_ID     RO      see      [31:16] 0x4D46, [7:0] ``TRIBUTARIES``
+0x001           RATE        RW      0x0BA58  [15:0] FRACTION, [16] FULL; used from the next pulse
+0x002           STATUS      RO      0        [0] frame lock, [1] MFAS lock, [2] OMFI lock,
+                                             [3] data path running, [4] MBIST running,
+                                             [26:16] fill at the last pulse
+0x003           ALARM       RW1C    0        [0] LOF, [1] LOM, [2] LOMFI, [3] SLIP_INSERT,
+                                             [4] SLIP_DELETE, [5] UNDERRUN, [6] OVERRUN,
+                                             [7] MSI_MISMATCH, [8] JC_CRC, [9] CADENCE_SHORT,
+                                             [10] OMFI_MISMATCH
+0x004           ALARM_MASK  RW      0        Bits as ALARM; 1 enables the bit into ``alm_summary``
+0x005           SLIPS       RO      0        [15:0] inserts, [31:16] deletes, saturating
+0x006           READ_FRAME  RO      0        Frame being read: [7:0] MFAS, [14:8] OMFI,
+                                             [15] OMFI valid
+0x007           MSI_ACCEPT  RW      3        [1:0] PSI multiframes in a row that accept an
+                                             MSI, 1 to 3 (0 acts as 1)
+0x008           MBIST       RO      0        [5:0] fault in bank 0 to 3, slot state SRAM,
+                                             JC history SRAM; [8] done
+0x080 + s       STANDBY     RW      0        Standby map entry of slot s (0 to 79)
+0x100 + s       ACTIVE      RO      0        Active map entry of slot s
+0x180 + s       SLOT_STATE  RO      0        [7:0] accepted MSI, [8] slot mismatch
+0x200 + s       JC_STATE    RO      0        [13:0] accepted C\ :sub:`m`, [14] accepted,
+                                             [23:16] CRC errors
+0x280 + t       TRIB_STATUS RW1C    0        Tributary t (0 to 79): [0] mismatch (RO),
+                                             [1] JC CRC error seen
+==============  ==========  ======  =======  ==================================================
+
+``alm_summary`` is 1 while any bit of ALARM AND ALARM_MASK is 1. ALARM bits are
+set by events and stay set until cleared. An event in the same cycle as the
+write that clears its bit leaves the bit set. A TRIB_STATUS JC bit is set when
+a sideband with ``tdm_jc_err`` leaves for that tributary.
+
+SLOT_STATE and JC_STATE are read from the SRAMs. The once-a-frame update of a
+slot has priority, so a read may wait a few cycles, within the 16-cycle bound.
+A read during MBIST returns 0.
+
+6. Port enable, MBIST and reset
+===============================
+
+6.1 Port enable
+---------------
+
+``port_en`` is 0 after reset, so every port is disabled. While a port is
+disabled the port gate stops the clock of its data path (line side, frame
+buffer, read pipeline, slot tagger, east port registers), ``tdm_valid`` is 0
+and line input is discarded. The configuration interface, maps, alarms and
+MBIST keep running.
+
+When ``port_en`` falls, the data path is held in reset for 8 cycles with its
+clock running, so every ``tdm_*`` output becomes 0, and then the clock stops.
+When ``port_en`` rises, the clock starts with the data path in reset, and the
+reset is released at the next ``sys_fp``, whose frame is the first that the
+port reads. From then on the port's output is in step with every other enabled
+port. Its first frames are inserted until the line side has written enough
+(section 4.4).
+
+6.2 MBIST
+---------
+
+``mbist_start`` starts a March C- test of the six SRAMs through their wrappers.
+While it runs, the data path is held in reset with its clock running, and
+``mbist_done`` is 0. At the end ``mbist_done`` is 1 and ``mbist_fail`` gives
+the result, both until the next start. SRAM contents are lost, and the valid
+flags of sections 3.5 and 3.6 are cleared. After MBIST the data path leaves
+reset at the next ``sys_fp``, if the port is enabled. MBIST takes under 3,000
+cycles.
+
+6.3 Core reset
+--------------
+
+``core_rst_n`` is synchronous and must be held low for at least 16 cycles.
+Every register of the partition takes its reset value, every clock gate is
+open, and the port is disabled. SRAM contents are kept, but every valid flag is
+cleared, so they read as reset.
+
+7. Top-level ports
+==================
+
+The top carries each port's line and TDM buses as packed vectors, port ``p`` in
+slice ``p`` of each (``line_data[128*p+127:128*p]``, ``tdm_valid[p]`` and so
+on), on its west and east edges beside the partition. Its other ports are on
+the south edge.
+
+====================  ====  =====  =====================================================
+Port                  Dir   Width  Function
+====================  ====  =====  =====================================================
+``core_clk``          in    1      Core clock, 1.125 GHz
+``core_rst_n``        in    1      Core domain reset, active low, asynchronous assert
+``pclk``              in    1      APB clock, 100 MHz, asynchronous to ``core_clk``
+``presetn``           in    1      APB domain reset, active low, asynchronous assert
+``line_*``            in           Eight partitions' west ports
+``tdm_*``             out          Eight partitions' east ports
+``sys_fp``            in    1      Chip system frame reference
+``sys_mfp``           in    1      Chip system multiframe reference, with ``sys_fp``
+``apb_*``             both         APB3 slave, on ``pclk``
+``irq``               out   1      Interrupt, active high, on ``core_clk``
+``test_mode``         in    1      Test mode
+``scan_en``           in    1      Scan shift enable
+``scan_in``           in    137    Chains 16\ *p* to 16\ *p*\ +15 of port *p*, 128 to 135
+                                   the top's ``core_clk`` chains, 136 its ``pclk`` chain
+``scan_out``          out   137    As ``scan_in``
+====================  ====  =====  =====================================================
+
+8. System timing
+================
+
+The top registers ``sys_fp`` and ``sys_mfp`` and regenerates them with a
+flywheel. A reference pulse that comes between FP_WINDOW.MIN and
+FP_WINDOW.MAX cycles after the last output pulse is passed on. One that comes
+earlier is dropped and sets alarm ``FP_MISPLACED``. When none has come by
+FP_WINDOW.MAX cycles, the flywheel makes the pulse itself and sets
+``FP_MISSING``. Before the first reference after reset no pulse is made.
+
+Every 80th output pulse is a multiframe pulse. A reference ``sys_mfp`` aligns
+that count. One that comes at another count sets ``MFP_MISPLACED`` and
+realigns the count, and a count of 80 without it sets ``MFP_MISSING``.
+
+The pulses reach all eight partitions through pipelines of equal depth. When
+``sys_fp`` is 1 at the top's port in cycle ``n`` and is passed on, ``sys_fp``
+is 1 at every partition in cycle ``n + 4``, and ``tdm_sof`` is 1 at the top's
+east port in cycle ``n + 10``. When SWAP_REQ is set, ``sys_swap`` is sent
+with the next multiframe pulse to every partition, and SWAP_REQ then clears,
+so all eight ports swap maps at the same pulse.
+
+9. Top registers
+================
+
+APB addresses are byte addresses on ``apb_paddr``, and every register is 32
+bits wide. Addresses 0x0000 to 0x0FFF hold the top's registers, listed in the
+following table. Addresses ``0x1000*(p+1)`` to ``0x1000*(p+1) + 0xFFF`` reach
+partition ``p``'s register ``(apb_paddr[11:2])``.
+
+==========  ============  ======  =========  ================================================
+Address     Name          Access  Reset      Fields
+==========  ============  ======  =========  ================================================
+0x0000      TOP_ID        RO      see        0x564D4641
+0x0004      PORT_EN       RW      0          [7:0] enable of port p
+0x0008      SWAP_REQ      RW      0          [0] write 1 to request a map swap; reads 1
+                                             until the swap has been sent
+0x000C      FP_WINDOW     RW      see        [10:0] MIN (1,313), [26:16] MAX (1,314)
+0x0010      SYS_STATUS    RO      0          [0] flywheel running, [1] multiframe aligned
+0x0014      SYS_ALARM     RW1C    0          [0] FP_MISSING, [1] FP_MISPLACED,
+                                             [2] MFP_MISSING, [3] MFP_MISPLACED
+0x0018      IRQ_STATUS    RO      0          [7:0] ``alm_summary`` of port p, [8] any
+                                             SYS_ALARM bit
+0x001C      IRQ_MASK      RW      0          Bits as IRQ_STATUS
+0x0020      MBIST_CTRL    WO      0          [0] write 1 to start MBIST in every port
+0x0024      MBIST_STATUS  RO      0          [7:0] done of port p, [15:8] fault of port p
+==========  ============  ======  =========  ================================================
+
+``irq`` is 1 while any bit of IRQ_STATUS AND IRQ_MASK is 1. Unmapped top
+addresses read 0 and ignore writes, without an error.
+
+10. APB and the two reset domains
+=================================
+
+10.1 Transfers
+--------------
+
+The APB3 slave takes one transfer at a time. Its register state is in the
+``core_clk`` domain, reached through a request and acknowledge handshake with
+two-stage synchronizers each way. ``apb_pready`` rises when the core side has
+finished, within 12 ``pclk`` cycles of the access phase. ``apb_pslverr`` is 0
+unless section 10.2 applies.
+
+10.2 Core reset alone
+---------------------
+
+While ``core_rst_n`` is asserted, the core domain and every partition are in
+reset, line input is discarded and ``tdm_valid`` is 0. The APB domain keeps
+running. An APB transfer that is in progress when the core reset asserts, or
+that starts before the APB side has seen the end of that reset, completes with
+``apb_pslverr`` set and has no effect. The core side raises a reset flag that
+the APB side must acknowledge before the flag clears, and after reset the core
+side takes no request until it has seen the request line low. A write that is
+answered with an error therefore never takes effect. The first transfer after
+the APB side has seen the end of the reset completes normally.
+
+10.3 APB reset alone
+--------------------
+
+While ``presetn`` is asserted, the APB slave is in reset and ``apb_pready`` is
+0. The core domain keeps its configuration and its traffic. A transfer cut off
+by the APB reset may or may not take effect (the order is free), but the core
+side returns to idle, and the first transfer after ``presetn`` rises completes
+normally.
+
+11. Requests that meet
+======================
+
+The following table gives the outcome wherever two requests can meet on one
+register or resource.
+
+=====================================  =====================================================
+Case                                   Outcome
+=====================================  =====================================================
+Write and read in one bank             Read first, write held (section 4.2)
+Read meets write                       Rest of the frame invalid, ``UNDERRUN``
+Write meets read                       Rest of the frame invalid, ``OVERRUN``
+Slip at a pulse                        Section 4.4
+Map swap and standby write, one cycle  The swap copies the map before the write
+Configuration write against traffic    RATE from the next pulse; maps as above; other
+                                       registers at once
+ALARM clear and alarm event, one cycle The bit stays set
+SRAM register read and frame update    The update first, the read within 16 cycles
+APB transfer and core reset            Error, no effect (section 10.2)
+APB reset during a transfer            Effect free, no hang (section 10.3)
+MBIST against traffic                  Data path in reset until the pulse after MBIST
+Port disable and enable                Section 6.1
+=====================================  =====================================================
+
+12. Test
+========
+
+In operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1 the
+tester supplies every clock at 100 MHz. Scan chains hold at most 400 flops,
+and each chain is clocked by one clock. With ``scan_en`` at 1 every clock gate
+is open and the chains shift. After shifting, the chain output of a flop is its
+inverse, because the kit's scan flop has only an inverted output.

@@ -1,0 +1,26 @@
+// ---------------------------------------------------------------------------
+// reset_sync.sv : asynchronous assert, synchronous release
+// ---------------------------------------------------------------------------
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // the only registers with an asynchronous reset
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_out_n = stage2;
+
+endmodule
