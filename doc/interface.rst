@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and behaviour at the boundaries
 .. ---------------------------------------------------------------------------
 
-=================================
+==================================
 Vellum-MFA interface specification
-=================================
+==================================
 
 Vellum-MFA aligns eight 100G ODU4 line ports to the system frame and tags
 every byte for the TDM slot switch. Each line port is one partition
@@ -200,7 +200,9 @@ slot's entry in the active map. The slot mismatches when the occupied flags
 differ, or when both are set and the tributaries differ. A slot's mismatch
 flag rises with alarm ``MSI_MISMATCH``.
 
-A tributary mismatches when any slot that the active map gives it, or that an
+Map entries and MSIs that name a tributary of ``TRIBUTARIES`` or more make
+their slot mismatch, and TRIB_STATUS of such tributaries reads 0. A tributary
+mismatches when any slot that the active map gives it, or that an
 accepted MSI gives it, mismatches. The tributary flags (``TRIB_STATUS``) are
 refreshed from the slot flags and the active map within 128 cycles of any
 change.
@@ -281,9 +283,10 @@ More than 1,000             Delete: the entry is dropped and the next one is rea
 ==========================  =========================================================
 
 The guards of 24 words leave 20 words of hysteresis between the two slip
-thresholds, which are 956 words apart: a fill of 23 becomes at least
-23 + 956 - 16 = 963 after an insert, and a fill of 1,001 becomes at least
-1,001 - 956 - 16 = 29 after a delete, for a line within the deviation bound.
+thresholds, which are 956 words apart. For a line within the deviation bound,
+a fill of 23 becomes at most 23 + 956 + 16 = 995 after an insert, below the
+delete threshold, and a fill of 1,001 becomes at least 1,001 - 956 - 16 = 29
+after a delete, above the insert threshold.
 
 While a frame is read, the read meets the write when a word is read that has
 not been written to its bank (fill 0, or the word still held), and the write
@@ -333,34 +336,34 @@ maps, the alarms and MBIST work whether the port is enabled or not.
 The registers are listed in the following table. Addresses are word addresses
 on ``cfg_addr``. RW1C bits are cleared by writing 1.
 
-==============  ==========  ======  =======  ==================================================
-Address         Name        Access  Reset    Fields
-==============  ==========  ======  =======  ==================================================
-0x000           PORT_ID     RO      see      [31:16] 0x4D46, [7:0] ``TRIBUTARIES``
-0x001           RATE        RW      0x0BA58  [15:0] FRACTION, [16] FULL; used from the next pulse
-0x002           STATUS      RO      0        [0] frame lock, [1] MFAS lock, [2] OMFI lock,
-                                             [3] data path running, [4] MBIST running,
-                                             [26:16] fill at the last pulse
-0x003           ALARM       RW1C    0        [0] LOF, [1] LOM, [2] LOMFI, [3] SLIP_INSERT,
-                                             [4] SLIP_DELETE, [5] UNDERRUN, [6] OVERRUN,
-                                             [7] MSI_MISMATCH, [8] JC_CRC, [9] CADENCE_SHORT,
-                                             [10] OMFI_MISMATCH
-0x004           ALARM_MASK  RW      0        Bits as ALARM; 1 enables the bit into ``alm_summary``
-0x005           SLIPS       RO      0        [15:0] inserts, [31:16] deletes, saturating
-0x006           READ_FRAME  RO      0        Frame being read: [7:0] MFAS, [14:8] OMFI,
-                                             [15] OMFI valid
-0x007           MSI_ACCEPT  RW      3        [1:0] PSI multiframes in a row that accept an
-                                             MSI, 1 to 3 (0 acts as 1)
-0x008           MBIST       RO      0        [5:0] fault in bank 0 to 3, slot state SRAM,
-                                             JC history SRAM; [8] done
-0x080 + s       STANDBY     RW      0        Standby map entry of slot s (0 to 79)
-0x100 + s       ACTIVE      RO      0        Active map entry of slot s
-0x180 + s       SLOT_STATE  RO      0        [7:0] accepted MSI, [8] slot mismatch
-0x200 + s       JC_STATE    RO      0        [13:0] accepted C\ :sub:`m`, [14] accepted,
-                                             [23:16] CRC errors
-0x280 + t       TRIB_STATUS RW1C    0        Tributary t (0 to 79): [0] mismatch (RO),
-                                             [1] JC CRC error seen
-==============  ==========  ======  =======  ==================================================
+==============  ============  ======  =======  ==================================================
+Address         Name          Access  Reset    Fields
+==============  ============  ======  =======  ==================================================
+0x000           PORT_ID       RO      see      [31:16] 0x4D46, [7:0] ``TRIBUTARIES``
+0x001           RATE          RW      0x0BA58  [15:0] FRACTION, [16] FULL; used from the next pulse
+0x002           STATUS        RO      0        [0] frame lock, [1] MFAS lock, [2] OMFI lock,
+                                               [3] data path running, [4] MBIST running,
+                                               [26:16] fill at the last pulse
+0x003           ALARM         RW1C    0        [0] LOF, [1] LOM, [2] LOMFI, [3] SLIP_INSERT,
+                                               [4] SLIP_DELETE, [5] UNDERRUN, [6] OVERRUN,
+                                               [7] MSI_MISMATCH, [8] JC_CRC, [9] CADENCE_SHORT,
+                                               [10] OMFI_MISMATCH
+0x004           ALARM_MASK    RW      0        Bits as ALARM; 1 enables the bit into ``alm_summary``
+0x005           SLIPS         RO      0        [15:0] inserts, [31:16] deletes, saturating
+0x006           READ_FRAME    RO      0        Frame being read: [7:0] MFAS, [14:8] OMFI,
+                                               [15] OMFI valid
+0x007           MSI_ACCEPT    RW      3        [1:0] PSI multiframes in a row that accept an
+                                               MSI, 1 to 3 (0 acts as 1)
+0x008           MBIST         RO      0        [5:0] fault in bank 0 to 3, slot state SRAM,
+                                               JC history SRAM; [8] done
+0x080 + s       STANDBY       RW      0        Standby map entry of slot s (0 to 79)
+0x100 + s       ACTIVE        RO      0        Active map entry of slot s
+0x180 + s       SLOT_STATE    RO      0        [7:0] accepted MSI, [8] slot mismatch
+0x200 + s       JC_STATE      RO      0        [13:0] accepted C\ :sub:`m`, [14] accepted,
+                                               [23:16] CRC errors
+0x280 + t       TRIB_STATUS   RW1C    0        Tributary t (0 to 79): [0] mismatch (RO),
+                                               [1] JC CRC error seen
+==============  ============  ======  =======  ==================================================
 
 ``alm_summary`` is 1 while any bit of ALARM AND ALARM_MASK is 1. ALARM bits are
 set by events and stay set until cleared. An event in the same cycle as the
@@ -405,7 +408,8 @@ cycles.
 6.3 Core reset
 --------------
 
-``core_rst_n`` is synchronous and must be held low for at least 16 cycles.
+``core_rst_n`` is synchronous and must be held low for at least 16 cycles,
+with ``core_clk`` running.
 Every register of the partition takes its reset value, every clock gate is
 open, and the port is disabled. SRAM contents are kept, but every valid flag is
 cleared, so they read as reset.
@@ -503,6 +507,10 @@ unless section 10.2 applies.
 10.2 Core reset alone
 ---------------------
 
+``core_rst_n`` at the top must be held low for at least 16 ``core_clk``
+cycles and ``presetn`` for at least 2 ``pclk`` cycles, each with its clock
+running.
+
 While ``core_rst_n`` is asserted, the core domain and every partition are in
 reset, line input is discarded and ``tdm_valid`` is 0. The APB domain keeps
 running. An APB transfer that is in progress when the core reset asserts, or
@@ -528,23 +536,26 @@ normally.
 The following table gives the outcome wherever two requests can meet on one
 register or resource.
 
-=====================================  =====================================================
-Case                                   Outcome
-=====================================  =====================================================
-Write and read in one bank             Read first, write held (section 4.2)
-Read meets write                       Rest of the frame invalid, ``UNDERRUN``
-Write meets read                       Rest of the frame invalid, ``OVERRUN``
-Slip at a pulse                        Section 4.4
-Map swap and standby write, one cycle  The swap copies the map before the write
-Configuration write against traffic    RATE from the next pulse; maps as above; other
-                                       registers at once
-ALARM clear and alarm event, one cycle The bit stays set
-SRAM register read and frame update    The update first, the read within 16 cycles
-APB transfer and core reset            Error, no effect (section 10.2)
-APB reset during a transfer            Effect free, no hang (section 10.3)
-MBIST against traffic                  Data path in reset until the pulse after MBIST
-Port disable and enable                Section 6.1
-=====================================  =====================================================
+========================================  =====================================================
+Case                                      Outcome
+========================================  =====================================================
+Write and read in one bank                Read first, write held (section 4.2)
+Read meets write                          Rest of the frame invalid, ``UNDERRUN``
+Write meets read                          Rest of the frame invalid, ``OVERRUN``
+Slip at a pulse                           Section 4.4
+Map swap and standby write, one cycle     The swap copies the map before the write
+Configuration write against traffic       RATE from the next pulse; maps as above; other
+                                          registers at once
+ALARM clear and alarm event, one cycle    The bit stays set
+SRAM register read and frame update       The update first, the read within 16 cycles
+APB transfer and core reset               Error, no effect (section 10.2)
+APB reset during a transfer               Effect free, no hang (section 10.3)
+MBIST against traffic                     Data path in reset until the pulse after MBIST
+MBIST start while MBIST runs              Ignored
+SWAP_REQ write and multiframe pulse       The swap goes with the next multiframe pulse
+SWAP_REQ write of 0 while pending         No effect
+Port disable and enable                   Section 6.1
+========================================  =====================================================
 
 12. Test
 ========
@@ -552,5 +563,6 @@ Port disable and enable                Section 6.1
 In operation ``test_mode`` and ``scan_en`` are 0. With ``test_mode`` at 1 the
 tester supplies every clock at 100 MHz. Scan chains hold at most 400 flops,
 and each chain is clocked by one clock. With ``scan_en`` at 1 every clock gate
-is open and the chains shift. After shifting, the chain output of a flop is its
+is open and the chains shift. In capture (``scan_en`` at 0) the clock gates
+follow their functional enables. After shifting, the chain output of a flop is its
 inverse, because the kit's scan flop has only an inverted output.
