@@ -154,8 +154,10 @@ next word is expected to wrap to 0 after 956 words.
   frame lock is set and fewer than three starts in a row are missing, the word
   is taken as word 0. The third missing start in a row clears frame lock.
 
-Before the first ``line_sof`` after reset frame lock is clear and no frame is
-written. Loss of frame lock sets alarm ``LOF``.
+The first ``line_sof`` after a reset of the data path is good: it sets frame
+lock, and its frame is written. The misplaced word and the rest of its frame
+are not written, because frame lock is then clear. Loss of frame lock sets
+alarm ``LOF`` (on the fall of the lock).
 
 3.3 Multiframe lock
 -------------------
@@ -169,7 +171,8 @@ OMFI is read from word 717 and locked in the same way, modulo 80. While OMFI
 lock is set, the tracker predicts each frame's OMFI at word 0 as the last OMFI
 plus 1, modulo 80. The captured OMFI is checked against the prediction. A
 mismatch sets alarm ``OMFI_MISMATCH`` and counts toward the loss of OMFI lock.
-Loss of OMFI lock sets alarm ``LOMFI``.
+Loss of OMFI lock sets alarm ``LOMFI``. A captured OMFI of 80 or more is never
+in sequence. ``LOM`` and ``LOMFI`` are set on the fall of their lock.
 
 3.4 Frame-start table
 ---------------------
@@ -223,7 +226,9 @@ in section 3.5.
 
 After reset, a slot accepts its first value on the second good JC in a row.
 The table entry of the frame receives the slot, the accepted C\ :sub:`m` after
-the update, and whether the CRC failed. A failed CRC sets alarm ``JC_CRC``.
+the update, and whether the CRC failed. A frame's JC is decoded when OMFI lock
+was set at its word 0, once its word 478 has been written. A failed CRC sets
+alarm ``JC_CRC`` a few cycles after word 478.
 
 4. Frame buffer and read side
 =============================
@@ -268,9 +273,13 @@ sets alarm ``CADENCE_SHORT``.
 4.4 Frame choice and slips
 --------------------------
 
-At each pulse the read side takes the oldest unread good entry of the
-frame-start table. The fill is the number of words written since that entry's
-word 0, from 0 to 1,024.
+At each pulse the read side takes the oldest unread entry of the frame-start
+table, bad or not. The fill is the number of words written since that entry's
+word 0, word 0 included, from 0 to 1,024. When ``sys_fp`` is at the partition
+port in cycle ``n``, a line word counts as written if it was at the west port
+in cycle ``n - 3`` or earlier, and an entry exists if its ``line_sof`` was at
+the west port in cycle ``n - 2`` or earlier. STATUS gives this fill, or 0 when
+there is no entry.
 
 ==========================  =========================================================
 Fill at the pulse           Action
@@ -279,7 +288,8 @@ No entry                    Insert: one frame of invalid words is read, nothing 
 Less than 24                Insert, and alarm ``SLIP_INSERT``
 24 to 1,000                 The entry's frame is read
 More than 1,000             Delete: the entry is dropped and the next one is read
-                            (insert if there is none), and alarm ``SLIP_DELETE``
+                            without a new fill check (insert if there is none),
+                            and alarm ``SLIP_DELETE``
 ==========================  =========================================================
 
 The guards of 24 words leave 20 words of hysteresis between the two slip
@@ -288,9 +298,14 @@ a fill of 23 becomes at most 23 + 956 + 16 = 995 after an insert, below the
 delete threshold, and a fill of 1,001 becomes at least 1,001 - 956 - 16 = 29
 after a delete, above the insert threshold.
 
-While a frame is read, the read meets the write when a word is read that has
-not been written to its bank (fill 0, or the word still held), and the write
-meets the read when the fill reaches 1,024. Either marks every remaining word
+An insert for want of an entry sets no alarm and is not counted in SLIPS.
+READ_FRAME is 0 during an inserted frame.
+
+While a frame is read, the read meets the write when a word reaches stage 2 of
+the read pipeline before it counts as written by the rule above, or while it is
+still in its bank's holding register. The write meets the read when the fill,
+written minus read words, reaches 1,024 before the frame's last word has been
+read. Either marks every remaining word
 of the frame invalid and sets alarm ``UNDERRUN`` or ``OVERRUN``. A frame
 whose entry is marked bad is read as invalid words from the word at which it
 was cut short.
@@ -308,7 +323,7 @@ Every partition has the same latency, so all eight ports deliver word 0 of a
 system frame in the same cycle.
 
 The justification sideband of a frame leaves with its word 717, for every fill,
-when the frame's entry has a decoded JC. It carries the slot, the slot's
+when the frame's entry has a decoded JC, even if that word is invalid. It carries the slot, the slot's
 tributary in the active map, the accepted C\ :sub:`m` and the CRC error flag.
 
 4.6 Slot maps and swaps
@@ -319,8 +334,9 @@ holds the occupied flag in bit 7 and the tributary in bits 6 to 0, the same
 format as an MSI. Configuration writes go to the standby map. When ``sys_mfp``
 and ``sys_swap`` are both 1 with ``sys_fp``, the standby map is copied to the
 active map, and the frame that starts at that pulse and every later frame are
-tagged with the new map, including their justification sideband. A standby
-write in the cycle of the copy is not copied. Both maps are cleared by reset,
+tagged with the new map, including their justification sideband. With the
+pulse at the port in cycle ``n``, a standby write whose ``cfg_req`` is in cycle
+``n + 1`` or earlier is copied, and one in cycle ``n + 2`` or later is not. Both maps are cleared by reset,
 so every slot is unassigned.
 
 5. Partition registers
@@ -329,7 +345,9 @@ so every slot is unassigned.
 The configuration bus carries one request at a time. ``cfg_req`` is 1 for one
 cycle with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``. ``cfg_ack`` is 1 for
 one cycle, at most 16 cycles later, with ``cfg_rdata`` for a read (0 for a
-write). A new request may be given in the cycle after ``cfg_ack``. Unmapped
+write, and 0 outside the acknowledge cycle). A request in cycle ``t`` is
+acknowledged in cycle ``t + 3``, or ``t + 5`` to ``t + 8`` for a SLOT_STATE or
+JC_STATE read. A write takes effect from cycle ``t + 2``. A new request may be given in the cycle after ``cfg_ack``. Unmapped
 addresses read 0 and ignore writes. The configuration bus, the registers, the
 maps, the alarms and MBIST work whether the port is enabled or not.
 
@@ -366,7 +384,8 @@ Address         Name          Access  Reset    Fields
 ==============  ============  ======  =======  ==================================================
 
 ``alm_summary`` is 1 while any bit of ALARM AND ALARM_MASK is 1. ALARM bits are
-set by events and stay set until cleared. An event in the same cycle as the
+set by events and stay set until cleared. ``MSI_MISMATCH`` is set when a slot's
+mismatch flag rises. An event in the same cycle as the
 write that clears its bit leaves the bit set. A TRIB_STATUS JC bit is set when
 a sideband with ``tdm_jc_err`` leaves for that tributary.
 
@@ -388,9 +407,11 @@ MBIST keep running.
 
 When ``port_en`` falls, the data path is held in reset for 8 cycles with its
 clock running, so every ``tdm_*`` output becomes 0, and then the clock stops.
+With ``port_en`` changing in cycle ``p``, the data path is in reset from cycle
+``p + 2``, ``tdm_valid`` is 0 from ``p + 3``, and the clock stops at ``p + 10``.
 When ``port_en`` rises, the clock starts with the data path in reset, and the
-reset is released at the next ``sys_fp``, whose frame is the first that the
-port reads. From then on the port's output is in step with every other enabled
+reset is released at the first ``sys_fp`` in cycle ``p + 1`` or later, whose
+frame is the first that the port reads. From then on the port's output is in step with every other enabled
 port. Its first frames are inserted until the line side has written enough
 (section 4.4).
 
@@ -401,17 +422,18 @@ port. Its first frames are inserted until the line side has written enough
 While it runs, the data path is held in reset with its clock running, and
 ``mbist_done`` is 0. At the end ``mbist_done`` is 1 and ``mbist_fail`` gives
 the result, both until the next start. SRAM contents are lost, and the valid
-flags of sections 3.5 and 3.6 are cleared. After MBIST the data path leaves
-reset at the next ``sys_fp``, if the port is enabled. MBIST takes under 3,000
-cycles.
+flags and slot mismatch flags of sections 3.5 and 3.6 are cleared. After MBIST
+the data path leaves reset at the next ``sys_fp``, if the port is enabled.
+MBIST starts 2 cycles after ``mbist_start`` and takes 2,564 cycles. A start
+while MBIST runs is ignored.
 
 6.3 Core reset
 --------------
 
 ``core_rst_n`` is synchronous and must be held low for at least 16 cycles,
 with ``core_clk`` running.
-Every register of the partition takes its reset value, every clock gate is
-open, and the port is disabled. SRAM contents are kept, but every valid flag is
+Every register of the partition takes its reset value, every clock gate of a
+register group is open, and the port is disabled. SRAM contents are kept, but every valid flag is
 cleared, so they read as reset.
 
 7. Top-level ports
@@ -456,12 +478,22 @@ Every 80th output pulse is a multiframe pulse. A reference ``sys_mfp`` aligns
 that count. One that comes at another count sets ``MFP_MISPLACED`` and
 realigns the count, and a count of 80 without it sets ``MFP_MISSING``.
 
+The distance to a reference is counted from the last output pulse. The first
+reference after reset is always passed, and SYS_STATUS[0] then stays set until
+a core reset. A reference later than FP_WINDOW.MAX counts as early against the
+flywheel's own pulse, so it is dropped and sets ``FP_MISPLACED``. The first
+``sys_mfp`` that comes with a passed ``sys_fp`` aligns the multiframe count.
+Before that no multiframe pulse is made, no multiframe alarm is raised, and
+SYS_STATUS[1] is 0. A ``sys_mfp`` without a passed ``sys_fp`` is ignored.
+
 The pulses reach all eight partitions through pipelines of equal depth. When
 ``sys_fp`` is 1 at the top's port in cycle ``n`` and is passed on, ``sys_fp``
 is 1 at every partition in cycle ``n + 4``, and ``tdm_sof`` is 1 at the top's
 east port in cycle ``n + 10``. When SWAP_REQ is set, ``sys_swap`` is sent
 with the next multiframe pulse to every partition, and SWAP_REQ then clears,
-so all eight ports swap maps at the same pulse.
+so all eight ports swap maps at the same pulse. A SWAP_REQ write of 1 in the
+cycle in which a swap is sent stays pending for the next multiframe, and no
+swap is sent before the multiframe count is aligned.
 
 9. Top registers
 ================
@@ -489,8 +521,13 @@ Address     Name          Access  Reset      Fields
 0x0024      MBIST_STATUS  RO      0          [7:0] done of port p, [15:8] fault of port p
 ==========  ============  ======  =========  ================================================
 
-``irq`` is 1 while any bit of IRQ_STATUS AND IRQ_MASK is 1. Unmapped top
-addresses read 0 and ignore writes, without an error.
+``irq`` is 1 while any bit of IRQ_STATUS AND IRQ_MASK is 1. It follows a
+partition's ``alm_summary`` 3 cycles later and a SYS_ALARM bit 1 cycle later.
+PORT_EN and MBIST_CTRL reach the partitions 2 cycles after the write, and a
+partition's MBIST result reaches MBIST_STATUS 2 cycles after it changes.
+``apb_paddr[1:0]`` is ignored. Unmapped top addresses, including
+``apb_paddr[15:12]`` of 9 to 15, read 0 and ignore writes, without an error.
+Writes to read-only registers are ignored, and MBIST_CTRL reads 0.
 
 10. APB and the two reset domains
 =================================
@@ -500,8 +537,10 @@ addresses read 0 and ignore writes, without an error.
 
 The APB3 slave takes one transfer at a time. Its register state is in the
 ``core_clk`` domain, reached through a request and acknowledge handshake with
-two-stage synchronizers each way. ``apb_pready`` rises when the core side has
-finished, within 12 ``pclk`` cycles of the access phase. ``apb_pslverr`` is 0
+two-stage synchronizers each way. ``apb_pready`` is a one-cycle pulse with
+``apb_prdata`` and ``apb_pslverr``, when the core side has finished, within 12
+``pclk`` cycles of the access phase (11 by analysis, with partitions that
+acknowledge within 16 cycles). ``apb_pslverr`` is 0
 unless section 10.2 applies.
 
 10.2 Core reset alone
@@ -518,8 +557,13 @@ that starts before the APB side has seen the end of that reset, completes with
 ``apb_pslverr`` set and has no effect. The core side raises a reset flag that
 the APB side must acknowledge before the flag clears, and after reset the core
 side takes no request until it has seen the request line low. A write that is
-answered with an error therefore never takes effect. The first transfer after
-the APB side has seen the end of the reset completes normally.
+answered with an error therefore never takes effect. The core domain enters
+reset 2 cycles after its synchronizer asserts, and leaves it at the fourth
+rising edge of ``core_clk`` after ``core_rst_n`` rises. A transfer is judged at
+the first edge of its access phase. One whose setup phase begins at the sixth
+rising edge of ``pclk`` after ``core_rst_n`` rises, or later, completes
+normally. A transfer that the core side had finished before the reset may still
+end without an error, and the reset then clears its effect.
 
 10.3 APB reset alone
 --------------------
