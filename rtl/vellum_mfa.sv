@@ -275,6 +275,8 @@ module vellum_mfa
   // Partitions and their feeds
   // ---------------------------------------------------------------------------
   for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic [PORT_SCAN_CHAINS-1:0] port_scan_in;
+    logic [PORT_SCAN_CHAINS-1:0] port_scan_out;
     logic                     port_rst_n;
     logic                     port_sys_fp;
     logic                     port_sys_mfp;
@@ -359,9 +361,14 @@ module vellum_mfa
       .mbist_fail   (port_mbist_fail),
       .test_mode    (test_mode),
       .scan_en      (scan_en),
-      .scan_in      (scan_in[PORT_SCAN_CHAINS*p +: PORT_SCAN_CHAINS]),
-      .scan_out     (scan_out[PORT_SCAN_CHAINS*p +: PORT_SCAN_CHAINS])
+      .scan_in      (port_scan_in),
+      .scan_out     (port_scan_out)
     );
+
+    // Scan data crosses the whole column in one cycle, so it is held off
+    // outside shift to keep it out of functional timing.
+    assign port_scan_in = scan_in[PORT_SCAN_CHAINS*p +: PORT_SCAN_CHAINS] & {PORT_SCAN_CHAINS{scan_en}};
+    assign scan_out[PORT_SCAN_CHAINS*p +: PORT_SCAN_CHAINS] = port_scan_out & {PORT_SCAN_CHAINS{scan_en}};
   end
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,90 @@
+{
+  "top": "mfa_port",
+  "files": [
+    "rtl/mfa_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/crc8_jc.sv",
+    "rtl/frame_tracker.sv",
+    "rtl/slot_checker.sv",
+    "rtl/overhead_decoder.sv",
+    "rtl/frame_buffer.sv",
+    "rtl/read_side.sv",
+    "rtl/slot_tagger.sv",
+    "rtl/port_regs.sv",
+    "rtl/port_control.sv",
+    "rtl/mbist_ctrl.sv",
+    "rtl/mfa_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "vellum_mfa_tb",
+    "files": [
+      "rtl/sync_cell.sv",
+      "rtl/reset_sync.sv",
+      "rtl/apb_slave.sv",
+      "rtl/apb_bridge_core.sv",
+      "rtl/top_regs.sv",
+      "rtl/sys_timing.sv",
+      "rtl/config_router.sv",
+      "rtl/port_feed.sv",
+      "rtl/mbist_seq.sv",
+      "rtl/vellum_mfa.sv",
+      "tb/mfa_tb_pkg.sv",
+      "tb/vellum_mfa_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.g_port[0].u_port",
+    "plusargs": [
+      "+test=workload",
+      "+test=peak",
+      "+test=power",
+      "+test=slip",
+      "+test=reframe",
+      "+test=lof_lom",
+      "+test=jc_swap",
+      "+test=port_enable",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=mbist"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/port_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mfa_port/config.mk",
+    "sdc": [
+      "constraints/mfa_port.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
