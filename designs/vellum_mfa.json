@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=mbist"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/system.py",

@@ -1,0 +1,506 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# gen_cases.py : testbench runs and their expected results
+# ---------------------------------------------------------------------------
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from odu4 import (LineConfig, FAULT_CRC, FAULT_MFAS, FAULT_OMFI, FAULT_NO_SOF, MAP_NONE,
+                  MAP_DIRECT, MAP_ROTATED, MAP_MOVED, MAP_TWENTY)
+from system import (Scenario, Evaluation, PORTS, APB_SPAN, READ, RANGE, port_address)
+from port_model import ScenarioError
+
+ODU4 = (19120, 26273)
+FULL_RATE = (1, 1)
+ALL = (1 << PORTS) - 1
+
+# port registers
+RATE, STATUS, ALARM, ALARM_MASK, SLIPS, READ_FRAME, MSI_ACCEPT, MBIST = 1, 2, 3, 4, 5, 6, 7, 8
+STANDBY, ACTIVE, SLOT_STATE, JC_STATE, TRIB_STATUS = 0x80, 0x100, 0x180, 0x200, 0x280
+
+# top registers
+TOP_ID, PORT_EN, SWAP_REQ, FP_WINDOW = 0x0000, 0x0004, 0x0008, 0x000C
+SYS_STATUS, SYS_ALARM, IRQ_STATUS, IRQ_MASK = 0x0010, 0x0014, 0x0018, 0x001C
+MBIST_CTRL, MBIST_STATUS = 0x0020, 0x0024
+
+FULL_WINDOW = (956 << 16) | 956
+RATE_FULL = 0x10000 | 47704
+
+
+def reg(port, register):
+    return port_address(port, register)
+
+
+def start_for_fill(scenario, pulse, fill, rate):
+    """Line start that gives word 0 of frame 0 `fill` words ahead of pulse `pulse`."""
+    numerator, denominator = rate
+    return scenario.at(pulse, -3) - (fill * denominator + numerator - 1) // numerator
+
+
+class Clock:
+    """Issue times for a sequence of configuration transfers."""
+
+    def __init__(self, time):
+        self.time = time
+
+    def take(self, count=1):
+        time = self.time
+        self.time += count * APB_SPAN
+        return time
+
+
+def each_port_read(scenario, clock, register, ports=range(PORTS)):
+    for port in ports:
+        scenario.read(clock.take(), reg(port, register))
+
+
+def common_setup(scenario, ports_enabled=ALL, maps=None, msi_accept=None, full=False):
+    if full:
+        scenario.setup_write(FP_WINDOW, FULL_WINDOW)
+        for port in range(PORTS):
+            scenario.setup_write(reg(port, RATE), RATE_FULL)
+    if msi_accept is not None:
+        for port, value in msi_accept.items():
+            scenario.setup_write(reg(port, MSI_ACCEPT), value)
+    if maps:
+        for ports, map_id in maps:
+            scenario.setup_map(ports, map_id)
+        scenario.setup_write(SWAP_REQ, 1)
+    scenario.setup_write(PORT_EN, ports_enabled)
+
+
+# ----------------------------------------------------------------------
+# sustained workload
+# ----------------------------------------------------------------------
+def workload():
+    s = Scenario('workload')
+    s.set_pulses(1000, 84, mode=0, mfp_first=0)
+    common_setup(s, maps=[(ALL, MAP_DIRECT)], msi_accept={p: 1 for p in range(PORTS)})
+    s.setup_write(IRQ_MASK, 0x1FF)
+    fills = [100, 300, 500, 700, 900, 60, 16, 40]
+    for port in range(PORTS):
+        s.line(LineConfig(port, start_for_fill(s, 1, fills[port], ODU4), *ODU4,
+                          mfas0=240, omfi0=(port * 11) % 80, psi_map=MAP_DIRECT))
+
+    clock = Clock(s.at(4, 200))
+    s.clear_alarms(clock.take(PORTS))
+    s.figure(s.at(4, 10), 'full_load_start_ns')
+    s.standby(s.at(6, 100), ALL, MAP_ROTATED, deadline=s.at(28), base_map=MAP_DIRECT)
+    s.write(s.at(30, 200), SWAP_REQ, 1)
+    s.read(s.at(31, 200), SWAP_REQ)
+    s.figure(s.at(82, 10), 'full_load_end_ns')
+    s.measure(s.at(2, 20), 4, 82, 'words_per_cycle')
+
+    clock = Clock(s.at(82, 300))
+    each_port_read(s, clock, ALARM)
+    each_port_read(s, clock, SLIPS, ports=[0, 6])
+    s.read(clock.take(), reg(3, STATUS))
+    s.read(clock.take(), reg(2, ACTIVE + 3))
+    s.read(clock.take(), reg(2, ACTIVE + 40))
+    s.read(clock.take(), SWAP_REQ)
+    s.read(clock.take(), SYS_STATUS)
+    s.read(clock.take(), SYS_ALARM)
+    s.read(clock.take(), IRQ_STATUS)
+    s.finish(s.at(83, 1400))
+    return s
+
+
+# ----------------------------------------------------------------------
+# one word every cycle
+# ----------------------------------------------------------------------
+def peak():
+    s = Scenario('peak')
+    s.set_pulses(1000, 14, mode=1, mfp_first=0)
+    common_setup(s, full=True)
+    fills = [100, 220, 340, 460, 580, 700, 820, 900]
+    for port in range(PORTS):
+        s.line(LineConfig(port, start_for_fill(s, 1, fills[port], FULL_RATE), *FULL_RATE,
+                          mfas0=10, omfi0=port, psi_map=MAP_NONE))
+    s.measure(s.at(2, 20), 3, 13, 'peak_words_per_cycle')
+    clock = Clock(s.at(12, 100))
+    s.read(clock.take(), FP_WINDOW)
+    s.read(clock.take(), reg(4, RATE))
+    s.read(clock.take(), reg(4, SLIPS))
+    s.finish(s.at(13, 1100))
+    return s
+
+
+# ----------------------------------------------------------------------
+# activity windows for power
+# ----------------------------------------------------------------------
+def power():
+    s = Scenario('power')
+    s.set_pulses(1000, 16, mode=0, mfp_first=0)
+    common_setup(s, ports_enabled=0, maps=[(0x03, MAP_TWENTY)], msi_accept={0: 1, 1: 1})
+    fills = [500, 300, 400, 400, 400, 400, 400, 400]
+    for port in range(PORTS):
+        psi = MAP_TWENTY if port < 2 else MAP_DIRECT
+        s.line(LineConfig(port, start_for_fill(s, 6, fills[port], ODU4) - 5 * 1314 + 5, *ODU4,
+                          mfas0=100, omfi0=port, psi_map=psi))
+    s.figure(s.at(1, 10), 'idle_start_ns')
+    s.figure(s.at(5, 10), 'idle_end_ns')
+    s.write(s.at(5, 100), PORT_EN, 0x03)
+    s.figure(s.at(8, 10), 'two_ports_start_ns')
+    s.figure(s.at(15, 10), 'two_ports_end_ns')
+    clock = Clock(s.at(14, 200))
+    s.read(clock.take(), PORT_EN)
+    s.read(clock.take(), reg(1, ACTIVE + 25))
+    s.read(clock.take(), reg(5, STATUS))
+    s.finish(s.at(15, 1400))
+    return s
+
+
+# ----------------------------------------------------------------------
+# slips and the deviation bound
+# ----------------------------------------------------------------------
+def slip():
+    s = Scenario('slip')
+    s.set_pulses(1000, 28, mode=0, mfp_first=0)
+    common_setup(s)
+    fast = (19120 * 1003, 26273 * 1000)
+    slow = (19120 * 997, 26273 * 1000)
+    lines = [
+        LineConfig(0, 0, *ODU4, amplitude=15, half_period=2345),
+        LineConfig(1, 0, *fast, amplitude=15, half_period=1789),
+        LineConfig(2, 0, *fast),
+        LineConfig(3, 0, *slow),
+        LineConfig(4, 0, *ODU4, amplitude=16, half_period=2345),
+        LineConfig(5, 0, *ODU4),
+        LineConfig(6, 0, *ODU4),
+        LineConfig(7, 0, *ODU4, amplitude=15, half_period=3001),
+    ]
+    fills = [10, 930, 935, 70, 40, 40, 16, 500]
+    for port, line in enumerate(lines):
+        rate = (line.numerator, line.denominator)
+        line.start = start_for_fill(s, 1, fills[port], rate)
+        line.mfas0 = 50
+        line.omfi0 = port
+        s.line(line)
+    s.note.append(('deviation', [0, 1, 7], 16.0, [4], 17.0))
+    # underrun on port 5, overrun on port 6
+    lines[5].shift(s.at(12, 100), -60)
+    lines[6].shift(s.at(12, 300), 70)
+
+    clock = Clock(s.at(4, 200))
+    s.clear_alarms(clock.take(PORTS))
+    for port in range(PORTS):
+        s.read_range(clock.take(), reg(port, STATUS), 16, 11, ('fill', port))
+    clock = Clock(s.at(26, 200))
+    each_port_read(s, clock, ALARM)
+    each_port_read(s, clock, SLIPS)
+    s.finish(s.at(27, 1400))
+    return s
+
+
+# ----------------------------------------------------------------------
+# reframe at one word every cycle
+# ----------------------------------------------------------------------
+def reframe():
+    s = Scenario('reframe', dims=('first_sof', 'latency', 'bad_entry'))
+    s.set_pulses(1000, 20, mode=1, mfp_first=0)
+    common_setup(s, full=True)
+    # four fills a word apart in each group, so one of each four is a multiple of 4
+    for port in range(PORTS):
+        fill = (200 if port < 4 else 700) + port % 4
+        line = LineConfig(port, start_for_fill(s, 1, fill, FULL_RATE), *FULL_RATE,
+                          mfas0=30, omfi0=port)
+        line.cut(9, (500 if port < 4 else 200) + port % 4)
+        s.line(line)
+    clock = Clock(s.at(3, 100))
+    s.clear_alarms(clock.take(PORTS))
+    for port in range(PORTS):
+        s.read_range(clock.take(), reg(port, STATUS), 16, 11, ('fill', port))
+    clock = Clock(s.at(18, 100))
+    each_port_read(s, clock, ALARM)
+    each_port_read(s, clock, STATUS, ports=[0, 5])
+    s.finish(s.at(19, 1100))
+    return s
+
+
+# ----------------------------------------------------------------------
+# loss of frame and multiframe, MSI
+# ----------------------------------------------------------------------
+def lof_lom():
+    s = Scenario('lof_lom', dims=('first_sof', 'latency', 'omfi_predict', 'msi_alarm'))
+    s.set_pulses(1000, 22, mode=0, mfp_first=0)
+    msi = {p: 1 for p in range(7)}
+    msi[7] = 3
+    common_setup(s, maps=[(ALL, MAP_DIRECT)], msi_accept=msi)
+    fills = [300, 320, 340, 360, 380, 400, 420, 440]
+    for port in range(PORTS):
+        psi = MAP_MOVED if port == 6 else MAP_DIRECT
+        s.line(LineConfig(port, start_for_fill(s, 1, fills[port], ODU4), *ODU4,
+                          mfas0=254, omfi0=10 * port, psi_map=psi))
+    for frame in (5, 6, 7):
+        s.lines[0].fault(frame, FAULT_NO_SOF)
+        s.lines[2].fault(frame, FAULT_MFAS)
+        s.lines[4].fault(frame, FAULT_OMFI)
+    for frame in (5, 6):
+        s.lines[1].fault(frame, FAULT_NO_SOF)
+    s.lines[3].fault(5, FAULT_MFAS)
+    s.lines[5].fault(5, FAULT_OMFI)
+
+    clock = Clock(s.at(3, 100))
+    s.clear_alarms(clock.take(PORTS))
+    clock = Clock(s.at(16, 100))
+    each_port_read(s, clock, ALARM)
+    each_port_read(s, clock, STATUS)
+    for port in (6, 7):
+        s.read(clock.take(), reg(port, SLOT_STATE + 5))
+        s.read(clock.take(), reg(port, SLOT_STATE + 6))
+    for trib in (5, 6, 9):
+        s.read(clock.take(), reg(6, TRIB_STATUS + trib))
+    s.read(clock.take(), reg(7, MSI_ACCEPT))
+    s.finish(s.at(17, 1400))
+    return s
+
+
+# ----------------------------------------------------------------------
+# justification control and a map swap, at the lowest and highest fills
+# ----------------------------------------------------------------------
+def jc_swap():
+    s = Scenario('jc_swap')
+    s.set_pulses(1000, 92, mode=1, mfp_first=0, stretch=(2, 24))
+    common_setup(s, maps=[(ALL, MAP_DIRECT)], msi_accept={p: 1 for p in range(PORTS)}, full=True)
+    s.setup_write(FP_WINDOW, (1000 << 16) | 956)
+    # ports 1, 3 and 7 settle by an insert and gain 24 words in the long frame after pulse 2
+    fills = [34, 10, 34, 10, 500, 300, 34, 10]
+    for port in range(PORTS):
+        psi = MAP_MOVED if port == 6 else MAP_DIRECT
+        first = 1 if fills[port] < 24 else 3
+        line = LineConfig(port, start_for_fill(s, first, fills[port], FULL_RATE), *FULL_RATE,
+                          mfas0=0, omfi0=4, psi_map=psi, cm_base=0x1A00 + 0x40 * port)
+        for frame in (10, 11, 84, 86):
+            line.fault(frame, FAULT_CRC)
+        s.line(line)
+    s.standby(s.at(5, 100), ALL, MAP_MOVED, deadline=s.at(5, 100 + 12 * APB_SPAN), base_map=MAP_DIRECT)
+    s.write(s.at(10, 100), SWAP_REQ, 1)
+    clock = Clock(s.at(14, 100))
+    s.clear_alarms(clock.take(PORTS))
+    for port in range(PORTS):
+        s.read_range(clock.take(), reg(port, STATUS), 16, 11, ('fill', port))
+    s.read(clock.take(), reg(6, SLOT_STATE + 5))
+    for trib in (5, 9):
+        s.read(clock.take(), reg(6, TRIB_STATUS + trib))
+    clock = Clock(s.at(86, 100))
+    each_port_read(s, clock, ALARM, ports=[0, 1, 4, 6])
+    for slot in (14, 15, 10, 5, 7, 9):
+        s.read(clock.take(), reg(0, JC_STATE + slot))
+        s.read(clock.take(), reg(1, JC_STATE + slot))
+    for trib in (14, 15, 9):
+        s.read(clock.take(), reg(1, TRIB_STATUS + trib))
+    for trib in (5, 9):
+        s.read(clock.take(), reg(6, TRIB_STATUS + trib))
+    s.read(clock.take(), reg(3, ACTIVE + 5))
+    s.read(clock.take(), reg(3, STANDBY + 5))
+    s.finish(s.at(87, 1100))
+    return s
+
+
+# ----------------------------------------------------------------------
+# port disable and enable in mid-traffic
+# ----------------------------------------------------------------------
+def port_enable():
+    s = Scenario('port_enable', dims=('first_sof', 'latency', 'disable_state'))
+    s.set_pulses(1000, 16, mode=0, mfp_first=0)
+    common_setup(s, maps=[(ALL, MAP_DIRECT)], msi_accept={p: 1 for p in range(PORTS)})
+    fills = [400, 450, 500, 550, 600, 650, 700, 750]
+    for port in range(PORTS):
+        s.line(LineConfig(port, start_for_fill(s, 1, fills[port], ODU4), *ODU4,
+                          mfas0=0, omfi0=port))
+    s.write(s.at(5, 600), PORT_EN, 0xF7)
+    clock = Clock(s.at(6, 100))
+    s.read(clock.take(), reg(3, 0))
+    s.read(clock.take(), reg(3, STATUS))
+    s.write(clock.take(), reg(3, ALARM_MASK), 0x155)
+    s.read(clock.take(), reg(3, ALARM_MASK))
+    s.write(clock.take(), reg(3, MSI_ACCEPT), 2)
+    s.read(clock.take(), reg(3, MSI_ACCEPT))
+    s.read(clock.take(), reg(3, ACTIVE + 1))
+    s.write(s.at(7, 1080), PORT_EN, 0xB7)
+    s.write(s.at(8, 300), PORT_EN, 0xBF)
+    s.write(s.at(10, 200), PORT_EN, 0xFF)
+    clock = Clock(s.at(14, 200))
+    s.read(clock.take(), reg(3, STATUS))
+    s.read(clock.take(), reg(6, STATUS))
+    s.read(clock.take(), PORT_EN)
+    s.finish(s.at(15, 1400))
+    return s
+
+
+# ----------------------------------------------------------------------
+# core reset alone
+# ----------------------------------------------------------------------
+def core_reset():
+    s = Scenario('core_reset')
+    s.set_pulses(1000, 20, mode=0, mfp_first=0)
+    common_setup(s, maps=[(0x01, MAP_TWENTY)])
+    s.setup_write(IRQ_MASK, 0x1FF)
+    fills = [500, 100, 200, 300, 400, 600, 700, 800]
+    for port in range(PORTS):
+        s.line(LineConfig(port, start_for_fill(s, 1, fills[port], ODU4), *ODU4, mfas0=0, omfi0=port))
+    s.core_reset(s.at(4, 500), 40, IRQ_MASK, 0x0AA)
+    clock = Clock(s.at(6, 100))
+    s.read(clock.take(), PORT_EN)
+    s.read(clock.take(), IRQ_MASK)
+    s.read(clock.take(), reg(0, ACTIVE + 3))
+    s.read(clock.take(), reg(0, RATE))
+    s.read(clock.take(), reg(0, ALARM))
+    s.read(clock.take(), SWAP_REQ)
+    s.write(s.at(7, 200), PORT_EN, ALL)
+    s.pending_reset(s.at(10, 500), IRQ_MASK, 0x155, 16)
+    clock = Clock(s.at(11, 100))
+    s.read(clock.take(), IRQ_MASK)
+    s.read(clock.take(), PORT_EN)
+    s.write(s.at(12, 200), PORT_EN, ALL)
+    clock = Clock(s.at(18, 200))
+    s.read(clock.take(), reg(2, STATUS))
+    s.read(clock.take(), SYS_STATUS)
+    s.finish(s.at(19, 1400))
+    return s
+
+
+# ----------------------------------------------------------------------
+# APB reset alone
+# ----------------------------------------------------------------------
+def apb_reset():
+    s = Scenario('apb_reset')
+    s.set_pulses(1000, 12, mode=0, mfp_first=0)
+    common_setup(s)
+    s.setup_write(reg(1, RATE), 47800)
+    fills = [500, 100, 200, 300, 400, 600, 700, 800]
+    for port in range(PORTS):
+        s.line(LineConfig(port, start_for_fill(s, 1, fills[port], ODU4), *ODU4, mfas0=0, omfi0=port))
+    s.apb_reset(s.at(5, 300), 4, reg(2, ALARM_MASK), IRQ_MASK, 0x123)
+    clock = Clock(s.at(7, 100))
+    s.read(clock.take(), IRQ_MASK)
+    s.read(clock.take(), PORT_EN)
+    s.read(clock.take(), reg(1, RATE))
+    s.read(clock.take(), reg(4, STATUS))
+
+    # references out of place: dropped, flagged, and no change to the pulses
+    s.early_reference(s.at(8, 500))
+    s.misplaced_mfp(9)
+    clock = Clock(s.at(9, 300))
+    s.read(clock.take(), SYS_ALARM)
+    s.read(clock.take(), SYS_STATUS)
+    s.read(clock.take(), IRQ_STATUS)
+    s.write(clock.take(), IRQ_MASK, 0x100)
+    s.irq(clock.take(), 1)
+    s.write(clock.take(), IRQ_MASK, 0x0FF)
+    s.irq(clock.take(), 0)
+    s.finish(s.at(11, 1400))
+    return s
+
+
+# ----------------------------------------------------------------------
+# MBIST on every port
+# ----------------------------------------------------------------------
+def mbist():
+    s = Scenario('mbist', dims=('first_sof', 'latency', 'mbist_time'))
+    s.set_pulses(1000, 16, mode=0, mfp_first=0)
+    common_setup(s, ports_enabled=0x3F, maps=[(0x01, MAP_DIRECT)], msi_accept={0: 1})
+    fills = [500, 100, 200, 300, 400, 600, 700, 800]
+    for port in range(PORTS):
+        s.line(LineConfig(port, start_for_fill(s, 1, fills[port], ODU4), *ODU4, mfas0=0, omfi0=port))
+    clock = Clock(s.at(6, 100))
+    s.read(clock.take(), TOP_ID)
+    s.read(clock.take(), reg(0, 0))
+    s.read(clock.take(), reg(0, SLOT_STATE + 2))
+    s.read(clock.take(), MBIST_STATUS)
+    s.write(s.at(7, 200), MBIST_CTRL, 1)
+    s.poll(s.at(7, 420), MBIST_STATUS, 0x00FF, 0xFFFF, 60, deadline=s.at(7, 420 + 3000 + 2 * APB_SPAN))
+    clock = Clock(s.at(10, 600))
+    s.read(clock.take(), reg(0, MBIST))
+    s.read(clock.take(), reg(7, MBIST))
+    s.read(clock.take(), reg(0, SLOT_STATE + 2))
+    s.write(s.at(12, 200), PORT_EN, ALL)
+    s.finish(s.at(15, 1400))
+    return s
+
+
+SCENARIOS = [workload, peak, power, slip, reframe, lof_lom, jc_swap, port_enable,
+             core_reset, apb_reset, mbist]
+
+
+# ----------------------------------------------------------------------
+# case files
+# ----------------------------------------------------------------------
+def case_text(scenario, evaluation):
+    out = ['# %s: written by model/gen_cases.py' % scenario.name]
+    pulses = scenario.pulses
+    out.append('run %d %d' % (scenario.end, scenario.end + 20000))
+    out.append('pulses %d %d %d %d %d %d' % (pulses.first, pulses.count, pulses.mode, pulses.mfp_first,
+                                           pulses.stretch[0], pulses.stretch[1]))
+    for time in scenario.early:
+        out.append('early %d' % time)
+    for index in scenario.extra_mfp:
+        out.append('mfp %d' % index)
+    for line in scenario.lines:
+        if line is None:
+            continue
+        out.append('line %d %d %d %d %d %d %d %d %d %d' % (
+            line.port, line.start, line.numerator, line.denominator, line.amplitude,
+            line.half_period, line.mfas0, line.omfi0, line.psi_map, line.cm_base))
+        for frame in sorted(line.cuts):
+            out.append('cut %d %d %d' % (line.port, frame, line.cuts[frame]))
+        for frame in sorted(line.faults):
+            out.append('fault %d %d %d' % (line.port, frame, line.faults[frame]))
+        for cycle, words in line.shifts:
+            out.append('shift %d %d %d' % (line.port, cycle, words))
+    for record in evaluation.records():
+        out.append('frame ' + ' '.join(str(v) for v in record))
+    setup = [a for a in scenario.actions if a.time is None]
+    for action in setup + scenario.timed():
+        args = list(action.args) + [0] * (5 - len(action.args))
+        if action.kind == READ:
+            kind, address = action.check
+            expect, mask = evaluation.register(address, action.time)
+            args = [address, expect, mask, 0, 0]
+        elif action.kind == RANGE:
+            _, port = action.check
+            low, high = evaluation.fill_range(port, action.time)
+            args = [action.args[0], action.args[1], action.args[2], max(low - 1, 0), high + 1]
+        out.append('act %d %d %d %s' % (
+            action.time if action.time is not None else -1,
+            action.deadline if action.deadline is not None else -1,
+            action.kind, ' '.join(str(a) for a in args[:5])))
+    out.append('end')
+    return '\n'.join(out) + '\n'
+
+
+def check_notes(scenario, evaluation):
+    for note in scenario.note:
+        if note[0] == 'deviation':
+            _, within, bound, beyond, least = note
+            for port in within:
+                value = evaluation.traces[port].deviation()
+                if value > bound:
+                    raise ScenarioError('%s port %d: deviation %.2f over %.1f' % (scenario.name, port, value, bound))
+            for port in beyond:
+                value = evaluation.traces[port].deviation()
+                if not least - 1 < value <= least + 1:
+                    raise ScenarioError('%s port %d: deviation %.2f not one word beyond' % (scenario.name, port, value))
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    folder = os.path.join(root, 'tests', 'cases')
+    os.makedirs(folder, exist_ok=True)
+    names = sys.argv[1:]
+    for build in SCENARIOS:
+        scenario = build()
+        if names and scenario.name not in names:
+            continue
+        evaluation = Evaluation(scenario)
+        check_notes(scenario, evaluation)
+        text = case_text(scenario, evaluation)
+        with open(os.path.join(folder, scenario.name + '.txt'), 'w') as handle:
+            handle.write(text)
+        print('%-12s %6d lines' % (scenario.name, text.count('\n')))
+
+
+if __name__ == '__main__':
+    main()

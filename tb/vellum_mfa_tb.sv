@@ -1,0 +1,983 @@
+// ---------------------------------------------------------------------------
+// vellum_mfa_tb.sv : self-checking testbench of both levels
+// ---------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module vellum_mfa_tb;
+  import mfa_pkg::*;
+  import mfa_tb_pkg::*;
+
+  localparam int MAX_PULSES  = 96;
+  localparam int MAX_ACTIONS = 512;
+  localparam int MAX_SHIFTS  = 4;
+  localparam int MAX_ERRORS  = 30;
+
+  // ---------------------------------------------------------------------------
+  // clocks and resets
+  // ---------------------------------------------------------------------------
+  real  period_ns;
+  logic core_clk;
+  logic pclk;
+  logic core_rst_n;
+  logic presetn;
+
+  initial begin
+    period_ns = 0.8889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #1.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // ---------------------------------------------------------------------------
+  // design under test
+  // ---------------------------------------------------------------------------
+  logic [PORTS*WORD_BITS-1:0]        line_data;
+  logic [PORTS-1:0]                  line_valid;
+  logic [PORTS-1:0]                  line_sof;
+  logic [PORTS*WORD_BITS-1:0]        tdm_data;
+  logic [PORTS-1:0]                  tdm_valid;
+  logic [PORTS-1:0]                  tdm_sof;
+  logic [PORTS*LANES*SLOT_BITS-1:0]  tdm_slot;
+  logic [PORTS*LANES*TRIB_BITS-1:0]  tdm_trib;
+  logic [PORTS*LANES*CLASS_BITS-1:0] tdm_class;
+  logic [PORTS-1:0]                  tdm_jc_valid;
+  logic [PORTS*SLOT_BITS-1:0]        tdm_jc_slot;
+  logic [PORTS*TRIB_BITS-1:0]        tdm_jc_trib;
+  logic [PORTS*CM_BITS-1:0]          tdm_jc_cm;
+  logic [PORTS-1:0]                  tdm_jc_err;
+  logic                              sys_fp;
+  logic                              sys_mfp;
+  logic                              apb_psel;
+  logic                              apb_penable;
+  logic                              apb_pwrite;
+  logic [15:0]                       apb_paddr;
+  logic [31:0]                       apb_pwdata;
+  logic [31:0]                       apb_prdata;
+  logic                              apb_pready;
+  logic                              apb_pslverr;
+  logic                              irq;
+  logic                              test_mode;
+  logic                              scan_en;
+  logic [TOP_SCAN_CHAINS-1:0]        scan_in;
+  logic [TOP_SCAN_CHAINS-1:0]        scan_out;
+
+  vellum_mfa dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .line_data    (line_data),
+    .line_valid   (line_valid),
+    .line_sof     (line_sof),
+    .tdm_data     (tdm_data),
+    .tdm_valid    (tdm_valid),
+    .tdm_sof      (tdm_sof),
+    .tdm_slot     (tdm_slot),
+    .tdm_trib     (tdm_trib),
+    .tdm_class    (tdm_class),
+    .tdm_jc_valid (tdm_jc_valid),
+    .tdm_jc_slot  (tdm_jc_slot),
+    .tdm_jc_trib  (tdm_jc_trib),
+    .tdm_jc_cm    (tdm_jc_cm),
+    .tdm_jc_err   (tdm_jc_err),
+    .sys_fp       (sys_fp),
+    .sys_mfp      (sys_mfp),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .irq          (irq),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // run description
+  // ---------------------------------------------------------------------------
+  string test_name;
+  int    run_end;
+  int    watchdog;
+  int    pulse_first;
+  int    pulse_count;
+  int    pulse_mode;
+  int    mfp_first;
+  int    stretch_index;
+  int    stretch_cycles;
+  int    pulse_cycle [MAX_PULSES];
+  bit    pulse_mfp   [MAX_PULSES];
+  int    early_count;
+  int    early_cycle [8];
+
+  // line stimulus
+  bit     line_on       [PORTS];
+  int     line_start    [PORTS];
+  longint line_num      [PORTS];
+  longint line_den      [PORTS];
+  int     line_amp      [PORTS];
+  int     line_half     [PORTS];
+  line_t  line_cfg      [PORTS];
+  int     shift_count   [PORTS];
+  int     shift_cycle   [PORTS][MAX_SHIFTS];
+  int     shift_words   [PORTS][MAX_SHIFTS];
+  int     cut_length    [int];
+  int     fault_bits    [int];
+
+  // expected frames, one record a port and pulse
+  bit rec_on     [PORTS][MAX_PULSES];
+  int rec_flags  [PORTS][MAX_PULSES];
+  int rec_tok_a  [PORTS][MAX_PULSES];
+  int rec_tok_b  [PORTS][MAX_PULSES];
+  int rec_inv_lo [PORTS][MAX_PULSES];
+  int rec_inv_hi [PORTS][MAX_PULSES];
+  int rec_map    [PORTS][MAX_PULSES];
+  int rec_frac   [PORTS][MAX_PULSES];
+  int rec_full   [PORTS][MAX_PULSES];
+  int rec_jc_chk [PORTS][MAX_PULSES];
+  int rec_jc_slot[PORTS][MAX_PULSES];
+  int rec_jc_trib[PORTS][MAX_PULSES];
+  int rec_jc_cm  [PORTS][MAX_PULSES];
+  int rec_jc_err [PORTS][MAX_PULSES];
+
+  // actions
+  int action_count;
+  int act_time     [MAX_ACTIONS];
+  int act_deadline [MAX_ACTIONS];
+  int act_kind     [MAX_ACTIONS];
+  int act_arg      [MAX_ACTIONS][5];
+
+  // expected tags by word position
+  logic [LANES*SLOT_BITS-1:0]  tag_slot  [FRAME_WORDS];
+  logic [LANES*CLASS_BITS-1:0] tag_class [FRAME_WORDS];
+  logic [LANES*TRIB_BITS-1:0]  tag_trib  [MAPS][FRAME_WORDS];
+
+  // ---------------------------------------------------------------------------
+  // errors
+  // ---------------------------------------------------------------------------
+  int  error_count;
+  int  cycle;
+  int  rel;
+  int  t0;
+  bit  started;
+  bit  ended;
+  bit  case_ok;
+  bit  checking;
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= MAX_ERRORS) $error("[%0d] %s", rel, message);
+    if (error_count == MAX_ERRORS) abort("too many errors, stopping");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // case file
+  // ---------------------------------------------------------------------------
+  function automatic int key_of(input int port, input int frame);
+    return (port << 20) | frame;
+  endfunction
+
+  task automatic abort(input string message);
+    $display("%s", message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic read_case(input string path, output bit ok);
+    int    fd;
+    int    count;
+    string word;
+    string rest;
+    int    v[16];
+    ok = 1'b0;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      abort({"cannot open ", path});
+      return;
+    end
+    count = $fgets(rest, fd);
+    if (count == 0 || rest.substr(0, 0) != "#") begin
+      abort({path, ": no generator line"});
+      return;
+    end
+    forever begin
+      count = $fscanf(fd, "%s", word);
+      if (count != 1) begin
+        abort({path, ": unexpected end"});
+        return;
+      end
+      if (word == "end") break;
+      if (word == "run") begin
+        count = $fscanf(fd, "%d %d", run_end, watchdog);
+      end else if (word == "pulses") begin
+        count = $fscanf(fd, "%d %d %d %d %d %d", pulse_first, pulse_count, pulse_mode, mfp_first,
+                        stretch_index, stretch_cycles);
+      end else if (word == "line") begin
+        count = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d", v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9]);
+        line_on[v[0]]          = 1'b1;
+        line_start[v[0]]       = v[1];
+        line_num[v[0]]         = v[2];
+        line_den[v[0]]         = v[3];
+        line_amp[v[0]]         = v[4];
+        line_half[v[0]]        = v[5];
+        line_cfg[v[0]].port    = v[0];
+        line_cfg[v[0]].mfas0   = v[6];
+        line_cfg[v[0]].omfi0   = v[7];
+        line_cfg[v[0]].psi_map = v[8];
+        line_cfg[v[0]].cm_base = v[9];
+      end else if (word == "early") begin
+        count = $fscanf(fd, "%d", v[0]);
+        early_cycle[early_count] = v[0];
+        early_count++;
+      end else if (word == "mfp") begin
+        count = $fscanf(fd, "%d", v[0]);
+        pulse_mfp[v[0]] = 1'b1;
+      end else if (word == "cut") begin
+        count = $fscanf(fd, "%d %d %d", v[0], v[1], v[2]);
+        cut_length[key_of(v[0], v[1])] = v[2];
+      end else if (word == "fault") begin
+        count = $fscanf(fd, "%d %d %d", v[0], v[1], v[2]);
+        fault_bits[key_of(v[0], v[1])] = v[2];
+      end else if (word == "shift") begin
+        count = $fscanf(fd, "%d %d %d", v[0], v[1], v[2]);
+        shift_cycle[v[0]][shift_count[v[0]]] = v[1];
+        shift_words[v[0]][shift_count[v[0]]] = v[2];
+        shift_count[v[0]]++;
+      end else if (word == "frame") begin
+        count = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d %d %d %d %d %d",
+                        v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9], v[10], v[11], v[12], v[13], v[14]);
+        rec_on[v[0]][v[1]]      = 1'b1;
+        rec_flags[v[0]][v[1]]   = v[2];
+        rec_tok_a[v[0]][v[1]]   = v[3];
+        rec_tok_b[v[0]][v[1]]   = v[4];
+        rec_inv_lo[v[0]][v[1]]  = v[5];
+        rec_inv_hi[v[0]][v[1]]  = v[6];
+        rec_map[v[0]][v[1]]     = v[7];
+        rec_frac[v[0]][v[1]]    = v[8];
+        rec_full[v[0]][v[1]]    = v[9];
+        rec_jc_chk[v[0]][v[1]]  = v[10];
+        rec_jc_slot[v[0]][v[1]] = v[11];
+        rec_jc_trib[v[0]][v[1]] = v[12];
+        rec_jc_cm[v[0]][v[1]]   = v[13];
+        rec_jc_err[v[0]][v[1]]  = v[14];
+      end else if (word == "act") begin
+        count = $fscanf(fd, "%d %d %d %d %d %d %d %d", v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7]);
+        act_time[action_count]     = v[0];
+        act_deadline[action_count] = v[1];
+        act_kind[action_count]     = v[2];
+        for (int i = 0; i < 5; i++) act_arg[action_count][i] = v[3 + i];
+        action_count++;
+      end else begin
+        abort({path, ": unknown record ", word});
+        return;
+      end
+    end
+    $fclose(fd);
+    ok = 1'b1;
+  endtask
+
+  task automatic build_tables();
+    int accumulator;
+    int row;
+    int column;
+    int slot;
+    accumulator = 0;
+    for (int j = 0; j < pulse_count; j++) begin
+      if (j == 0) pulse_cycle[j] = pulse_first;
+      else begin
+        if (pulse_mode == 1) pulse_cycle[j] = pulse_cycle[j - 1] + 956;
+        else begin
+          accumulator += 65;
+          if (accumulator >= 100) begin
+            accumulator -= 100;
+            pulse_cycle[j] = pulse_cycle[j - 1] + 1314;
+          end else begin
+            pulse_cycle[j] = pulse_cycle[j - 1] + 1313;
+          end
+        end
+        if (j - 1 == stretch_index) pulse_cycle[j] += stretch_cycles;
+      end
+    end
+    for (int k = 0; k < FRAME_WORDS; k++) begin
+      row = k / ROW_WORDS;
+      for (int lane = 0; lane < LANES; lane++) begin
+        column = 16 * (k % ROW_WORDS) + lane + 1;
+        if (column <= 16) begin
+          tag_class[k][2*lane +: 2] = 2'd0;
+          tag_slot[k][7*lane +: 7]  = 7'd0;
+          for (int m = 0; m < MAPS; m++) tag_trib[m][k][7*lane +: 7] = 7'h7F;
+        end else if (column <= 3816) begin
+          slot = (3800 * row + column - 17) % 80;
+          tag_class[k][2*lane +: 2] = 2'd1;
+          tag_slot[k][7*lane +: 7]  = 7'(slot);
+          for (int m = 0; m < MAPS; m++) tag_trib[m][k][7*lane +: 7] = entry_trib(map_entry(m, slot));
+        end else begin
+          tag_class[k][2*lane +: 2] = 2'd2;
+          tag_slot[k][7*lane +: 7]  = 7'd0;
+          for (int m = 0; m < MAPS; m++) tag_trib[m][k][7*lane +: 7] = 7'h7F;
+        end
+      end
+    end
+  endtask
+
+  function automatic bit mfp_at(input int index);
+    return pulse_mfp[index] || (mfp_first >= 0 && index >= mfp_first && (index - mfp_first) % 80 == 0);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // line sources
+  // ---------------------------------------------------------------------------
+  int     line_sent   [PORTS];
+  int     line_frame  [PORTS];
+  int     line_word_i [PORTS];
+  int     line_shift  [PORTS];
+  int     line_shifti [PORTS];
+
+  function automatic int frame_length(input int port, input int frame);
+    if (cut_length.exists(key_of(port, frame))) return cut_length[key_of(port, frame)];
+    return FRAME_WORDS;
+  endfunction
+
+  function automatic int faults_of(input int port, input int frame);
+    if (fault_bits.exists(key_of(port, frame))) return fault_bits[key_of(port, frame)];
+    return 0;
+  endfunction
+
+  task automatic drive_line(input int port);
+    longint elapsed;
+    longint target;
+    int     faults;
+    line_valid[port] = 1'b0;
+    line_sof[port]   = 1'b0;
+    line_data[WORD_BITS*port +: WORD_BITS] = '0;
+    if (!line_on[port] || rel < line_start[port]) return;
+    while (line_shifti[port] < shift_count[port] && shift_cycle[port][line_shifti[port]] <= rel) begin
+      line_shift[port] += shift_words[port][line_shifti[port]];
+      line_shifti[port]++;
+    end
+    elapsed = rel - line_start[port];
+    target  = ((elapsed + 1) * line_num[port]) / line_den[port] + line_shift[port];
+    if (line_half[port] > 0 && ((elapsed / line_half[port]) % 2) == 1) target += line_amp[port];
+    if (line_sent[port] < target) begin
+      faults = faults_of(port, line_frame[port]);
+      line_valid[port] = 1'b1;
+      line_sof[port]   = (line_word_i[port] == 0) && !(faults & FAULT_NO_SOF);
+      line_data[WORD_BITS*port +: WORD_BITS] = line_word(line_cfg[port], line_frame[port], line_word_i[port], faults);
+      line_sent[port]++;
+      line_word_i[port]++;
+      if (line_word_i[port] == frame_length(port, line_frame[port])) begin
+        line_frame[port]++;
+        line_word_i[port] = 0;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // east port monitors
+  // ---------------------------------------------------------------------------
+  bit mon_active  [PORTS];
+  int mon_pulse   [PORTS];
+  int mon_word    [PORTS];
+  int mon_next    [PORTS];
+  int mon_token   [PORTS];
+  int mon_invalid [PORTS];
+  bit mon_stopped [PORTS];
+  int frames_read [PORTS];
+  int frames_ins  [PORTS];
+  int words_seen  [PORTS];
+  int out_pulse;
+  int sent_pulse;
+
+  // throughput window
+  bit     measuring;
+  int     measure_from;
+  int     measure_to;
+  int     measure_figure;
+  longint measure_words;
+
+  function automatic bit zero_outputs(input int port);
+    return tdm_sof[port] === 1'b0
+        && tdm_data[WORD_BITS*port +: WORD_BITS] === '0
+        && tdm_slot[LANES*SLOT_BITS*port +: LANES*SLOT_BITS] === '0
+        && tdm_trib[LANES*TRIB_BITS*port +: LANES*TRIB_BITS] === '0
+        && tdm_class[LANES*CLASS_BITS*port +: LANES*CLASS_BITS] === '0
+        && tdm_jc_valid[port] === 1'b0;
+  endfunction
+
+  function automatic bit zero_sideband(input int port);
+    return tdm_jc_slot[SLOT_BITS*port +: SLOT_BITS] === '0
+        && tdm_jc_trib[TRIB_BITS*port +: TRIB_BITS] === '0
+        && tdm_jc_cm[CM_BITS*port +: CM_BITS] === '0
+        && tdm_jc_err[port] === 1'b0;
+  endfunction
+
+  function automatic bit invalid_word(input int port);
+    return tdm_data[WORD_BITS*port +: WORD_BITS] === '0
+        && tdm_class[LANES*CLASS_BITS*port +: LANES*CLASS_BITS] === '1
+        && tdm_slot[LANES*SLOT_BITS*port +: LANES*SLOT_BITS] === '0
+        && tdm_trib[LANES*TRIB_BITS*port +: LANES*TRIB_BITS] === '1;
+  endfunction
+
+  task automatic start_frame(input int port, input int index);
+    if (mon_active[port] && !mon_stopped[port])
+      fail($sformatf("port %0d: frame of pulse %0d still running at pulse %0d", port, mon_pulse[port], index));
+    mon_active[port]  = rec_on[port][index];
+    mon_pulse[port]   = index;
+    mon_word[port]    = 0;
+    mon_next[port]    = pulse_cycle[index] + 10;
+    mon_token[port]   = -2;
+    mon_invalid[port] = FRAME_WORDS;
+    mon_stopped[port] = 1'b0;
+  endtask
+
+  task automatic check_word(input int port);
+    int           index;
+    int           word;
+    int           seen_frame;
+    int           seen_port;
+    logic [127:0] expected;
+    bit           invalid;
+    index = mon_pulse[port];
+    word  = mon_word[port];
+    invalid = invalid_word(port);
+    if (tdm_sof[port] !== (word == 0))
+      fail($sformatf("port %0d pulse %0d word %0d: tdm_sof %b", port, index, word, tdm_sof[port]));
+    if (word == 0) begin
+      if (invalid) begin
+        if (rec_flags[port][index] & MAY_INSERT) mon_token[port] = -1;
+        else if (rec_inv_lo[port][index] == 0) mon_token[port] = rec_tok_a[port][index];
+        else fail($sformatf("port %0d pulse %0d: inserted frame, expected frame %0d", port, index, rec_tok_a[port][index]));
+      end else begin
+        seen_port  = tdm_data[WORD_BITS*port + 127 - 8*7 -: 8];
+        seen_frame = {tdm_data[WORD_BITS*port + 127 - 8*8 -: 8], tdm_data[WORD_BITS*port + 127 - 8*9 -: 8]};
+        if (seen_port != port)
+          fail($sformatf("port %0d pulse %0d: word 0 carries port %0d", port, index, seen_port));
+        if (!(rec_flags[port][index] & ANY_FRAME) && seen_frame != rec_tok_a[port][index] && seen_frame != rec_tok_b[port][index])
+          fail($sformatf("port %0d pulse %0d: frame %0d, expected %0d or %0d%s", port, index, seen_frame,
+                         rec_tok_a[port][index], rec_tok_b[port][index],
+                         (rec_flags[port][index] & MAY_INSERT) ? " or an insert" : ""));
+        mon_token[port] = seen_frame;
+      end
+    end
+    if (mon_token[port] == -1) begin
+      if (!invalid) fail($sformatf("port %0d pulse %0d word %0d: inserted frame carries data", port, index, word));
+      if (word == 0) frames_ins[port]++;
+    end else if (invalid) begin
+      if (mon_invalid[port] == FRAME_WORDS) begin
+        mon_invalid[port] = word;
+        if (word < rec_inv_lo[port][index] || word > rec_inv_hi[port][index])
+          fail($sformatf("port %0d pulse %0d: invalid from word %0d, expected %0d to %0d", port, index, word,
+                         rec_inv_lo[port][index], rec_inv_hi[port][index]));
+      end
+    end else begin
+      if (mon_invalid[port] != FRAME_WORDS)
+        fail($sformatf("port %0d pulse %0d word %0d: valid word after invalid word %0d", port, index, word, mon_invalid[port]));
+      expected = line_word(line_cfg[port], mon_token[port], word, faults_of(port, mon_token[port]));
+      if (tdm_data[WORD_BITS*port +: WORD_BITS] !== expected)
+        fail($sformatf("port %0d pulse %0d word %0d of frame %0d: data %h, expected %h", port, index, word,
+                       mon_token[port], tdm_data[WORD_BITS*port +: WORD_BITS], expected));
+      if (tdm_class[LANES*CLASS_BITS*port +: LANES*CLASS_BITS] !== tag_class[word]
+          || tdm_slot[LANES*SLOT_BITS*port +: LANES*SLOT_BITS] !== tag_slot[word])
+        fail($sformatf("port %0d pulse %0d word %0d: class %h slot %h, expected %h %h", port, index, word,
+                       tdm_class[LANES*CLASS_BITS*port +: LANES*CLASS_BITS], tdm_slot[LANES*SLOT_BITS*port +: LANES*SLOT_BITS],
+                       tag_class[word], tag_slot[word]));
+      if (!(rec_flags[port][index] & NO_TAGS)
+          && tdm_trib[LANES*TRIB_BITS*port +: LANES*TRIB_BITS] !== tag_trib[rec_map[port][index]][word])
+        fail($sformatf("port %0d pulse %0d word %0d: tributaries %h, expected %h (map %0d)", port, index, word,
+                       tdm_trib[LANES*TRIB_BITS*port +: LANES*TRIB_BITS], tag_trib[rec_map[port][index]][word],
+                       rec_map[port][index]));
+      words_seen[port]++;
+    end
+
+    // justification sideband with word 717
+    if (word == JC_WORD && mon_token[port] >= 0) begin
+      if (rec_jc_chk[port][index] == 1) begin
+        if (tdm_jc_valid[port] !== 1'b1
+            || tdm_jc_slot[SLOT_BITS*port +: SLOT_BITS] !== 7'(rec_jc_slot[port][index])
+            || tdm_jc_trib[TRIB_BITS*port +: TRIB_BITS] !== 7'(rec_jc_trib[port][index])
+            || tdm_jc_cm[CM_BITS*port +: CM_BITS] !== 14'(rec_jc_cm[port][index])
+            || tdm_jc_err[port] !== 1'(rec_jc_err[port][index]))
+          fail($sformatf("port %0d pulse %0d: sideband %b slot %0d trib %0d cm %h err %b, expected slot %0d trib %0d cm %h err %0d",
+                         port, index, tdm_jc_valid[port], tdm_jc_slot[SLOT_BITS*port +: SLOT_BITS],
+                         tdm_jc_trib[TRIB_BITS*port +: TRIB_BITS], tdm_jc_cm[CM_BITS*port +: CM_BITS], tdm_jc_err[port],
+                         rec_jc_slot[port][index], rec_jc_trib[port][index], rec_jc_cm[port][index], rec_jc_err[port][index]));
+      end else if (rec_jc_chk[port][index] == 2 && tdm_jc_valid[port] !== 1'b0) begin
+        fail($sformatf("port %0d pulse %0d: sideband without a decoded JC", port, index));
+      end
+    end else if (tdm_jc_valid[port] !== 1'b0) begin
+      fail($sformatf("port %0d pulse %0d word %0d: sideband away from word 717", port, index, word));
+    end
+
+    if (word == FRAME_WORDS - 1 && mon_token[port] >= 0) begin
+      frames_read[port]++;
+      if (mon_invalid[port] == FRAME_WORDS && rec_inv_hi[port][index] < FRAME_WORDS)
+        fail($sformatf("port %0d pulse %0d: frame %0d read whole, expected invalid from word %0d",
+                       port, index, mon_token[port], rec_inv_lo[port][index]));
+    end
+  endtask
+
+  task automatic monitor_port(input int port);
+    int index;
+    bit expected;
+    if (tdm_valid[port] === 1'b0) begin
+      if (!zero_outputs(port)) fail($sformatf("port %0d: outputs not 0 while tdm_valid is 0", port));
+    end
+    if (tdm_jc_valid[port] === 1'b0 && !zero_sideband(port))
+      fail($sformatf("port %0d: sideband not 0 while tdm_jc_valid is 0", port));
+    if (tdm_valid[port] !== 1'b0 && tdm_valid[port] !== 1'b1)
+      fail($sformatf("port %0d: tdm_valid unknown", port));
+
+    index = mon_pulse[port];
+    expected = mon_active[port] && !mon_stopped[port] && rel == mon_next[port];
+    if (expected) begin
+      if (tdm_valid[port] !== 1'b1) begin
+        if ((rec_flags[port][index] & MAY_STOP) || (mon_word[port] == 0 && (rec_flags[port][index] & MAY_ABSENT))) begin
+          mon_stopped[port] = 1'b1;
+        end else begin
+          fail($sformatf("port %0d pulse %0d: word %0d missing", port, index, mon_word[port]));
+          mon_stopped[port] = 1'b1;
+        end
+      end else begin
+        check_word(port);
+        if (measuring && rel >= measure_from && rel < measure_to && !invalid_word(port)) measure_words++;
+        mon_word[port]++;
+        if (mon_word[port] == FRAME_WORDS) mon_active[port] = 1'b0;
+        else mon_next[port] = pulse_cycle[index] + 10
+                              + read_offset(mon_word[port], rec_frac[port][index], rec_full[port][index] != 0);
+      end
+    end else if (tdm_valid[port] === 1'b1) begin
+      fail($sformatf("port %0d: tdm_valid outside the read cadence (pulse %0d, word %0d)", port, index, mon_word[port]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // cycle loop: system pulses, line words and checks
+  // ---------------------------------------------------------------------------
+  always @(negedge core_clk) begin
+    cycle = cycle + 1;
+    if (started) begin
+      rel = cycle - t0;
+      sys_fp  = 1'b0;
+      sys_mfp = 1'b0;
+      if (sent_pulse < pulse_count && rel == pulse_cycle[sent_pulse]) begin
+        sys_fp  = 1'b1;
+        sys_mfp = mfp_at(sent_pulse);
+        sent_pulse++;
+      end
+      for (int i = 0; i < early_count; i++) begin
+        if (rel == early_cycle[i]) sys_fp = 1'b1;
+      end
+      for (int port = 0; port < PORTS; port++) drive_line(port);
+
+      if (out_pulse < pulse_count && rel == pulse_cycle[out_pulse] + 10) begin
+        report_pulse(out_pulse);
+        for (int port = 0; port < PORTS; port++) start_frame(port, out_pulse);
+        out_pulse++;
+      end
+      if (checking) begin
+        for (int port = 0; port < PORTS; port++) monitor_port(port);
+      end
+      if (rel > watchdog) abort($sformatf("watchdog: run did not end by cycle %0d", watchdog));
+    end else if (checking) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (tdm_valid[port] !== 1'b0 || !zero_outputs(port) || !zero_sideband(port))
+          fail($sformatf("port %0d: output before traffic", port));
+      end
+    end
+  end
+
+  task automatic report_pulse(input int index);
+    logic [7:0] seen;
+    logic [7:0] wanted;
+    for (int port = 0; port < PORTS; port++) begin
+      seen[port]   = tdm_sof[port] === 1'b1;
+      wanted[port] = rec_on[port][index];
+    end
+    if (index % 8 == 0 || index < 4 || seen != wanted)
+      $display("[%0d] pulse %0d: tdm_sof at pin cycle + 10 on ports %b, expected %b", rel, index, seen, wanted);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------------------
+  bit apb_abort;
+
+  task automatic apb_transfer(input bit write, input int address, input logic [31:0] data,
+                              output logic [31:0] rdata, output bit error, output bit done);
+    int waits;
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = 16'(address);
+    apb_pwdata  = write ? data : 32'h0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    done  = 1'b0;
+    error = 1'b0;
+    rdata = '0;
+    while (!done && !apb_abort) begin
+      if (apb_pready === 1'b1) begin
+        done  = 1'b1;
+        rdata = apb_prdata;
+        error = apb_pslverr === 1'b1;
+        if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1) fail("apb_pslverr unknown with apb_pready");
+      end else begin
+        if (apb_pready !== 1'b0) fail("apb_pready unknown");
+        waits++;
+        if (waits > 40) begin
+          fail($sformatf("APB %s of 0x%h hangs", write ? "write" : "read", address));
+          break;
+        end
+      end
+      @(negedge pclk);
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+  endtask
+
+  task automatic apb_write(input int address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    apb_transfer(1'b1, address, data, rdata, error, done);
+    if (error) fail($sformatf("write of 0x%h to 0x%h answered with pslverr", data, address));
+  endtask
+
+  task automatic apb_read(input int address, output logic [31:0] rdata);
+    bit error;
+    bit done;
+    apb_transfer(1'b0, address, 32'h0, rdata, error, done);
+    if (error) fail($sformatf("read of 0x%h answered with pslverr", address));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // actions
+  // ---------------------------------------------------------------------------
+  string figure_names [8] = '{"idle_start_ns", "idle_end_ns", "two_ports_start_ns", "two_ports_end_ns",
+                              "full_load_start_ns", "full_load_end_ns", "words_per_cycle", "peak_words_per_cycle"};
+
+  task automatic write_map(input int ports, input int base_map, input int map_id, input bit delta);
+    for (int port = 0; port < PORTS; port++) begin
+      if (!ports[port]) continue;
+      for (int slot = 0; slot < 80; slot++) begin
+        if (delta && map_entry(base_map, slot) == map_entry(map_id, slot)) continue;
+        apb_write('h1000 * (port + 1) + 4 * ('h80 + slot), map_entry(map_id, slot));
+      end
+    end
+  endtask
+
+  task automatic core_reset_first_access(input int length, input int address, input int data);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    int          tries;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    $display("[%0d] core reset for %0d cycles", rel, length);
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    apb_transfer(1'b1, address, data ^ 32'h1FF, rdata, error, done);
+    $display("[%0d] first access after the core reset: pslverr %b", rel, error);
+    if (!error) fail("access in the first cycle after the core reset completed without pslverr");
+    tries = 0;
+    do begin
+      apb_transfer(1'b1, address, data, rdata, error, done);
+      tries++;
+    end while (error && tries < 8);
+    if (error) fail("no access completes after the core reset");
+    apb_read(address, rdata);
+    if (rdata !== 32'(data)) fail($sformatf("after the core reset 0x%h reads 0x%h, expected 0x%h", address, rdata, data));
+    else $display("[%0d] core reset: errored access had no effect, next access took effect", rel);
+  endtask
+
+  task automatic pending_write_reset(input int address, input int data, input int length);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    fork
+      apb_transfer(1'b1, address, data, rdata, error, done);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #2.0;
+        core_rst_n = 1'b0;
+        repeat (length) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    $display("[%0d] write pending across a %0d-cycle core reset: pslverr %b", rel, length, error);
+    if (!error) fail("write pending across the core reset completed without pslverr");
+  endtask
+
+  task automatic apb_reset_cut(input int length, input int cut_address, input int address, input int data);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    fork
+      apb_transfer(1'b1, cut_address, 32'h3FF, rdata, error, done);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        @(negedge pclk);
+        presetn   = 1'b0;
+        apb_abort = 1'b1;
+      end
+    join
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    $display("[%0d] APB reset for %0d pclk cycles", rel, length);
+    repeat (length) begin
+      @(negedge pclk);
+      if (apb_pready !== 1'b0) fail("apb_pready not 0 during the APB reset");
+    end
+    presetn   = 1'b1;
+    apb_abort = 1'b0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = 16'(address);
+    apb_pwdata  = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    done = 1'b0;
+    for (int waits = 0; waits < 40 && !done; waits++) begin
+      if (apb_pready === 1'b1) begin
+        done  = 1'b1;
+        error = apb_pslverr === 1'b1;
+      end
+      @(negedge pclk);
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    if (!done) fail("first transfer after the APB reset hangs");
+    else if (error) fail("first transfer after the APB reset answered with pslverr");
+    else $display("[%0d] first transfer after the APB reset completed", rel);
+  endtask
+
+  task automatic run_action(input int i);
+    logic [31:0] rdata;
+    int          field;
+    int          tries;
+    case (act_kind[i])
+      ACT_WRITE: apb_write(act_arg[i][0], act_arg[i][1]);
+      ACT_READ: begin
+        apb_read(act_arg[i][0], rdata);
+        if ((rdata & act_arg[i][2]) !== (act_arg[i][1] & act_arg[i][2]))
+          fail($sformatf("read 0x%h = 0x%h, expected 0x%h under mask 0x%h", act_arg[i][0], rdata, act_arg[i][1], act_arg[i][2]));
+        else
+          $display("[%0d] read 0x%h = 0x%h, checked bits 0x%h", rel, act_arg[i][0], rdata, act_arg[i][2]);
+      end
+      ACT_MAP:       write_map(act_arg[i][0], 0, act_arg[i][1], 1'b0);
+      ACT_MAP_DELTA: write_map(act_arg[i][0], act_arg[i][1], act_arg[i][2], 1'b1);
+      ACT_CORE_RESET: core_reset_first_access(act_arg[i][0], act_arg[i][1], act_arg[i][2]);
+      ACT_PENDING_RESET: pending_write_reset(act_arg[i][0], act_arg[i][1], act_arg[i][2]);
+      ACT_APB_RESET: apb_reset_cut(act_arg[i][0], act_arg[i][1], act_arg[i][2], act_arg[i][3]);
+      ACT_POLL: begin
+        tries = 0;
+        do begin
+          apb_read(act_arg[i][0], rdata);
+          tries++;
+        end while ((rdata & act_arg[i][2]) !== (act_arg[i][1] & act_arg[i][2]) && tries < act_arg[i][3]);
+        if ((rdata & act_arg[i][2]) !== (act_arg[i][1] & act_arg[i][2]))
+          fail($sformatf("0x%h reads 0x%h after %0d polls, expected 0x%h", act_arg[i][0], rdata, tries, act_arg[i][1]));
+        else
+          $display("[%0d] 0x%h reached 0x%h after %0d polls", rel, act_arg[i][0], rdata, tries);
+      end
+      ACT_FIGURE: $display("FIGURE %s %0.1f", figure_names[act_arg[i][0]], $realtime);
+      ACT_MEASURE: begin
+        measure_from   = pulse_cycle[act_arg[i][0]] + 10;
+        measure_to     = pulse_cycle[act_arg[i][1]] + 10;
+        measure_figure = act_arg[i][2];
+        measuring      = 1'b1;
+      end
+      ACT_RANGE: begin
+        apb_read(act_arg[i][0], rdata);
+        field = int'((rdata >> act_arg[i][1]) & ((32'h1 << act_arg[i][2]) - 1));
+        if (field < act_arg[i][3] || field > act_arg[i][4])
+          fail($sformatf("read 0x%h: field %0d, expected %0d to %0d", act_arg[i][0], field, act_arg[i][3], act_arg[i][4]));
+        else
+          $display("[%0d] read 0x%h: fill %0d (%0d mod 4), expected %0d to %0d", rel, act_arg[i][0], field, field % 4,
+                   act_arg[i][3], act_arg[i][4]);
+      end
+      ACT_IRQ: begin
+        if (irq !== 1'(act_arg[i][0])) fail($sformatf("irq %b, expected %0d", irq, act_arg[i][0]));
+        else $display("[%0d] irq %b", rel, irq);
+      end
+      default: fail($sformatf("unknown action %0d", act_kind[i]));
+    endcase
+  endtask
+
+  task automatic finish_run();
+    real ratio;
+    for (int port = 0; port < PORTS; port++)
+      $display("port %0d: %0d frames read, %0d inserted, %0d words checked", port, frames_read[port],
+               frames_ins[port], words_seen[port]);
+    if (measuring) begin
+      ratio = real'(measure_words) / (real'(PORTS) * real'(measure_to - measure_from));
+      $display("FIGURE %s %0.6f", figure_names[measure_figure], ratio);
+    end
+    $display("FIGURE cycles %0d", rel);
+    if (error_count != 0) begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // main sequence
+  // ---------------------------------------------------------------------------
+  initial begin
+    cycle       = 0;
+    rel         = -1;
+    t0          = 0;
+    started     = 1'b0;
+    checking    = 1'b0;
+    error_count = 0;
+    action_count = 0;
+    run_end     = 0;
+    watchdog    = 0;
+    pulse_first = 0;
+    pulse_count = 0;
+    pulse_mode  = 0;
+    mfp_first   = -1;
+    stretch_index  = 0;
+    stretch_cycles = 0;
+    sent_pulse  = 0;
+    out_pulse   = 0;
+    measuring   = 1'b0;
+    measure_from = 0;
+    measure_to   = 0;
+    measure_figure = 0;
+    measure_words  = 0;
+    apb_abort   = 1'b0;
+    early_count = 0;
+    for (int i = 0; i < 8; i++) early_cycle[i] = 0;
+    for (int j = 0; j < MAX_PULSES; j++) pulse_mfp[j] = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      line_on[port]     = 1'b0;
+      line_start[port]  = 0;
+      line_num[port]    = 1;
+      line_den[port]    = 1;
+      line_amp[port]    = 0;
+      line_half[port]   = 0;
+      line_cfg[port]    = '{port, 0, 0, 0, 0};
+      shift_count[port] = 0;
+      line_sent[port]   = 0;
+      line_frame[port]  = 0;
+      line_word_i[port] = 0;
+      line_shift[port]  = 0;
+      line_shifti[port] = 0;
+      mon_active[port]  = 1'b0;
+      mon_pulse[port]   = 0;
+      mon_word[port]    = 0;
+      mon_next[port]    = 0;
+      mon_token[port]   = -2;
+      mon_invalid[port] = FRAME_WORDS;
+      mon_stopped[port] = 1'b0;
+      frames_read[port] = 0;
+      frames_ins[port]  = 0;
+      words_seen[port]  = 0;
+      for (int j = 0; j < MAX_PULSES; j++) begin
+        rec_on[port][j]    = 1'b0;
+        rec_flags[port][j] = 0;
+        rec_tok_a[port][j] = -1;
+        rec_tok_b[port][j] = -1;
+        rec_inv_lo[port][j] = FRAME_WORDS;
+        rec_inv_hi[port][j] = FRAME_WORDS;
+        rec_map[port][j]   = 0;
+        rec_frac[port][j]  = 47704;
+        rec_full[port][j]  = 0;
+        rec_jc_chk[port][j] = 0;
+        rec_jc_slot[port][j] = 0;
+        rec_jc_trib[port][j] = 0;
+        rec_jc_cm[port][j]   = 0;
+        rec_jc_err[port][j]  = 0;
+      end
+    end
+    core_rst_n  = 1'b0;
+    presetn     = 1'b0;
+    sys_fp      = 1'b0;
+    sys_mfp     = 1'b0;
+    line_data   = '0;
+    line_valid  = '0;
+    line_sof    = '0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+    apb_paddr   = '0;
+    apb_pwdata  = '0;
+    test_mode   = 1'b0;
+    scan_en     = 1'b0;
+    scan_in     = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    read_case({"tests/cases/", test_name, ".txt"}, case_ok);
+    if (!case_ok) begin
+      @(negedge core_clk);
+    end
+    build_tables();
+    $display("run %s: %0d pulses, %0d actions, core clock %0.4f ns", test_name, pulse_count, action_count, period_ns);
+
+    // reset both domains
+    repeat (40) @(negedge core_clk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (20) @(negedge core_clk);
+    checking = 1'b1;
+    repeat (200) @(negedge core_clk);
+
+    // configuration before traffic
+    fork
+      begin
+        #(200000.0);
+        abort("watchdog: configuration did not finish");
+      end
+      begin
+        for (int i = 0; i < action_count; i++) begin
+          if (act_time[i] < 0) run_action(i);
+        end
+      end
+    join_any
+    disable fork;
+
+    @(negedge core_clk);
+    t0 = cycle + 1;
+    rel = -1;
+    started = 1'b1;
+    $display("configuration done at %0.1f ns; traffic starts", $realtime);
+
+    ended = 1'b0;
+    for (int i = 0; i < action_count && !ended; i++) begin
+      if (act_time[i] < 0) continue;
+      while (rel < act_time[i]) @(negedge core_clk);
+      if (act_kind[i] == ACT_END) begin
+        ended = 1'b1;
+      end else begin
+        run_action(i);
+        if (act_deadline[i] >= 0 && rel > act_deadline[i])
+          fail($sformatf("action %0d (kind %0d) ended at %0d, after its deadline %0d", i, act_kind[i], rel, act_deadline[i]));
+      end
+    end
+    if (!ended) fail("case file has no end action");
+    finish_run();
+  end
+
+endmodule
