@@ -89,8 +89,10 @@ module apb_slave
       pslverr    <= 1'b0;
     end else begin
       case (state)
+        // A transfer whose setup phase fell in the synchronized reset is
+        // first seen in its access phase, so either phase starts one.
         IDLE: begin
-          if (psel && !penable) begin
+          if (psel) begin
             state <= REQUEST;
           end
         end
@@ -124,10 +126,10 @@ module apb_slave
   // ---------------------------------------------------------------------------
   // Request hold registers
   // ---------------------------------------------------------------------------
-  // Loaded in the setup phase, one pclk before the request rises, and held
-  // until the next setup phase. They have no reset on purpose: an APB reset
+  // Loaded in the first phase seen, one pclk before the request rises, and
+  // held until the next transfer. They have no reset on purpose: an APB reset
   // must not change them while the core side may be taking them.
-  assign hold_load = (state == IDLE) && psel && !penable;
+  assign hold_load = (state == IDLE) && psel;
 
   clock_gate u_hold_gate (
     .clk         (pclk),
