@@ -168,8 +168,8 @@ cleared after three frames in a row in which it is not, or when frame lock is
 cleared. Loss of MFAS lock sets alarm ``LOM``.
 
 OMFI is read from word 717 and locked in the same way, modulo 80. While OMFI
-lock is set, the tracker predicts each frame's OMFI at word 0 as the last OMFI
-plus 1, modulo 80. The captured OMFI is checked against the prediction. A
+lock is set, the tracker predicts each frame's OMFI at word 0 as the last captured
+OMFI plus 1, modulo 80. The captured OMFI is checked against the prediction. A
 mismatch sets alarm ``OMFI_MISMATCH`` and counts toward the loss of OMFI lock.
 Loss of OMFI lock sets alarm ``LOMFI``. A captured OMFI of 80 or more is never
 in sequence. ``LOM`` and ``LOMFI`` are set on the fall of their lock.
@@ -279,7 +279,7 @@ word 0, word 0 included, from 0 to 1,024. When ``sys_fp`` is at the partition
 port in cycle ``n``, a line word counts as written if it was at the west port
 in cycle ``n - 3`` or earlier, and an entry exists if its ``line_sof`` was at
 the west port in cycle ``n - 2`` or earlier. STATUS gives this fill, or 0 when
-there is no entry.
+there is no entry. On a delete it gives the fill of the dropped entry.
 
 ==========================  =========================================================
 Fill at the pulse           Action
@@ -403,7 +403,8 @@ A read during MBIST returns 0.
 disabled the port gate stops the clock of its data path (line side, frame
 buffer, read pipeline, slot tagger, east port registers), ``tdm_valid`` is 0
 and line input is discarded. The configuration interface, maps, alarms and
-MBIST keep running.
+MBIST keep running, and the slot checker's and overhead decoder's state is
+kept.
 
 When ``port_en`` falls, the data path is held in reset for 8 cycles with its
 clock running, so every ``tdm_*`` output becomes 0, and then the clock stops.

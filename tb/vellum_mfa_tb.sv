@@ -703,21 +703,53 @@ module vellum_mfa_tb;
     else $display("[%0d] core reset: errored access had no effect, next access took effect", rel);
   endtask
 
+  // Side processes for the reset cases, started by events rather than by fork
+  // inside a task, which the sign-off build of Verilator does not compile.
+  bit   configuring;
+  event side_core_reset;
+  event side_apb_reset;
+  int   side_core_reset_length;
+  bit   side_core_reset_done;
+
+  initial begin
+    forever begin
+      @(side_core_reset);
+      @(posedge pclk);
+      @(posedge pclk);
+      #2.0;
+      core_rst_n = 1'b0;
+      repeat (side_core_reset_length) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      side_core_reset_done = 1'b1;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(side_apb_reset);
+      @(posedge pclk);
+      @(posedge pclk);
+      @(negedge pclk);
+      presetn   = 1'b0;
+      apb_abort = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (configuring);
+    #(200000.0);
+    if (configuring) abort("watchdog: configuration did not finish");
+  end
+
   task automatic pending_write_reset(input int address, input int data, input int length);
     logic [31:0] rdata;
     bit          error;
     bit          done;
-    fork
-      apb_transfer(1'b1, address, data, rdata, error, done);
-      begin
-        @(posedge pclk);
-        @(posedge pclk);
-        #2.0;
-        core_rst_n = 1'b0;
-        repeat (length) @(negedge core_clk);
-        core_rst_n = 1'b1;
-      end
-    join
+    side_core_reset_length = length;
+    side_core_reset_done   = 1'b0;
+    -> side_core_reset;
+    apb_transfer(1'b1, address, data, rdata, error, done);
+    wait (side_core_reset_done);
     $display("[%0d] write pending across a %0d-cycle core reset: pslverr %b", rel, length, error);
     if (!error) fail("write pending across the core reset completed without pslverr");
   endtask
@@ -726,16 +758,8 @@ module vellum_mfa_tb;
     logic [31:0] rdata;
     bit          error;
     bit          done;
-    fork
-      apb_transfer(1'b1, cut_address, 32'h3FF, rdata, error, done);
-      begin
-        @(posedge pclk);
-        @(posedge pclk);
-        @(negedge pclk);
-        presetn   = 1'b0;
-        apb_abort = 1'b1;
-      end
-    join
+    -> side_apb_reset;
+    apb_transfer(1'b1, cut_address, 32'h3FF, rdata, error, done);
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
     $display("[%0d] APB reset for %0d pclk cycles", rel, length);
@@ -945,18 +969,11 @@ module vellum_mfa_tb;
     repeat (200) @(negedge core_clk);
 
     // configuration before traffic
-    fork
-      begin
-        #(200000.0);
-        abort("watchdog: configuration did not finish");
-      end
-      begin
-        for (int i = 0; i < action_count; i++) begin
-          if (act_time[i] < 0) run_action(i);
-        end
-      end
-    join_any
-    disable fork;
+    configuring = 1'b1;
+    for (int i = 0; i < action_count; i++) begin
+      if (act_time[i] < 0) run_action(i);
+    end
+    configuring = 1'b0;
 
     @(negedge core_clk);
     t0 = cycle + 1;
