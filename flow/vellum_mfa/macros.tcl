@@ -1,0 +1,121 @@
+# ---------------------------------------------------------------------------
+# macros.tcl : partition column and feed channels of the top
+# ---------------------------------------------------------------------------
+# Port 0 sits on the south strip and port 7 at the top of the column. Every
+# partition is placed R0, so its north pins face its own channel and its
+# west and east pins face the die edges. Mirrored rows would turn the north
+# pins of every second partition to the south, away from its feed channel.
+
+source $::env(FLOW_COMMON)/floorplan_util.tcl
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set site  [[lindex [$block getRows] 0] getSite]
+set site_width [dbu_to_um [$site getWidth]]
+set row_height [dbu_to_um [$site getHeight]]
+
+proc snap_up {value step} {
+  expr {ceil(round($value / $step * 1e6) / 1e6) * $step}
+}
+
+set side    [snap_up $::env(TOP_SIDE_CHANNEL) $site_width]
+set channel [snap_up $::env(TOP_CHANNEL) $row_height]
+set strip   [snap_up $::env(TOP_STRIP_HEIGHT) $row_height]
+
+# ---------------------------------------------------------------------------
+# Partitions
+# ---------------------------------------------------------------------------
+set ports [insts_of_master mfa_port {g_port\\?\[(\d+)\\?\]\.u_port$}]
+if {[llength $ports] != $::env(TOP_PORTS)} {
+  utl::error FLW 940 "expected $::env(TOP_PORTS) partitions, found [llength $ports]"
+}
+set master [[lindex $ports 0] getMaster]
+set width  [dbu_to_um [$master getWidth]]
+set height [dbu_to_um [$master getHeight]]
+set pitch  [expr {[snap_up $height $row_height] + $channel}]
+
+set x [expr {[dbu_to_um [$core xMin]] + $side}]
+set y [expr {[dbu_to_um [$core yMin]] + $strip}]
+foreach inst $ports {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  $inst setPlacementStatus LOCKED
+  puts [format "floorplan: %-20s R0 at (%.3f, %.3f)" [$inst getName] $x $y]
+  set y [expr {$y + $pitch}]
+}
+
+set top_gap [expr {[dbu_to_um [$core yMax]] - ($y - $channel)}]
+puts [format "floorplan: side channels %.3f um, channels %.3f um, strip %.3f um, top channel %.3f um" \
+  $side $channel $strip $top_gap]
+if {abs($top_gap - $channel) > 0.001} {
+  utl::error FLW 941 "the core does not match the partition column; rerun outline.py"
+}
+
+# ---------------------------------------------------------------------------
+# Feed registers
+# ---------------------------------------------------------------------------
+# Each partition's feed stage is confined to the channel on its north side,
+# over the span of the partition's north pins. The regions are inclusive, so
+# distribution and clock buffers may share the channel.
+set halo [um_to_dbu $::env(MACRO_HALO)]
+set least_width [um_to_dbu $::env(TOP_FEED_WIDTH)]
+
+set north_lx [$master getWidth]
+set north_ux 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box yMax] < [$master getHeight]} continue
+      set north_lx [expr {min($north_lx, [$box xMin])}]
+      set north_ux [expr {max($north_ux, [$box xMax])}]
+    }
+  }
+}
+if {$north_ux <= $north_lx} {
+  utl::error FLW 943 "mfa_port has no pins on its north edge"
+}
+set margin [expr {max(0, ($least_width - ($north_ux - $north_lx)) / 2)}]
+set north_lx [expr {max(0, $north_lx - $margin)}]
+set north_ux [expr {min([$master getWidth], $north_ux + $margin)}]
+
+set feeds [dict create]
+set strip_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_feed\.} [$inst getName] -> port]} {
+    dict lappend feeds $port $inst
+  } elseif {![string match _* [$inst getName]]} {
+    lappend strip_cells $inst
+  }
+}
+
+proc confine {name cells x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells { $group addInst $cell }
+  puts [format "floorplan: %-8s %5d cells in (%.3f %.3f) - (%.3f %.3f)" $name [llength $cells] \
+    [dbu_to_um $x1] [dbu_to_um $y1] [dbu_to_um $x2] [dbu_to_um $y2]]
+}
+
+foreach inst $ports {
+  regexp {\[(\d+)\\?\]} [$inst getName] -> port
+  if {![dict exists $feeds $port]} {
+    utl::error FLW 942 "no feed cells found for partition $port"
+  }
+  set box [$inst getBBox]
+  confine "feed_$port" [dict get $feeds $port] \
+    [expr {[$box xMin] + $north_lx}] [expr {[$box yMax] + $halo}] \
+    [expr {[$box xMin] + $north_ux}] [expr {[$box yMax] + [um_to_dbu $channel] - $halo}]
+}
+
+# ---------------------------------------------------------------------------
+# Top logic
+# ---------------------------------------------------------------------------
+# Registers and other named cells of the top's own units stay in the south
+# strip. Gates that synthesis named anew carry no unit in their name and
+# follow their registers, so the feeds keep their own gates in the channels.
+set first [[lindex $ports 0] getBBox]
+confine strip $strip_cells [$core xMin] [$core yMin] [$core xMax] [expr {[$first yMin] - $halo}]

@@ -1,0 +1,135 @@
+# ---------------------------------------------------------------------------
+# vellum_mfa.mk : synthesis, placement and checks of the top level
+# ---------------------------------------------------------------------------
+
+FLOW_TOP       := flow/vellum_mfa
+VELLUM_BUILD   := build/vellum_mfa
+VELLUM_SDC     := constraints/vellum_mfa.sdc
+VELLUM_NETLIST := $(VELLUM_BUILD)/synth/vellum_mfa.v
+VELLUM_DEF     := $(VELLUM_BUILD)/place/vellum_mfa.def
+VELLUM_PLACED  := $(VELLUM_BUILD)/place/vellum_mfa.v
+VELLUM_IMAGE   := doc/img/vellum_mfa_place.png
+VELLUM_SOURCES := signoff/vellum_mfa.sources.toml
+VELLUM_THREADS ?= 4
+
+# The partition's own files stay in the list: its Liberty cell takes the
+# place of its RTL in synthesis.
+VELLUM_RTL     ?= $(shell $(PYTHON) $(FLOW_COMMON)/rtl_files.py --top vellum_mfa $(wildcard rtl/*.sv))
+
+# partition views, written by the partition's flow
+MFA_PORT_VIEWS ?= build/mfa_port/views
+MFA_PORT_LEF   ?= $(MFA_PORT_VIEWS)/mfa_port.lef
+MFA_PORT_LIB   ?= $(MFA_PORT_VIEWS)/mfa_port.lib
+
+# The reset synchronizers are the only registers with an asynchronous clear,
+# so the top frees the kit's one flop that has it.
+VELLUM_DONT_USE := $(filter-out DFFASRHQN*,$(KIT_DONT_USE))
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# The partition is a macro here: its Liberty view stands where the SRAM
+# views stand in the partition's own synthesis.
+.PHONY: synth-vellum_mfa
+synth-vellum_mfa: $(VELLUM_NETLIST)
+
+$(VELLUM_BUILD)/synth/inputs.sha: FORCE
+	@STAMP_VALUES='$(KIT_VT) $(VELLUM_DONT_USE) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT)' \
+	  $(FLOW_COMMON)/stamp.sh $@ $(VELLUM_RTL) $(VELLUM_SDC) $(MFA_PORT_LIB) $(TOOLS_DIR)/synth.tcl \
+	  $(TOOLS_DIR)/tools.mk $(FLOW_COMMON)/asap7.mk
+
+$(VELLUM_NETLIST): KIT_SRAM_LIBS := $(MFA_PORT_LIB)
+$(VELLUM_NETLIST): KIT_DONT_USE := $(VELLUM_DONT_USE)
+$(VELLUM_NETLIST): TOOL_THREADS := $(VELLUM_THREADS)
+$(VELLUM_NETLIST): $(VELLUM_BUILD)/synth/inputs.sha
+	$(call synthesize,vellum_mfa,$(VELLUM_RTL),$(VELLUM_SDC),$(VELLUM_BUILD)/synth,$@.tmp)
+	mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
+# Floorplan and placement
+# ---------------------------------------------------------------------------
+VELLUM_ORFS    := $(abspath $(VELLUM_BUILD)/orfs)
+VELLUM_RESULTS := $(VELLUM_ORFS)/results/asap7/vellum_mfa/base
+VELLUM_LIBS     = $(KIT_SS_LIBS) $(MFA_PORT_LIB)
+
+VELLUM_FLOW_FILES := $(wildcard $(FLOW_TOP)/*.tcl) $(FLOW_TOP)/config.mk $(FLOW_TOP)/outline.py \
+                     $(addprefix $(FLOW_COMMON)/,floorplan_util.tcl pin_util.tcl tapcell.tcl \
+                       stage_report.tcl asap7.mk) \
+                     $(TOOLS_DIR)/tools.mk
+
+# The die follows from the partition's LEF in config.mk. The netlist and SDC
+# are handed over as the flow's own synthesis results, marked old so that
+# the flow never synthesizes.
+VELLUM_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_TOP)/config.mk) \
+  WORK_HOME=$(VELLUM_ORFS) FLOW_VARIANT=base \
+  OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(VELLUM_THREADS) \
+  FLOW_COMMON=$(abspath $(FLOW_COMMON)) FLOW_TOP=$(abspath $(FLOW_TOP)) \
+  VELLUM_SDC=$(abspath $(VELLUM_SDC)) VELLUM_NETLIST=$(abspath $(VELLUM_NETLIST)) \
+  MFA_PORT_LEF=$(abspath $(MFA_PORT_LEF)) MFA_PORT_LIB=$(abspath $(MFA_PORT_LIB)) \
+  DONT_USE_CELLS='$(VELLUM_DONT_USE)' \
+  -o $(VELLUM_RESULTS)/1_2_yosys.v -o $(VELLUM_RESULTS)/1_2_yosys.sdc
+
+.PHONY: place-vellum_mfa
+place-vellum_mfa: $(VELLUM_DEF)
+
+$(VELLUM_BUILD)/place/inputs.sha: $(VELLUM_NETLIST) FORCE
+	@STAMP_VALUES='$(VELLUM_DONT_USE) $(VELLUM_THREADS)' \
+	  $(FLOW_COMMON)/stamp.sh $@ $(VELLUM_NETLIST) $(VELLUM_SDC) $(MFA_PORT_LEF) $(MFA_PORT_LIB) \
+	  $(VELLUM_FLOW_FILES)
+
+# Every stage is redone from the netlist when any input changes.
+$(VELLUM_DEF): $(VELLUM_BUILD)/place/inputs.sha
+	rm -rf $(VELLUM_ORFS) $(VELLUM_BUILD)/place/reports $(VELLUM_BUILD)/place/report.log
+	mkdir -p $(VELLUM_RESULTS) $(VELLUM_BUILD)/place/reports
+	cp $(VELLUM_NETLIST) $(VELLUM_RESULTS)/1_2_yosys.v
+	cp $(VELLUM_SDC) $(VELLUM_RESULTS)/1_2_yosys.sdc
+	$(VELLUM_LAYOUT) place > $(VELLUM_BUILD)/place/layout.log 2>&1 \
+	  || { tail -30 $(VELLUM_BUILD)/place/layout.log; exit 1; }
+	for stage in 3_3_place_gp 3_4_place_resized 3_5_place_dp; do \
+	  env RESULTS_DIR=$(VELLUM_RESULTS) STAGE=$$stage SDC_FILE=$(abspath $(VELLUM_SDC)) \
+	  LIB_FILES='$(VELLUM_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(VELLUM_BUILD)/place/reports \
+	  $$( [ $$stage != 3_5_place_dp ] || echo DEF_OUT=$@.tmp NETLIST_OUT=$(VELLUM_PLACED) ) \
+	  $(ROUTER_EXE) -no_splash -threads $(VELLUM_THREADS) -exit $(FLOW_COMMON)/stage_report.tcl \
+	  >> $(VELLUM_BUILD)/place/report.log 2>&1 || { tail -30 $(VELLUM_BUILD)/place/report.log; exit 1; }; \
+	done
+	RESULTS_DIR=$(VELLUM_RESULTS) STAGE=3_5_place_dp FLOW_COMMON=$(FLOW_COMMON) \
+	  $(ROUTER_EXE) -no_splash -exit $(FLOW_TOP)/place_report.tcl > $(VELLUM_BUILD)/place/floorplan.log 2>&1 \
+	  || { tail -20 $(VELLUM_BUILD)/place/floorplan.log; exit 1; }
+	grep '^place:' $(VELLUM_BUILD)/place/floorplan.log | tee $(VELLUM_BUILD)/place/reports/floorplan.txt
+	cat $(VELLUM_BUILD)/place/reports/timing_summary.txt
+	mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+.PHONY: check-vellum_mfa
+check-vellum_mfa: $(VELLUM_DEF)
+	RESULTS_DIR=$(VELLUM_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LIB_FILES='$(VELLUM_LIBS)' SDC_FILE=$(abspath $(VELLUM_SDC)) \
+	  STAGE=3_5_place_dp REPORTS=$(VELLUM_BUILD)/place/reports \
+	  $(ROUTER_EXE) -no_splash -threads $(VELLUM_THREADS) -exit $(FLOW_COMMON)/flow_checks.tcl \
+	  > $(VELLUM_BUILD)/place/checks.log 2>&1; \
+	  status=$$?; grep '^check:' $(VELLUM_BUILD)/place/checks.log; \
+	  if [ $$status -ne 0 ]; then tail -20 $(VELLUM_BUILD)/place/checks.log; exit 1; fi
+
+.PHONY: early-vellum_mfa
+early-vellum_mfa: $(VELLUM_DEF)
+	signoff run signoff/vellum_mfa.toml --early $(VELLUM_DEF)
+
+# ---------------------------------------------------------------------------
+# Picture and bump feed points
+# ---------------------------------------------------------------------------
+.PHONY: image-vellum_mfa
+image-vellum_mfa: $(VELLUM_DEF)
+	mkdir -p $(dir $(VELLUM_IMAGE))
+	QT_QPA_PLATFORM=offscreen VELLUM_DEF=$(VELLUM_DEF) IMAGE_FILE=$(VELLUM_IMAGE) IMAGE_WIDTH=300 \
+	  IMAGE_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MFA_PORT_LEF)' \
+	  openroad -no_splash -exit $(FLOW_TOP)/image.tcl > $(VELLUM_BUILD)/place/image.log 2>&1 \
+	  || { tail -20 $(VELLUM_BUILD)/place/image.log; exit 1; }
+
+# The feed points follow the M9 straps of the placed grid. The file is
+# committed, so it is remade only on request.
+.PHONY: sources-vellum_mfa
+sources-vellum_mfa: $(VELLUM_DEF)
+	$(PYTHON) $(FLOW_TOP)/bumps.py --def $(VELLUM_DEF) -o $(VELLUM_SOURCES)
