@@ -25,16 +25,18 @@ include $(FLOW_PORT)/mfa_port.mk
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-CI_LEVELS := mfa_port $(if $(VELLUM_DEF),vellum_mfa)
+CI_CORES ?= 12
 
-.PHONY: ci ci-flow ci-bench
-ci: ci-bench ci-flow eqcheck-mfa_port $(foreach level,$(CI_LEVELS),early-$(level)) test-scripts
+.PHONY: ci ci-signoff ci-flow
+ci: ci-signoff ci-flow equivalence-mfa_port early-mfa_port test-scripts
 
 ci-flow: check-mfa_port
 
-ci-bench:
-	for level in $(CI_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
+# Each level gets its own output folder, since a run empties its folder.
+ci-signoff:
+	for level in mfa_port vellum_mfa; do \
+	  signoff run signoff/$$level.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ci-$$level || exit 1; \
 	done
 
 .PHONY: test-scripts
