@@ -39,6 +39,10 @@ ci-signoff:
 	    --out build/signoff/ci-$$level || exit 1; \
 	done
 
+.PHONY: model
+model:
+	$(PYTHON) model/gen_cases.py
+
 .PHONY: test-scripts
 test-scripts:
 	$(PYTHON) tests/test_check_floorplan.py
