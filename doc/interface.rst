@@ -523,9 +523,9 @@ Address     Name          Access  Reset      Fields
 ==========  ============  ======  =========  ================================================
 
 ``irq`` is 1 while any bit of IRQ_STATUS AND IRQ_MASK is 1. It follows a
-partition's ``alm_summary`` 3 cycles later and a SYS_ALARM bit 1 cycle later.
-PORT_EN and MBIST_CTRL reach the partitions 2 cycles after the write, and a
-partition's MBIST result reaches MBIST_STATUS 2 cycles after it changes.
+partition's ``alm_summary`` 4 cycles later and a SYS_ALARM bit 1 cycle later.
+PORT_EN and MBIST_CTRL reach the partitions 3 cycles after the write, and a
+partition's MBIST result reaches MBIST_STATUS 3 cycles after it changes.
 ``apb_paddr[1:0]`` is ignored. Unmapped top addresses, including
 ``apb_paddr[15:12]`` of 9 to 15, read 0 and ignore writes, without an error.
 Writes to read-only registers are ignored, and MBIST_CTRL reads 0.
@@ -559,8 +559,9 @@ that starts before the APB side has seen the end of that reset, completes with
 the APB side must acknowledge before the flag clears, and after reset the core
 side takes no request until it has seen the request line low. A write that is
 answered with an error therefore never takes effect. The core domain enters
-reset 2 cycles after its synchronizer asserts, and leaves it at the fourth
-rising edge of ``core_clk`` after ``core_rst_n`` rises. A transfer is judged at
+reset 2 cycles after its synchronizer asserts. The top logic leaves it at the
+fourth rising edge of ``core_clk`` after ``core_rst_n`` rises, and every
+partition leaves it two cycles later, all eight in the same cycle. A transfer is judged at
 the first edge of its access phase. One whose setup phase begins at the sixth
 rising edge of ``pclk`` after ``core_rst_n`` rises, or later, completes
 normally. A transfer that the core side had finished before the reset may still

@@ -96,18 +96,21 @@ module apb_slave
             state <= REQUEST;
           end
         end
+        // pready rises only in an access phase
         REQUEST: begin
           if (core_down) begin
-            pready  <= 1'b1;
-            pslverr <= 1'b1;
-            state   <= RESPOND;
+            if (penable) begin
+              pready  <= 1'b1;
+              pslverr <= 1'b1;
+              state   <= RESPOND;
+            end
           end else if (!ack_sync) begin
             bridge_req <= 1'b1;
             state      <= WAIT;
           end
         end
         WAIT: begin
-          if (flag_sync || ack_sync) begin
+          if ((flag_sync || ack_sync) && penable) begin
             bridge_req <= 1'b0;
             pready     <= 1'b1;
             pslverr    <= flag_sync;
@@ -149,8 +152,8 @@ module apb_slave
   // ---------------------------------------------------------------------------
   // core_rdata is stable while core_ack is high, so it is taken on the
   // synchronized acknowledge.
-  assign response_error = ((state == REQUEST) && core_down) || ((state == WAIT) && flag_sync);
-  assign response_load  = response_error || ((state == WAIT) && ack_sync);
+  assign response_error = penable && (((state == REQUEST) && core_down) || ((state == WAIT) && flag_sync));
+  assign response_load  = response_error || (penable && (state == WAIT) && ack_sync);
 
   clock_gate u_response_gate (
     .clk         (pclk),

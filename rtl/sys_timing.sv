@@ -154,18 +154,12 @@ module sys_timing
   assign swap_sent = out_swap;
 
   // ---------------------------------------------------------------------------
-  // Distribution stage
+  // Distribution
   // ---------------------------------------------------------------------------
-  always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
-      dist_fp   <= 1'b0;
-      dist_mfp  <= 1'b0;
-      dist_swap <= 1'b0;
-    end else begin
-      dist_fp   <= out_fp;
-      dist_mfp  <= out_mfp;
-      dist_swap <= out_swap;
-    end
-  end
+  // The distribution stage is the relay register of each port, placed half
+  // way up the column, so the pulses leave here straight from the flywheel.
+  assign dist_fp   = out_fp;
+  assign dist_mfp  = out_mfp;
+  assign dist_swap = out_swap;
 
 endmodule

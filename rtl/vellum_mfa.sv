@@ -277,6 +277,21 @@ module vellum_mfa
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic [PORT_SCAN_CHAINS-1:0] port_scan_in;
     logic [PORT_SCAN_CHAINS-1:0] port_scan_out;
+    logic                     relay_rst_n;
+    logic                     relay_sys_fp;
+    logic                     relay_sys_mfp;
+    logic                     relay_sys_swap;
+    logic                     relay_cfg_req;
+    logic                     relay_cfg_write;
+    logic [CFG_ADDR_BITS-1:0] relay_cfg_addr;
+    logic [31:0]              relay_cfg_wdata;
+    logic                     relay_port_en;
+    logic                     relay_mbist_start;
+    logic [31:0]              relay_cfg_rdata;
+    logic                     relay_cfg_ack;
+    logic                     relay_alm_summary;
+    logic                     relay_mbist_done;
+    logic                     relay_mbist_fail;
     logic                     port_rst_n;
     logic                     port_sys_fp;
     logic                     port_sys_mfp;
@@ -293,7 +308,10 @@ module vellum_mfa
     logic                     port_mbist_done;
     logic                     port_mbist_fail;
 
-    port_feed u_feed (
+    // Relay half way up the column. The run from the south strip to a high
+    // partition is about 850 um, too long for one cycle, so every signal to
+    // and from a partition is registered twice: here and in its feed.
+    port_feed u_relay (
       .core_clk         (core_clk),
       .core_reset_n     (core_reset_n),
       .scan_en          (scan_en),
@@ -306,6 +324,41 @@ module vellum_mfa
       .top_cfg_wdata    (cfg_wdata),
       .top_port_en      (port_en[p]),
       .top_mbist_start  (mbist_start),
+      .port_rst_n       (relay_rst_n),
+      .port_sys_fp      (relay_sys_fp),
+      .port_sys_mfp     (relay_sys_mfp),
+      .port_sys_swap    (relay_sys_swap),
+      .port_cfg_req     (relay_cfg_req),
+      .port_cfg_write   (relay_cfg_write),
+      .port_cfg_addr    (relay_cfg_addr),
+      .port_cfg_wdata   (relay_cfg_wdata),
+      .port_port_en     (relay_port_en),
+      .port_mbist_start (relay_mbist_start),
+      .port_cfg_rdata   (relay_cfg_rdata),
+      .port_cfg_ack     (relay_cfg_ack),
+      .port_alm_summary (relay_alm_summary),
+      .port_mbist_done  (relay_mbist_done),
+      .port_mbist_fail  (relay_mbist_fail),
+      .top_cfg_rdata    (cfg_rdata[32*p +: 32]),
+      .top_cfg_ack      (cfg_ack[p]),
+      .top_alm_summary  (alm_summary[p]),
+      .top_mbist_done   (mbist_done[p]),
+      .top_mbist_fail   (mbist_fail[p])
+    );
+
+    port_feed u_feed (
+      .core_clk         (core_clk),
+      .core_reset_n     (relay_rst_n),
+      .scan_en          (scan_en),
+      .top_sys_fp       (relay_sys_fp),
+      .top_sys_mfp      (relay_sys_mfp),
+      .top_sys_swap     (relay_sys_swap),
+      .top_cfg_req      (relay_cfg_req),
+      .top_cfg_write    (relay_cfg_write),
+      .top_cfg_addr     (relay_cfg_addr),
+      .top_cfg_wdata    (relay_cfg_wdata),
+      .top_port_en      (relay_port_en),
+      .top_mbist_start  (relay_mbist_start),
       .port_rst_n       (port_rst_n),
       .port_sys_fp      (port_sys_fp),
       .port_sys_mfp     (port_sys_mfp),
@@ -321,11 +374,11 @@ module vellum_mfa
       .port_alm_summary (port_alm_summary),
       .port_mbist_done  (port_mbist_done),
       .port_mbist_fail  (port_mbist_fail),
-      .top_cfg_rdata    (cfg_rdata[32*p +: 32]),
-      .top_cfg_ack      (cfg_ack[p]),
-      .top_alm_summary  (alm_summary[p]),
-      .top_mbist_done   (mbist_done[p]),
-      .top_mbist_fail   (mbist_fail[p])
+      .top_cfg_rdata    (relay_cfg_rdata),
+      .top_cfg_ack      (relay_cfg_ack),
+      .top_alm_summary  (relay_alm_summary),
+      .top_mbist_done   (relay_mbist_done),
+      .top_mbist_fail   (relay_mbist_fail)
     );
 
     mfa_port u_port (
