@@ -1,0 +1,14 @@
+# ---------------------------------------------------------------------------
+# checks_tools.mk : simulator and timer commands of the project's checks
+# ---------------------------------------------------------------------------
+# The check scripts take these commands as templates: {top} is the root
+# module and {files} a file list. Cell models run without their specify
+# blocks, so netlists are simulated with zero delay from X.
+
+CHECK_THREADS  := 2
+
+CHECK_SIMULATE ?= $(POPPY) sim --top {top} -f {files} --timescale 1ns/1ps -nospecify \
+                  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# Timing and power analysis run under OpenROAD's command line.
+CHECK_TIMER    ?= $(ROUTER_EXE) -no_splash -threads $(CHECK_THREADS) -exit
