@@ -21,6 +21,7 @@ include tools/tools.mk
 include tools/sim.mk
 include $(FLOW_PORT)/mfa_port.mk
 -include flow/vellum_mfa/vellum_mfa.mk
+include scripts/checks.mk
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -46,6 +47,7 @@ model:
 .PHONY: test-scripts
 test-scripts:
 	$(PYTHON) tests/test_check_floorplan.py
+	$(PYTHON) tests/test_checks.py
 
 .PHONY: FORCE
 FORCE:

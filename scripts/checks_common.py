@@ -1,0 +1,283 @@
+# ---------------------------------------------------------------------------
+# checks_common.py : readers and helpers of the project's own checks
+# ---------------------------------------------------------------------------
+import glob
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+import traceback
+
+STANDARD = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FLOP = re.compile(r"^(DFF|SDF)")
+CLOCK_GATE = re.compile(r"^ICG")
+PASS_THROUGH = re.compile(r"^(BUF|HB\dx|INV|CKINV)")
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+
+
+class Unreadable(Exception):
+    """An input that is missing or cannot be parsed, so the check cannot run."""
+
+
+# ---------------------------------------------------------------------------
+# Verdicts
+# ---------------------------------------------------------------------------
+def verdict(check, level, passed, figure):
+    print("%s %s: %s  %s" % (check, level, "PASS" if passed else "FAIL", figure))
+    return 0 if passed else 1
+
+
+def run_check(check, level, body):
+    """Run body() -> (passed, figure) and exit with the verdict. Any error,
+    missing file or time-out is a failure of the check."""
+    try:
+        passed, figure = body()
+    except Unreadable as error:
+        sys.exit(verdict(check, level, False, "cannot run: %s" % error))
+    except Exception as error:
+        traceback.print_exc()
+        sys.exit(verdict(check, level, False, "cannot run: %s: %s" % (type(error).__name__, error)))
+    sys.exit(verdict(check, level, passed, figure))
+
+
+def need_file(path, what="input"):
+    if not path or not os.path.isfile(path):
+        raise Unreadable("%s %s does not exist" % (what, path))
+    return path
+
+
+# ---------------------------------------------------------------------------
+# Commands
+# ---------------------------------------------------------------------------
+def run_command(command, log_path, timeout, cwd=None, env=None):
+    """Run a command list with its output in log_path; a time-out is an
+    error of the check, not a failure of the design."""
+    started = time.time()
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=cwd, env=env,
+                                    timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise Unreadable("%s timed out after %d s (log %s)" % (os.path.basename(command[0]), timeout, log_path))
+        except FileNotFoundError:
+            raise Unreadable("command %s not found" % command[0])
+    with open(log_path, errors="replace") as log:
+        text = log.read()
+    return result.returncode, text, time.time() - started
+
+
+def simulator_command(template, top, file_list, plusargs=()):
+    """The simulator's command comes from the make include of the tools, as
+    a template with {top} and {files} (a file list)."""
+    if not template or "{top}" not in template or "{files}" not in template:
+        raise Unreadable("no simulator command with {top} and {files} given (--simulate)")
+    words = shlex.split(template.format(top=top, files=file_list))
+    return words + list(plusargs)
+
+
+def write_file_list(path, files):
+    for name in files:
+        need_file(name, "source")
+    with open(path, "w") as stream:
+        stream.write("\n".join(os.path.abspath(name) for name in files) + "\n")
+    return path
+
+
+# ---------------------------------------------------------------------------
+# Cell models for simulation
+# ---------------------------------------------------------------------------
+def cell_models(model_dir, out_dir=None):
+    """One file with the kit's functional models for the RVT, LVT and SLVT
+    cells. The kit ships RVT models only, and repeats its primitives in each
+    file, so the primitives are kept once and the modules renamed per flavour."""
+    out_dir = out_dir or os.path.join(os.environ.get("CHECK_BUILD", "build/checks"), "cells")
+    sources = sorted(glob.glob(os.path.join(model_dir, "asap7sc7p5t_*_RVT_*.v")))
+    if not sources:
+        raise Unreadable("no cell models in %s" % model_dir)
+    target = os.path.join(out_dir, "asap7_cells.v")
+    newest = max(os.path.getmtime(path) for path in sources)
+    if os.path.isfile(target) and os.path.getmtime(target) >= newest:
+        return target
+
+    primitive = re.compile(r"^\s*primitive\s+(\w+).*?endprimitive", re.S | re.M)
+    primitives = {}
+    modules = []
+    for path in sources:
+        text = open(path).read()
+        for match in primitive.finditer(text):
+            primitives.setdefault(match.group(1), match.group(0))
+        text = primitive.sub("", text)
+        for flavour in ("R", "L", "SL"):
+            modules.append(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + flavour, text))
+    os.makedirs(out_dir, exist_ok=True)
+    with open(target + ".tmp", "w") as stream:
+        stream.write("// generated by scripts/checks_common.py from %s\n" % model_dir)
+        stream.write("\n".join(primitives.values()) + "\n" + "\n".join(modules))
+    os.replace(target + ".tmp", target)
+    return target
+
+
+# ---------------------------------------------------------------------------
+# LEF
+# ---------------------------------------------------------------------------
+def read_lefs(paths):
+    """Size, class and pin directions of every macro in the LEF files."""
+    masters = {}
+    for path in paths:
+        need_file(path, "LEF")
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\b", text, re.S | re.M):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INPUT"
+            masters[match.group(1)] = {
+                "width": float(size.group(1)) if size else 0.0,
+                "height": float(size.group(2)) if size else 0.0,
+                "class": kind.group(1) if kind else "CORE",
+                "pins": pins,
+            }
+    if not masters:
+        raise Unreadable("no macros in the LEF files")
+    return masters
+
+
+# ---------------------------------------------------------------------------
+# DEF
+# ---------------------------------------------------------------------------
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path, nets=True):
+    """Die, rows, components and (optionally) the connections of each net.
+    The file is read line by line, since a routed DEF is large."""
+    need_file(path, "DEF")
+    design = {"scale": None, "die": None, "rows": [], "components": {}, "nets": {}}
+    section = None
+    statement = []
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            stripped = line.strip()
+            if section is None:
+                if stripped.startswith("UNITS DISTANCE MICRONS"):
+                    design["scale"] = float(stripped.split()[3])
+                elif stripped.startswith("DIEAREA"):
+                    values = [int(v) for v in re.findall(r"-?\d+", stripped)]
+                    design["die"] = values[:4]
+                elif stripped.startswith("ROW "):
+                    match = re.match(r"ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
+                                     r"\s+STEP\s+(\d+)\s+(\d+)", stripped)
+                    if match:
+                        x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
+                        design["rows"].append((x, y, x + count_x * step_x, y + max(count_y, 1) * step_y))
+                elif re.match(r"^COMPONENTS\s+\d+", stripped):
+                    section = "COMPONENTS"
+                elif re.match(r"^NETS\s+\d+", stripped):
+                    section = "NETS" if nets else "SKIP_NETS"
+                continue
+            if stripped.startswith("END " + section.replace("SKIP_", "")):
+                section = None
+                statement = []
+                continue
+            if section == "SKIP_NETS":
+                continue
+            statement.append(stripped)
+            if not stripped.endswith(";"):
+                continue
+            text = " ".join(statement)
+            statement = []
+            if section == "COMPONENTS":
+                match = re.match(r"-\s+(\S+)\s+(\S+)(.*);", text)
+                if not match:
+                    raise Unreadable("%s: unparsed component: %s" % (path, text[:80]))
+                name, master, rest = match.groups()
+                place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", rest)
+                design["components"][unescape(name)] = {
+                    "master": master, "placed": bool(place),
+                    "orient": place.group(4) if place else None}
+            elif section == "NETS":
+                match = re.match(r"-\s+(\S+)(.*);", text)
+                if not match:
+                    raise Unreadable("%s: unparsed net: %s" % (path, text[:80]))
+                head = match.group(2).split(" + ")[0]
+                design["nets"][unescape(match.group(1))] = [
+                    (unescape(instance), unescape(pin)) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    if design["scale"] is None or design["die"] is None:
+        raise Unreadable("%s has no UNITS or DIEAREA" % path)
+    if not design["components"]:
+        raise Unreadable("%s has no components" % path)
+    return design
+
+
+def core_box(design):
+    """The core as the box around the placement rows, in DEF units."""
+    rows = design["rows"]
+    if not rows:
+        raise Unreadable("the DEF has no rows")
+    # Rows of one site high give no height of their own: take the row pitch.
+    heights = sorted({b[1] for b in rows})
+    pitch = min((b - a for a, b in zip(heights, heights[1:])), default=0)
+    top = max(max(r[3] for r in rows), heights[-1] + pitch)
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), top)
+
+
+# ---------------------------------------------------------------------------
+# Structural Verilog
+# ---------------------------------------------------------------------------
+def count_cells(path):
+    """Module name -> {cell: number of instances} of a structural netlist."""
+    need_file(path, "netlist")
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", open(path, errors="replace").read(), flags=re.S)
+    modules = {}
+    instance = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+    for match in re.finditer(r"\bmodule\s+(\\?\S+?)\s*[(;](.*?)\bendmodule\b", text, re.S):
+        cells = {}
+        for cell in instance.findall(match.group(2)):
+            if cell not in ("module", "input", "output", "inout", "wire", "assign", "reg"):
+                cells[cell] = cells.get(cell, 0) + 1
+        modules[unescape(match.group(1))] = cells
+    if not modules:
+        raise Unreadable("%s holds no module" % path)
+    return modules
+
+
+def module_text(path, module):
+    need_file(path, "source")
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", " ", open(path, errors="replace").read(), flags=re.S)
+    match = re.search(r"\bmodule\s+%s\b(.*?)\bendmodule\b" % re.escape(module), text, re.S)
+    return match.group(1) if match else None
+
+
+def module_declared(path, module):
+    return module_text(path, module) is not None
+
+
+def module_ports(path, module):
+    """Ports of one module as (direction, width, name), in declaration order,
+    from a netlist or from an ANSI header. A width that a parameter sets is
+    None."""
+    text = module_text(path, module)
+    if text is None:
+        raise Unreadable("%s has no module %s" % (path, module))
+    ports = []
+    for declaration in re.finditer(r"\b(input|output|inout)\s+(?:wire\s+|logic\s+|reg\s+)?(?:signed\s+)?"
+                                   r"(?:\[([^\]:]+):([^\]]+)\]\s*)?((?:\w+\s*,\s*)*\w+)\s*(?=[;,)])", text):
+        direction, high, low, names = declaration.groups()
+        try:
+            width = abs(int(high) - int(low)) + 1 if high is not None else 1
+        except ValueError:
+            width = None
+        for name in names.split(","):
+            name = name.strip()
+            if name and name not in ("input", "output", "inout"):
+                ports.append((direction, width, name))
+    if not ports:
+        raise Unreadable("module %s in %s declares no ports" % (module, path))
+    return ports

@@ -1,0 +1,98 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# flat_timing.py : both levels timed flat, every mode and corner
+# ---------------------------------------------------------------------------
+import argparse
+import os
+import re
+
+import checks_common as common
+
+CLOCK = re.compile(r"^flat_clock: (\w+) (\d+) registers min ([-\d.]+) mean ([-\d.]+) max ([-\d.]+)", re.M)
+SLACK = re.compile(r"^flat_slack: setup ([-\d.]+|INF) hold ([-\d.]+|INF)", re.M)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="vellum_mfa")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--block-netlist", required=True)
+    parser.add_argument("--top-spef", required=True, help="file name, {corner} for slow and fast")
+    parser.add_argument("--block-spef", required=True, help="file name, {corner} for slow and fast")
+    parser.add_argument("--instances", required=True, help="block instances, {p} for 0 to --count - 1")
+    parser.add_argument("--count", type=int, default=8)
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--mode", action="append", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--slow-lib", action="append", required=True)
+    parser.add_argument("--fast-lib", action="append", required=True)
+    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--in-ports", default="line_*")
+    parser.add_argument("--out-ports", default="tdm_*")
+    parser.add_argument("--allowance-ps", type=float, default=40.0)
+    parser.add_argument("--timer", required=True, help="OpenROAD command line that runs a Tcl script")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    def body():
+        # Before routing there is nothing to time flat: the check fails.
+        needed = [args.top_netlist, args.block_netlist]
+        for corner in ("slow", "fast"):
+            needed += [args.top_spef.format(corner=corner), args.block_spef.format(corner=corner)]
+        missing = [path for path in needed if not os.path.isfile(path)]
+        if missing:
+            raise common.Unreadable("the routed netlists and parasitics do not exist yet: %s" % ", ".join(missing))
+
+        os.makedirs(args.work, exist_ok=True)
+        instances = [args.instances.replace("{p}", str(index)) for index in range(args.count)]
+        environment = dict(os.environ)
+        environment.update({
+            "FLAT_LEFS": " ".join(args.lef), "FLAT_SLOW_LIBS": " ".join(args.slow_lib),
+            "FLAT_FAST_LIBS": " ".join(args.fast_lib), "FLAT_TOP": args.top,
+            "FLAT_TOP_NETLIST": args.top_netlist, "FLAT_BLOCK_NETLIST": args.block_netlist,
+            "FLAT_SDC": args.sdc, "FLAT_INSTANCES": " ".join(instances), "FLAT_CLOCK": args.clock,
+            "FLAT_IN_PORTS": args.in_ports, "FLAT_OUT_PORTS": args.out_ports,
+            "FLAT_BLOCK_PATTERN": args.instances.split("{p}")[0].replace("\\", "") + "*"})
+        for corner in ("slow", "fast"):
+            environment["FLAT_TOP_SPEF_" + corner] = args.top_spef.format(corner=corner)
+            environment["FLAT_BLOCK_SPEF_" + corner] = args.block_spef.format(corner=corner)
+        script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
+
+        faults = []
+        parts = []
+        for mode in args.mode:
+            environment["SIGNOFF_MODE"] = mode
+            log_path = os.path.join(args.work, mode + ".log")
+            status, log, seconds = common.run_command(args.timer.split() + [script], log_path, args.timeout,
+                                                      env=environment)
+            slack = SLACK.search(log)
+            if status != 0 or not slack:
+                raise common.Unreadable("flat timing of mode %s failed (log %s)" % (mode, log_path))
+            setup, hold = (float(value) if value != "INF" else float("inf") for value in slack.groups())
+            parts.append("%s setup %.1f hold %.1f ps" % (mode, setup, hold))
+            if setup < 0 or hold < 0:
+                faults.append("negative slack in %s" % mode)
+            if mode != "func":
+                continue
+
+            clocks = {group: [float(v) for v in values[1:]] for group, *values in CLOCK.findall(log)}
+            if "block" not in clocks or "top" not in clocks:
+                raise common.Unreadable("no clock arrival at the port registers (log %s)" % log_path)
+            block_count, block_min, _, block_max = clocks["block"]
+            top_count, top_min, top_mean, top_max = clocks["top"]
+            skew = max(abs(block_max - top_mean), abs(block_min - top_mean))
+            parts.append("insertion delay %.1f to %.1f ps at %d port registers of the blocks, %.1f to %.1f ps "
+                         "at %d top registers, skew %.1f ps (allowance %.0f)" % (
+                             block_min, block_max, block_count, top_min, top_max, top_count, skew,
+                             args.allowance_ps))
+            if skew > args.allowance_ps:
+                faults.append("port skew %.1f ps over %.0f" % (skew, args.allowance_ps))
+        figure = "; ".join(parts + faults)
+        return not faults, figure
+
+    common.run_check("flat_timing", "vellum_mfa", body)
+
+
+if __name__ == "__main__":
+    main()

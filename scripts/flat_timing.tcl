@@ -1,0 +1,75 @@
+# ---------------------------------------------------------------------------
+# flat_timing.tcl : both levels timed flat in one mode
+# ---------------------------------------------------------------------------
+
+# corners and libraries
+define_corners slow fast
+foreach lef $::env(FLAT_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(FLAT_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FLAT_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+# netlists of both levels, linked at the top
+read_verilog $::env(FLAT_BLOCK_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design $::env(FLAT_TOP)
+read_sdc $::env(FLAT_SDC)
+
+# parasitics, the block's once for each instance
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLAT_TOP_SPEF_$corner)
+  foreach instance $::env(FLAT_INSTANCES) {
+    read_spef -corner $corner -path $instance $::env(FLAT_BLOCK_SPEF_$corner)
+  }
+}
+set_propagated_clock [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# slack
+puts "flat_slack: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
+
+# clock arrival at the port registers of both levels
+proc clock_arrivals {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} { lappend values $arrival }
+  }
+  return $values
+}
+
+proc clock_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock]} { lappend pins $pin }
+    }
+  }
+  return $pins
+}
+
+set west [get_fanout -from [get_ports $::env(FLAT_IN_PORTS)] -endpoints_only -only_cells -flat]
+set east [get_fanin -to [get_ports $::env(FLAT_OUT_PORTS)] -startpoints_only -only_cells -flat]
+set top_registers {}
+foreach cell [all_registers -cells -clock $::env(FLAT_CLOCK)] {
+  if {![string match $::env(FLAT_BLOCK_PATTERN) [get_full_name $cell]]} { lappend top_registers $cell }
+}
+foreach {group cells} [list block [concat $west $east] top $top_registers] {
+  set values [clock_arrivals [clock_pins $cells]]
+  if {[llength $values]} {
+    set sorted [lsort -real $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "flat_clock: %s %d registers min %.1f mean %.1f max %.1f" $group [llength $values] \
+            [lindex $sorted 0] $mean [lindex $sorted end]]
+  } else {
+    puts "flat_clock: $group 0 registers"
+  }
+}

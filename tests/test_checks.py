@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# test_checks.py : the project's own checks on small faulty inputs
+# ---------------------------------------------------------------------------
+import os
+import shutil
+import subprocess
+import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPTS = os.path.join(ROOT, "scripts")
+sys.path.insert(0, SCRIPTS)
+
+import power_loads  # noqa: E402
+import vcd_saif  # noqa: E402
+
+SIMULATE = os.environ.get("CHECK_SIMULATE", "")
+CELL_MODELS = os.environ.get("CHECK_CELL_MODELS",
+                             os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                          "platforms/asap7/verilog/stdcell"))
+
+LEF = """VERSION 5.8 ;
+MACRO ICGx1_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 1.000 BY 0.270 ;
+  PIN CLK
+    DIRECTION INPUT ;
+  END CLK
+  PIN ENA
+    DIRECTION INPUT ;
+  END ENA
+  PIN SE
+    DIRECTION INPUT ;
+  END SE
+  PIN GCLK
+    DIRECTION OUTPUT ;
+  END GCLK
+END ICGx1_ASAP7_75t_R
+MACRO SDFHx1_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 1.000 BY 0.270 ;
+  PIN CLK
+    DIRECTION INPUT ;
+  END CLK
+  PIN D
+    DIRECTION INPUT ;
+  END D
+  PIN QN
+    DIRECTION OUTPUT ;
+  END QN
+END SDFHx1_ASAP7_75t_R
+MACRO BUFx2_ASAP7_75t_SL
+  CLASS CORE ;
+  SIZE 0.500 BY 0.270 ;
+  PIN A
+    DIRECTION INPUT ;
+  END A
+  PIN Y
+    DIRECTION OUTPUT ;
+  END Y
+END BUFx2_ASAP7_75t_SL
+MACRO TAPCELL_ASAP7_75t_R
+  CLASS CORE WELLTAP ;
+  SIZE 0.100 BY 0.270 ;
+END TAPCELL_ASAP7_75t_R
+MACRO FILLER_ASAP7_75t_R
+  CLASS CORE SPACER ;
+  SIZE 0.100 BY 0.270 ;
+END FILLER_ASAP7_75t_R
+"""
+
+
+def small_def(flops, gated, buffers):
+    """A 10 x 2.7 um core with flops, the first `gated` behind a clock gate
+    through one buffer, the rest on the clock port."""
+    rows = "\n".join("ROW row_%d site 0 %d N DO 100 BY 1 STEP 100 0 ;" % (r, r * 270) for r in range(10))
+    components = ["    - gate ICGx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;",
+                  "    - clock_buffer BUFx2_ASAP7_75t_SL + PLACED ( 1000 0 ) N ;",
+                  "    - tap TAPCELL_ASAP7_75t_R + PLACED ( 9000 0 ) N ;",
+                  "    - fill FILLER_ASAP7_75t_R + PLACED ( 9500 0 ) N ;"]
+    components += ["    - flop%d SDFHx1_ASAP7_75t_R + PLACED ( %d 270 ) N ;" % (i, i * 1000) for i in range(flops)]
+    components += ["    - buffer%d BUFx2_ASAP7_75t_SL + PLACED ( %d 540 ) N ;" % (i, i * 500) for i in range(buffers)]
+    gated_pins = " ".join("( flop%d CLK )" % i for i in range(gated))
+    port_pins = " ".join("( flop%d CLK )" % i for i in range(gated, flops))
+    nets = ["    - core_clk ( PIN core_clk ) ( gate CLK ) %s ;" % port_pins,
+            "    - gated ( gate GCLK ) ( clock_buffer A ) ;",
+            "    - gated_buffered ( clock_buffer Y ) %s ;" % gated_pins]
+    return """VERSION 5.8 ;
+DESIGN tiny_block ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 2700 ) ;
+%s
+COMPONENTS %d ;
+%s
+END COMPONENTS
+PINS 1 ;
+    - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL ;
+END PINS
+NETS %d ;
+%s
+END NETS
+END DESIGN
+""" % (rows, len(components), "\n".join(components), len(nets), "\n".join(nets))
+
+
+SCAN_NETLIST = """module tiny_block (core_clk, scan_en, test_mode, scan_in, scan_out);
+ input core_clk;
+ input scan_en;
+ input test_mode;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+ wire a0, a1, b0, b1;
+ SDFHx1_ASAP7_75t_R f0 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(a0));
+ SDFHx1_ASAP7_75t_R f1 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(a0), .QN(a1));
+ SDFHx1_ASAP7_75t_L f2 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(a1), .QN(scan_out[0]));
+ SDFHx1_ASAP7_75t_R g0 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(b0));
+ SDFHx1_ASAP7_75t_SL g1 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(b0), .QN(b1));
+ SDFHx1_ASAP7_75t_R g2 (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(b1), .QN(scan_out[1]));
+endmodule
+"""
+
+XPROP_RTL = """module tiny_block (
+  input  logic core_clk,
+  input  logic core_rst_n,
+  input  logic start,
+  output logic done,
+  output logic ready
+);
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      done <= 1'b0;
+    end else if (start) begin
+      done <= 1'b1;
+    end
+  end
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= 1'b1;
+    end
+  end
+endmodule
+"""
+
+BENCH_LOG = """run peak: 22 pulses, 33 actions, core clock 0.8889 ns
+[1010] pulse 0: tdm_sof at pin cycle + 10 on ports 11111111, expected 11111111
+[1966] pulse 1: tdm_sof at pin cycle + 10 on ports %s, expected 11111111
+FIGURE cycles 19308
+%s
+"""
+
+
+# ---------------------------------------------------------------------------
+# Helpers
+# ---------------------------------------------------------------------------
+def check(script, *arguments):
+    result = subprocess.run([sys.executable, os.path.join(SCRIPTS, script)] + list(arguments),
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=ROOT)
+    lines = [line for line in result.stdout.splitlines() if " PASS " in line + " " or " FAIL " in line + " "]
+    return result.returncode, lines[-1] if lines else result.stdout[-400:]
+
+
+def write(folder, name, text):
+    path = os.path.join(folder, name)
+    with open(path, "w") as stream:
+        stream.write(text)
+    return path
+
+
+def expect(returncode, line, passed, words=()):
+    if passed and returncode != 0:
+        raise AssertionError("expected PASS: %s" % line)
+    if not passed and (returncode != 1 or "FAIL" not in line):
+        raise AssertionError("expected FAIL: %s" % line)
+    for word in words:
+        if word not in line:
+            raise AssertionError("no '%s' in: %s" % (word, line))
+
+
+def need_simulator():
+    if "{top}" not in SIMULATE:
+        raise AssertionError("CHECK_SIMULATE is not set (run make check-scripts-test)")
+
+
+# ---------------------------------------------------------------------------
+# Tests
+# ---------------------------------------------------------------------------
+def test_gated_flops(folder):
+    lef = write(folder, "small.lef", LEF)
+    good = write(folder, "good.def", small_def(10, 9, 0))
+    bad = write(folder, "bad.def", small_def(10, 8, 0))
+    expect(*check("gated_flops.py", "--level", "small", "--def", good, "--lef", lef, "--min-pct", "90"), True,
+           ["90.0% of 10 flops"])
+    expect(*check("gated_flops.py", "--level", "small", "--def", bad, "--lef", lef, "--min-pct", "90"), False,
+           ["80.0% of 10 flops", "2 from port core_clk"])
+
+
+def test_slvt_share(folder):
+    few = write(folder, "few.def", small_def(10, 9, 0))
+    many = write(folder, "many.def", small_def(10, 9, 8))
+    expect(*check("slvt_share.py", "--level", "small", "--def", few, "--max-pct", "32"), True, ["8.33% SLVT"])
+    expect(*check("slvt_share.py", "--level", "small", "--def", many, "--max-pct", "32"), False, ["45.00% SLVT"])
+
+
+def test_utilization(folder):
+    lef = write(folder, "small.lef", LEF)
+    design = write(folder, "small.def", small_def(10, 9, 0))
+    # ten flops, the gate, a buffer and a tap take 3.13 um2 of 27 um2
+    expect(*check("utilization.py", "--level", "small", "--def", design, "--lef", lef, "--target-pct", "12"),
+           True, ["11.6% of a 27 um2 core"])
+    expect(*check("utilization.py", "--level", "small", "--def", design, "--lef", lef, "--target-pct", "53"),
+           False, ["11.6%"])
+    missing = write(folder, "missing.lef", LEF.replace("MACRO TAPCELL", "MACRO OTHERCELL").replace(
+        "END TAPCELL", "END OTHERCELL"))
+    expect(*check("utilization.py", "--level", "small", "--def", design, "--lef", missing), False, ["cannot run"])
+
+
+def test_scan_shift(folder):
+    need_simulator()
+    good = write(folder, "scan_good.v", SCAN_NETLIST)
+    cut = write(folder, "scan_cut.v", SCAN_NETLIST.replace(".SI(b0)", ".SI(1'b0)"))
+    common = ["--level", "small", "--top", "tiny_block", "--cell-models", CELL_MODELS, "--clock", "core_clk",
+              "--chains", "2", "--max-length", "8", "--simulate", SIMULATE]
+    expect(*check("scan_shift.py", "--netlist", good, "--work", os.path.join(folder, "scan_good"), *common), True,
+           ["2 of 2 chains shift, 6 flops"])
+    expect(*check("scan_shift.py", "--netlist", cut, "--work", os.path.join(folder, "scan_cut"), *common), False,
+           ["chain 1 does not shift"])
+
+
+def test_scan_shift_partition(folder):
+    """One scan connection of the placed partition cut, when it exists."""
+    need_simulator()
+    netlist = os.path.join(ROOT, "build/mfa_port/place/mfa_port.v")
+    if not os.path.isfile(netlist):
+        return "no placed partition netlist"
+    text = open(netlist).read()
+    start = text.index(".SI(", text.index("SDFHx1_ASAP7_75t_"))
+    text = text[:start] + ".SI(1'b1" + text[text.index(")", start):]
+    cut = write(folder, "mfa_port_cut.v", text)
+    expect(*check("scan_shift.py", "--level", "mfa_port", "--top", "mfa_port", "--netlist", cut,
+                  "--model", os.path.join(ROOT, "tb/models/fakeram_256x128.sv"),
+                  "--model", os.path.join(ROOT, "tb/models/fakeram7_128x64.sv"), "--cell-models", CELL_MODELS,
+                  "--clock", "core_clk", "--reset", "core_rst_n", "--chains", "16", "--simulate", SIMULATE,
+                  "--work", os.path.join(folder, "partition_cut")), False, ["15 of 16 chains shift"])
+
+
+def test_xprop_reset(folder):
+    need_simulator()
+    good = write(folder, "xprop_good.sv", XPROP_RTL)
+    bad = write(folder, "xprop_bad.sv", XPROP_RTL.replace("      done <= 1'b0;\n", "", 1))
+    common = ["--level", "small", "--top", "tiny_block", "--clock", "core_clk=1.0", "--reset", "core_rst_n",
+              "--release", "core_rst_n@core_clk", "--reset-ns", "20", "--run-ns", "100",
+              "--output", "done", "--output", "ready", "--simulate", SIMULATE]
+    expect(*check("xprop_reset.py", "--source", good, "--work", os.path.join(folder, "xprop_good"), *common), True,
+           ["0 unknown samples"])
+    expect(*check("xprop_reset.py", "--source", bad, "--work", os.path.join(folder, "xprop_bad"), *common), False,
+           ["first: done"])
+
+
+def test_xprop_reset_design(folder):
+    """The top RTL with the reset of mbist_done taken out of a copy."""
+    need_simulator()
+    sources = [line.strip() for line in open(os.path.join(ROOT, "tools/bench.f"))
+               if line.startswith("rtl/") or line.startswith("tb/models/")]
+    copy = os.path.join(folder, "rtl")
+    os.makedirs(copy, exist_ok=True)
+    files = []
+    for source in sources:
+        target = os.path.join(copy, os.path.basename(source))
+        shutil.copy(os.path.join(ROOT, source), target)
+        files += ["--source", target]
+    controller = os.path.join(copy, "mbist_ctrl.sv")
+    text = open(controller).read()
+    if "      mbist_done <= 1'b0;\n" not in text:
+        raise AssertionError("mbist_ctrl.sv has no reset of mbist_done to take out")
+    write(copy, "mbist_ctrl.sv", text.replace("      mbist_done <= 1'b0;\n", "", 1))
+    expect(*check("xprop_reset.py", "--level", "vellum_mfa", "--top", "vellum_mfa", *files,
+                  "--clock", "core_clk=0.8889", "--clock", "pclk=10", "--reset", "core_rst_n", "--reset", "presetn",
+                  "--release", "presetn@pclk", "--release", "core_rst_n@core_clk", "--run-ns", "500",
+                  "--output", "irq", "--probe", "g_port[{p}].u_port.mbist_done", "--simulate", SIMULATE,
+                  "--work", os.path.join(folder, "xprop_design")), False, ["g_port[0].u_port.mbist_done"])
+
+
+def test_latency_netlist(folder):
+    """A stand-in simulator prints a testbench log, with port 3 late once."""
+    printer = write(folder, "print_log.py", "import sys\nprint(open(sys.argv[1]).read())\n")
+    source = write(folder, "empty.v", "module empty; endmodule\n")
+    for name, ports, verdict, passed, words in (
+            ("good", "11111111", "BENCH PASS", True, ["2 reported pulses, 0 wrong"]),
+            ("bad", "11110111", "BENCH FAIL", False, ["pulse 1: tdm_sof at + 10 on ports 11110111"])):
+        log = write(folder, "bench_%s.log" % name, BENCH_LOG % (ports, verdict))
+        simulate = "%s %s %s {top} {files}" % (sys.executable, printer, log)
+        expect(*check("latency_netlist.py", "--level", "small", "--run", "+test=peak", "--source", source,
+                      "--bench", source, "--latency", "10", "--simulate", simulate,
+                      "--work", os.path.join(folder, "latency_" + name)), passed, words)
+
+
+def test_power_verdict(folder):
+    idle, two, passed = power_loads.judge({"full": 20.0, "idle": 2.0, "two_ports": 6.0}, 15.0, 40.0)
+    if not passed or round(idle, 1) != 10.0 or round(two, 1) != 30.0:
+        raise AssertionError("10%% and 30%% of full load must pass, got %.1f %.1f %s" % (idle, two, passed))
+    idle, two, passed = power_loads.judge({"full": 20.0, "idle": 4.0, "two_ports": 6.0}, 15.0, 40.0)
+    if passed:
+        raise AssertionError("idle at 20% of full load must fail")
+
+
+def test_vcd_activity(folder):
+    vcd = write(folder, "small.vcd", """$timescale 1 ps $end
+$scope module top $end
+$scope module dut $end
+$var wire 1 ! clk $end
+$var wire 2 " bus [1:0] $end
+$upscope $end
+$upscope $end
+$enddefinitions $end
+#0
+0!
+b00 "
+#500
+1!
+#1000
+0!
+b11 "
+#1500
+1!
+#2000
+0!
+b01 "
+#2500
+$dumpoff
+""")
+    signals, start, end = vcd_saif.read_vcd(vcd, ["top.dut"], window=(500, 2500))
+    activity = vcd_saif.bit_activity(signals["top.dut"])
+    if activity["clk"] != (1000, 1000, 0, 3) or activity["bus[1]"][3] != 2 or activity["bus[0]"][3] != 1:
+        raise AssertionError("wrong activity %s" % activity)
+
+
+def test_flat_timing_unrouted(folder):
+    returncode, line = check("flat_timing.py", "--top-netlist", os.path.join(folder, "none.v"),
+                             "--block-netlist", os.path.join(folder, "none.v"), "--top-spef", "none_{corner}.spef",
+                             "--block-spef", "none_{corner}.spef", "--instances", "u_{p}", "--sdc", "none.sdc",
+                             "--mode", "func", "--lef", "none.lef", "--slow-lib", "none.lib", "--fast-lib",
+                             "none.lib", "--timer", "false", "--work", os.path.join(folder, "flat"))
+    expect(returncode, line, False, ["do not exist yet"])
+
+
+# ---------------------------------------------------------------------------
+# Runner
+# ---------------------------------------------------------------------------
+def main():
+    tests = [(name, value) for name, value in globals().items() if name.startswith("test_") and callable(value)]
+    passed = failed = 0
+    with tempfile.TemporaryDirectory(prefix="checks_", dir=os.environ.get("TMPDIR", "/tmp")) as folder:
+        for name, test in tests:
+            work = os.path.join(folder, name)
+            os.makedirs(work)
+            try:
+                note = test(work)
+            except (AssertionError, OSError, ValueError, subprocess.SubprocessError) as error:
+                failed += 1
+                print("%-28s FAIL  %s" % (name, error))
+                continue
+            passed += 1
+            print("%-28s pass%s" % (name, "  (not run: %s)" % note if note else ""))
+    print("%d passed, %d failed" % (passed, failed))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
