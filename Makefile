@@ -45,9 +45,8 @@ model:
 	$(PYTHON) model/gen_cases.py
 
 .PHONY: test-scripts
-test-scripts:
+test-scripts: check-scripts-test
 	$(PYTHON) tests/test_check_floorplan.py
-	$(PYTHON) tests/test_checks.py
 
 .PHONY: FORCE
 FORCE:
