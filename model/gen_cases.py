@@ -7,9 +7,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from odu4 import (LineConfig, FAULT_CRC, FAULT_MFAS, FAULT_OMFI, FAULT_NO_SOF, MAP_NONE,
-                  MAP_DIRECT, MAP_ROTATED, MAP_MOVED, MAP_TWENTY)
-from system import (Scenario, Evaluation, PORTS, APB_SPAN, READ, RANGE, port_address)
+from odu4 import (FRAME_WORDS, JC_WORD, SLOTS, LineConfig, FAULT_CRC, FAULT_MFAS, FAULT_OMFI,
+                  FAULT_NO_SOF, MAP_NONE, MAP_DIRECT, MAP_ROTATED, MAP_MOVED, MAP_TWENTY)
+from system import (Scenario, Evaluation, PORTS, APB_SPAN, READ, RANGE, IRQ, port_address)
 from port_model import ScenarioError
 
 ODU4 = (19120, 26273)
@@ -25,6 +25,7 @@ TOP_ID, PORT_EN, SWAP_REQ, FP_WINDOW = 0x0000, 0x0004, 0x0008, 0x000C
 SYS_STATUS, SYS_ALARM, IRQ_STATUS, IRQ_MASK = 0x0010, 0x0014, 0x0018, 0x001C
 MBIST_CTRL, MBIST_STATUS = 0x0020, 0x0024
 
+ALL_BITS = 0xFFFFFFFF
 FULL_WINDOW = (956 << 16) | 956
 RATE_FULL = 0x10000 | 47704
 
@@ -54,6 +55,15 @@ class Clock:
 def each_port_read(scenario, clock, register, ports=range(PORTS)):
     for port in ports:
         scenario.read(clock.take(), reg(port, register))
+
+
+def last_frame_before(line, time, word):
+    """Last frame of `line` whose word `word` reaches the west port before `time`."""
+    rate = line.numerator / line.denominator
+    frame = 0
+    while line.start + ((frame + 1) * FRAME_WORDS + word) / rate < time:
+        frame += 1
+    return frame
 
 
 def common_setup(scenario, ports_enabled=ALL, maps=None, msi_accept=None, full=False):
@@ -90,6 +100,19 @@ def workload():
     s.standby(s.at(6, 100), ALL, MAP_ROTATED, deadline=s.at(28), base_map=MAP_DIRECT)
     s.write(s.at(30, 200), SWAP_REQ, 1)
     s.read(s.at(31, 200), SWAP_REQ)
+
+    # requests at offsets 4 and 7 of other regions leave the standby map as written
+    clock = Clock(s.at(32, 200))
+    for port in range(PORTS):
+        s.write(clock.take(), reg(port, ALARM_MASK), 0)
+        s.read(clock.take(), reg(port, STANDBY + 4), need=0xFF)
+        s.read(clock.take(), reg(port, TRIB_STATUS + 7))
+        s.read(clock.take(), reg(port, STANDBY + 7), need=0xFF)
+
+    # frame being read, once a frame, as the table entries rotate
+    for pulse in range(40, 64):
+        s.read(s.at(pulse, 600), reg(0, READ_FRAME), need=0xFFFF)
+        s.read(s.at(pulse, 900), reg(1 + pulse % 7, READ_FRAME), need=0xFFFF)
     s.figure(s.at(82, 10), 'full_load_end_ns')
     s.measure(s.at(2, 20), 4, 82, 'words_per_cycle')
 
@@ -99,6 +122,8 @@ def workload():
     s.read(clock.take(), reg(3, STATUS))
     s.read(clock.take(), reg(2, ACTIVE + 3))
     s.read(clock.take(), reg(2, ACTIVE + 40))
+    s.read(clock.take(), reg(0, ACTIVE + 4), need=0xFF)
+    s.read(clock.take(), reg(0, ACTIVE + 7), need=0xFF)
     s.read(clock.take(), SWAP_REQ)
     s.read(clock.take(), SYS_STATUS)
     s.read(clock.take(), SYS_ALARM)
@@ -112,7 +137,7 @@ def workload():
 # ----------------------------------------------------------------------
 def peak():
     s = Scenario('peak')
-    s.set_pulses(1000, 14, mode=1, mfp_first=0)
+    s.set_pulses(1000, 19, mode=1, mfp_first=0)
     common_setup(s, full=True)
     fills = [100, 220, 340, 460, 580, 700, 820, 900]
     for port in range(PORTS):
@@ -123,7 +148,29 @@ def peak():
     s.read(clock.take(), FP_WINDOW)
     s.read(clock.take(), reg(4, RATE))
     s.read(clock.take(), reg(4, SLIPS))
-    s.finish(s.at(13, 1100))
+
+    # unmapped addresses read 0 and take no write, and the next access completes
+    s.read(clock.take(), 0x0028, need=ALL_BITS)
+    s.write(clock.take(), 0x0028, 0xFFFFFFFF)
+    s.read(clock.take(), 0x0028, need=ALL_BITS)
+    s.read(clock.take(), 0x0FFC, need=ALL_BITS)
+    s.write(clock.take(), 0x9004, 0x12345678)
+    s.read(clock.take(), 0x9004, need=ALL_BITS)
+    s.read(clock.take(), 0xFFFC, need=ALL_BITS)
+    s.read(clock.take(), TOP_ID, need=ALL_BITS)
+    s.write(clock.take(), reg(0, 0x009), 0xFFFFFFFF)
+    s.read(clock.take(), reg(0, 0x009), need=ALL_BITS)
+    s.read(clock.take(), reg(3, STANDBY + 80), need=ALL_BITS)
+    s.read(clock.take(), reg(7, 0x3FF), need=ALL_BITS)
+    s.read(clock.take(), reg(7, 0), need=ALL_BITS)
+
+    # read-only registers ignore writes, and MBIST_CTRL reads 0
+    s.write(clock.take(), TOP_ID, 0)
+    s.read(clock.take(), TOP_ID, need=ALL_BITS)
+    s.write(clock.take(), reg(5, 0), 0)
+    s.read(clock.take(), reg(5, 0), need=ALL_BITS)
+    s.read(clock.take(), MBIST_CTRL, need=ALL_BITS)
+    s.finish(s.at(18, 1100))
     return s
 
 
@@ -169,9 +216,9 @@ def slip():
         LineConfig(4, 0, *ODU4, amplitude=16, half_period=2345),
         LineConfig(5, 0, *ODU4),
         LineConfig(6, 0, *ODU4),
-        LineConfig(7, 0, *ODU4, amplitude=15, half_period=3001),
+        LineConfig(7, 0, *fast, amplitude=15, half_period=3001),
     ]
-    fills = [10, 930, 935, 70, 40, 40, 16, 500]
+    fills = [10, 930, 935, 70, 40, 40, 16, 920]
     for port, line in enumerate(lines):
         rate = (line.numerator, line.denominator)
         line.start = start_for_fill(s, 1, fills[port], rate)
@@ -199,8 +246,11 @@ def slip():
 # ----------------------------------------------------------------------
 def reframe():
     s = Scenario('reframe', dims=('first_sof', 'latency', 'bad_entry'))
-    s.set_pulses(1000, 20, mode=1, mfp_first=0)
+    s.set_pulses(1000, 26, mode=1, mfp_first=0)
     common_setup(s, full=True)
+    s.setup_write(IRQ_MASK, 0x0FF)
+    for port in range(PORTS):
+        s.setup_write(reg(port, ALARM_MASK), 0x7FF if port % 2 == 0 else 0x7F8)
     # four fills a word apart in each group, so one of each four is a multiple of 4
     for port in range(PORTS):
         fill = (200 if port < 4 else 700) + port % 4
@@ -215,7 +265,20 @@ def reframe():
     clock = Clock(s.at(18, 100))
     each_port_read(s, clock, ALARM)
     each_port_read(s, clock, STATUS, ports=[0, 5])
-    s.finish(s.at(19, 1100))
+
+    # every port holds LOF, LOM and LOMFI here; the masks pick which reach irq
+    s.read(clock.take(), IRQ_STATUS, need=0x1FF)
+    s.irq(clock.take(), 1)
+    s.write(clock.take(), IRQ_MASK, 0x0AA)
+    s.irq(clock.take(), 0)
+    for port in range(PORTS):
+        s.write(clock.take(), reg(port, ALARM_MASK), 0x7F8 if port % 2 == 0 else 0x001)
+    s.read(clock.take(), IRQ_STATUS, need=0x1FF)
+    s.irq(clock.take(), 1)
+    s.clear_alarms(clock.take(PORTS))
+    s.read(clock.take(), IRQ_STATUS, need=0x1FF)
+    s.irq(clock.take(), 0)
+    s.finish(s.at(25, 900))
     return s
 
 
@@ -262,7 +325,7 @@ def lof_lom():
 # ----------------------------------------------------------------------
 def jc_swap():
     s = Scenario('jc_swap')
-    s.set_pulses(1000, 92, mode=1, mfp_first=0, stretch=(2, 24))
+    s.set_pulses(1000, 122, mode=1, mfp_first=0, stretch=(2, 24))
     common_setup(s, maps=[(ALL, MAP_DIRECT)], msi_accept={p: 1 for p in range(PORTS)}, full=True)
     s.setup_write(FP_WINDOW, (1000 << 16) | 956)
     # ports 1, 3 and 7 settle by an insert and gain 24 words in the long frame after pulse 2
@@ -274,6 +337,13 @@ def jc_swap():
                           mfas0=0, omfi0=4, psi_map=psi, cm_base=0x1A00 + 0x40 * port)
         for frame in (10, 11, 84, 86):
             line.fault(frame, FAULT_CRC)
+        # CRC errors over the slots that no JC_STATE read looks at: every one
+        # of them on port 0, every other one on the others
+        for frame in range(12, 76):
+            if port == 0 or (frame + port) % 2 == 0:
+                line.fault(frame, FAULT_CRC)
+        if port == 0:
+            line.fault(7, FAULT_CRC)
         s.line(line)
     s.standby(s.at(5, 100), ALL, MAP_MOVED, deadline=s.at(5, 100 + 12 * APB_SPAN), base_map=MAP_DIRECT)
     s.write(s.at(10, 100), SWAP_REQ, 1)
@@ -295,7 +365,17 @@ def jc_swap():
         s.read(clock.take(), reg(6, TRIB_STATUS + trib))
     s.read(clock.take(), reg(3, ACTIVE + 5))
     s.read(clock.take(), reg(3, STANDBY + 5))
-    s.finish(s.at(87, 1100))
+
+    # tributary flags: all of port 0, ten of each other port
+    group = [reg(0, TRIB_STATUS + trib) for trib in range(80)]
+    group += [reg(port, TRIB_STATUS + trib) for port in range(1, PORTS) for trib in range(8 * port, 8 * port + 10)]
+    end = s.read_group(s.at(92, 100), group, need=0x3)
+    clock = Clock(end)
+    s.write(clock.take(), reg(0, TRIB_STATUS + 16), 0x2)
+    s.write(clock.take(), reg(0, TRIB_STATUS + 17), 0x1)
+    s.read(clock.take(), reg(0, TRIB_STATUS + 16), need=0x3)
+    s.read(clock.take(), reg(0, TRIB_STATUS + 17), need=0x3)
+    s.finish(s.at(120, 100))
     return s
 
 
@@ -304,7 +384,7 @@ def jc_swap():
 # ----------------------------------------------------------------------
 def port_enable():
     s = Scenario('port_enable', dims=('first_sof', 'latency', 'disable_state'))
-    s.set_pulses(1000, 16, mode=0, mfp_first=0)
+    s.set_pulses(1000, 23, mode=0, mfp_first=0)
     common_setup(s, maps=[(ALL, MAP_DIRECT)], msi_accept={p: 1 for p in range(PORTS)})
     fills = [400, 450, 500, 550, 600, 650, 700, 750]
     for port in range(PORTS):
@@ -326,7 +406,13 @@ def port_enable():
     s.read(clock.take(), reg(3, STATUS))
     s.read(clock.take(), reg(6, STATUS))
     s.read(clock.take(), PORT_EN)
-    s.finish(s.at(15, 1400))
+
+    # every port off and on again
+    s.write(s.at(15, 300), PORT_EN, 0x00)
+    s.read_group(s.at(16, 300), [reg(port, STATUS) for port in range(PORTS)], need=0x8)
+    s.write(s.at(18, 300), PORT_EN, ALL)
+    s.read_group(s.at(20, 300), [reg(port, STATUS) for port in range(PORTS)], need=0x8)
+    s.finish(s.at(22, 1400))
     return s
 
 
@@ -335,30 +421,46 @@ def port_enable():
 # ----------------------------------------------------------------------
 def core_reset():
     s = Scenario('core_reset')
-    s.set_pulses(1000, 20, mode=0, mfp_first=0)
-    common_setup(s, maps=[(0x01, MAP_TWENTY)])
+    s.set_pulses(1000, 21, mode=0, mfp_first=0)
+
+    common_setup(s, maps=[(ALL, MAP_TWENTY)], msi_accept={p: 1 for p in range(PORTS)})
     s.setup_write(IRQ_MASK, 0x1FF)
+
+    # Every per-slot entry of every port reads 0 after reset. The reads come
+    # between the standby writes and the swap, so the tags of the first frames
+    # also show that no request at a slot's offset changed its standby entry.
+    for table, bits in ((SLOT_STATE, 0x1FF), (JC_STATE, 0xFF7FFF), (TRIB_STATUS, 0x3)):
+        for port in range(PORTS):
+            for slot in range(SLOTS):
+                s.setup_read(reg(port, table + slot), need=bits)
+
+    # Each port's MFAS is set so that the slot in `last_slot` is the last one
+    # processed before the core reset; its SRAM entry still holds the accepted
+    # MSI when the reset clears the valid flags.
+    reset_time = s.at(5, 100)
+    last_slot = [11, 29, 53, 67, 37, 2, 79, 44]
     fills = [500, 100, 200, 300, 400, 600, 700, 800]
     for port in range(PORTS):
-        s.line(LineConfig(port, start_for_fill(s, 1, fills[port], ODU4), *ODU4, mfas0=0, omfi0=port))
-    s.core_reset(s.at(4, 500), 40, IRQ_MASK, 0x0AA)
-    clock = Clock(s.at(6, 100))
-    s.read(clock.take(), PORT_EN)
+        line = LineConfig(port, start_for_fill(s, 1, fills[port], ODU4), *ODU4, omfi0=port)
+        frame = last_frame_before(line, reset_time - 60, JC_WORD)
+        line.mfas0 = (last_slot[port] + 2 - frame) & 0xFF
+        s.line(line)
+        s.note.append(('processed', port, last_slot[port], reset_time))
+    s.core_reset(reset_time, 40, IRQ_MASK, 0x0AA)
+    group = [PORT_EN, IRQ_MASK, reg(0, ACTIVE + 3), reg(0, RATE), reg(0, ALARM), SWAP_REQ, MBIST_STATUS]
+    end = s.read_group(s.at(7, 100), group)
+    group = [reg(port, SLOT_STATE + last_slot[port]) for port in range(PORTS)]
+    s.read_group(end, group, need=0x1FF)
+    s.write(s.at(9, 200), PORT_EN, ALL)
+    s.pending_reset(s.at(11, 500), IRQ_MASK, 0x155, 16)
+    clock = Clock(s.at(12, 100))
     s.read(clock.take(), IRQ_MASK)
-    s.read(clock.take(), reg(0, ACTIVE + 3))
-    s.read(clock.take(), reg(0, RATE))
-    s.read(clock.take(), reg(0, ALARM))
-    s.read(clock.take(), SWAP_REQ)
-    s.write(s.at(7, 200), PORT_EN, ALL)
-    s.pending_reset(s.at(10, 500), IRQ_MASK, 0x155, 16)
-    clock = Clock(s.at(11, 100))
-    s.read(clock.take(), IRQ_MASK)
     s.read(clock.take(), PORT_EN)
-    s.write(s.at(12, 200), PORT_EN, ALL)
-    clock = Clock(s.at(18, 200))
+    s.write(s.at(13, 200), PORT_EN, ALL)
+    clock = Clock(s.at(19, 200))
     s.read(clock.take(), reg(2, STATUS))
     s.read(clock.take(), SYS_STATUS)
-    s.finish(s.at(19, 1400))
+    s.finish(s.at(20, 1400))
     return s
 
 
@@ -400,7 +502,7 @@ def apb_reset():
 # ----------------------------------------------------------------------
 def mbist():
     s = Scenario('mbist', dims=('first_sof', 'latency', 'mbist_time'))
-    s.set_pulses(1000, 16, mode=0, mfp_first=0)
+    s.set_pulses(1000, 21, mode=0, mfp_first=0)
     common_setup(s, ports_enabled=0x3F, maps=[(0x01, MAP_DIRECT)], msi_accept={0: 1})
     fills = [500, 100, 200, 300, 400, 600, 700, 800]
     for port in range(PORTS):
@@ -411,13 +513,23 @@ def mbist():
     s.read(clock.take(), reg(0, SLOT_STATE + 2))
     s.read(clock.take(), MBIST_STATUS)
     s.write(s.at(7, 200), MBIST_CTRL, 1)
-    s.poll(s.at(7, 420), MBIST_STATUS, 0x00FF, 0xFFFF, 60, deadline=s.at(7, 420 + 3000 + 2 * APB_SPAN))
+
+    # half way through the March test every port is still running it
+    group = [reg(0, MBIST), reg(0, STATUS), reg(7, STATUS), reg(3, SLOT_STATE + 2), MBIST_STATUS]
+    end = s.read_group(s.at(7, 1400), group, need=[0x1FF, 0x10, 0x10, 0x1FF, 0xFFFF])
+    s.poll(end, MBIST_STATUS, 0x00FF, 0xFFFF, 60, deadline=s.at(7, 420 + 3000 + 2 * APB_SPAN))
     clock = Clock(s.at(10, 600))
     s.read(clock.take(), reg(0, MBIST))
     s.read(clock.take(), reg(7, MBIST))
     s.read(clock.take(), reg(0, SLOT_STATE + 2))
-    s.write(s.at(12, 200), PORT_EN, ALL)
-    s.finish(s.at(15, 1400))
+    s.read(clock.take(), reg(7, STATUS), need=0x10)
+
+    # ports 6 and 7 start after MBIST, then a core reset clears the results
+    s.write(s.at(11, 300), PORT_EN, ALL)
+    s.core_reset(s.at(13, 300), 40, IRQ_MASK, 0x0AA)
+    s.read_group(s.at(15, 100), [MBIST_STATUS, reg(0, MBIST), reg(7, MBIST), PORT_EN], need=0xFFFF)
+    s.write(s.at(16, 200), PORT_EN, ALL)
+    s.finish(s.at(20, 1400))
     return s
 
 
@@ -457,8 +569,26 @@ def case_text(scenario, evaluation):
         args = list(action.args) + [0] * (5 - len(action.args))
         if action.kind == READ:
             kind, address = action.check
-            expect, mask = evaluation.register(address, action.time)
+            span = APB_SPAN
+            if action.group is not None:
+                span = action.deadline - action.time
+            time = action.time if action.time is not None else -1
+            expect, mask = evaluation.register(address, time, span)
+            if action.need & ~mask:
+                raise ScenarioError('%s: read of 0x%x at %d leaves bits 0x%x unchecked'
+                                    % (scenario.name, address, time, action.need & ~mask))
             args = [address, expect, mask, 0, 0]
+        elif action.kind == IRQ:
+            # the mask write before an irq check has ended by its deadline
+            system = evaluation.system
+            status, certain = evaluation.register(IRQ_STATUS, action.time, 10)
+            enabled = system.at(system.irq_mask, action.time)
+            settling = any(c is not None and action.time - APB_SPAN < c <= action.time for c, _ in system.irq_mask)
+            if settling or enabled & ~certain & 0x1FF:
+                raise ScenarioError('%s: irq at %d is not certain' % (scenario.name, action.time))
+            if bool(status & enabled) != bool(action.args[0]):
+                raise ScenarioError('%s: irq at %d is %d in the model'
+                                    % (scenario.name, action.time, int(bool(status & enabled))))
         elif action.kind == RANGE:
             _, port = action.check
             low, high = evaluation.fill_range(port, action.time)
@@ -473,6 +603,12 @@ def case_text(scenario, evaluation):
 
 def check_notes(scenario, evaluation):
     for note in scenario.note:
+        if note[0] == 'processed':
+            _, port, slot, time = note
+            for models in evaluation.models:
+                if not models[port].timeline.value(('slot_state', slot), time - 1) & 0xFF:
+                    raise ScenarioError('%s port %d: slot %d holds no accepted MSI at %d'
+                                        % (scenario.name, port, slot, time))
         if note[0] == 'deviation':
             _, within, bound, beyond, least = note
             for port in within:

@@ -156,7 +156,7 @@ class PortModel:
         self.delta = choice['latency']
         self.timeline = Timeline()
         self.outcomes = {}
-        self.reset_slot_state(0)
+        self.reset_slot_state(-1 << 40)
 
     # ------------------------------------------------------------------
     # per-slot state in the two SRAMs
@@ -404,6 +404,7 @@ class PortModel:
             self.outcomes[index] = outcome
             if index == window.release:
                 outcome.token = None
+                timeline.set('read_frame', cycle, None)
                 continue
 
             decision = cycle + delta

@@ -12,10 +12,15 @@ TRIBUTARIES = 80
 
 # an APB transfer starts and ends within this many core cycles
 APB_SPAN = 220
+# A transfer of a back-to-back group takes at most 15 pclk cycles: setup,
+# access, 12 waits for pready and the gap before the next one.
+GROUP_STEP = 170
 # configuration reaches a partition within this many cycles of the transfer
 EFFECT_SPAN = 260
 MBIST_SHORT = 400
 MBIST_LONG = 3260
+# March C- over 256 words
+MBIST_CYCLES = 2564
 
 RATE_RESET = 0x0BA58
 FP_WINDOW_RESET = (1314 << 16) | 1313
@@ -82,6 +87,8 @@ class Action:
         self.args = list(args) + [0] * (4 - len(args))
         self.deadline = deadline
         self.check = check
+        self.group = None
+        self.need = 0
 
 
 class Scenario:
@@ -125,14 +132,30 @@ class Scenario:
     def setup_write(self, address, data):
         self.add(None, WRITE, [address, data])
 
+    def setup_read(self, address, need=0):
+        self.add(None, READ, [address, 0, 0], check=('register', address))
+        self.actions[-1].need = need
+
     def setup_map(self, ports, map_id):
         self.add(None, MAP, [ports, map_id])
 
     def write(self, time, address, data):
         self.add(time, WRITE, [address, data])
 
-    def read(self, time, address, check=None):
+    def read(self, time, address, check=None, need=0):
         self.add(time, READ, [address, 0, 0], check=check or ('register', address))
+        self.actions[-1].need = need
+
+    def read_group(self, time, addresses, need=0):
+        """Reads issued back to back from `time`; returns the cycle by which all have ended."""
+        group = len(self.actions)
+        needs = need if isinstance(need, list) else [need] * len(addresses)
+        for count, (address, bits) in enumerate(zip(addresses, needs), 1):
+            self.add(time, READ, [address, 0, 0], deadline=time + count * GROUP_STEP,
+                     check=('register', address))
+            self.actions[-1].group = group
+            self.actions[-1].need = bits
+        return time + len(addresses) * GROUP_STEP
 
     def read_range(self, time, address, shift, width, check):
         self.add(time, RANGE, [address, shift, width], check=check)
@@ -178,6 +201,8 @@ class Scenario:
     def timed(self):
         actions = sorted((a for a in self.actions if a.time is not None), key=lambda a: a.time)
         for previous, action in zip(actions, actions[1:]):
+            if previous.group is not None and action.group == previous.group:
+                continue
             if action.time < previous.deadline and previous.kind not in (FIGURE, MEASURE):
                 raise ScenarioError('%s: action at %d starts before the one at %d is due to end'
                                     % (self.name, action.time, previous.time))
@@ -254,7 +279,7 @@ class System:
             self.irq_mask.append((time, data & 0x1FF))
         elif address == 0x0020 and data & 1:
             self.mbists.append(time)
-        elif address >= 0x1000:
+        elif 0x1000 <= address < port_base(PORTS):
             port = (address >> 12) - 1
             register = (address & 0xFFF) >> 2
             if register == 1:
@@ -411,6 +436,29 @@ class System:
             windows.append(running)
         return windows
 
+    def mbist_phase(self, start, end, delay=0):
+        """'none', 'running' or 'done' over a read window, or None when not certain."""
+        # MBIST_CTRL lands anywhere within its transfer and reaches the
+        # partitions 2 cycles later, and MBIST starts 2 cycles after that.
+        phase = 'none'
+        for time in sorted(self.mbists):
+            if time > end:
+                break
+            begin_lo = time + 4 + delay
+            begin_hi = time + APB_SPAN + 4 + delay
+            if start > begin_hi + MBIST_CYCLES + 4:
+                phase = 'done'
+            elif start > begin_hi and end < begin_lo + MBIST_CYCLES:
+                phase = 'running'
+            else:
+                return None
+            for reset, length in self.core_resets:
+                if time < reset and reset + length < start:
+                    phase = 'none'
+                elif time < reset <= end:
+                    return None
+        return phase
+
     def window_bounds(self):
         """Times at which line-side state is uncertain for alarms."""
         times = [t for t, _ in self.core_resets] + list(self.mbists)
@@ -433,6 +481,7 @@ class Evaluation:
     def __init__(self, scenario):
         self.scenario = scenario
         self.system = System(scenario)
+        self.span = APB_SPAN
         end = scenario.end + 2000
         self.traces = [LineTrace(scenario.lines[p], end) for p in range(PORTS)]
         self.models = []
@@ -507,7 +556,8 @@ class Evaluation:
     # ------------------------------------------------------------------
     # register values at a read
     # ------------------------------------------------------------------
-    def register(self, address, time):
+    def register(self, address, time, span=APB_SPAN):
+        self.span = span
         values = []
         for models in self.models:
             values.append(self.register_one(models, address, time))
@@ -520,16 +570,18 @@ class Evaluation:
     def register_one(self, models, address, time):
         system = self.system
         start = time - EVENT_LATENCY
-        end = time + APB_SPAN + EVENT_LATENCY
+        end = time + self.span + EVENT_LATENCY
         if address in system.unknown:
             return 0, 0
         if address < 0x1000:
             return self.top_register(models, address, time, start, end)
+        if address >= port_base(PORTS):
+            return 0, 0xFFFFFFFF
         port = (address >> 12) - 1
         register = (address & 0xFFF) >> 2
         model = models[port]
         timeline = model.timeline
-        mbist_busy = any(t - APB_SPAN <= time <= t + MBIST_LONG + EFFECT_SPAN for t in system.mbists)
+        mbist_busy = any(t - self.span <= time <= t + MBIST_LONG + EFFECT_SPAN for t in system.mbists)
         if register == 0:
             return PORT_ID, 0xFFFFFFFF
         if register == 1:
@@ -546,6 +598,10 @@ class Evaluation:
             if not timeline.moved('running', start - EFFECT_SPAN, end):
                 certain |= 0x8
                 value |= running << 3
+            phase = system.mbist_phase(start, end)
+            if phase is not None:
+                certain |= 0x10
+                value |= int(phase == 'running') << 4
             return value, certain
         if register == 3:
             return self.alarm(model, port, time)
@@ -562,15 +618,23 @@ class Evaluation:
                 if timeline.moved(key, start - 20, end):
                     certain &= ~field
             return inserts | deletes << 16, certain
+        if register == 6:
+            frame = timeline.value('read_frame', time, None)
+            value = 0
+            if frame is not None:
+                mfas, omfi = frame
+                value = mfas | (omfi or 0) << 8 | int(omfi is not None) << 15
+            steady = timeline.value('running', time) and not timeline.moved('running', start - EFFECT_SPAN, end)
+            if not steady or timeline.moved('read_frame', start - 20, end + 20):
+                return 0, 0
+            return value, 0xFFFF
         if register == 7:
             return system.at(system.msi[port], time), 0 if system.changed(system.msi[port], start, end) else 0xFFFFFFFF
         if register == 8:
-            done = any(t + MBIST_LONG + EFFECT_SPAN < time for t in system.mbists)
-            busy = any(t - APB_SPAN <= time <= t + MBIST_LONG + EFFECT_SPAN for t in system.mbists)
-            resets = [c for c, _ in system.core_resets if c < time]
-            if resets and system.mbists and max(resets) > max(system.mbists):
-                done = False
-            return (0x100 if done else 0), 0 if busy else 0xFFFFFFFF
+            phase = system.mbist_phase(start, end)
+            if phase is None:
+                return 0, 0
+            return (0x100 if phase == 'done' else 0), 0xFFFFFFFF
         if 0x80 <= register < 0x80 + SLOTS:
             map_id = system.at(system.standby_maps[port], time)
             return map_entry(map_id, register - 0x80), 0xFFFFFFFF
@@ -605,7 +669,7 @@ class Evaluation:
         value = 0
         certain = 0x7FF
         read_start = time - EVENT_LATENCY
-        read_end = time + APB_SPAN + EVENT_LATENCY
+        read_end = time + self.span + EVENT_LATENCY
         for bit in range(11):
             state = 0
             sure = True
@@ -692,7 +756,7 @@ class Evaluation:
             for request, swap in system.swaps:
                 if request <= time < pulses.cycle[swap]:
                     pending = 1
-                if abs(pulses.cycle[swap] - time) < APB_SPAN + 20 or abs(request - time) < EFFECT_SPAN:
+                if abs(pulses.cycle[swap] - time) < self.span + 20 or abs(request - time) < EFFECT_SPAN:
                     certain = 0
             for request in system.swap_requests:
                 if request <= time and not any(r == request for r, _ in system.swaps):
@@ -738,16 +802,10 @@ class Evaluation:
                 certain &= ~0x100
             return value, certain
         if address == 0x0024:
-            done = 0
-            certain = 0xFFFF
-            for mbist in system.mbists:
-                if mbist + MBIST_LONG + EFFECT_SPAN < time:
-                    done = 0xFF
-                elif mbist - APB_SPAN <= time:
-                    certain = 0
-            if reset is not None and system.mbists and reset > max(system.mbists):
-                done = 0
-            return done, certain
+            phase = system.mbist_phase(start, end, delay=2)
+            if phase is None:
+                return 0, 0
+            return (0xFF if phase == 'done' else 0), 0xFFFF
         return 0, 0xFFFFFFFF
 
     # ------------------------------------------------------------------

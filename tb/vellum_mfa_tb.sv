@@ -7,8 +7,8 @@ module vellum_mfa_tb;
   import mfa_pkg::*;
   import mfa_tb_pkg::*;
 
-  localparam int MAX_PULSES  = 96;
-  localparam int MAX_ACTIONS = 512;
+  localparam int MAX_PULSES  = 128;
+  localparam int MAX_ACTIONS = 2048;
   localparam int MAX_SHIFTS  = 4;
   localparam int MAX_ERRORS  = 30;
 
@@ -737,7 +737,7 @@ module vellum_mfa_tb;
 
   initial begin
     wait (configuring);
-    #(200000.0);
+    #(400000.0);
     if (configuring) abort("watchdog: configuration did not finish");
   end
 
