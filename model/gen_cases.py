@@ -211,14 +211,16 @@ def slip():
     lines = [
         LineConfig(0, 0, *ODU4, amplitude=15, half_period=2345),
         LineConfig(1, 0, *fast, amplitude=15, half_period=1789),
-        LineConfig(2, 0, *fast),
+        LineConfig(2, 0, *ODU4, amplitude=16, half_period=2345),
         LineConfig(3, 0, *slow),
         LineConfig(4, 0, *ODU4, amplitude=16, half_period=2345),
         LineConfig(5, 0, *ODU4),
         LineConfig(6, 0, *ODU4),
         LineConfig(7, 0, *fast, amplitude=15, half_period=3001),
     ]
-    fills = [10, 930, 935, 70, 40, 40, 16, 920]
+    # port 0 locked below the insert guard and port 2 above the delete guard,
+    # both at the deviation bound: one slip each, then none
+    fills = [10, 930, 1001, 70, 40, 40, 16, 920]
     for port, line in enumerate(lines):
         rate = (line.numerator, line.denominator)
         line.start = start_for_fill(s, 1, fills[port], rate)
