@@ -37,8 +37,8 @@ testbench, unless the entry names a check of the flow.
      - The port gate stops only the data path. Configuration, registers,
        maps, alarms and MBIST run from the ungated root behind their own
        gates. Reset and MBIST force the port gate open.
-     - Access to a disabled port, four-state reset simulation with every port
-       disabled, MBIST with ports disabled
+     - ``port_enable`` and ``mbist`` runs, and the four-state reset
+       simulation with every port disabled (``make xprop-reset``)
    * - R-2
      - A port is disabled in mid-frame. Its outputs freeze, with
        ``tdm_valid`` at 1 in 73% of cases, and the switch takes one word
@@ -48,8 +48,8 @@ testbench, unless the entry names a check of the flow.
      - On disable the data path is held in reset for 8 cycles with the gate
        open before it closes. On enable it leaves reset at the next system
        frame pulse.
-     - Run that disables and enables a port in mid-traffic and checks its
-       outputs and its alignment
+     - ``port_enable`` run: every port disabled and enabled in mid-traffic,
+       outputs and alignment with the other ports checked
    * - R-3
      - Registers gated by valid see no edge while reset holds valid low, so
        after a reset in mid-traffic the write pointer and the frame-start
@@ -58,7 +58,7 @@ testbench, unless the entry names a check of the flow.
      - Every gate's enable includes the reset, and the core reset lasts at
        least 16 cycles. Only data registers without a reset are gated by
        valid alone.
-     - Core reset alone in mid-traffic, four-state reset simulation
+     - ``core_reset`` run, and the four-state reset simulation
    * - R-4
      - SRAMs start with random contents. A random accepted MSI raises a
        mismatch alarm for about a million cycles, and after a core reset a
@@ -66,8 +66,9 @@ testbench, unless the entry names a check of the flow.
      - Serious
      - A valid bit per SRAM entry in flops, cleared by reset. An entry whose
        bit is clear reads as its reset value.
-     - Gate-level runs from random and all-ones SRAM contents, core reset in
-       mid-traffic
+     - Sign-off gate-level runs from random and all-ones starts, and the
+       ``core_reset`` run, which reads every slot's state as zero after a
+       reset in mid-traffic
    * - R-5
      - A framer that sends each 239-word row back to back and then idles is
        65 words off its mean rate. With 68 words of margin the write
@@ -77,7 +78,10 @@ testbench, unless the entry names a check of the flow.
        guards at both ends of the fill (R-16). Beyond the bound, a meeting of
        read and write marks the rest of the frame invalid and raises an
        alarm.
-     - Slips run at the deviation bound and one word beyond it
+     - ``slip`` run: lines at the bound raise no alarm. One word beyond the
+       bound cannot meet, by the guards' own margin, so the meeting cases are
+       a 60-word stall and a 70-word burst, which raise ``UNDERRUN`` and
+       ``OVERRUN``
    * - R-6
      - After a loss and regain of frame lock the new frame starts in the bank
        of the last word read. The held write loses its next cycle to the
@@ -86,7 +90,8 @@ testbench, unless the entry names a check of the flow.
      - The held word is written at the first cycle in which its bank is not
        read, within two cycles, and the next write to that bank comes at
        least four words later.
-     - Reframe runs at one word every cycle with the fill a multiple of 4
+     - ``reframe`` run at one word every cycle, four fills a word apart in
+       each group of ports, so one of each four is a multiple of 4
    * - R-7
      - The justification control is complete only near line word 480. Sent
        with ``tdm_sof`` at a fill of 300 it is 245 cycles late, and at high
@@ -95,7 +100,7 @@ testbench, unless the entry names a check of the flow.
      - The decoded value is kept in the frame's entry of a three-entry table
        and leaves with read word 717, which comes after the decode at every
        allowed fill.
-     - Justification checks at the lowest and highest allowed fills
+     - ``jc_swap`` run, fills from 39 to 995 words
    * - R-8
      - A map swap at a fill of 600 books a frame's justification to
        tributary 3 on the old map while its lanes leave tagged tributary 9 on
@@ -103,14 +108,15 @@ testbench, unless the entry names a check of the flow.
      - Serious
      - The decoder keeps its history by slot, and the read side maps slot to
        tributary with the active map on the cycle of the lanes.
-     - Map swap moving a slot between tributaries, at two fills
+     - ``jc_swap`` and ``workload`` runs, a swap moving a slot between
+       tributaries at two fills
    * - R-9
      - At the mean ODU4 rate word 955 is read in cycle 1,313, the cycle of the
        next frame's word 0 whenever the system frame is 1,313 cycles long.
      - Serious
      - The read rate is at least 955 / 1,312 = 0.727896 words per cycle, and
        the cadence stops after 956 words until the next pulse.
-     - Workload run with 1,313- and 1,314-cycle frames
+     - ``workload`` run with 1,313- and 1,314-cycle frames
    * - R-10
      - At 1.15 to 1.37 W/mm2 a 50 um bump mesh fed at one point under each
        bump is estimated to drop 2.0 to 2.3% at the top level, over the
@@ -142,7 +148,7 @@ testbench, unless the entry names a check of the flow.
      - Minor
      - The table entry takes the OMFI predicted by multiframe lock, which is
        checked against the byte when it arrives.
-     - Multiframe runs at low fill
+     - ``lof_lom`` run
    * - R-14
      - Hold buffers on the 698 SRAM inputs, repair and scan add 15 to 25%
        (estimate) between synthesis and placement, so a size set on the
@@ -169,7 +175,8 @@ testbench, unless the entry names a check of the flow.
      - Serious
      - Guards of 24 words, so the thresholds are 976 words apart with 20
        words of hysteresis.
-     - Slips run with a locked line at both thresholds
+     - ``slip`` run: a locked line at the bound below the insert guard and
+       one above the delete guard each slip once and then not again
    * - R-17
      - The partition's port budgets left no time for the top level's clock
        tree. An east budget of 500 ps left the partition
@@ -191,7 +198,7 @@ testbench, unless the entry names a check of the flow.
      - One SWAP_REQ register at the top level, sent as ``sys_swap`` with
        ``sys_mfp`` through the same pipeline of equal depth to every
        partition. A partition swaps only on ``sys_mfp`` with ``sys_swap``.
-     - Map swap run
+     - ``workload`` run, maps swapping through SWAP_REQ on all eight ports
    * - R-19
      - A 16-cycle core reset lasts 14.2 ns and ends before the APB side, on
        a 10 ns clock behind a two-stage synchronizer, can withdraw its
@@ -202,4 +209,4 @@ testbench, unless the entry names a check of the flow.
        the request low, and its reset flag holds until the APB side
        acknowledges it. Every access that overlaps the reset ends with
        ``apb_pslverr`` and no effect.
-     - Reset run with a write pending across a 16-cycle core reset
+     - ``core_reset`` run with a write pending across a 16-cycle core reset
