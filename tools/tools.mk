@@ -9,11 +9,17 @@ TOOLS_DIR    := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 GATESYN      ?= gatesyn
 LAYPNR       ?= /usr/local/bin/laypnr
 EQCHECK      ?= eqcheck
-TOOL_THREADS ?= 8
+TOOL_THREADS ?= 6
 
 # The layout flow runs the router under OpenROAD's command line.
 ROUTER_EXE   := $(LAYPNR)
 ROUTER_RUN   := $(LAYPNR) -no_splash -threads $(TOOL_THREADS) -exit
+
+# Settings of the router for the top level. Its repairs would buffer nets
+# into and over the hardened blocks against crosstalk and add quick buffers
+# at blocks whose models lack arcs; no sign-off limit asks for either, and
+# at the top they took 27,000 buffers and left global routing overflowed.
+ROUTER_TOP_SETTINGS ?= PNR_AIM_PARTS='-noise_cures 0 -block_copies 0'
 
 # ---------------------------------------------------------------------------
 # Synthesis
