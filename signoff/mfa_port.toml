@@ -6,7 +6,8 @@ design  = "designs/mfa_port.json"
 
 [files]
 synth = "build/mfa_port/synth/mfa_port.v"
-def   = "build/mfa_port/place/mfa_port.def"
+def   = "build/mfa_port/final/mfa_port.def"
+gds   = "build/mfa_port/final/mfa_port.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -60,6 +61,41 @@ name = "fakeram_256x128"
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+# The low three slot bits of each lane are the lane number modulo 8, gated
+# by the payload flag of its group (slot tagger, lane tags), so every bit
+# that is 0 in that number is a constant 0.
+[[allow]]
+what   = "constant_output"
+names  = [
+  "tdm_slot[0]", "tdm_slot[1]", "tdm_slot[2]", "tdm_slot[8]", "tdm_slot[9]",
+  "tdm_slot[14]", "tdm_slot[16]", "tdm_slot[23]", "tdm_slot[28]",
+  "tdm_slot[29]", "tdm_slot[36]", "tdm_slot[42]", "tdm_slot[56]",
+  "tdm_slot[57]", "tdm_slot[58]", "tdm_slot[64]", "tdm_slot[65]",
+  "tdm_slot[70]", "tdm_slot[72]", "tdm_slot[79]", "tdm_slot[84]",
+  "tdm_slot[85]", "tdm_slot[92]", "tdm_slot[98]"
+]
+reason = "a lane's low slot bits are its lane number modulo 8, so its zero bits are tied low"
+
+# The port registers are at most 17 bits wide, so the partition reads only
+# cfg_wdata[16:0] of the configuration bus.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]",
+  "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]",
+  "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]",
+  "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"
+]
+reason = "the port registers are at most 17 bits wide and read cfg_wdata[16:0] only"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the clock gates take scan_en as their test enable, and the port gate opens in capture through port_en, which comes from a scan flop of the feed, so nothing in the partition needs test_mode; the port is kept so that every level has the same test ports"
 
 # ---------------------------------------------------------------------------
 # Scan

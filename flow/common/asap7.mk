@@ -10,13 +10,17 @@ KIT_LEF_DIR  := $(PLATFORM_DIR)/lef
 # threshold flavours, the first one gives flops, taps and clock buffers
 KIT_VT       ?= RVT LVT SLVT
 
-# slow corner (SS, 0.63 V, 100 C)
-kit_ss_libs   = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-                $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-                $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-                $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
-                $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
-KIT_SS_LIBS  := $(foreach vt,$(KIT_VT),$(call kit_ss_libs,$(vt)))
+# cell libraries of one threshold flavour and corner (SS, TT or FF)
+kit_libs      = $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+                $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+                $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+                $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib \
+                $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+
+# slow (SS, 0.63 V, 100 C), typical and fast corners
+KIT_SS_LIBS  := $(foreach vt,$(KIT_VT),$(call kit_libs,$(vt),SS))
+KIT_TT_LIBS  := $(foreach vt,$(KIT_VT),$(call kit_libs,$(vt),TT))
+KIT_FF_LIBS  := $(foreach vt,$(KIT_VT),$(call kit_libs,$(vt),FF))
 
 # layout views of the cells
 KIT_TECH_LEF  := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef

@@ -17,6 +17,15 @@ export ASAP7_USE_VT                     = RVT LVT SLVT
 export ADDITIONAL_LEFS                  = $(MFA_PORT_SRAM_LEFS)
 export ADDITIONAL_LIBS                  = $(MFA_PORT_SRAM_LIBS)
 
+# setup at the slow corner, hold at the fast one; the SRAMs have a
+# typical view only, derated in the SDC
+export CORNERS                          = slow fast
+export SLOW_LIB_FILES                   = $(WC_NLDM_LIB_FILES) $(MFA_PORT_SRAM_LIBS)
+export FAST_LIB_FILES                   = $(BC_NLDM_LIB_FILES) $(MFA_PORT_SRAM_LIBS)
+
+# wire estimates, clock nets on M5
+export LAYER_PARASITICS_FILE            = $(FLOW_PORT)/wire_rc.tcl
+
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
@@ -60,3 +69,7 @@ export SCAN_IN_PORT                     = scan_in
 export SCAN_OUT_PORT                    = scan_out
 export SCAN_CHAINS                      = 16
 export SCAN_MAX_LENGTH                  = 400
+
+# clock tree, routing and finishing, kept apart so that their changes
+# leave the placement as it is
+include $(FLOW_PORT)/route.mk

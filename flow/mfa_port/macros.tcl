@@ -28,15 +28,19 @@ set bank_master [[lindex $banks 0] getMaster]
 set bank_width  [dbu_to_um [$bank_master getWidth]]
 set bank_height [dbu_to_um [$bank_master getHeight]]
 
+# The banks' M4 supply stripes reach their edges, so the two pairs stand
+# a halo apart on each side; abutted, they break M4 spacing.
+set pair_gap [expr {2.0 * $::env(MACRO_HALO)}]
+
 set bank_y [expr {$core_ly + ($core_uy - $core_ly - $bank_height) / 2.0}]
 set x [expr {$core_lx + $west_band}]
 foreach {left right} $banks {
   set box [place_sram $left $x $bank_y MY]
   set box [place_sram $right [expr {[lindex $box 2] + $channel}] $bank_y R0]
-  set x [lindex $box 2]
+  set x [expr {[lindex $box 2] + $pair_gap}]
 }
 
-set east_band [expr {$core_ux - $x}]
+set east_band [expr {$core_ux - $x + $pair_gap}]
 puts "floorplan: west band [format %.2f $west_band] um, channels [format %.2f $channel] um, east band [format %.2f $east_band] um"
 if {$east_band < $::env(MACRO_EAST_BAND_MIN)} {
   utl::error FLW 902 "east band of [format %.2f $east_band] um is under $::env(MACRO_EAST_BAND_MIN) um"

@@ -57,6 +57,7 @@ MFA_PORT_ORFS    := $(abspath $(MFA_PORT_BUILD)/orfs)
 MFA_PORT_RESULTS := $(MFA_PORT_ORFS)/results/asap7/mfa_port/base
 
 MFA_PORT_FLOW_FILES := $(FLOW_PORT)/config.mk $(FLOW_PORT)/macros.tcl $(FLOW_PORT)/pins.tcl $(FLOW_PORT)/pdn.tcl \
+                       $(FLOW_PORT)/wire_rc.tcl \
                        $(addprefix $(FLOW_COMMON)/,dont_use.tcl floorplan_util.tcl pin_util.tcl scan.tcl scan_swap.tcl \
                          scan_stitch.tcl tapcell.tcl stage_report.tcl outline.py cell_stats.py asap7.mk) \
                        $(TOOLS_DIR)/tools.mk
@@ -104,6 +105,144 @@ $(MFA_PORT_DEF): $(MFA_PORT_BUILD)/place/inputs.sha
 	mv $@.tmp $@
 
 # ---------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ---------------------------------------------------------------------------
+# Each stage starts from the database of the one before, clears its own
+# and later results in the layout flow's folder, and keeps its database,
+# DEF, netlist and reports in build/mfa_port/STAGE.
+MFA_PORT_STAGE_FILES := $(FLOW_PORT)/route.mk $(FLOW_PORT)/wire_rc.tcl $(FLOW_COMMON)/stage_report.tcl $(TOOLS_DIR)/tools.mk
+
+# $(call mfa_port_report,STAGE,DATABASE,CLOCKED,PARASITICS)
+define mfa_port_report
+	rm -rf $(MFA_PORT_BUILD)/$(1)/reports
+	mkdir -p $(MFA_PORT_BUILD)/$(1)/reports
+	env RESULTS_DIR=$(MFA_PORT_RESULTS) STAGE=$(2) SDC_FILE=$(abspath $(MFA_PORT_SDC)) \
+	  LIB_FILES='$(KIT_SS_LIBS) $(KIT_SRAM_LIBS)' FAST_LIB_FILES='$(KIT_FF_LIBS) $(KIT_SRAM_LIBS)' \
+	  CLOCKED=$(3) PARASITICS=$(4) RC_FILE=$(FLOW_PORT)/wire_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORTS=$(MFA_PORT_BUILD)/$(1)/reports \
+	  DEF_OUT=$(MFA_PORT_BUILD)/$(1)/mfa_port.def.tmp NETLIST_OUT=$(MFA_PORT_BUILD)/$(1)/mfa_port.v \
+	  $(ROUTER_RUN) $(FLOW_COMMON)/stage_report.tcl > $(MFA_PORT_BUILD)/$(1)/report.log 2>&1 \
+	  || { tail -30 $(MFA_PORT_BUILD)/$(1)/report.log; exit 1; }
+	cp $(MFA_PORT_RESULTS)/$(2).odb $(MFA_PORT_BUILD)/$(1)/mfa_port.odb
+	$(PYTHON) $(FLOW_COMMON)/cell_stats.py $(MFA_PORT_BUILD)/$(1)/mfa_port.v --json $(MFA_PORT_BUILD)/$(1)/reports/cells.json \
+	  --max-slvt-pct $(MFA_PORT_SLVT_MAX_PCT) | tee $(MFA_PORT_BUILD)/$(1)/reports/cells.txt
+	cat $(MFA_PORT_BUILD)/$(1)/reports/timing_summary.txt
+endef
+
+# $(call mfa_port_flow,STAGE,TARGETS)
+define mfa_port_flow
+	mkdir -p $(MFA_PORT_BUILD)/$(1)
+	$(MFA_PORT_LAYOUT) $(2) > $(MFA_PORT_BUILD)/$(1)/layout.log 2>&1 \
+	  || { tail -30 $(MFA_PORT_BUILD)/$(1)/layout.log; exit 1; }
+endef
+
+mfa_port_clear_cts   = rm -f $(MFA_PORT_RESULTS)/4_* $(MFA_PORT_RESULTS)/5_* $(MFA_PORT_RESULTS)/6_*
+mfa_port_clear_grt   = rm -f $(MFA_PORT_RESULTS)/5_* $(MFA_PORT_RESULTS)/6_*
+mfa_port_clear_route = rm -f $(MFA_PORT_RESULTS)/5_2_* $(MFA_PORT_RESULTS)/5_3_* $(MFA_PORT_RESULTS)/5_route* $(MFA_PORT_RESULTS)/6_*
+
+# clock tree and repair
+MFA_PORT_CTS_DEF := $(MFA_PORT_BUILD)/cts/mfa_port.def
+
+.PHONY: cts-mfa_port
+cts-mfa_port: $(MFA_PORT_CTS_DEF)
+
+$(MFA_PORT_BUILD)/cts/inputs.sha: $(MFA_PORT_DEF) FORCE
+	@STAMP_VALUES='$(TOOL_THREADS)' $(FLOW_COMMON)/stamp.sh $@ $(MFA_PORT_DEF) $(MFA_PORT_SDC) $(MFA_PORT_STAGE_FILES) \
+	  $(FLOW_PORT)/pre_cts.tcl $(FLOW_PORT)/post_cts.tcl
+
+$(MFA_PORT_CTS_DEF): $(MFA_PORT_BUILD)/cts/inputs.sha
+	$(mfa_port_clear_cts)
+	$(call mfa_port_flow,cts,cts)
+	$(call mfa_port_report,cts,4_cts,1,placement)
+	mv $@.tmp $@
+
+# global routing and repair
+MFA_PORT_GRT_DEF := $(MFA_PORT_BUILD)/grt/mfa_port.def
+
+.PHONY: grt-mfa_port
+grt-mfa_port: $(MFA_PORT_GRT_DEF)
+
+$(MFA_PORT_BUILD)/grt/inputs.sha: $(MFA_PORT_CTS_DEF) FORCE
+	@STAMP_VALUES='$(TOOL_THREADS)' $(FLOW_COMMON)/stamp.sh $@ $(MFA_PORT_CTS_DEF) $(MFA_PORT_SDC) $(MFA_PORT_STAGE_FILES)
+
+$(MFA_PORT_GRT_DEF): $(MFA_PORT_BUILD)/grt/inputs.sha
+	$(mfa_port_clear_grt)
+	$(call mfa_port_flow,grt,grt)
+	cp $(MFA_PORT_ORFS)/reports/asap7/mfa_port/base/congestion*.rpt $(MFA_PORT_BUILD)/grt/
+	grep -E 'GRT-0096|GRT-9010|GRT-9011' $(MFA_PORT_BUILD)/grt/layout.log | tail -3
+	$(call mfa_port_report,grt,5_1_grt,1,global_routing)
+	mv $@.tmp $@
+
+# detailed routing
+MFA_PORT_ROUTE_DEF := $(MFA_PORT_BUILD)/route/mfa_port.def
+
+.PHONY: route-mfa_port
+route-mfa_port: $(MFA_PORT_ROUTE_DEF)
+
+$(MFA_PORT_BUILD)/route/inputs.sha: $(MFA_PORT_GRT_DEF) FORCE
+	@STAMP_VALUES='$(TOOL_THREADS)' $(FLOW_COMMON)/stamp.sh $@ $(MFA_PORT_GRT_DEF) $(MFA_PORT_SDC) $(MFA_PORT_STAGE_FILES)
+
+$(MFA_PORT_ROUTE_DEF): $(MFA_PORT_BUILD)/route/inputs.sha
+	$(mfa_port_clear_route)
+	$(call mfa_port_flow,route,$(MFA_PORT_RESULTS)/5_2_route.odb)
+	grep 'Number of violations' $(MFA_PORT_BUILD)/route/layout.log | tail -1
+	$(call mfa_port_report,route,5_2_route,1,extracted)
+	mv $@.tmp $@
+
+# last repair on the routed database
+MFA_PORT_ECO_DEF := $(MFA_PORT_BUILD)/eco/mfa_port.def
+MFA_PORT_ECO_SPEF_DIR ?=
+
+.PHONY: eco-mfa_port
+eco-mfa_port: $(MFA_PORT_ECO_DEF)
+
+$(MFA_PORT_BUILD)/eco/inputs.sha: $(MFA_PORT_ROUTE_DEF) FORCE
+	@STAMP_VALUES='$(TOOL_THREADS) $(MFA_PORT_ECO_SPEF_DIR) $(MFA_PORT_ECO_MARGINS)' \
+	  $(FLOW_COMMON)/stamp.sh $@ $(MFA_PORT_ROUTE_DEF) $(MFA_PORT_SDC) $(MFA_PORT_STAGE_FILES) $(FLOW_PORT)/eco.tcl \
+	  $(wildcard $(MFA_PORT_ECO_SPEF_DIR)/*.spef)
+
+# margins: slew and load in percent, setup and hold in ps
+MFA_PORT_ECO_MARGINS := ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=8
+
+$(MFA_PORT_ECO_DEF): $(MFA_PORT_BUILD)/eco/inputs.sha
+	rm -rf $(MFA_PORT_RESULTS)/5_2_route_eco.odb $(MFA_PORT_BUILD)/eco/repair
+	mkdir -p $(MFA_PORT_BUILD)/eco/repair
+	env $(MFA_PORT_ECO_MARGINS) ECO_DB_IN=$(MFA_PORT_BUILD)/route/mfa_port.odb \
+	  ECO_DB_OUT=$(MFA_PORT_RESULTS)/5_2_route_eco.odb ECO_SDC=$(abspath $(MFA_PORT_SDC)) \
+	  ECO_SPEF_DIR='$(MFA_PORT_ECO_SPEF_DIR)' SLOW_LIBS='$(KIT_SS_LIBS) $(KIT_SRAM_LIBS)' \
+	  FAST_LIBS='$(KIT_FF_LIBS) $(KIT_SRAM_LIBS)' DONT_USE_CELLS='$(KIT_DONT_USE)' \
+	  RC_FILE=$(FLOW_PORT)/wire_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) REPORTS=$(abspath $(MFA_PORT_BUILD)/eco/repair) \
+	  $(ROUTER_RUN) $(FLOW_PORT)/eco.tcl > $(MFA_PORT_BUILD)/eco/eco.log 2>&1 \
+	  || { tail -30 $(MFA_PORT_BUILD)/eco/eco.log; exit 1; }
+	grep '^eco:' $(MFA_PORT_BUILD)/eco/eco.log
+	$(call mfa_port_report,eco,5_2_route_eco,1,extracted)
+	mv $@.tmp $@
+
+# fill, final database, GDS
+# The layout flow's fill and final steps take the repaired database in the
+# place of its own detailed route, and stream the GDS from its own folder,
+# where the technology file finds the LEF views.
+MFA_PORT_FINAL_DEF := $(MFA_PORT_BUILD)/final/mfa_port.def
+MFA_PORT_FINAL_GDS := $(MFA_PORT_BUILD)/final/mfa_port.gds
+
+$(MFA_PORT_FINAL_GDS): $(MFA_PORT_FINAL_DEF) ;
+
+.PHONY: final-mfa_port
+final-mfa_port: $(MFA_PORT_FINAL_DEF)
+
+$(MFA_PORT_BUILD)/final/inputs.sha: $(MFA_PORT_ECO_DEF) FORCE
+	@STAMP_VALUES='$(TOOL_THREADS)' $(FLOW_COMMON)/stamp.sh $@ $(MFA_PORT_ECO_DEF) $(MFA_PORT_SDC) $(MFA_PORT_STAGE_FILES)
+
+$(MFA_PORT_FINAL_DEF): $(MFA_PORT_BUILD)/final/inputs.sha
+	rm -f $(MFA_PORT_RESULTS)/5_3_* $(MFA_PORT_RESULTS)/5_route* $(MFA_PORT_RESULTS)/6_*
+	cp $(MFA_PORT_RESULTS)/5_2_route_eco.odb $(MFA_PORT_RESULTS)/5_2_route.odb
+	$(call mfa_port_flow,final,finish)
+	$(call mfa_port_report,final,6_final,1,extracted)
+	cp $(MFA_PORT_RESULTS)/6_final.gds $(MFA_PORT_FINAL_GDS)
+	cp $(MFA_PORT_RESULTS)/6_final.def $@.tmp
+	mv $@.tmp $@
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 .PHONY: check-mfa_port
@@ -139,3 +278,84 @@ image-mfa_port: $(MFA_PORT_DEF)
 	  || { tail -20 $(MFA_PORT_BUILD)/place/image.log; exit 1; }
 	$(PYTHON) $(FLOW_COMMON)/png_note.py doc/img/mfa_port_place.png Software \
 	  "generated by make image-mfa_port (flow/common/image.tcl) from $(MFA_PORT_DEF)"
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# MFA_PORT_VIEW_STAGE names the stage whose database gives the views.
+# Before the clock tree the clocks are ideal and the wires estimated.
+MFA_PORT_VIEWS      := $(MFA_PORT_BUILD)/views
+MFA_PORT_VIEW_STAGE ?= final
+
+mfa_port_stage_db_place      := $(MFA_PORT_RESULTS)/3_place.odb
+mfa_port_stage_clocked_place := 0
+mfa_port_stage_routed_place  := 0
+mfa_port_stage_db_cts        := $(MFA_PORT_BUILD)/cts/mfa_port.odb
+mfa_port_stage_clocked_cts   := 1
+mfa_port_stage_routed_cts    := 0
+mfa_port_stage_db_final      := $(MFA_PORT_BUILD)/final/mfa_port.odb
+mfa_port_stage_clocked_final := 1
+mfa_port_stage_routed_final  := 1
+
+MFA_PORT_VIEW_DB  = $(mfa_port_stage_db_$(MFA_PORT_VIEW_STAGE))
+MFA_PORT_VIEW_DEF = $(MFA_PORT_BUILD)/$(MFA_PORT_VIEW_STAGE)/mfa_port.def
+
+mfa_port_view_libs_slow    = $(KIT_SS_LIBS) $(KIT_SRAM_LIBS)
+mfa_port_view_libs_typical = $(KIT_TT_LIBS) $(KIT_SRAM_LIBS)
+mfa_port_view_libs_fast    = $(KIT_FF_LIBS) $(KIT_SRAM_LIBS)
+
+MFA_PORT_VIEW_FILES := $(addprefix $(MFA_PORT_VIEWS)/mfa_port,.lef .v _slow.lib _typical.lib _fast.lib .lib .sdc)
+ifeq ($(MFA_PORT_VIEW_STAGE),final)
+MFA_PORT_VIEW_FILES += $(addprefix $(MFA_PORT_VIEWS)/mfa_port,.gds .spef)
+endif
+
+.PHONY: views-mfa_port
+views-mfa_port: $(MFA_PORT_VIEW_FILES)
+
+$(MFA_PORT_VIEWS)/inputs.sha: $(MFA_PORT_VIEW_DEF) FORCE
+	@STAMP_VALUES='$(MFA_PORT_VIEW_STAGE) $(KIT_VT) $(TOOL_THREADS)' \
+	  $(FLOW_COMMON)/stamp.sh $@ $(MFA_PORT_VIEW_DB) $(MFA_PORT_SDC) $(FLOW_PORT)/views.tcl $(FLOW_PORT)/wire_rc.tcl
+
+# The views are timed without the input drivers, since the model would
+# otherwise carry the clock port's driver in every arc.
+$(MFA_PORT_VIEWS)/mfa_port_views.sdc: $(MFA_PORT_SDC) $(MFA_PORT_VIEWS)/inputs.sha
+	grep -v '^ *set_driving_cell' $< > $@.tmp
+	mv $@.tmp $@
+
+mfa_port_view_run = env VIEW_DB=$(MFA_PORT_VIEW_DB) VIEW_SDC=$(MFA_PORT_VIEWS)/mfa_port_views.sdc \
+  VIEW_CLOCKED=$(mfa_port_stage_clocked_$(MFA_PORT_VIEW_STAGE)) \
+  VIEW_ROUTED=$(mfa_port_stage_routed_$(MFA_PORT_VIEW_STAGE)) VIEW_RC=$(FLOW_PORT)/wire_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR)
+
+# One corner a session: with several loaded, every model takes the slow
+# corner's clock-to-output.
+$(MFA_PORT_VIEWS)/mfa_port_%.lib: $(MFA_PORT_VIEWS)/mfa_port_views.sdc $(MFA_PORT_VIEWS)/inputs.sha
+	$(mfa_port_view_run) VIEW_CORNER=$* VIEW_LIBS='$(mfa_port_view_libs_$*)' VIEW_LIB_OUT=$@.tmp \
+	  $(ROUTER_RUN) $(FLOW_PORT)/views.tcl > $(MFA_PORT_VIEWS)/$*.log 2>&1 \
+	  || { tail -30 $(MFA_PORT_VIEWS)/$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(MFA_PORT_VIEWS)/mfa_port.lib: $(MFA_PORT_VIEWS)/mfa_port_slow.lib
+	cp $< $@
+
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+$(MFA_PORT_VIEWS)/mfa_port.spef: $(MFA_PORT_VIEWS)/mfa_port_views.sdc $(MFA_PORT_VIEWS)/inputs.sha
+	$(mfa_port_view_run) VIEW_CORNER=slow VIEW_LIBS='$(mfa_port_view_libs_slow)' VIEW_SPEF=$@.tmp \
+	  $(ROUTER_RUN) $(FLOW_PORT)/views.tcl > $(MFA_PORT_VIEWS)/spef.log 2>&1 \
+	  || { tail -30 $(MFA_PORT_VIEWS)/spef.log; exit 1; }
+	mv $@.tmp $@
+
+$(MFA_PORT_VIEWS)/mfa_port.gds: $(MFA_PORT_FINAL_GDS) $(MFA_PORT_VIEWS)/inputs.sha
+	cp $< $@
+
+$(MFA_PORT_VIEWS)/mfa_port.v: $(MFA_PORT_VIEWS)/mfa_port.lef ;
+
+$(MFA_PORT_VIEWS)/mfa_port.lef: $(MFA_PORT_VIEWS)/mfa_port_views.sdc $(MFA_PORT_VIEWS)/inputs.sha
+	$(mfa_port_view_run) VIEW_CORNER=slow VIEW_LIBS='$(mfa_port_view_libs_slow)' \
+	  VIEW_LEF_OUT=$@.tmp VIEW_NETLIST_OUT=$(MFA_PORT_VIEWS)/mfa_port.v \
+	  $(ROUTER_RUN) $(FLOW_PORT)/views.tcl > $(MFA_PORT_VIEWS)/abstract.log 2>&1 \
+	  || { tail -30 $(MFA_PORT_VIEWS)/abstract.log; exit 1; }
+	mv $@.tmp $@
+
+$(MFA_PORT_VIEWS)/mfa_port.sdc: $(MFA_PORT_SDC)
+	{ echo "# generated by make views-mfa_port from $(MFA_PORT_SDC)"; cat $<; } > $@.tmp
+	mv $@.tmp $@

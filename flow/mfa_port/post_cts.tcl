@@ -1,0 +1,95 @@
+# ---------------------------------------------------------------------------
+# post_cts.tcl : SRAM clocks back, constraints again, repair
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# SRAM clock pins
+foreach entry $::mfa_port_sram_clocks {
+  lassign $entry inst_name net_name
+  set inst [$block findInst $inst_name]
+  [$inst findITerm clk] connect [$block findNet $net_name]
+}
+puts "post_cts: [llength $::mfa_port_sram_clocks] SRAM clock pins back on their gates"
+
+# SRAM clock gates
+# The tree takes each SRAM's gate for a register of the ungated branch,
+# and an ICGx1 into the 25 fF clock pin then clocks the SRAM up to 200 ps
+# after its registers, which every SRAM input would have to make up in
+# hold buffers. Each gate is therefore fed, through a buffer of its own,
+# from the tree net three levels above its leaf, and drives its SRAM
+# through a second buffer. The SRAMs then come within about 40 ps of the
+# registers around them.
+foreach entry $::mfa_port_sram_clocks {
+  lassign $entry sram_name gated_name
+  set gated_net [$block findNet $gated_name]
+  set gate ""
+  foreach pin [$gated_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set gate [$pin getInst]
+    }
+  }
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < $::env(MFA_PORT_SRAM_GATE_LEVELS)} {incr level} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+
+  # The gate's buffer stands at the tap, so that the long wire to the gate
+  # is its own load and not that of the registers on the tapped net.
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+    }
+  }
+  set tap_box [$driver getBBox]
+  set tap [list [expr {[$tap_box xMin] / 1000.0}] [expr {[$tap_box yMin] / 1000.0}]]
+  insert_buffer -buffer_cell $::env(MFA_PORT_SRAM_GATE_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
+    -location $tap -buffer_name sram_gate_buffer -net_name sram_gate_clock
+
+  set gate_box [$gate getBBox]
+  set location [list [expr {[$gate_box xMin] / 1000.0}] [expr {[$gate_box yMin] / 1000.0}]]
+  insert_buffer -buffer_cell $::env(MFA_PORT_SRAM_CLOCK_BUFFER) -load_pins [get_pins $sram_name/clk] \
+    -location $location -buffer_name sram_clock_buffer -net_name sram_clock
+  puts "post_cts: [$gate getName] on [$net getName], $level levels up"
+}
+
+# Port delays follow the tree from here on. The flow has dropped its own
+# SDC variable by now, so the constraints come under a name of their own.
+set ::clock_tree_built 1
+source $::env(MFA_PORT_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Scan enable and test mode are held by case analysis, under which the
+# timer gives their nets no slew and repair leaves them alone. Sign-off
+# times their slew all the same, so their trees are repaired with the case
+# analysis lifted, with a margin for the wires that routing adds.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports -slew_margin 20 -cap_margin 10
+source $::env(MFA_PORT_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
