@@ -56,6 +56,27 @@ switch $sdc_mode {
 }
 
 # ---------------------------------------------------------------------------
+# Constant partition outputs
+# ---------------------------------------------------------------------------
+# The three low bits of each lane's slot number are the lane's place in its
+# group of eight, ANDed with the payload flag, so the bits that are 0 in that
+# place are tied low inside the partition. Its timing model gives them no
+# arc, and they are held at 0 here so that their ports are not left as
+# unclocked endpoints.
+set slot_bits 7
+set tied_slot_bits {}
+for {set lane 0} {$lane < 16} {incr lane} {
+  for {set bit 0} {$bit < 3} {incr bit} {
+    if {!((($lane % 8) >> $bit) & 1)} { lappend tied_slot_bits [expr {$slot_bits * $lane + $bit}] }
+  }
+}
+foreach partition [get_cells -hierarchical -filter "ref_name == mfa_port"] {
+  foreach bit $tied_slot_bits {
+    set_case_analysis 0 [get_pins [format {%s/tdm_slot[%d]} [get_full_name $partition] $bit]]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Drive, load and derates
 # ---------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -151,10 +172,13 @@ set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 set core_reset [get_ports core_rst_n]
 set apb_reset  [get_ports presetn]
 
-set_input_delay {*}$core_outside -max $core_half $core_reset
-set_input_delay {*}$core_outside -min 0 $core_reset
-set_input_delay {*}$apb_outside -max $apb_half $apb_reset
-set_input_delay {*}$apb_outside -min 0 $apb_reset
+# The reset ports are bounded by set_max_delay below, which ignores clock
+# latency, so their input delays count from the clock edge itself. From the
+# mean arrival they would carry the whole insertion delay of the tree.
+set_input_delay -clock core_clk -max $core_half $core_reset
+set_input_delay -clock core_clk -min 0 $core_reset
+set_input_delay -clock pclk -max $apb_half $apb_reset
+set_input_delay -clock pclk -min 0 $apb_reset
 
 # Both resets assert asynchronously into two-stage reset synchronizers, whose
 # second stage absorbs a release near the clock edge. The wire to the first

@@ -8,12 +8,15 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11_routing,2026-12-20,mfa_port,route,37.5,0.0,8.4,,0,3578.8,"extracted; 10 slew misses on the scan enable tree"
 12_eco_final,2026-12-20,mfa_port,eco,37.3,0.0,10.5,,0,3599.7,"4 slew buffers, 252 hold buffers, 140 nets routed again"
 12_eco_final,2026-12-20,mfa_port,final,37.2,0.0,10.5,,0,3599.7,"fill and GDS; 26,303 cells, 55% utilization"
+13_signoff,2026-12-20,mfa_port,signoff,23.5,,10.5,,0,3755.7,"first whole run: port skew 89.7 ps, 3 slew misses, 40 unlisted constant or unread ports"
+13_signoff,2026-12-20,mfa_port,signoff,37.6,,10.4,,0,3599.7,"SIGNOFF OPEN: test_mode unread; IR 0.23%, 10.18 mW, port skew 22.6 ps"
 20_top_first_views,2026-12-20,vellum_mfa,place,-697.2,-49610.8,45.3,,,1360.5,"partition views from its placement, ideal clocks, SS func; 13,229 cells; strip-to-channel runs 850 um"
 20_top_first_views,2026-12-20,vellum_mfa,cts,-348.0,-20470.9,1.9,,,1948.3,"after the reset input delay was mended; 18,550 cells"
 20_top_first_views,2026-12-20,vellum_mfa,grt,,,,50762,,,"global routing failed: south pins in one corner, edge pins out of the partition's order"
 21_top_clock_tree,2026-12-20,vellum_mfa,cts,-105.2,-20798.5,8.3,,,2134.4,"routed partition views, relays (efab194), 10 um channels; partitions -9 to +16 ps of the top's mean"
+21_top_clock_tree,2026-12-20,vellum_mfa,cts,-115.9,-39194.1,-23.6,,,2256.2,"run that was routed; partitions up to +63 ps late after repair"
 22_top_routing,2026-12-20,vellum_mfa,grt,-397.7,-175859.5,-9.6,165989,,4950.7,"repair on global routes added 28,174 buffers; 45,828 cells"
 22_top_routing,2026-12-20,vellum_mfa,route,,,,,110034,,"detailed routing of that database did not close"
 22_top_routing,2026-12-20,vellum_mfa,grt,-303.2,-64466.6,-97.4,21297,,2256.2,"repair on global routes skipped; 19,992 cells"
-13_signoff,2026-12-20,mfa_port,signoff,23.5,,10.5,,0,3755.7,"first whole run: port skew 89.7 ps, 3 slew misses, 40 unlisted constant or unread ports"
-13_signoff,2026-12-20,mfa_port,signoff,37.6,,10.4,,0,3599.7,"SIGNOFF OPEN: test_mode unread; IR 0.23%, 10.18 mW, port skew 22.6 ps"
+22_top_routing,2026-12-20,vellum_mfa,route,-120.2,-43169.7,,,25405,2256.2,"45 min bound, 12 rounds; timing on placement estimates since extraction refuses the shorts; repair round not run"
+23_top_signoff,2026-12-20,vellum_mfa,signoff,-152.7,-32950.0,-14.1,,24490,2256.2,"--only without function, power and decks; SIGNOFF FAIL: routing, parasitics, slack, electrical, levels"

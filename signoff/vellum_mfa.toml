@@ -6,7 +6,8 @@ design  = "designs/vellum_mfa.json"
 
 [files]
 synth = "build/vellum_mfa/synth/vellum_mfa.v"
-def   = "build/vellum_mfa/place/vellum_mfa.def"
+def   = "build/vellum_mfa/final/vellum_mfa.def"
+gds   = "build/vellum_mfa/final/vellum_mfa.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -47,3 +48,56 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+# Every register is a 32-bit word, so the bridge takes apb_paddr[15:2] and
+# the byte address bits are ignored.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so apb_paddr[1:0] are ignored"
+
+# ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn"]
+modes  = ["func"]
+reason = "each reset asserts at once and is released through its own two-stage reset synchronizer"
+
+# The reset synchronizers are not scan flops and no test mode bypasses
+# them, so the test modes see the same structure.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn"]
+modes  = ["shift", "capture"]
+reason = "the reset synchronizers stay out of the scan chains and have no test bypass"
+
+# ---------------------------------------------------------------------------
+# APB bridge
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.bridge_req", "u_apb_slave.flag_ack"]
+reason = "request and reset-flag acknowledge from pclk, each into a two-stage sync_cell on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge_core.core_ack", "u_bridge_core.core_flag"]
+reason = "acknowledge and reset flag from core_clk, each into a two-stage sync_cell on pclk"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_apb_slave.bridge_write", "u_apb_slave.bridge_addr", "u_apb_slave.bridge_wdata"]
+gated_by = ["u_bridge_core.u_req_sync.stage2"]
+reason   = "request data are held from a pclk cycle before the request rises and are taken on the synchronized request"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_bridge_core.core_rdata"]
+gated_by = ["u_apb_slave.u_ack_sync.stage2", "u_apb_slave.u_flag_sync.stage2"]
+reason   = "read data are held while the acknowledge is high and are taken on the synchronized acknowledge"
+

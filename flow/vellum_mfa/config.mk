@@ -11,24 +11,29 @@ export DESIGN_NICKNAME     = vellum_mfa
 export SDC_FILE            = $(VELLUM_SDC)
 export SYNTH_NETLIST_FILES = $(VELLUM_NETLIST)
 
-# libraries: slow corner, three thresholds, partition views
+# libraries: three thresholds, partition views at the slow and fast corners
 export CORNER              = WC
 export ASAP7_USE_VT        = RVT LVT SLVT
 export ADDITIONAL_LEFS     = $(MFA_PORT_LEF)
 export ADDITIONAL_LIBS     = $(MFA_PORT_LIB)
+export CORNERS             = WC BC
+export WC_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(MFA_PORT_LIB)
+export BC_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(MFA_PORT_FAST_LIB)
 
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+export POST_FLOORPLAN_TCL  = $(FLOW_TOP)/scan_swap.tcl
 
-# partition column (um)
+# partition column (um); channels at the 10 um limit, since global routing
+# of 8 um channels and 5 um side channels overflowed by 30,000 tracks
 export TOP_PORTS           = 8
 export TOP_STRIP_HEIGHT    = 30
-export TOP_CHANNEL         = 8
-export TOP_SIDE_CHANNEL    = 5
-export TOP_FEED_WIDTH      = 40
+export TOP_CHANNEL         = 10
+export TOP_SIDE_CHANNEL    = 10
+export TOP_FEED_WIDTH      = 80
 export MACRO_PLACEMENT_TCL = $(FLOW_TOP)/macros.tcl
 
 # The die is the core, sized from the partition's abstract.
@@ -72,3 +77,57 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TOP)/scan_stitch.tcl
+
+# scan: chains 128 to 135 on core_clk and 136 on pclk, with the synchronizer
+# flops kept out by their stage names
+export SCAN_ENABLE_PORT       = scan_en
+export SCAN_IN_PORT           = scan_in
+export SCAN_OUT_PORT          = scan_out
+export SCAN_CORE_FIRST        = 128
+export SCAN_CORE_CHAINS       = 8
+export SCAN_APB_CHAIN         = 136
+export SCAN_MAX_LENGTH        = 400
+export SCAN_EXCLUDE           = _sync\.stage[12]
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The tree balances the partitions' clock pins against the top's registers
+# with the insertion delay of the partition's Liberty view, and the hook
+# delays the clock pins of partitions that are still early. Timing is
+# repaired in the hook, after the SDC is read again with the tree built.
+export PRE_CTS_TCL            = $(FLOW_TOP)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_TOP)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25
+export CTS_CLOCK_LAYER        = M5
+export PARTITION_CLOCK_AIM    = 12
+export PARTITION_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_TOP)/grt_post.tcl
+# The repair on global routes buffered 22,000 nets for edges over the
+# partitions, which took global routing from 12,800 tracks over to 166,000.
+# Timing is repaired after detailed routing instead, on extracted wires.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Global routing goes on past overflow, which it counts largely in the
+# partitions' edge cells, and detailed routing is bounded in time, so that
+# a route that does not close still reaches sign-off with its markers.
+export GLOBAL_ROUTE_ARGS      = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion
+export DETAILED_ROUTE_ARGS    = -droute_end_iter 30 -droute_time_limit 2700 -drc_report_iter_step 5 -verbose 1
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_TOP)/route_post.tcl
+
+# The drop analysis is the sign-off's, fed at the bumps; the flow's own
+# analysis stops on the mesh layers, which the platform gives no resistance.
+export PWR_NETS_VOLTAGES      =
+export GND_NETS_VOLTAGES      =
+
+# The partition's GDS holds the SRAMs as empty cells, and it is merged only
+# once the partition has written it.
+export ADDITIONAL_GDS         = $(wildcard $(MFA_PORT_GDS))
+export GDS_ALLOW_EMPTY        = fakeram.*$(if $(wildcard $(MFA_PORT_GDS)),,|mfa_port)

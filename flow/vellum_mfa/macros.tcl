@@ -54,7 +54,8 @@ if {abs($top_gap - $channel) > 0.001} {
 # Feed registers
 # ---------------------------------------------------------------------------
 # Each partition's feed stage is confined to the channel on its north side,
-# over the span of the partition's north pins. The regions are inclusive, so
+# over the span of the partition's north pins, together with the relays that
+# lie in that channel. The regions are inclusive, so
 # distribution and clock buffers may share the channel.
 set halo [um_to_dbu $::env(MACRO_HALO)]
 set least_width [um_to_dbu $::env(TOP_FEED_WIDTH)]
@@ -79,14 +80,40 @@ set north_lx [expr {max(0, $north_lx - $margin)}]
 set north_ux [expr {min([$master getWidth], $north_ux + $margin)}]
 
 set feeds [dict create]
+set relays [dict create]
 set strip_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   if {[regexp {^g_port\\?\[(\d+)\\?\]\.u_feed\.} [$inst getName] -> port]} {
     dict lappend feeds $port $inst
+  } elseif {[regexp {^g_port\\?\[(\d+)\\?\]\.u_relay\.} [$inst getName] -> port]} {
+    dict lappend relays $port $inst
   } elseif {![string match _* [$inst getName]]} {
     lappend strip_cells $inst
   }
+}
+
+# Each port's relay goes to the channel nearest the middle of its run from
+# the strip to its feed, so that the two halves are about equally long.
+set strip_centre [expr {([$core yMin] + [[[lindex $ports 0] getBBox] yMin]) / 2}]
+set channels {}
+foreach inst $ports {
+  lappend channels [expr {[[$inst getBBox] yMax] + [um_to_dbu $channel] / 2}]
+}
+foreach inst $ports {
+  regexp {\[(\d+)\\?\]} [$inst getName] -> port
+  if {![dict exists $relays $port]} {
+    utl::error FLW 944 "no relay cells found for partition $port"
+  }
+  set middle [expr {($strip_centre + [lindex $channels $port]) / 2}]
+  set best 0
+  foreach centre $channels {
+    if {abs($centre - $middle) < abs([lindex $channels $best] - $middle)} {
+      set best [lsearch $channels $centre]
+    }
+  }
+  dict lappend feeds $best {*}[dict get $relays $port]
+  puts "floorplan: relay of port $port in channel $best"
 }
 
 proc confine {name cells x1 y1 x2 y2} {
@@ -117,5 +144,19 @@ foreach inst $ports {
 # Registers and other named cells of the top's own units stay in the south
 # strip. Gates that synthesis named anew carry no unit in their name and
 # follow their registers, so the feeds keep their own gates in the channels.
+# The APB slave and its reset synchronizer keep to the west third, beside
+# the APB pins. The core-domain units, which drive the relays and feeds,
+# keep to the rest of the strip, under the column's feed regions.
 set first [[lindex $ports 0] getBBox]
-confine strip $strip_cells [$core xMin] [$core yMin] [$core xMax] [expr {[$first yMin] - $halo}]
+set split [expr {[$core xMin] + ([$core xMax] - [$core xMin]) / 3}]
+set apb_cells {}
+set core_cells {}
+foreach inst $strip_cells {
+  if {[regexp {^u_apb_(slave|reset_sync)\.} [$inst getName]]} {
+    lappend apb_cells $inst
+  } else {
+    lappend core_cells $inst
+  }
+}
+confine strip_apb $apb_cells [$core xMin] [$core yMin] $split [expr {[$first yMin] - $halo}]
+confine strip_core $core_cells $split [$core yMin] [$core xMax] [expr {[$first yMin] - $halo}]

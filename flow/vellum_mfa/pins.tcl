@@ -2,7 +2,7 @@
 # pins.tcl : pin sides and spans of the top
 # ---------------------------------------------------------------------------
 # Line pins of port p lie on the west edge and slot switch pins on the east
-# edge, each within the height of partition p. Everything else is on the
+# edge, beside the pins of partition p. Everything else is on the
 # south edge, beside the strip. The clock enters at the middle of the south
 # edge, under the column.
 
@@ -12,44 +12,39 @@ source $::env(FLOW_COMMON)/pin_util.tcl
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set ports [insts_of_master mfa_port {g_port\\?\[(\d+)\\?\]\.u_port$}]
-set count [llength $ports]
-
-# Bits of port p in a packed bus, the bus being split evenly over the ports.
-proc slice {base port count} {
-  set width [expr {[llength [get_ports "$base\[*\]"]] / $count}]
-  set names {}
-  for {set bit [expr {$width * $port}]} {$bit < $width * ($port + 1)} {incr bit} {
-    lappend names [format {%s[%d]} $base $bit]
-  }
-  return $names
-}
 
 # ---------------------------------------------------------------------------
 # West and east edges, by partition
 # ---------------------------------------------------------------------------
+# Each line and slot switch pin lies on its die edge at the height of the
+# partition pin that it is wired to, so that every wire crosses the side
+# channel straight and none runs along it.
 set placed {}
 foreach inst $ports {
   regexp {\[(\d+)\\?\]} [$inst getName] -> port
-  set box [$inst getBBox]
-  set span [format {%.3f-%.3f} [dbu_to_um [$box yMin]] [dbu_to_um [$box yMax]]]
-
-  set line [concat [slice line_data $port $count] \
-    [format {line_valid[%d]} $port] [format {line_sof[%d]} $port]]
-  set_io_pin_constraint -pin_names $line -region left:$span
-  pin_group [slice line_data $port $count]
-
-  set tdm [concat \
-    [slice tdm_data $port $count] \
-    [format {tdm_valid[%d]} $port] [format {tdm_sof[%d]} $port] \
-    [slice tdm_slot $port $count] [slice tdm_trib $port $count] \
-    [slice tdm_class $port $count] \
-    [format {tdm_jc_valid[%d]} $port] [format {tdm_jc_err[%d]} $port] \
-    [slice tdm_jc_slot $port $count] [slice tdm_jc_trib $port $count] [slice tdm_jc_cm $port $count]]
-  set_io_pin_constraint -pin_names $tdm -region right:$span
-  pin_group [slice tdm_data $port $count]
-
-  puts "pins: port $port, [llength $line] west and [llength $tdm] east within $span um"
-  lappend placed {*}$line {*}$tdm
+  set origin_y [dbu_to_um [lindex [$inst getLocation] 1]]
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} continue
+    set name [[lindex [$net getBTerms] 0] getName]
+    if {[string match line_* $name]} {
+      set x [dbu_to_um [$die xMin]]
+      incr west
+    } elseif {[string match tdm_* $name]} {
+      set x [dbu_to_um [$die xMax]]
+      incr east
+    } else {
+      continue
+    }
+    set box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set y [expr {$origin_y + [dbu_to_um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    place_pin -pin_name $name -layer $::env(IO_PLACER_H) -location [list $x $y] \
+      -pin_size {0.240 0.024} -force_to_die_boundary
+    lappend placed $name
+  }
+  puts "pins: port $port, $west west and $east east at the heights of its own pins"
 }
 
 set line_ports [llength [get_ports {line_*}]]
@@ -66,7 +61,46 @@ place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location [list $clock_x
   -pin_size {0.024 0.240} -force_to_die_boundary
 lappend placed core_clk
 
-pin_edge bottom [ports_except $placed]
-pin_group [ports_by_index {apb_paddr[*]}]
-pin_group [ports_by_index {apb_pwdata[*]}]
-pin_group [ports_by_index {apb_prdata[*]}]
+# South pins are spread evenly, the APB side over the west third of the edge
+# and the system references, the core reset and test access over the rest,
+# so that none crowd into a corner. Each scan input stands beside the output
+# of its chain.
+# The clock keeps a clear stretch on either side.
+proc spread {names x1 x2 keep_out} {
+  lassign $keep_out skip_lx skip_ux
+  set length [expr {$x2 - $x1 - ($skip_ux - $skip_lx)}]
+  set step [expr {$length / [llength $names]}]
+  set x [expr {$x1 + $step / 2.0}]
+  foreach name $names {
+    if {$x > $skip_lx && $x < $skip_ux} { set x [expr {$x + $skip_ux - $skip_lx}] }
+    place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x 0] \
+      -pin_size {0.024 0.240} -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
+  puts [format "pins: %d on the bottom edge, %.3f um apart from %.3f to %.3f um" \
+    [llength $names] $step $x1 $x2]
+}
+
+set die_lx [dbu_to_um [$die xMin]]
+set die_ux [dbu_to_um [$die xMax]]
+set split [expr {$die_lx + ($die_ux - $die_lx) / 3.0}]
+set clock_keep_out [list [expr {$clock_x - 1.5}] [expr {$clock_x + 1.5}]]
+
+set apb [ports_by_index {apb_* pclk presetn irq}]
+spread $apb [expr {$die_lx + 1.0}] [expr {$split - 1.0}] {0 0}
+
+set test [ports_by_index {sys_fp sys_mfp core_rst_n}]
+foreach chain [lsort -integer [lmap name [ports_by_index {scan_in[*]}] { regsub {.*\[(\d+)\]} $name {\1} }]] {
+  lappend test "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+lappend test {*}[ports_by_index {scan_en test_mode}]
+spread $test [expr {$split + 1.0}] [expr {$die_ux - 1.0}] $clock_keep_out
+lappend placed {*}$apb {*}$test
+
+set rest {}
+foreach name [ports_except $placed] {
+  if {[[[$block findBTerm $name] getNet] getSigType] ni {POWER GROUND}} { lappend rest $name }
+}
+if {[llength $rest]} {
+  utl::error FLW 951 "pins: no side given to [join $rest {, }]"
+}

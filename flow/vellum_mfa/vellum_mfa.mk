@@ -20,6 +20,8 @@ VELLUM_RTL     ?= $(shell $(PYTHON) $(FLOW_COMMON)/rtl_files.py --top vellum_mfa
 MFA_PORT_VIEWS ?= build/mfa_port/views
 MFA_PORT_LEF   ?= $(MFA_PORT_VIEWS)/mfa_port.lef
 MFA_PORT_LIB   ?= $(MFA_PORT_VIEWS)/mfa_port.lib
+MFA_PORT_FAST_LIB ?= $(MFA_PORT_VIEWS)/mfa_port_fast.lib
+MFA_PORT_GDS   ?= $(MFA_PORT_VIEWS)/mfa_port.gds
 
 # The reset synchronizers are the only registers with an asynchronous clear,
 # so the top frees the kit's one flop that has it.
@@ -52,8 +54,12 @@ VELLUM_ORFS    := $(abspath $(VELLUM_BUILD)/orfs)
 VELLUM_RESULTS := $(VELLUM_ORFS)/results/asap7/vellum_mfa/base
 VELLUM_LIBS     = $(KIT_SS_LIBS) $(MFA_PORT_LIB)
 
-VELLUM_FLOW_FILES := $(wildcard $(FLOW_TOP)/*.tcl) $(FLOW_TOP)/config.mk $(FLOW_TOP)/outline.py \
-                     $(addprefix $(FLOW_COMMON)/,floorplan_util.tcl pin_util.tcl tapcell.tcl \
+VELLUM_REPORTS := $(abspath $(VELLUM_BUILD)/reports)
+
+VELLUM_FLOW_FILES := $(FLOW_TOP)/config.mk $(FLOW_TOP)/outline.py \
+                     $(addprefix $(FLOW_TOP)/,macros.tcl pins.tcl pdn.tcl grid_check.tcl scan.tcl \
+                       scan_swap.tcl scan_stitch.tcl place_report.tcl) \
+                     $(addprefix $(FLOW_COMMON)/,floorplan_util.tcl pin_util.tcl tapcell.tcl scan.tcl \
                        stage_report.tcl asap7.mk) \
                      $(TOOLS_DIR)/tools.mk
 
@@ -67,7 +73,8 @@ VELLUM_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_COMMON=$(abspath $(FLOW_COMMON)) FLOW_TOP=$(abspath $(FLOW_TOP)) \
   VELLUM_SDC=$(abspath $(VELLUM_SDC)) VELLUM_NETLIST=$(abspath $(VELLUM_NETLIST)) \
   MFA_PORT_LEF=$(abspath $(MFA_PORT_LEF)) MFA_PORT_LIB=$(abspath $(MFA_PORT_LIB)) \
-  DONT_USE_CELLS='$(VELLUM_DONT_USE)' \
+  MFA_PORT_FAST_LIB=$(abspath $(MFA_PORT_FAST_LIB)) MFA_PORT_GDS=$(abspath $(MFA_PORT_GDS)) \
+  VELLUM_REPORTS=$(VELLUM_REPORTS) DONT_USE_CELLS='$(VELLUM_DONT_USE)' \
   -o $(VELLUM_RESULTS)/1_2_yosys.v -o $(VELLUM_RESULTS)/1_2_yosys.sdc
 
 .PHONY: place-vellum_mfa
@@ -76,12 +83,13 @@ place-vellum_mfa: $(VELLUM_DEF)
 $(VELLUM_BUILD)/place/inputs.sha: $(VELLUM_NETLIST) FORCE
 	@STAMP_VALUES='$(VELLUM_DONT_USE) $(VELLUM_THREADS)' \
 	  $(FLOW_COMMON)/stamp.sh $@ $(VELLUM_NETLIST) $(VELLUM_SDC) $(MFA_PORT_LEF) $(MFA_PORT_LIB) \
-	  $(VELLUM_FLOW_FILES)
+	  $(MFA_PORT_FAST_LIB) $(VELLUM_FLOW_FILES)
 
 # Every stage is redone from the netlist when any input changes.
 $(VELLUM_DEF): $(VELLUM_BUILD)/place/inputs.sha
-	rm -rf $(VELLUM_ORFS) $(VELLUM_BUILD)/place/reports $(VELLUM_BUILD)/place/report.log
-	mkdir -p $(VELLUM_RESULTS) $(VELLUM_BUILD)/place/reports
+	rm -rf $(VELLUM_ORFS) $(VELLUM_BUILD)/place/reports $(VELLUM_BUILD)/place/report.log \
+	  $(VELLUM_REPORTS) $(VELLUM_BUILD)/final
+	mkdir -p $(VELLUM_RESULTS) $(VELLUM_BUILD)/place/reports $(VELLUM_REPORTS)
 	cp $(VELLUM_NETLIST) $(VELLUM_RESULTS)/1_2_yosys.v
 	cp $(VELLUM_SDC) $(VELLUM_RESULTS)/1_2_yosys.sdc
 	$(VELLUM_LAYOUT) place > $(VELLUM_BUILD)/place/layout.log 2>&1 \
@@ -113,9 +121,81 @@ check-vellum_mfa: $(VELLUM_DEF)
 	  status=$$?; grep '^check:' $(VELLUM_BUILD)/place/checks.log; \
 	  if [ $$status -ne 0 ]; then tail -20 $(VELLUM_BUILD)/place/checks.log; exit 1; fi
 
+# CI places only the partition, so the top's constraints are held on its
+# synthesized netlist, linked to the views of the placed partition.
 .PHONY: early-vellum_mfa
-early-vellum_mfa: $(VELLUM_DEF)
-	signoff run signoff/vellum_mfa.toml --early $(VELLUM_DEF)
+early-vellum_mfa: views-mfa_port
+	$(MAKE) --no-print-directory $(VELLUM_NETLIST)
+	signoff run signoff/vellum_mfa.toml --early $(VELLUM_NETLIST) --out build/signoff/vellum_mfa.early
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing, repair round and final views
+# ---------------------------------------------------------------------------
+# Each stage goes on from the layout flow's database of the one before.
+VELLUM_FINAL   := $(VELLUM_BUILD)/final
+VELLUM_ROUTED  := $(VELLUM_FINAL)/vellum_mfa.def
+VELLUM_GDS     := $(VELLUM_FINAL)/vellum_mfa.gds
+
+# fill and decap cells of every threshold flavour in use, as the flow has them
+VELLUM_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 \
+                       DECAPx4 DECAPx6 DECAPx10))
+
+VELLUM_STAGE_ENV = RESULTS_DIR=$(VELLUM_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  FLOW_TOP=$(abspath $(FLOW_TOP)) VELLUM_SDC=$(abspath $(VELLUM_SDC)) VELLUM_REPORTS=$(VELLUM_REPORTS) \
+  MFA_PORT_LIB=$(abspath $(MFA_PORT_LIB)) CORNERS='WC BC' \
+  WC_LIB_FILES='$(KIT_SS_LIBS) $(abspath $(MFA_PORT_LIB))' \
+  BC_LIB_FILES='$(KIT_FF_LIBS) $(abspath $(MFA_PORT_FAST_LIB))' \
+  DONT_USE_CELLS='$(VELLUM_DONT_USE)' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=15 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  PARTITION_CLOCK_AIM=12 PARTITION_CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R \
+  FILL_CELLS='$(VELLUM_FILL_CELLS)'
+
+.PHONY: cts-vellum_mfa grt-vellum_mfa route-vellum_mfa eco-vellum_mfa final-vellum_mfa
+cts-vellum_mfa: $(VELLUM_RESULTS)/4_cts.odb
+grt-vellum_mfa: $(VELLUM_RESULTS)/5_1_grt.odb
+route-vellum_mfa: $(VELLUM_RESULTS)/5_route.odb
+eco-vellum_mfa: $(VELLUM_RESULTS)/6_1_fill.odb
+final-vellum_mfa: $(VELLUM_ROUTED)
+
+$(VELLUM_RESULTS)/4_cts.odb: $(VELLUM_DEF) $(addprefix $(FLOW_TOP)/,cts_pre.tcl cts_post.tcl report.tcl)
+	$(VELLUM_LAYOUT) cts > $(VELLUM_BUILD)/cts.log 2>&1 || { tail -30 $(VELLUM_BUILD)/cts.log; exit 1; }
+	cat $(VELLUM_REPORTS)/4_2_cts.clock.txt
+	cat $(VELLUM_REPORTS)/timing_summary.txt
+
+$(VELLUM_RESULTS)/5_1_grt.odb: $(VELLUM_RESULTS)/4_cts.odb $(FLOW_TOP)/grt_post.tcl
+	$(VELLUM_LAYOUT) grt > $(VELLUM_BUILD)/grt.log 2>&1 || { tail -30 $(VELLUM_BUILD)/grt.log; exit 1; }
+	grep -E 'overflow|Overflow' $(VELLUM_BUILD)/grt.log | tail -4 || true
+	cat $(VELLUM_REPORTS)/timing_summary.txt
+
+# A route that leaves markers or open nets still goes on to the repair
+# round and the final report, which count them.
+$(VELLUM_RESULTS)/5_route.odb: $(VELLUM_RESULTS)/5_1_grt.odb $(FLOW_TOP)/route_post.tcl
+	$(VELLUM_LAYOUT) do-5_2_route > $(VELLUM_BUILD)/route.log 2>&1 || test -f $(VELLUM_RESULTS)/5_2_route.odb \
+	  || { tail -30 $(VELLUM_BUILD)/route.log; exit 1; }
+	grep -E 'violations are left|Number of violations' $(VELLUM_BUILD)/route.log | tail -2 || true
+	$(VELLUM_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc >> $(VELLUM_BUILD)/route.log 2>&1 \
+	  || { tail -30 $(VELLUM_BUILD)/route.log; exit 1; }
+
+$(VELLUM_RESULTS)/6_1_fill.odb: $(VELLUM_RESULTS)/5_route.odb $(FLOW_TOP)/eco.tcl $(FLOW_TOP)/report.tcl
+	$(VELLUM_STAGE_ENV) $(ROUTER_EXE) -no_splash -threads $(VELLUM_THREADS) -exit $(FLOW_TOP)/eco.tcl \
+	  > $(VELLUM_BUILD)/eco.log 2>&1 || { tail -30 $(VELLUM_BUILD)/eco.log; exit 1; }
+	cat $(VELLUM_REPORTS)/timing_summary.txt
+
+# The final report writes the DEF and netlist, and the GDS takes in the
+# partition's own GDS where it exists. Its extraction refuses a route with
+# shorts after the DEF is written, and sign-off then extracts on its own.
+$(VELLUM_ROUTED): $(VELLUM_RESULTS)/6_1_fill.odb
+	$(VELLUM_LAYOUT) do-6_report > $(VELLUM_BUILD)/final.log 2>&1 || test -f $(VELLUM_RESULTS)/6_final.def \
+	  || { tail -30 $(VELLUM_BUILD)/final.log; exit 1; }
+	$(VELLUM_LAYOUT) do-6_final.sdc do-gds >> $(VELLUM_BUILD)/final.log 2>&1 \
+	  || { tail -30 $(VELLUM_BUILD)/final.log; exit 1; }
+	mkdir -p $(VELLUM_FINAL)
+	cp $(VELLUM_RESULTS)/6_final.v $(VELLUM_FINAL)/vellum_mfa.v
+	cp $(VELLUM_RESULTS)/6_final.gds $(VELLUM_GDS)
+	cp $(VELLUM_RESULTS)/6_final.def $@
+
+.PHONY: layout-vellum_mfa
+layout-vellum_mfa: $(VELLUM_ROUTED)
 
 # ---------------------------------------------------------------------------
 # Picture and bump feed points
@@ -127,6 +207,8 @@ image-vellum_mfa: $(VELLUM_DEF)
 	  IMAGE_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(MFA_PORT_LEF)' \
 	  openroad -no_splash -exit $(FLOW_TOP)/image.tcl > $(VELLUM_BUILD)/place/image.log 2>&1 \
 	  || { tail -20 $(VELLUM_BUILD)/place/image.log; exit 1; }
+	$(PYTHON) $(FLOW_COMMON)/png_note.py $(VELLUM_IMAGE) Software \
+	  "generated by make image-vellum_mfa (flow/vellum_mfa/image.tcl) from $(VELLUM_DEF)"
 
 # The feed points follow the M9 straps of the placed grid. The file is
 # committed, so it is remade only on request.

@@ -1,0 +1,89 @@
+# ---------------------------------------------------------------------------
+# eco.tcl : timing repair round on the routed top
+# ---------------------------------------------------------------------------
+# Environment: RESULTS_DIR, PLATFORM_DIR, RCX_RULES, VELLUM_SDC, CORNERS and
+# each corner's library list, FILL_CELLS, DONT_USE_CELLS, MIN_ROUTING_LAYER,
+# MAX_ROUTING_LAYER, VELLUM_REPORTS. Writes 6_1_fill.odb for the final report.
+source $::env(FLOW_TOP)/report.tcl
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(RESULTS_DIR)/5_route.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(VELLUM_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The extracted parasitics are read once for each corner, so that the fast
+# corner's hold is not timed on the slow corner's reading.
+proc extract_all {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(VELLUM_REPORTS)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(VELLUM_REPORTS)/$name.spef
+  }
+}
+
+extract_all 5_3_route
+stage_summary 5_3_route
+
+# ---------------------------------------------------------------------------
+# Repair round
+# ---------------------------------------------------------------------------
+# Partitions that the routed tree left early get their clock pins delayed,
+# and timing is repaired. Cells that the round adds, resizes or moves get
+# their nets routed again; every other wire stays as it is.
+set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.0}]
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.0}]
+lassign [clock_balance 5_3_route] mean offset
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || abs($offset) > $::env(PARTITION_CLOCK_AIM)} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  align_partition_clocks $::env(PARTITION_CLOCK_AIM) $::env(PARTITION_CLOCK_DELAY_CELL) 3 {extract_all 5_4_align}
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+
+  global_route -end_incremental
+  # The round is bounded in time, as the flow's own routing is, so that a
+  # database that did not route clean still reaches the final report.
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter 8 -droute_time_limit 600 -output_drc $::env(VELLUM_REPORTS)/5_4_eco_drc.rpt -verbose 0
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  extract_all 5_4_eco
+  stage_summary 5_4_eco
+}
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
