@@ -28,8 +28,13 @@ include scripts/checks.mk
 # ---------------------------------------------------------------------------
 CI_CORES ?= 12
 
-.PHONY: ci ci-signoff ci-flow
-ci: ci-signoff ci-flow equivalence-mfa_port early-mfa_port test-scripts
+.PHONY: ci ci-signoff ci-flow ci-early-top
+ci: ci-signoff ci-flow equivalence-mfa_port early-mfa_port ci-early-top test-scripts
+
+# The top's constraints are judged on its synthesized netlist, with the
+# partition's views taken from its placement, the last stage CI builds.
+ci-early-top:
+	$(MAKE) --no-print-directory early-vellum_mfa MFA_PORT_VIEW_STAGE=place
 
 ci-flow: check-mfa_port
 

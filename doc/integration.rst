@@ -194,40 +194,48 @@ each chain.
 ====================
 
 Power is given for three loads. Full load is every port at line rate with 80
-tributaries and the maps swapping. The figures are to be measured by the
-power_loads run and are entered in the following table when it has run.
+tributaries and the maps swapping. The partition's figures in the
+following table come from its sign-off run (full load, typical corner) and from
+``make power-loads`` on its placed netlist (no port enabled, 10 us window).
+The macro's figures are not measured yet.
 
 ====================================  ================  ==================
 Load                                  Power             Limit
 ====================================  ================  ==================
-Full load                             to be measured    
-No port enabled                       to be measured    15% of full load
-Two ports of 20 tributaries           to be measured    40% of full load
+Full load, one partition              10.18 mW          
+No port enabled, one partition        3.5% of full      15% of full load
+Two ports of 20 tributaries           not measured      40% of full load
 ====================================  ================  ==================
 
 The full-load estimate is 210 to 250 mW for the macro. Static drop is limited to
 3% on each rail at 1.25 times full load, that is 2.4% at full load, of which
 0.4% is allotted inside a partition and 2.0% to the macro's top level. The
-drop and the IR map are to be measured at both levels.
+partition's drop is 0.23% in its sign-off run. The top level's drop is not
+measured yet.
 
 10. Hand-off views
 ==================
 
-The Makefile will build the views in the following table for each level. The
-partition's views serve the macro's top level, and the macro's views serve the
-chip. At present the Makefile builds the partition only through placement, so
-none of these views is built yet.
+The views are listed in the following table for each level. The partition's
+views serve the macro's top level, and the macro's views serve the chip.
+``make views-mfa_port`` writes the partition's into ``build/mfa_port/views``
+from its final routed database. The top level's route has not closed, so the
+macro's views are not built yet.
 
-=========  ====================================================================  =============
-View       Content                                                               Status
-=========  ====================================================================  =============
-GDS        Layout, with the partitions merged into the macro                     not built yet
-LEF        Abstract with pins, obstructions and supply pins                      not built yet
-Liberty    Timing model at the SS, TT and FF corners                             not built yet
-Netlist    Final netlist with scan and clock tree                                not built yet
-SPEF       Extracted parasitics for each corner                                  not built yet
-SDC        Constraints for func, shift and capture, with every value resolved    not built yet
-=========  ====================================================================  =============
+=========  ======================================================  ==============  ==============
+View       Content                                                 mfa_port        vellum_mfa
+=========  ======================================================  ==============  ==============
+GDS        Layout (the macro's with the partitions merged)         built           not built yet
+LEF        Abstract with pins, obstructions and supply pins        built           not built yet
+Liberty    Timing model at the SS, TT and FF corners               built           not built yet
+Netlist    Final netlist with scan and clock tree                  built           not built yet
+SPEF       Extracted parasitics (one set of RC rules in the kit)   built           not built yet
+SDC        Constraints for func, shift and capture                 built           not built yet
+=========  ======================================================  ==============  ==============
+
+The partition's SDC is the project's constraint file with its generator noted.
+It still reads the sign-off tools' helper for the mean clock arrival, so a copy
+with every value resolved remains to be written for the chip.
 
 Each Liberty view is written in a session of its own for one corner, from
 constraints without a driving cell on ``core_clk``, so that the clock buffer is

@@ -468,7 +468,8 @@ turned macro cannot be manufactured, even though its abstract allows it. A
 stand in two facing pairs, centred in height (7 um of rows above and below
 each bank), with a logic channel between the banks of each pair. The left bank
 of a pair is mirrored (MY) so that both face the channel. The two pairs stand
-back to back. The two 128x64 SRAMs sit upright in the north-west (MY) and
+back to back, 4 um apart, because abutted banks broke the M4 spacing rule
+(run 11). The two 128x64 SRAMs sit upright in the north-west (MY) and
 south-west (R180) corners, with their pins facing the logic. The bands from
 west to east are given in the following table, with the first values of the
 layout settings.
@@ -497,7 +498,7 @@ every other pin on M5 on the north edge. Signals and supplies use M1 to M6.
 -------------
 
 The top level stacks the eight partitions in one column, port 0 at the south.
-The dimensions are given in the following table (estimates, from the
+The planned dimensions are given in the following table (estimates, from the
 partition outline of section 6.1).
 
 =================================================  ==========================
@@ -510,12 +511,20 @@ Die width, 5 + 197 + 5                             207 um
 Die height, 30 + 8 x (98 + 8)                      878 um, about 880 um
 =================================================  ==========================
 
-Every channel is within the 10 um limit. The strip carries the APB, system
+Global routing of the first top-level layout overflowed with these channels,
+so the channels between partitions and down each side were widened to 10 um,
+the limit, which gives a die of 213.7 x 896.4 um (run 22). Every channel is
+within the 10 um limit. The strip carries the APB, system
 reference, clock, reset and test pins. Each partition's line and TDM pins face
 the top level's west and east pins beside it across the 5 um side channels.
 Feeds from the strip to each partition's north edge run north on M7 over the
 column and drop into the channel north of the partition, where the last
-register of each distribution pipeline is placed. There are about 120 such
+register of each distribution pipeline is placed. A run of up to 850 um does
+not fit one cycle, so every signal to and from a partition is registered
+twice: in a relay placed in the channel nearest the middle of its run, and in
+the feed next to the partition. The relay takes the place of the strip's
+distribution register, so ``sys_fp`` still reaches every partition 4 cycles
+after the top's pin. There are about 120 such
 feeds a partition (estimate), under a third of the M7 tracks at the south end
 of the column. The top level routes signals on M1 to M7.
 
@@ -646,6 +655,22 @@ without taps, fill or decap. Repair and scan add 15 to 25% (estimate) to the
 synthesized count, so a value set on that count would miss the planned size. The sign-off
 ceilings are twice the planned sizes, 46,000 cells for a partition and 28,000
 for the top level's own logic.
+
+The measured counts are given in the following table. At the largest allowed
+value, 80, the partition comes within 2% of its planned size, so
+``TRIBUTARIES`` stays at 80. The top level's own logic is small after
+synthesis, but its placed count is near the plan, because every one of its
+about 4,700 ports gets a buffer and the runs up the column get repeaters.
+
+==========================================  ===========  ==============================
+Count                                       Cells        Run
+==========================================  ===========  ==============================
+Partition, synthesized                      20,327       Run 01
+Partition, placed and repaired              22,566       Run 01 (8 threads)
+Partition, placed and repaired              23,522       Run 10 (6 threads, banks apart)
+Top level's own logic, synthesized          4,955        Run 21 (with relays)
+Top level's own logic, placed and repaired  16,476       Run 21
+==========================================  ===========  ==============================
 
 10. Targets
 ===========

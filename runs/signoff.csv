@@ -1,0 +1,22 @@
+name,figure,value
+mfa_port,bench_cycles,113209
+mfa_port,bench_full_load_end_ns,148834
+mfa_port,bench_full_load_start_ns,57845.2
+mfa_port,bench_idle_end_ns,20061.7
+mfa_port,bench_idle_start_ns,15395.3
+mfa_port,bench_peak_words_per_cycle,1
+mfa_port,bench_two_ports_end_ns,31726.5
+mfa_port,bench_two_ports_start_ns,23561.3
+mfa_port,bench_words_per_cycle,0.727741
+mfa_port,cell_area_um2,3599.7
+mfa_port,core_area_um2,18348.6
+mfa_port,die_area_um2,18973.8
+mfa_port,excepted_endpoints,0
+mfa_port,exceptions,6
+mfa_port,hold_slack_ns,0.010409
+mfa_port,period_ns,0.8889
+mfa_port,power_mw,10.1783
+mfa_port,setup_slack_ns,0.037594
+mfa_port,synth_cells,20327
+mfa_port,timed_endpoints,29757
+mfa_port,wire_length_um,274386

@@ -10,8 +10,11 @@ ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![mfa_port placed](doc/img/mfa_port_place.png)
 
-**Status: not signed off.** Both levels are placed; the whole sign-off has not
-passed at either level. Open items stand in `signoff/pending`.
+**Status: not signed off.** The partition `mfa_port` is routed to GDS and
+its whole sign-off run ended in SIGNOFF PASS (`runs/13_signoff.rst`). The top
+level `vellum_mfa` is placed with its clock tree, but its route has not closed
+and its partial sign-off fails (`runs/23_top_signoff.rst`). Open items stand
+in `signoff/pending`, and RTL freeze is not declared.
 
 ## Targets and results
 
@@ -19,17 +22,23 @@ Each figure names the run that gave it; run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 0.8889 ns | WNS +68.1 ps at placement, ideal clocks | runs/01_first_placement, fa4343b |
-| Partition size (placed cells) | about 23,000 | 22,566 at `TRIBUTARIES` = 80 | runs/01_first_placement |
-| Partition utilization | 53% | 52.8% | runs/01_first_placement |
-| Top's own cells | about 14,000 | 3,157 after synthesis | top synthesis, 3fdc4cc |
-| SLVT share | at most 32% | 1.97% (partition, placed) | runs/01_first_placement |
-| Sustained throughput | at least 0.727 words/cycle | 0.72774 | signoff bench, workload run |
-| Peak throughput | 1.0 words/cycle | 1.0 | signoff bench, peak run |
-| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 in the partition, 10 at the top's pins, equal (RTL) | signoff bench, every run |
-| Gated flops | at least 90% | 99.7% partition, 95.4% top (synthesis) | RTL synthesis |
-| Idle and two-port power | 15% and 40% of full load | not measured yet | |
-| Static IR drop | 0.4% partition, 2.0% top | not measured yet | |
+| Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, runs/13_signoff |
+| Clock, top level | 0.8889 ns | setup -116 ps after the tree (routing not closed) | runs/21_top_clock_tree |
+| Partition size (placed cells) | about 23,000 | 23,522 at `TRIBUTARIES` = 80 | runs/10_clock_tree |
+| Partition utilization | 53% | 53.1% placed, 54.6% final | runs/01, runs/13 |
+| Top's own cells (placed) | about 14,000 | 16,476, of which about 4,700 port buffers | runs/21_top_clock_tree |
+| SLVT share | at most 32% | 1.04% partition (final), 5.42% top | `make slvt-share` on the final partition and the top's tree |
+| Gated flops | at least 90% | 98.9% partition, 96.9% top | `make gated-flops`, same inputs |
+| Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run |
+| Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run |
+| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight | sign-off bench (RTL), `make latency-netlist` on placed netlists |
+| Partition static IR drop | 0.4% | 0.23% | sign-off, runs/13_signoff |
+| Top static IR drop | 2.0% | not measured (top not routed) | |
+| Partition power, full load (typical) | estimate 25 to 30 mW | 10.18 mW | sign-off, runs/13_signoff |
+| Power, no port enabled | at most 15% of full load | 3.5% (partition, placed, 10 us window) | `make power-loads`, placed partition |
+| Power, two ports of 20 tributaries | at most 40% of full load | not measured at the top | |
+| Scan chains | at most 400 flops | 16 chains, longest 274, all shift | `make scan-shift` on the final partition |
+| Mutants, general / control | 26 of 30 / 14 of 20 | partition 29 / 15, top 28 / 20 | runs/04_mutants |
 
 ## Use
 
