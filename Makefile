@@ -45,6 +45,24 @@ ci-signoff:
 	    --out build/signoff/ci-$$level || exit 1; \
 	done
 
+# ---------------------------------------------------------------------------
+# Sign-off of both levels
+# ---------------------------------------------------------------------------
+# Rebuilds both levels to GDS, runs the sign-off command on each, the
+# partition first, then the project's own checks on the final netlists. Every
+# step runs even when one before it failed, and the target fails at the end.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff: views-mfa_port
+	status=0; \
+	signoff run signoff/mfa_port.toml -j $(SIGNOFF_CORES) --out build/signoff/mfa_port || status=1; \
+	$(MAKE) --no-print-directory final-vellum_mfa || status=1; \
+	signoff run signoff/vellum_mfa.toml -j $(SIGNOFF_CORES) --out build/signoff/vellum_mfa || status=1; \
+	$(MAKE) --no-print-directory project-checks CHECK_PORT_NETLIST=build/mfa_port/final/mfa_port.v \
+	  CHECK_PORT_DEF=build/mfa_port/final/mfa_port.def || status=1; \
+	exit $$status
+
 .PHONY: model
 model:
 	$(PYTHON) model/gen_cases.py
