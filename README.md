@@ -56,6 +56,8 @@ early constraint check and the project's script tests.
 | `make synth-mfa_port`, `make place-mfa_port` | partition netlist and placed DEF in `build/mfa_port/` |
 | `make synth-vellum_mfa`, `make place-vellum_mfa` | top netlist and placed DEF in `build/vellum_mfa/` |
 | `make ci-flow` | placed partition held to its constraints, macros, legality and supplies |
+| `make views-mfa_port` | partition to GDS and its views in `build/mfa_port/views/` |
+| `make signoff` | both levels to GDS, the sign-off command on each, then the project's checks (`scripts/checks.mk`) |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make -f tools/sim.mk bench-verilator` | every testbench run |
 
