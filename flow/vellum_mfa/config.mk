@@ -34,6 +34,8 @@ export TOP_STRIP_HEIGHT    = 30
 export TOP_CHANNEL         = 10
 export TOP_SIDE_CHANNEL    = 10
 export TOP_FEED_WIDTH      = 80
+export TOP_RELAY_GAP       = 4
+export TOP_RELAY_MIN_WIDTH = 20
 export MACRO_PLACEMENT_TCL = $(FLOW_TOP)/macros.tcl
 
 # The die is the core, sized from the partition's abstract.
@@ -105,6 +107,7 @@ export CTS_CLOCK_LAYER        = M5
 export PARTITION_CLOCK_AIM    = 12
 export PARTITION_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
 export HOLD_SLACK_MARGIN      = 15
+export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 0
 
 # ---------------------------------------------------------------------------

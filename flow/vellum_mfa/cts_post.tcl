@@ -23,6 +23,22 @@ align_partition_clocks $::env(PARTITION_CLOCK_AIM) $::env(PARTITION_CLOCK_DELAY_
 # ---------------------------------------------------------------------------
 repair_timing_helper
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# Port buffers and test nets
+# ---------------------------------------------------------------------------
+# test_mode and scan_en are constant under case analysis in every mode, so
+# no repair sees their nets. The analysis is lifted while they alone are
+# mended: a whole repair_design with it lifted cost 260 to 980 ps of setup
+# in two trial runs, before and after the timing repair.
+source $::env(FLOW_TOP)/ports.tcl
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
+buffer_bare_ports $::env(PORT_BUFFER_CELL)
+chain_up_column test_mode $::env(PORT_BUFFER_CELL)
+upsize_drivers */scan_in* 6
+set_case_analysis 0 $test_ports
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

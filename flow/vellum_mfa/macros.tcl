@@ -54,17 +54,30 @@ if {abs($top_gap - $channel) > 0.001} {
 # Feed registers
 # ---------------------------------------------------------------------------
 # Each partition's feed stage is confined to the channel on its north side,
-# over the span of the partition's north pins, together with the relays that
-# lie in that channel. The regions are inclusive, so
-# distribution and clock buffers may share the channel.
+# over the span of the partition's north pins. The relays that lie in that
+# channel each get a stretch of their own beside it, since with the relays
+# inside the feed's span about 250 wires a channel turned between M7 and the
+# channel's layers in 80 um, and detailed routing left 23,000 markers there.
+# The regions are inclusive, so distribution and clock buffers may share the
+# channel.
 set halo [um_to_dbu $::env(MACRO_HALO)]
 set least_width [um_to_dbu $::env(TOP_FEED_WIDTH)]
+set relay_gap [um_to_dbu $::env(TOP_RELAY_GAP)]
 
+# The feed's span is that of the north pins whose nets reach the feed of
+# partition 0 (test_mode, on the west end, goes to a port buffer instead).
+set feed_pattern {^g_port\\?\[0\\?\]\.u_feed\.}
 set north_lx [$master getWidth]
 set north_ux 0
-foreach mterm [$master getMTerms] {
-  if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
-  foreach mpin [$mterm getMPins] {
+foreach iterm [[lindex $ports 0] getITerms] {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set fed 0
+  foreach other [$net getITerms] {
+    if {[regexp $feed_pattern [[$other getInst] getName]]} { set fed 1 }
+  }
+  if {!$fed} continue
+  foreach mpin [[$iterm getMTerm] getMPins] {
     foreach box [$mpin getGeometry] {
       if {[$box yMax] < [$master getHeight]} continue
       set north_lx [expr {min($north_lx, [$box xMin])}]
@@ -73,7 +86,7 @@ foreach mterm [$master getMTerms] {
   }
 }
 if {$north_ux <= $north_lx} {
-  utl::error FLW 943 "mfa_port has no pins on its north edge"
+  utl::error FLW 943 "no north pin of mfa_port reaches its feed"
 }
 set margin [expr {max(0, ($least_width - ($north_ux - $north_lx)) / 2)}]
 set north_lx [expr {max(0, $north_lx - $margin)}]
@@ -100,6 +113,7 @@ set channels {}
 foreach inst $ports {
   lappend channels [expr {[[$inst getBBox] yMax] + [um_to_dbu $channel] / 2}]
 }
+set channel_relays [dict create]
 foreach inst $ports {
   regexp {\[(\d+)\\?\]} [$inst getName] -> port
   if {![dict exists $relays $port]} {
@@ -112,7 +126,7 @@ foreach inst $ports {
       set best [lsearch $channels $centre]
     }
   }
-  dict lappend feeds $best {*}[dict get $relays $port]
+  dict lappend channel_relays $best $port
   puts "floorplan: relay of port $port in channel $best"
 }
 
@@ -133,9 +147,32 @@ foreach inst $ports {
     utl::error FLW 942 "no feed cells found for partition $port"
   }
   set box [$inst getBBox]
-  confine "feed_$port" [dict get $feeds $port] \
-    [expr {[$box xMin] + $north_lx}] [expr {[$box yMax] + $halo}] \
-    [expr {[$box xMin] + $north_ux}] [expr {[$box yMax] + [um_to_dbu $channel] - $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  set y2 [expr {[$box yMax] + [um_to_dbu $channel] - $halo}]
+  set feed_x1 [expr {[$box xMin] + $north_lx}]
+  set feed_x2 [expr {[$box xMin] + $north_ux}]
+  confine "feed_$port" [dict get $feeds $port] $feed_x1 $y1 $feed_x2 $y2
+
+  # relay stretches, equal in width, over the wider side of the feed
+  if {![dict exists $channel_relays $port]} continue
+  set hosted [dict get $channel_relays $port]
+  set west [expr {$feed_x1 - $relay_gap - [$box xMin]}]
+  set east [expr {[$box xMax] - $feed_x2 - $relay_gap}]
+  if {$west >= $east} {
+    set lx [$box xMin]
+    set span $west
+  } else {
+    set lx [expr {$feed_x2 + $relay_gap}]
+    set span $east
+  }
+  set stretch [expr {$span / [llength $hosted]}]
+  if {$stretch < [um_to_dbu $::env(TOP_RELAY_MIN_WIDTH)]} {
+    utl::error FLW 945 "channel $port has [dbu_to_um $stretch] um for each of its relays"
+  }
+  foreach relay_port $hosted {
+    confine "relay_$relay_port" [dict get $relays $relay_port] $lx $y1 [expr {$lx + $stretch - $relay_gap / 2}] $y2
+    set lx [expr {$lx + $stretch}]
+  }
 }
 
 # ---------------------------------------------------------------------------

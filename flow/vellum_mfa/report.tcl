@@ -89,8 +89,11 @@ proc clock_balance {stage} {
 
 # A delay buffer goes in front of the clock pin of every partition whose
 # registers are early on the top's mean by more than the aim, one per round,
-# and one that such a round put in is taken out again where the partition
-# has become late by more than the aim.
+# placed at the pin so that each adds one short stage, and one that such a
+# round put in is taken out again where the partition has become late by
+# more than the aim. Moving the pin of a late partition up the tree was
+# tried and made it later still: the upstream cell then drives the pin's
+# wire too.
 proc partition_pin {name} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string map {\\ ""} [$inst getName]] eq $name} {
@@ -111,7 +114,10 @@ proc align_partition_clocks {aim cell rounds {estimate {estimate_parasitics -pla
       set pin [partition_pin $name]
       set driver [[$pin getNet] getFirstOutput]
       if {$offset < -$aim} {
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $name/core_clk] \
+        set box [$pin getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {[$box yMax] + 1000}]]
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name/core_clk] -location [list $x $y] \
           -buffer_name partition_clock_delay -net_name partition_clock_delay
         incr changed
       } elseif {$offset > $aim && $driver ne "NULL" &&

@@ -11,6 +11,7 @@ VELLUM_PLACED  := $(VELLUM_BUILD)/place/vellum_mfa.v
 VELLUM_IMAGE   := doc/img/vellum_mfa_place.png
 VELLUM_SOURCES := signoff/vellum_mfa.sources.toml
 VELLUM_THREADS ?= 4
+VELLUM_ROUTE_THREADS ?= 8
 
 # The partition's own files stay in the list: its Liberty cell takes the
 # place of its RTL in synthesis.
@@ -157,37 +158,63 @@ route-vellum_mfa: $(VELLUM_RESULTS)/5_route.odb
 eco-vellum_mfa: $(VELLUM_RESULTS)/6_1_fill.odb
 final-vellum_mfa: $(VELLUM_ROUTED)
 
-$(VELLUM_RESULTS)/4_cts.odb: $(VELLUM_DEF) $(addprefix $(FLOW_TOP)/,cts_pre.tcl cts_post.tcl report.tcl)
+# Each stage is redone when the content of its inputs changes: the
+# database of the stage before, the stage's own scripts and its thread
+# count. Routing and what follows take more threads than placement.
+vellum_stamp = @STAMP_VALUES='$(2) $(VELLUM_DONT_USE)' $(FLOW_COMMON)/stamp.sh $@ $(1) \
+  $(FLOW_TOP)/config.mk $(VELLUM_SDC)
+
+$(VELLUM_BUILD)/stamps/cts.sha: $(VELLUM_DEF) FORCE
+	$(call vellum_stamp,$(VELLUM_DEF) $(addprefix $(FLOW_TOP)/,cts_pre.tcl cts_post.tcl ports.tcl report.tcl),$(VELLUM_THREADS))
+
+$(VELLUM_BUILD)/stamps/grt.sha: $(VELLUM_RESULTS)/4_cts.odb FORCE
+	$(call vellum_stamp,$(VELLUM_RESULTS)/4_cts.odb $(FLOW_TOP)/grt_post.tcl,$(VELLUM_ROUTE_THREADS))
+
+$(VELLUM_BUILD)/stamps/route.sha: $(VELLUM_RESULTS)/5_1_grt.odb FORCE
+	$(call vellum_stamp,$(VELLUM_RESULTS)/5_1_grt.odb $(FLOW_TOP)/route_post.tcl,$(VELLUM_ROUTE_THREADS))
+
+$(VELLUM_BUILD)/stamps/eco.sha: $(VELLUM_RESULTS)/5_route.odb FORCE
+	$(call vellum_stamp,$(VELLUM_RESULTS)/5_route.odb $(FLOW_TOP)/eco.tcl $(FLOW_TOP)/report.tcl,$(VELLUM_ROUTE_THREADS))
+
+$(VELLUM_BUILD)/stamps/final.sha: $(VELLUM_RESULTS)/6_1_fill.odb FORCE
+	$(call vellum_stamp,$(VELLUM_RESULTS)/6_1_fill.odb $(wildcard $(MFA_PORT_GDS)),$(VELLUM_ROUTE_THREADS))
+
+$(VELLUM_RESULTS)/4_cts.odb: $(VELLUM_BUILD)/stamps/cts.sha
+	rm -f $(VELLUM_RESULTS)/4_* $(VELLUM_RESULTS)/5_* $(VELLUM_RESULTS)/6_*
 	$(VELLUM_LAYOUT) cts > $(VELLUM_BUILD)/cts.log 2>&1 || { tail -30 $(VELLUM_BUILD)/cts.log; exit 1; }
 	cat $(VELLUM_REPORTS)/4_2_cts.clock.txt
 	cat $(VELLUM_REPORTS)/timing_summary.txt
 
-$(VELLUM_RESULTS)/5_1_grt.odb: $(VELLUM_RESULTS)/4_cts.odb $(FLOW_TOP)/grt_post.tcl
-	$(VELLUM_LAYOUT) grt > $(VELLUM_BUILD)/grt.log 2>&1 || { tail -30 $(VELLUM_BUILD)/grt.log; exit 1; }
+$(VELLUM_RESULTS)/5_1_grt.odb: $(VELLUM_BUILD)/stamps/grt.sha
+	rm -f $(VELLUM_RESULTS)/5_* $(VELLUM_RESULTS)/6_*
+	$(VELLUM_LAYOUT) NUM_CORES=$(VELLUM_ROUTE_THREADS) grt > $(VELLUM_BUILD)/grt.log 2>&1 || { tail -30 $(VELLUM_BUILD)/grt.log; exit 1; }
 	grep -E 'overflow|Overflow' $(VELLUM_BUILD)/grt.log | tail -4 || true
 	cat $(VELLUM_REPORTS)/timing_summary.txt
 
 # A route that leaves markers or open nets still goes on to the repair
 # round and the final report, which count them.
-$(VELLUM_RESULTS)/5_route.odb: $(VELLUM_RESULTS)/5_1_grt.odb $(FLOW_TOP)/route_post.tcl
-	$(VELLUM_LAYOUT) do-5_2_route > $(VELLUM_BUILD)/route.log 2>&1 || test -f $(VELLUM_RESULTS)/5_2_route.odb \
+$(VELLUM_RESULTS)/5_route.odb: $(VELLUM_BUILD)/stamps/route.sha
+	rm -f $(VELLUM_RESULTS)/5_2_* $(VELLUM_RESULTS)/5_3_* $(VELLUM_RESULTS)/5_route* $(VELLUM_RESULTS)/6_*
+	$(VELLUM_LAYOUT) NUM_CORES=$(VELLUM_ROUTE_THREADS) do-5_2_route > $(VELLUM_BUILD)/route.log 2>&1 || test -f $(VELLUM_RESULTS)/5_2_route.odb \
 	  || { tail -30 $(VELLUM_BUILD)/route.log; exit 1; }
 	grep -E 'violations are left|Number of violations' $(VELLUM_BUILD)/route.log | tail -2 || true
-	$(VELLUM_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc >> $(VELLUM_BUILD)/route.log 2>&1 \
+	$(VELLUM_LAYOUT) NUM_CORES=$(VELLUM_ROUTE_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc >> $(VELLUM_BUILD)/route.log 2>&1 \
 	  || { tail -30 $(VELLUM_BUILD)/route.log; exit 1; }
 
-$(VELLUM_RESULTS)/6_1_fill.odb: $(VELLUM_RESULTS)/5_route.odb $(FLOW_TOP)/eco.tcl $(FLOW_TOP)/report.tcl
-	$(VELLUM_STAGE_ENV) $(ROUTER_EXE) -no_splash -threads $(VELLUM_THREADS) -exit $(FLOW_TOP)/eco.tcl \
+$(VELLUM_RESULTS)/6_1_fill.odb: $(VELLUM_BUILD)/stamps/eco.sha
+	rm -f $(VELLUM_RESULTS)/6_*
+	$(VELLUM_STAGE_ENV) $(ROUTER_EXE) -no_splash -threads $(VELLUM_ROUTE_THREADS) -exit $(FLOW_TOP)/eco.tcl \
 	  > $(VELLUM_BUILD)/eco.log 2>&1 || { tail -30 $(VELLUM_BUILD)/eco.log; exit 1; }
 	cat $(VELLUM_REPORTS)/timing_summary.txt
 
 # The final report writes the DEF and netlist, and the GDS takes in the
 # partition's own GDS where it exists. Its extraction refuses a route with
 # shorts after the DEF is written, and sign-off then extracts on its own.
-$(VELLUM_ROUTED): $(VELLUM_RESULTS)/6_1_fill.odb
-	$(VELLUM_LAYOUT) do-6_report > $(VELLUM_BUILD)/final.log 2>&1 || test -f $(VELLUM_RESULTS)/6_final.def \
+$(VELLUM_ROUTED): $(VELLUM_BUILD)/stamps/final.sha
+	rm -f $(VELLUM_RESULTS)/6_final* $(VELLUM_RESULTS)/6_report*
+	$(VELLUM_LAYOUT) NUM_CORES=$(VELLUM_ROUTE_THREADS) do-6_report > $(VELLUM_BUILD)/final.log 2>&1 || test -f $(VELLUM_RESULTS)/6_final.def \
 	  || { tail -30 $(VELLUM_BUILD)/final.log; exit 1; }
-	$(VELLUM_LAYOUT) do-6_final.sdc do-gds >> $(VELLUM_BUILD)/final.log 2>&1 \
+	$(VELLUM_LAYOUT) NUM_CORES=$(VELLUM_ROUTE_THREADS) do-6_final.sdc do-gds >> $(VELLUM_BUILD)/final.log 2>&1 \
 	  || { tail -30 $(VELLUM_BUILD)/final.log; exit 1; }
 	mkdir -p $(VELLUM_FINAL)
 	cp $(VELLUM_RESULTS)/6_final.v $(VELLUM_FINAL)/vellum_mfa.v
