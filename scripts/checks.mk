@@ -27,11 +27,12 @@ CHECK_TOP_RTL      := $(shell $(PYTHON) $(FLOW_COMMON)/rtl_files.py --top vellum
 CHECK_LEFS          = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS)
 CHECK_TOP_LEFS      = $(CHECK_LEFS) $(CHECK_PORT_VIEWS)/mfa_port.lef
 
-# Routed views for flat timing; {corner} is slow or fast.
-FLAT_PORT_NETLIST  ?= $(CHECK_PORT_VIEWS)/mfa_port.v
-FLAT_PORT_SPEF     ?= $(CHECK_PORT_VIEWS)/mfa_port_{corner}.spef
-FLAT_TOP_NETLIST   ?= build/vellum_mfa/final/vellum_mfa.v
-FLAT_TOP_SPEF      ?= build/vellum_mfa/final/vellum_mfa_{corner}.spef
+# Flat timing reads the netlists and parasitics that sign-off extracted from
+# each level's GDS; {corner} is SS or FF.
+FLAT_PORT_NETLIST  ?= build/signoff/mfa_port/layout/final.v
+FLAT_PORT_SPEF     ?= build/signoff/mfa_port/parasitics/{corner}.spef
+FLAT_TOP_NETLIST   ?= build/signoff/vellum_mfa/layout/final.v
+FLAT_TOP_SPEF      ?= build/signoff/vellum_mfa/parasitics/{corner}.spef
 
 .PHONY: project-checks scan-shift xprop-reset gated-flops slvt-share utilization latency-netlist \
         power-loads flat-timing check-scripts-test
@@ -161,7 +162,7 @@ power-loads:
 flat-timing:
 	$(CHECK_RUN)/flat_timing.py --top vellum_mfa \
 	  --top-netlist $(FLAT_TOP_NETLIST) --block-netlist $(FLAT_PORT_NETLIST) \
-	  --top-spef '$(FLAT_TOP_SPEF)' --block-spef '$(FLAT_PORT_SPEF)' \
+	  --top-spef '$(FLAT_TOP_SPEF)' --block-spef '$(FLAT_PORT_SPEF)' --corner-name slow=SS --corner-name fast=FF \
 	  --instances 'g_port[{p}].u_port' --count 8 --sdc constraints/vellum_mfa.sdc \
 	  --mode func --mode shift --mode capture \
 	  $(addprefix --lef ,$(CHECK_LEFS)) \

@@ -20,6 +20,8 @@ def main():
     parser.add_argument("--top-spef", required=True, help="file name, {corner} for slow and fast")
     parser.add_argument("--block-spef", required=True, help="file name, {corner} for slow and fast")
     parser.add_argument("--instances", required=True, help="block instances, {p} for 0 to --count - 1")
+    parser.add_argument("--corner-name", action="append", default=[],
+                        help="CORNER=NAME, the name that stands for {corner} in the parasitics' file names")
     parser.add_argument("--count", type=int, default=8)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--mode", action="append", required=True)
@@ -35,11 +37,18 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
+    names = {"slow": "slow", "fast": "fast"}
+    for entry in args.corner_name:
+        corner, _, name = entry.partition("=")
+        if corner not in names or not name:
+            parser.error("--corner-name takes slow=NAME or fast=NAME, not %s" % entry)
+        names[corner] = name
+
     def body():
         # Before routing there is nothing to time flat: the check fails.
         needed = [args.top_netlist, args.block_netlist]
         for corner in ("slow", "fast"):
-            needed += [args.top_spef.format(corner=corner), args.block_spef.format(corner=corner)]
+            needed += [args.top_spef.format(corner=names[corner]), args.block_spef.format(corner=names[corner])]
         missing = [path for path in needed if not os.path.isfile(path)]
         if missing:
             raise common.Unreadable("the routed netlists and parasitics do not exist yet: %s" % ", ".join(missing))
@@ -55,8 +64,8 @@ def main():
             "FLAT_IN_PORTS": args.in_ports, "FLAT_OUT_PORTS": args.out_ports,
             "FLAT_BLOCK_PATTERN": args.instances.split("{p}")[0].replace("\\", "") + "*"})
         for corner in ("slow", "fast"):
-            environment["FLAT_TOP_SPEF_" + corner] = args.top_spef.format(corner=corner)
-            environment["FLAT_BLOCK_SPEF_" + corner] = args.block_spef.format(corner=corner)
+            environment["FLAT_TOP_SPEF_" + corner] = args.top_spef.format(corner=names[corner])
+            environment["FLAT_BLOCK_SPEF_" + corner] = args.block_spef.format(corner=names[corner])
         script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
 
         faults = []

@@ -22,9 +22,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # The extracted parasitics are read once for each corner, so that the fast
 # corner's hold is not timed on the slow corner's reading.
+# Extraction refuses a route that still has shorts. The round then times
+# wires estimated from the placement, and says so.
+define_process_corner -ext_model_index 0 X
 proc extract_all {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+    puts "eco: $name not extracted ($message), wires estimated from the placement"
+    estimate_parasitics -placement
+    return
+  }
   write_spef $::env(VELLUM_REPORTS)/$name.spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(VELLUM_REPORTS)/$name.spef
