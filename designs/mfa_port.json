@@ -63,7 +63,8 @@
       "+test=port_enable",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=late_pulse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -275,10 +275,11 @@ sets alarm ``CADENCE_SHORT``.
 
 At each pulse the read side takes the oldest unread entry of the frame-start
 table, bad or not. The fill is the number of words written since that entry's
-word 0, word 0 included, from 0 to 1,024. When ``sys_fp`` is at the partition
-port in cycle ``n``, a line word counts as written if it was at the west port
-in cycle ``n - 3`` or earlier, and an entry exists if its ``line_sof`` was at
-the west port in cycle ``n - 2`` or earlier. STATUS gives this fill, or 0 when
+word 0, word 0 included. It counts on past 1,024, where the entry's first
+words have been written over, and stops at 2,047. When ``sys_fp`` is at the
+partition port in cycle ``n``, a line word counts as written if it was at the
+west port in cycle ``n - 3`` or earlier, and an entry exists if its
+``line_sof`` was at the west port in cycle ``n - 2`` or earlier. STATUS gives this fill, or 0 when
 there is no entry. On a delete it gives the fill of the dropped entry.
 
 ==========================  =========================================================

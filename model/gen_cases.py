@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from odu4 import (FRAME_WORDS, JC_WORD, SLOTS, LineConfig, FAULT_CRC, FAULT_MFAS, FAULT_OMFI,
                   FAULT_NO_SOF, MAP_NONE, MAP_DIRECT, MAP_ROTATED, MAP_MOVED, MAP_TWENTY)
 from system import (Scenario, Evaluation, PORTS, APB_SPAN, READ, RANGE, IRQ, port_address)
-from port_model import ScenarioError
+from port_model import DELETE_ABOVE, LineTrace, ScenarioError
 
 ODU4 = (19120, 26273)
 FULL_RATE = (1, 1)
@@ -64,6 +64,21 @@ def last_frame_before(line, time, word):
     while line.start + ((frame + 1) * FRAME_WORDS + word) / rate < time:
         frame += 1
     return frame
+
+
+def pause_after(line, frame, resume, end):
+    """Hold `line` idle from the last word of `frame` until `resume`."""
+    if line.amplitude:
+        raise ScenarioError('port %d: a pause needs a line without wander' % line.port)
+    trace = LineTrace(line, end)
+    following = trace.frames[frame + 1][1]
+    stop = trace.arrival[following - 1] + 1
+    total = sum(words for cycle, words in line.shifts if cycle <= resume)
+    due = ((resume - line.start + 1) * line.numerator) // line.denominator + total
+    line.shift(stop, following + 1 - due)
+    trace = LineTrace(line, end)
+    if not resume - 2 <= trace.arrival[following] <= resume:
+        raise ScenarioError('port %d: line resumes at %d, not at %d' % (line.port, trace.arrival[following], resume))
 
 
 def common_setup(scenario, ports_enabled=ALL, maps=None, msi_accept=None, full=False):
@@ -388,10 +403,17 @@ def port_enable():
     s = Scenario('port_enable', dims=('first_sof', 'latency', 'disable_state'))
     s.set_pulses(1000, 23, mode=0, mfp_first=0)
     common_setup(s, maps=[(ALL, MAP_DIRECT)], msi_accept={p: 1 for p in range(PORTS)})
-    fills = [400, 450, 500, 550, 600, 650, 700, 750]
+    fills = [560, 450, 500, 550, 600, 650, 700, 750]
     for port in range(PORTS):
         s.line(LineConfig(port, start_for_fill(s, 1, fills[port], ODU4), *ODU4,
                           mfas0=0, omfi0=port))
+
+    # Port 0's line stops after the last OMFI taken before the disable and
+    # resumes with the next frame after the port rejoins. The first OMFI after
+    # the reset starts no sequence even though it follows on, so OMFI lock
+    # returns only with the third frame and the JC sideband with the fourth.
+    line = s.lines[0]
+    pause_after(line, last_frame_before(line, s.at(15, 260), JC_WORD), s.at(19, 200), s.at(23))
     s.write(s.at(5, 600), PORT_EN, 0xF7)
     clock = Clock(s.at(6, 100))
     s.read(clock.take(), reg(3, 0))
@@ -414,6 +436,7 @@ def port_enable():
     s.read_group(s.at(16, 300), [reg(port, STATUS) for port in range(PORTS)], need=0x8)
     s.write(s.at(18, 300), PORT_EN, ALL)
     s.read_group(s.at(20, 300), [reg(port, STATUS) for port in range(PORTS)], need=0x8)
+    s.read(s.at(21, 400), reg(0, STATUS), need=0x5)
     s.finish(s.at(22, 1400))
     return s
 
@@ -535,8 +558,44 @@ def mbist():
     return s
 
 
+# ----------------------------------------------------------------------
+# a late system frame at one word every cycle
+# ----------------------------------------------------------------------
+def late_pulse():
+    s = Scenario('late_pulse')
+    s.set_pulses(1000, 12, mode=1, mfp_first=0, stretch=(6, 1090))
+    common_setup(s, full=True)
+    s.setup_write(FP_WINDOW, (2047 << 16) | 956)
+
+    # Ports 0 to 2 settle at a fill of about 975 words after one insert, and
+    # their lines start a frame apart, so that a different entry of the table
+    # is the oldest on each port at the late pulse. That entry is then over
+    # 2,048 words old and is dropped, and STATUS must still give a fill over
+    # the delete threshold.
+    fills = [970, 970, 970, 200, 400, 600, 800, 900]
+    first = [3, 2, 4, 1, 1, 1, 1, 1]
+    for port in range(PORTS):
+        s.line(LineConfig(port, start_for_fill(s, first[port], fills[port], FULL_RATE), *FULL_RATE,
+                          mfas0=60, omfi0=port))
+    s.clear_alarms(s.at(1, 100), ports=[0, 1, 2])
+
+    # fill before and after the late pulse
+    clock = Clock(s.at(5, 100))
+    for port in range(3):
+        s.read_range(clock.take(), reg(port, STATUS), 16, 11, ('fill', port))
+    clock = Clock(s.at(7, 100))
+    for port in range(3):
+        s.read_range(clock.take(), reg(port, STATUS), 16, 11, ('delete', port))
+
+    clock = Clock(s.at(9, 100))
+    each_port_read(s, clock, SLIPS, ports=[0, 1, 2, 3])
+    each_port_read(s, clock, ALARM, ports=[0, 1, 2, 3])
+    s.finish(s.at(11, 900))
+    return s
+
+
 SCENARIOS = [workload, peak, power, slip, reframe, lof_lom, jc_swap, port_enable,
-             core_reset, apb_reset, mbist]
+             core_reset, apb_reset, mbist, late_pulse]
 
 
 # ----------------------------------------------------------------------
@@ -592,9 +651,17 @@ def case_text(scenario, evaluation):
                 raise ScenarioError('%s: irq at %d is %d in the model'
                                     % (scenario.name, action.time, int(bool(status & enabled))))
         elif action.kind == RANGE:
-            _, port = action.check
-            low, high = evaluation.fill_range(port, action.time)
-            args = [action.args[0], action.args[1], action.args[2], max(low - 1, 0), high + 1]
+            kind, port = action.check
+            if kind == 'delete':
+                # The dropped entry's fill is over the delete threshold, and
+                # the field can count past the buffer's 1,024 words.
+                if evaluation.dropped_fill(port, action.time) is None:
+                    raise ScenarioError('%s: no delete on port %d before %d' % (scenario.name, port, action.time))
+                low, high = DELETE_ABOVE + 1, (1 << action.args[2]) - 1
+            else:
+                low, high = evaluation.fill_range(port, action.time)
+                low, high = max(low - 1, 0), high + 1
+            args = [action.args[0], action.args[1], action.args[2], low, high]
         out.append('act %d %d %d %s' % (
             action.time if action.time is not None else -1,
             action.deadline if action.deadline is not None else -1,

@@ -4,7 +4,7 @@
 import itertools
 
 from odu4 import FRAME_WORDS, JC_WORD, SLOTS, MAP_NONE, map_entry, entry_trib
-from port_model import (ALARM, DIMENSIONS, EVENT_LATENCY, LineTrace, PortModel,
+from port_model import (ALARM, DELETE_ABOVE, DIMENSIONS, EVENT_LATENCY, LineTrace, PortModel,
                         ScenarioError, Window)
 
 PORTS = 8
@@ -816,3 +816,10 @@ class Evaluation:
         for models in self.models:
             values.extend(models[port].timeline.value('fill', time, (0, 0)))
         return min(values), max(values)
+
+    def dropped_fill(self, port, time):
+        """Least fill of the oldest entry at the last pulse, or None unless every choice drops it."""
+        values = [models[port].timeline.value('fill', time, (0, 0))[0] for models in self.models]
+        if min(values) <= DELETE_ABOVE:
+            return None
+        return min(values)

@@ -64,3 +64,38 @@ allows. Two can and are not tested, and are listed as weaknesses.
 
 The inserts field of SLIPS is checked in few reads, and the MBIST duration is
 bounded but not checked to its exact 2,564 cycles.
+
+2. Two more control mutants caught
+==================================
+
+The two weaknesses above now have tests. In the ``port_enable`` run, port 0's
+line stops after the last frame whose OMFI was taken before the disable and
+resumes with the next frame once the port runs again, and a STATUS read then
+expects OMFI lock clear, since the specification brings it back only with the
+third frame after the reset. A new run, ``late_pulse``, holds one word every
+cycle, stretches a pulse to 2,046 cycles with FP_WINDOW.MAX at 2,047 after a
+fill of about 975, and expects the STATUS fill of the dropped entry to be over
+1,000. Ports 0 to 2 start a frame apart, so each of the three table entries is
+the dropped one on some port. Both runs were written into the reference model
+(``model/gen_cases.py``), which regenerates ``tests/cases``.
+
+The runs ``signoff run --only bench,coverage,mutants`` of both levels, on the
+RTL of commit b397919 with these cases, gave the figures in the following
+table.
+
+===========  ================  ================  ================
+Level        General           Control           Bench and coverage
+===========  ================  ================  ================
+vellum_mfa   27 of 30          20 of 20          16 of 16 items, lines 99.84%
+mfa_port     29 of 30          17 of 20          15 of 15 items, lines 99.79%
+===========  ================  ================  ================
+
+The top's general draw differs from run 04's (27 against 28 of 30): a third
+survivor, ``apb_prdata`` not cleared by the APB reset, shows old read data
+after ``presetn`` until the next transfer loads it in its ``pready`` cycle.
+The interface specification defines ``apb_prdata`` only in that cycle, so no
+test can fail on it, and it is listed as a weakness. The other survivors are
+those of section 1 that cannot reach an output.
+
+The reference model stops the fill at 1,024 where the design counts on to
+2,047, so the bench checks a fill past 1,024 only as more than 1,000.
