@@ -522,7 +522,9 @@ column and drop into the channel north of the partition, where the last
 register of each distribution pipeline is placed. A run of up to 850 um does
 not fit one cycle, so every signal to and from a partition is registered
 twice: in a relay placed in the channel nearest the middle of its run, and in
-the feed next to the partition. The relay takes the place of the strip's
+the feed next to the partition. The feed keeps to the span of the partition
+pins that it drives, and each relay of a channel has a stretch of its own to
+the west of that span. The relay takes the place of the strip's
 distribution register, so ``sys_fp`` still reaches every partition 4 cycles
 after the top's pin. There are about 120 such
 feeds a partition (estimate), under a third of the M7 tracks at the south end

@@ -4,6 +4,10 @@
 include = ["signoff/vellum_mfa.limits.toml", "signoff/vellum_mfa.sources.toml"]
 design  = "designs/vellum_mfa.json"
 
+# Eight partitions read flat make every tool of the top several times slower
+# than at the partition, so each time-out is tripled.
+patience = 3
+
 [files]
 synth = "build/vellum_mfa/synth/vellum_mfa.v"
 def   = "build/vellum_mfa/final/vellum_mfa.def"

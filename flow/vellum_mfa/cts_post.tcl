@@ -36,6 +36,8 @@ set test_ports [get_ports {test_mode scan_en}]
 unset_case_analysis $test_ports
 buffer_bare_ports $::env(PORT_BUFFER_CELL)
 chain_up_column test_mode $::env(PORT_BUFFER_CELL)
+set_case_analysis 1 $test_ports
+repeat_long_nets [scan_run_nets {g_port*.u_port/scan_*}] $::env(PORT_BUFFER_CELL)
 upsize_drivers */scan_in* 6
 set_case_analysis 0 $test_ports
 detailed_placement

@@ -25,10 +25,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Extraction refuses a route that still has shorts. The round then times
 # wires estimated from the placement, and says so.
 define_process_corner -ext_model_index 0 X
+set ::extracted 1
 proc extract_all {name} {
   if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
     puts "eco: $name not extracted ($message), wires estimated from the placement"
     estimate_parasitics -placement
+    set ::extracted 0
     return
   }
   write_spef $::env(VELLUM_REPORTS)/$name.spef
@@ -48,6 +50,12 @@ stage_summary 5_3_route
 # their nets routed again; every other wire stays as it is.
 set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.0}]
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.0}]
+# On placement estimates hold read 32 ps better than sign-off's extraction
+# at FF (-4.7 against -36.7 ps, run 25), so the round then aims 42 ps
+# further.
+if {!$::extracted} {
+  set hold_margin [expr {$hold_margin + $::env(ESTIMATE_HOLD_ALLOWANCE)}]
+}
 lassign [clock_balance 5_3_route] mean offset
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || abs($offset) > $::env(PARTITION_CLOCK_AIM)} {
   set block [ord::get_db_block]

@@ -1,6 +1,7 @@
 # ---------------------------------------------------------------------------
 # ports.tcl : buffers at bare ports and test-net trees
 # ---------------------------------------------------------------------------
+source $::env(FLOW_COMMON)/floorplan_util.tcl
 
 # A port is bare when its net reaches anything but exactly one buffer.
 # Unread ports and constant outputs (tie cells, pins under case analysis),
@@ -83,4 +84,88 @@ proc upsize_drivers {pattern size} {
     incr count
   }
   puts "ports: $count drivers of $pattern sized to x$size"
+}
+
+# The chains of each partition start and end at the south pins, so their
+# scan inputs and outputs run the height of the column, up to 870 um, and
+# reached the partitions with a slew of up to 1.15 ns (limit 0.30). Each net
+# on such a run gets a buffer in every channel that it crosses. The
+# nets are found from the partition's scan pins through the gates and
+# buffers up to the port or register at the far end, with the test ports
+# held at their shift values, so that the scan enable input of each gate is
+# constant and not followed.
+proc channel_centres {} {
+  set centres {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend centres [expr {[[$inst getBBox] yMax] + [um_to_dbu $::env(TOP_CHANNEL)] / 2}]
+    }
+  }
+  return [lsort -integer $centres]
+}
+
+proc pin_centre {pin} {
+  if {[catch {sta::sta_to_db_pin $pin} term]} {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+  } else {
+    set box [[$term getInst] getBBox]
+  }
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_run_nets {pattern} {
+  set nets [dict create]
+  foreach start [get_pins -hierarchical $pattern] {
+    set toward [expr {[get_property $start direction] eq "input" ? "output" : "input"}]
+    set pins [list $start]
+    for {set step 0} {$step < 6 && [llength $pins]} {incr step} {
+      set next {}
+      foreach pin $pins {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        dict set nets [get_full_name $net] $net
+        foreach far [get_pins -quiet -of_objects $net -filter "direction==$toward"] {
+          set cell [get_cells -of_objects $far]
+          if {[get_property $cell is_hierarchical] || [llength [get_pins -quiet -of_objects $cell -filter "is_register_clock"]]} continue
+          if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} continue
+          set other [expr {$toward eq "output" ? "input" : "output"}]
+          foreach pin_of_cell [get_pins -of_objects $cell -filter "direction==$other"] {
+            if {[sta::pin_case_logic_value $pin_of_cell] eq "X"} { lappend next $pin_of_cell }
+          }
+        }
+      }
+      set pins $next
+    }
+  }
+  return [dict values $nets]
+}
+
+proc repeat_long_nets {nets cell} {
+  set centres [channel_centres]
+  set count 0
+  foreach net $nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      set driver [get_ports -quiet -of_objects $net -filter "direction==input"]
+    }
+    if {[llength $driver] != 1} continue
+    lassign [pin_centre $driver] driver_x driver_y
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      lassign [pin_centre $load] load_x load_y
+      set stops {}
+      foreach centre $centres {
+        if {$centre > min($driver_y, $load_y) && $centre < max($driver_y, $load_y)} { lappend stops $centre }
+      }
+      set stops [lsort -integer -command [list apply {{y a b} {expr {abs($a - $y) - abs($b - $y)}}} $load_y] $stops]
+      set name [string map {[ _ ] _ / _ . _ \\ _} [get_full_name $load]]
+      foreach stop $stops {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [list $load] \
+          -location [list [dbu_to_um $load_x] [dbu_to_um $stop]] -buffer_name repeat_$name -net_name repeat_$name]
+        if {[catch {get_full_name $buffer} buffer_name]} { set buffer_name [$buffer getName] }
+        set load [get_pins $buffer_name/A]
+        incr count
+      }
+    }
+  }
+  puts "ports: $count repeaters on [llength $nets] scan nets"
 }
