@@ -12,3 +12,7 @@ CHECK_SIMULATE ?= $(POPPY) sim --top {top} -f {files} --timescale 1ns/1ps -nospe
 
 # Timing and power analysis run under OpenROAD's command line.
 CHECK_TIMER    ?= $(ROUTER_EXE) -no_splash -threads $(CHECK_THREADS) -exit
+
+# Flat timing runs in OpenSTA: the router's own timer did not find the
+# partition instances, whose names hold escaped brackets, for read_spef -path.
+FLAT_TIMER     ?= sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
