@@ -163,12 +163,12 @@ flat-timing:
 	$(CHECK_RUN)/flat_timing.py --top vellum_mfa \
 	  --top-netlist $(FLAT_TOP_NETLIST) --block-netlist $(FLAT_PORT_NETLIST) \
 	  --top-spef '$(FLAT_TOP_SPEF)' --block-spef '$(FLAT_PORT_SPEF)' --corner-name slow=SS --corner-name fast=FF \
-	  --instances 'g_port[{p}].u_port' --count 8 --sdc constraints/vellum_mfa.sdc \
+	  --instances 'g_port\[{p}\].u_port' --count 8 --sdc constraints/vellum_mfa.sdc \
 	  --mode func --mode shift --mode capture \
 	  $(addprefix --lef ,$(CHECK_LEFS)) \
 	  $(addprefix --slow-lib ,$(KIT_SS_LIBS) $(KIT_SRAM_LIBS)) \
 	  $(addprefix --fast-lib ,$(KIT_FF_LIBS) $(KIT_SRAM_LIBS)) \
-	  --clock core_clk --allowance-ps 40 --timer '$(CHECK_TIMER)' --work $(CHECK_BUILD)/flat_timing
+	  --clock core_clk --allowance-ps 40 --timer '$(FLAT_TIMER)' --work $(CHECK_BUILD)/flat_timing
 
 # ---------------------------------------------------------------------------
 # Tests of the scripts on small faulty inputs

@@ -62,7 +62,8 @@ def main():
             "FLAT_TOP_NETLIST": args.top_netlist, "FLAT_BLOCK_NETLIST": args.block_netlist,
             "FLAT_SDC": args.sdc, "FLAT_INSTANCES": " ".join(instances), "FLAT_CLOCK": args.clock,
             "FLAT_IN_PORTS": args.in_ports, "FLAT_OUT_PORTS": args.out_ports,
-            "FLAT_BLOCK_PATTERN": args.instances.split("{p}")[0].replace("\\", "") + "*"})
+            "FLAT_BLOCK_PATTERN": args.instances.replace("\\", "").replace("[", "\\[").replace("]", "\\]")
+                                  .replace("{p}", "*") + "/*"})
         for corner in ("slow", "fast"):
             environment["FLAT_TOP_SPEF_" + corner] = args.top_spef.format(corner=names[corner])
             environment["FLAT_BLOCK_SPEF_" + corner] = args.block_spef.format(corner=names[corner])
@@ -85,7 +86,7 @@ def main():
             if mode != "func":
                 continue
 
-            clocks = {group: [float(v) for v in values[1:]] for group, *values in CLOCK.findall(log)}
+            clocks = {group: [float(v) for v in values] for group, *values in CLOCK.findall(log)}
             if "block" not in clocks or "top" not in clocks:
                 raise common.Unreadable("no clock arrival at the port registers (log %s)" % log_path)
             block_count, block_min, _, block_max = clocks["block"]

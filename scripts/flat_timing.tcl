@@ -4,8 +4,10 @@
 
 # corners and libraries
 define_corners slow fast
-foreach lef $::env(FLAT_LEFS) {
-  read_lef $lef
+if {[namespace exists ::ord]} {
+  foreach lef $::env(FLAT_LEFS) {
+    read_lef $lef
+  }
 }
 foreach lib $::env(FLAT_SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -17,16 +19,26 @@ foreach lib $::env(FLAT_FAST_LIBS) {
 # netlists of both levels, linked at the top
 read_verilog $::env(FLAT_BLOCK_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design $::env(FLAT_TOP)
-read_sdc $::env(FLAT_SDC)
+# The block's parasitics reach its ports, so its hierarchy is kept.
+if {[namespace exists ::ord]} {
+  link_design -hier $::env(FLAT_TOP)
+} else {
+  link_design $::env(FLAT_TOP)
+}
 
 # parasitics, the block's once for each instance
+# The instance names keep the escapes of their brackets, which a Tcl list
+# would drop, so they are split on spaces.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(FLAT_TOP_SPEF_$corner)
-  foreach instance $::env(FLAT_INSTANCES) {
+  foreach instance [split $::env(FLAT_INSTANCES) " "] {
     read_spef -corner $corner -path $instance $::env(FLAT_BLOCK_SPEF_$corner)
   }
 }
+# The port budgets count from the mean arrival at the registers, which the
+# constraints measure on the built tree and its parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -56,11 +68,26 @@ proc clock_pins {cells} {
   return $pins
 }
 
-set west [get_fanout -from [get_ports $::env(FLAT_IN_PORTS)] -endpoints_only -only_cells -flat]
-set east [get_fanin -to [get_ports $::env(FLAT_OUT_PORTS)] -startpoints_only -only_cells -flat]
+# The port registers are the ends of the timed paths from the west ports and
+# the starts of those to the east ports. OpenSTA's fan-in and fan-out
+# searches crashed on this netlist.
+proc path_cells {paths side} {
+  set cells [dict create]
+  foreach path $paths {
+    set pin [get_property $path $side]
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne ""} { dict set cells [get_full_name $cell] $cell }
+  }
+  return [dict values $cells]
+}
+set count [expr {2 * [llength [get_ports $::env(FLAT_IN_PORTS)]] + 2 * [llength [get_ports $::env(FLAT_OUT_PORTS)]]}]
+set west [path_cells [find_timing_paths -from [get_ports $::env(FLAT_IN_PORTS)] -path_delay max \
+  -group_path_count $count -endpoint_path_count 1] endpoint]
+set east [path_cells [find_timing_paths -to [get_ports $::env(FLAT_OUT_PORTS)] -path_delay max \
+  -group_path_count $count -endpoint_path_count 1] startpoint]
 set top_registers {}
 foreach cell [all_registers -cells -clock $::env(FLAT_CLOCK)] {
-  if {![string match $::env(FLAT_BLOCK_PATTERN) [get_full_name $cell]]} { lappend top_registers $cell }
+  if {![string match $::env(FLAT_BLOCK_PATTERN) [string map {\\ ""} [get_full_name $cell]]]} { lappend top_registers $cell }
 }
 foreach {group cells} [list block [concat $west $east] top $top_registers] {
   set values [clock_arrivals [clock_pins $cells]]

@@ -13,6 +13,15 @@ read_sdc $::env(POWER_SDC)
 
 # parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops the drop
+# analysis of the top's mesh (PSM-0021). They take the values of the
+# platform's extraction rules.
+foreach {layer resistance} {M8 8.4e-3 M9 8.9e-3} {
+  if {[[ord::get_db_tech] findLayer $layer] ne "NULL"} {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 1.47030E-01
+  }
+}
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
 } else {
