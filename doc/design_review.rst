@@ -189,8 +189,10 @@ testbench, unless the entry names a check of the flow.
        540 ps, minimum delays -40 ps), and a top clock tree that reaches the
        partition registers within 40 ps of the top level's own, balanced with
        the partition's insertion delay from its timing view.
-     - Flat timing across both levels. Open, because the script that runs it
-       is not written yet.
+     - Flat timing across both levels (``make flat-timing``). Open: on the
+       routed layout of run 24 the partitions' port registers stand 72.8 ps
+       from the top's mean clock arrival, and the line inputs miss setup by
+       121.5 ps at the top level (run 25).
    * - R-18
      - Each port's maps were swapped by its own APB write. A multiframe pulse
        between two writes leaves the ports on different maps for 80 frames.

@@ -18,7 +18,7 @@ in the Vellum-MFA specification.
 
 The macro has no parameters at instantiation. ``TRIBUTARIES`` is fixed when the
 macro is hardened and can be read from PORT_ID of any port. The outline is
-about 207 x 880 um (estimate, fixed at RTL freeze). The pins are grouped by
+213.678 x 896.4 um (191,541 um2), fixed at RTL freeze. The pins are grouped by
 edge as in the following table.
 
 =========  ============================================================

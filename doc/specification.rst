@@ -461,6 +461,10 @@ Core area, (3,910 + 6,340) / 0.53                         19,340 um2
 Core outline at 2:1                                       197 x 98 um
 ========================================================  ==================
 
+The outline is fixed at RTL freeze as a die of 193.59 x 98.01 um
+(18,973.8 um2) with a core of 191.43 x 95.85 um, on which the placed cells,
+taps and SRAMs fill 52.8% (run 01) and the final layout 54.6% (run 13).
+
 Every SRAM stands upright (R0, R180, MX or MY) and is never turned by 90
 degrees. In this FinFET kit all gates and fins run in one direction, so a
 turned macro cannot be manufactured, even though its abstract allows it. A
@@ -513,7 +517,8 @@ Die height, 30 + 8 x (98 + 8)                      878 um, about 880 um
 
 Global routing of the first top-level layout overflowed with these channels,
 so the channels between partitions and down each side were widened to 10 um,
-the limit, which gives a die of 213.7 x 896.4 um (run 22). Every channel is
+the limit, which gives a die of 213.678 x 896.4 um (191,541 um2, run 22),
+fixed at RTL freeze. Every channel is
 within the 10 um limit. The strip carries the APB, system
 reference, clock, reset and test pins. Each partition's line and TDM pins face
 the top level's west and east pins beside it across the 5 um side channels.

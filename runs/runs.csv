@@ -20,3 +20,15 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 22_top_routing,2026-12-20,vellum_mfa,grt,-303.2,-64466.6,-97.4,21297,,2256.2,"repair on global routes skipped; 19,992 cells"
 22_top_routing,2026-12-20,vellum_mfa,route,-120.2,-43169.7,,,25405,2256.2,"45 min bound, 12 rounds; timing on placement estimates since extraction refuses the shorts; repair round not run"
 23_top_signoff,2026-12-20,vellum_mfa,signoff,-152.7,-32950.0,-14.1,,24490,2256.2,"--only without function, power and decks; SIGNOFF FAIL: routing, parasitics, slack, electrical, levels"
+24_top_relay_stretches,2026-12-20,vellum_mfa,place,-685.2,-30317.8,37.0,,,1834.6,"relays in stretches of their own beside the feeds; 16,188 cells"
+24_top_relay_stretches,2026-12-20,vellum_mfa,cts,-108.9,-71865.4,-50.6,,,2404.3,"ports buffered, test_mode chained; relay and feed paths within 27 ps; partitions up to +63 ps late"
+24_top_relay_stretches,2026-12-20,vellum_mfa,grt,-139.7,-87869.0,-40.7,324 edges,,2404.3,"repair on global routes skipped"
+24_top_relay_stretches,2026-12-20,vellum_mfa,route,-120.9,-67893.6,-4.7,,1728,2404.3,"20 rounds; timing on placement estimates"
+24_top_relay_stretches,2026-12-20,vellum_mfa,eco,-120.9,-68097.1,-4.7,,2183,2473.1,"1,813 nets routed again; extraction refused the shorts"
+24_top_relay_stretches,2026-12-20,vellum_mfa,cts,-108.9,-71867.3,-50.6,,,2464.8,"second layout: 661 repeaters on the scan runs up the column"
+24_top_relay_stretches,2026-12-20,vellum_mfa,grt,-127.8,-88782.6,-51.6,337 edges,,2464.8,"second layout"
+24_top_relay_stretches,2026-12-20,vellum_mfa,route,-120.9,-67378.4,-4.8,,1526,2464.8,"second layout, 21 rounds"
+24_top_relay_stretches,2026-12-20,vellum_mfa,eco,-120.2,-67964.0,-4.9,,2781,2850.8,"second layout; hold aimed 42 ps past the estimate, 4,568 hold buffers; 26,441 cells"
+25_signoff_both,2026-12-20,mfa_port,signoff,37.6,,10.4,,0,3599.7,"SIGNOFF PASS on the rebuilt GDS (same as run 13)"
+25_signoff_both,2026-12-20,vellum_mfa,signoff,-112.8,,-36.7,,,2473.1,"first layout, stopped in the deck check: 328 slew misses, 152 shorts"
+25_signoff_both,2026-12-20,vellum_mfa,signoff,-121.5,,-27.6,,3186,2850.8,"second layout: SIGNOFF FAIL, drc 461, lvs 192 shorts, 277 slew misses; IR 1.05%, 87.7 mW"

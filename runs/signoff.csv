@@ -20,3 +20,25 @@ mfa_port,setup_slack_ns,0.037594
 mfa_port,synth_cells,20327
 mfa_port,timed_endpoints,29757
 mfa_port,wire_length_um,274386
+vellum_mfa,bench_cycles,113209
+vellum_mfa,bench_full_load_end_ns,148834
+vellum_mfa,bench_full_load_start_ns,57845.2
+vellum_mfa,bench_idle_end_ns,20061.7
+vellum_mfa,bench_idle_start_ns,15395.3
+vellum_mfa,bench_peak_words_per_cycle,1
+vellum_mfa,bench_two_ports_end_ns,31726.5
+vellum_mfa,bench_two_ports_start_ns,23561.3
+vellum_mfa,bench_words_per_cycle,0.727741
+vellum_mfa,cell_area_um2,2850.84
+vellum_mfa,core_area_um2,191541
+vellum_mfa,die_area_um2,191541
+vellum_mfa,excepted_endpoints,522
+vellum_mfa,exceptions,15
+vellum_mfa,hold_slack_ns,-0.027594
+vellum_mfa,max_delays_ns,10.8889
+vellum_mfa,period_ns,0.8889
+vellum_mfa,power_mw,87.716
+vellum_mfa,setup_slack_ns,-0.121525
+vellum_mfa,synth_cells,4955
+vellum_mfa,timed_endpoints,24670
+vellum_mfa,wire_length_um,786872

@@ -10,11 +10,26 @@ ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![mfa_port placed](doc/img/mfa_port_place.png)
 
-**Status: not signed off.** The partition `mfa_port` is routed to GDS and
-its whole sign-off run ended in SIGNOFF PASS (`runs/13_signoff.rst`). The top
-level `vellum_mfa` is placed with its clock tree, but its route has not closed
-and its partial sign-off fails (`runs/23_top_signoff.rst`). Open items stand
-in `signoff/pending`, and RTL freeze is not declared.
+**Status: not signed off.** Both levels are routed to GDS and each has a whole
+sign-off run recorded (`runs/25_signoff_both.rst`). The partition `mfa_port`
+ends in SIGNOFF PASS. The top level `vellum_mfa` ends in SIGNOFF FAIL: its
+route leaves 3,186 router markers (461 in the deck, 192 shorts in LVS), the line inputs
+miss setup by 121.5 ps at SS, 23 inputs miss hold by up to 27.6 ps at FF, and
+277 pins of the scan enable tree break the slew limit. Every failing item
+stands in `signoff/pending` with its figure and reason.
+
+## RTL freeze
+
+RTL freeze is declared on the RTL of commit efab194, the last change under
+`rtl/`, after the whole sign-off runs of both levels. From here on an RTL
+change needs a reason from a report, a review or a failing test. The
+outlines are fixed as the following table gives, measured on the final
+layouts of runs 13 and 24.
+
+| Level | Die (um) | Die area (um2) | Core utilization |
+|---|---|---|---|
+| `mfa_port` | 193.59 x 98.01 | 18,973.8 | 52.8% placed, 54.6% final (target 53%) |
+| `vellum_mfa` | 213.678 x 896.4 | 191,541 | 81.0% final, with the partitions |
 
 ## Targets and results
 
@@ -22,23 +37,26 @@ Each figure names the run that gave it; run records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, runs/13_signoff |
-| Clock, top level | 0.8889 ns | setup -116 ps after the tree (routing not closed) | runs/21_top_clock_tree |
+| Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, runs/25 |
+| Clock, top level | 0.8889 ns, every mode and corner | setup -121.5 ps (line inputs, SS), hold -27.6 ps (FF) | sign-off, runs/25 |
+| Top level route | no marker | 3,186 router markers, 192 shorts | sign-off, runs/25 |
 | Partition size (placed cells) | about 23,000 | 23,522 at `TRIBUTARIES` = 80 | runs/10_clock_tree |
-| Partition utilization | 53% | 53.1% placed, 54.6% final | runs/01, runs/13 |
-| Top's own cells (placed) | about 14,000 | 16,476, of which about 4,700 port buffers | runs/21_top_clock_tree |
-| SLVT share | at most 32% | 1.04% partition (final), 5.42% top | `make slvt-share` on the final partition and the top's tree |
-| Gated flops | at least 90% | 98.9% partition, 96.9% top | `make gated-flops`, same inputs |
+| Partition utilization | 53% | 52.8% placed, 54.6% final | runs/01, runs/13 |
+| Top's own cells | about 14,000 | 16,188 placed, 26,441 final (repair, hold and scan repeaters) | runs/24 |
+| SLVT share | at most 32% | 1.04% partition, 5.86% top (final) | `make slvt-share`, runs/25 |
+| Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, runs/25 |
 | Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run |
 | Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run |
-| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight | sign-off bench (RTL), `make latency-netlist` on placed netlists |
-| Partition static IR drop | 0.4% | 0.23% | sign-off, runs/13_signoff |
-| Top static IR drop | 2.0% | not measured (top not routed) | |
-| Partition power, full load (typical) | estimate 25 to 30 mW | 10.18 mW | sign-off, runs/13_signoff |
-| Power, no port enabled | at most 15% of full load | 3.5% (partition, placed, 10 us window) | `make power-loads`, placed partition |
-| Power, two ports of 20 tributaries | at most 40% of full load | not measured at the top | |
-| Scan chains | at most 400 flops | 16 chains, longest 274, all shift | `make scan-shift` on the final partition |
-| Mutants, general / control | 26 of 30 / 14 of 20 | partition 29 / 15, top 28 / 20 | runs/04_mutants |
+| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, runs/25 |
+| Partition static IR drop | 0.4% | 0.23% | sign-off, runs/25 |
+| Top static IR drop | 2.0% | 1.05% VDD, 1.02% VSS | sign-off, runs/25 |
+| Partition power, full load (typical) | estimate 25 to 30 mW | 10.18 mW | sign-off, runs/25 |
+| Power, no port enabled | at most 15% of full load | 9.4% of the design (estimate); 7.2% partition, 28.6% of the top's own cells | `make power-loads`, runs/25 |
+| Power, two ports of 20 tributaries | at most 40% of full load | 31.6% of the design (estimate); 40.1% of the top's own cells | `make power-loads`, runs/25 |
+| Flat timing, port skew | within 40 ps | 72.8 ps; flat setup -88.7 ps, hold -96.9 ps | `make flat-timing`, runs/25 |
+| Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, runs/25 |
+| MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, runs/25 |
+| Mutants, general / control | 26 of 30 / 14 of 20 | partition 29 / 17, top 27 / 20 | runs/04_mutants |
 
 ## Use
 
@@ -57,6 +75,8 @@ early constraint check and the project's script tests.
 | `make synth-vellum_mfa`, `make place-vellum_mfa` | top netlist and placed DEF in `build/vellum_mfa/` |
 | `make ci-flow` | placed partition held to its constraints, macros, legality and supplies |
 | `make views-mfa_port` | partition to GDS and its views in `build/mfa_port/views/` |
+| `make final-vellum_mfa` | top level to GDS in `build/vellum_mfa/final/`, on the partition's views |
+| `make project-checks` | the project's own checks of both levels (`scripts/checks.mk`) |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the project's checks (`scripts/checks.mk`) |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make -f tools/sim.mk bench-verilator` | every testbench run |
@@ -66,7 +86,8 @@ early constraint check and the project's script tests.
 ## Tools
 
 The project needs the machine's sign-off command `signoff`, Verilator,
-OpenROAD, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts. Synthesis,
+OpenROAD with OpenSTA, Python 3 and the ASAP7 platform of
+OpenROAD-flow-scripts. Synthesis,
 the router, the simulator and equivalence checking are named, with versions and
 the steps each runs, in `tools/README.rst`.
 
