@@ -152,7 +152,22 @@ in OpenSTA. It printed::
       601.3 ps at 1688 top registers, skew 72.8 ps (allowance 40); shift
       setup 4551.6 hold 8.0 ps; capture setup 4422.4 hold -96.9 ps
 
-5. Not checked
+5. Views of the top
+===================
+
+``make views-vellum_mfa`` wrote the top's GDS, LEF, netlist, SDC and a
+Liberty view of each corner, each corner in a session of its own, from the
+database of the final layout. Extraction refused the route's shorts
+(RCX-0577), so the Liberty views rest on wires estimated from the placement
+(worst setup -101.2 ps at slow, hold -35.2 ps at fast), and the SPEF step
+stops with an error, as the target means it to while the route has shorts.
+
+Making the views ran the repair round and the final step again, since the
+repair round's script had changed in a comment after the run. The DEF came
+out byte for byte as sign-off read it; the GDS was streamed anew and its
+bytes differ from those that sign-off hashed, which was not traced further.
+
+6. Not checked
 ==============
 
 The deck check ran on a fifth of the top's windows, as sign-off draws them.

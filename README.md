@@ -76,6 +76,7 @@ early constraint check and the project's script tests.
 | `make ci-flow` | placed partition held to its constraints, macros, legality and supplies |
 | `make views-mfa_port` | partition to GDS and its views in `build/mfa_port/views/` |
 | `make final-vellum_mfa` | top level to GDS in `build/vellum_mfa/final/`, on the partition's views |
+| `make views-vellum_mfa` | the top's views in `build/vellum_mfa/views/` (no SPEF while the route has shorts) |
 | `make project-checks` | the project's own checks of both levels (`scripts/checks.mk`) |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the project's checks (`scripts/checks.mk`) |
 | `make model` | regenerates `tests/cases/` from the reference model |
