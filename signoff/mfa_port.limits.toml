@@ -23,3 +23,8 @@ name = ["core_clk"]
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline fixed at RTL freeze: 2:1 rectangle at 53% utilization (193.59 x 98.01 um)
+[[goal]]
+figure = "die_area_um2"
+max = 18975

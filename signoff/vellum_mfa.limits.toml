@@ -73,3 +73,9 @@ min = 0.727
 [[goal]]
 figure = "bench_peak_words_per_cycle"
 min = 1.0
+
+# outline fixed at RTL freeze: eight partitions of 193.59 x 98.01 um in one
+# column, channels and side channels of at most 10 um, south strip of 30 um
+[[goal]]
+figure = "die_area_um2"
+max = 191000
