@@ -185,10 +185,11 @@ Chains            Registers             Clock
 
 In operation ``test_mode`` and ``scan_en`` must be 0. In shift both are 1, and
 in capture ``test_mode`` is 1 and ``scan_en`` is 0. Every clock gate is open
-while ``test_mode`` is 1. The kit's scan flop has only an inverted output,
-and each flop feeds its inverse to the next, so a value is inverted once for
-every flop it passes. Test patterns must account for this inversion along
-each chain.
+while ``scan_en`` is 1, and in capture it follows its functional enable, which
+the scan flops control. The kit's scan flop has only an inverted output, and
+each flop feeds its inverse to the next, so a value is inverted once for every
+flop it passes. Test patterns must account for this inversion along each
+chain.
 
 9. Power and IR drop
 ====================

@@ -384,15 +384,33 @@ Address         Name          Access  Reset    Fields
                                                [1] JC CRC error seen
 ==============  ============  ======  =======  ==================================================
 
-``alm_summary`` is 1 while any bit of ALARM AND ALARM_MASK is 1. ALARM bits are
-set by events and stay set until cleared. ``MSI_MISMATCH`` is set when a slot's
-mismatch flag rises. An event in the same cycle as the
-write that clears its bit leaves the bit set. A TRIB_STATUS JC bit is set when
-a sideband with ``tdm_jc_err`` leaves for that tributary.
+``alm_summary`` is 1 while any bit of ALARM AND ALARM_MASK is 1, and changes in
+the same cycle as ALARM. ALARM bits are set by events and stay set until
+cleared. ``MSI_MISMATCH`` is set when a slot's mismatch flag rises. A
+TRIB_STATUS JC bit is set when a sideband with ``tdm_jc_err`` leaves for that
+tributary.
+
+Software and the core meet on the registers that the core updates. With
+``cfg_req`` in cycle ``t``, the outcome is as follows.
+
+* A read returns the registers as they stand in cycle ``t + 1``. It sees every
+  update made before that cycle and none made in it or later, and a counter is
+  never read half updated.
+* A clear of an ALARM bit or a TRIB_STATUS JC bit takes effect in cycle
+  ``t + 2``. When an event would set the same bit in that cycle, the event
+  wins: the bit stays set and ``alm_summary`` does not fall for it.
+* STATUS, SLIPS and READ_FRAME are read-only, so a write to them is ignored
+  and never disturbs a count.
+* A RATE write with ``cfg_req`` in cycle ``n - 1`` or earlier is used for the
+  frame of a pulse whose ``sys_fp`` is at the port in cycle ``n``. One in
+  cycle ``n`` or later is used from the next pulse.
+* An MSI_ACCEPT write is used from the next MSI that the slot checker
+  processes. Against an MSI processed in the same cycle the order is free.
 
 SLOT_STATE and JC_STATE are read from the SRAMs. The once-a-frame update of a
 slot has priority, so a read may wait a few cycles, within the 16-cycle bound.
-A read during MBIST returns 0.
+A read during MBIST returns 0. A read that is waiting when MBIST starts is
+still acknowledged, with the entry or with 0 (the order is free).
 
 6. Port enable, MBIST and reset
 ===============================
@@ -428,6 +446,13 @@ flags and slot mismatch flags of sections 3.5 and 3.6 are cleared. After MBIST
 the data path leaves reset at the next ``sys_fp``, if the port is enabled.
 MBIST starts 2 cycles after ``mbist_start`` and takes 2,564 cycles. A start
 while MBIST runs is ignored.
+
+MBIST takes the data path from whatever it is doing. A frame being read is cut
+off, and no word leaves the east port until the data path leaves reset.
+``port_en`` does not stop MBIST. A port disabled while MBIST runs finishes the
+test, gives its result, and then stops its clock as in section 6.1 without
+leaving reset. A port enabled while MBIST runs leaves reset at the first
+``sys_fp`` after the test, in the same cycle as every other enabled port.
 
 6.3 Core reset
 --------------
@@ -531,6 +556,20 @@ partition's MBIST result reaches MBIST_STATUS 3 cycles after it changes.
 ``apb_paddr[15:12]`` of 9 to 15, read 0 and ignore writes, without an error.
 Writes to read-only registers are ignored, and MBIST_CTRL reads 0.
 
+SYS_ALARM bits are set by events and stay set until cleared. As in section 5,
+an event that would set a bit in the cycle in which a clear of that bit takes
+effect wins, so the bit stays set and ``irq`` does not fall for it.
+
+Seen from the APB, a write takes effect in the core domain, and in the
+partitions, after its setup phase begins and before its ``apb_pready``. Take a
+system frame pulse whose ``sys_fp`` is at the top's pin in cycle ``n``. A
+write whose ``apb_pready`` comes before cycle ``n`` acts before that pulse,
+and a write whose setup phase begins after cycle ``n`` acts after it. For a
+transfer that spans cycle ``n`` the order is free. This settles a standby map
+write against a swap (the swap copies the entry, or the entry waits in the
+standby map for the next swap), a RATE write against a pulse and a SWAP_REQ
+write against a multiframe pulse.
+
 10. APB and the two reset domains
 =================================
 
@@ -581,28 +620,41 @@ normally.
 ======================
 
 The following table gives the outcome wherever two requests can meet on one
-register or resource.
+register or resource, and the testbench run that checks it.
 
-========================================  =====================================================
-Case                                      Outcome
-========================================  =====================================================
-Write and read in one bank                Read first, write held (section 4.2)
-Read meets write                          Rest of the frame invalid, ``UNDERRUN``
-Write meets read                          Rest of the frame invalid, ``OVERRUN``
-Slip at a pulse                           Section 4.4
-Map swap and standby write, one cycle     The swap copies the map before the write
-Configuration write against traffic       RATE from the next pulse; maps as above; other
-                                          registers at once
-ALARM clear and alarm event, one cycle    The bit stays set
-SRAM register read and frame update       The update first, the read within 16 cycles
-APB transfer and core reset               Error, no effect (section 10.2)
-APB reset during a transfer               Effect free, no hang (section 10.3)
-MBIST against traffic                     Data path in reset until the pulse after MBIST
-MBIST start while MBIST runs              Ignored
-SWAP_REQ write and multiframe pulse       The swap goes with the next multiframe pulse
-SWAP_REQ write of 0 while pending         No effect
-Port disable and enable                   Section 6.1
-========================================  =====================================================
+========================================  ==========================================  ======================
+Case                                      Outcome                                     Run
+========================================  ==========================================  ======================
+Write and read in one bank                Read first, write held (section 4.2)        workload, peak
+Read meets write                          Rest of the frame invalid, ``UNDERRUN``     slip
+Write meets read                          Rest of the frame invalid, ``OVERRUN``      slip
+Slip at a pulse                           Section 4.4                                 slip, late_pulse
+Register read and core-side update        The read gives cycle ``t + 1`` (section 5)  workload, apart only
+ALARM clear and alarm event, one cycle    The bit stays set (section 5)               meet
+TRIB_STATUS clear and set, one cycle      The bit stays set (section 5)               jc_swap, apart only
+SYS_ALARM clear and event, one cycle      The bit stays set (section 9)               meet
+Write to a status register or counter     Ignored                                     peak, meet
+RATE write and pulse                      Sections 5 and 9                            meet
+MSI_ACCEPT write and MSI                  Order free (section 5)                      Not checked
+Standby write and map swap                Sections 4.6 and 9, the write never lost    meet
+SRAM register read and frame update       The update first, the read within 16        lof_lom, jc_swap
+                                          cycles
+SRAM register read and MBIST start        Entry or 0 (section 5). Cannot meet from    Not checked
+                                          the APB, since MBIST starts before the
+                                          MBIST_CTRL write ends.
+APB transfer and core reset               Error, no effect (section 10.2)             core_reset
+APB reset during a transfer               Effect free, no hang (section 10.3)         apb_reset
+MBIST start against traffic               Data path in reset until the pulse after    mbist, meet
+                                          MBIST (section 6.2)
+MBIST start while MBIST runs              Ignored                                     meet
+Port disabled while MBIST runs            MBIST completes, the port stays in reset    meet
+Port enabled while MBIST runs             Leaves reset at the first pulse after       meet
+                                          MBIST, with the other ports
+SWAP_REQ write and multiframe pulse       Sections 8 and 9                            meet, apart only
+SWAP_REQ write of 0 while pending         No effect                                   meet
+Port disable and enable                   Section 6.1                                 port_enable
+Configuration of a disabled port          Works as for an enabled port (section 5)    port_enable
+========================================  ==========================================  ======================
 
 12. Test
 ========

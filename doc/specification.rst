@@ -212,8 +212,11 @@ path. Reset and MBIST force the port gate open. Below the gates, register
 groups are gated again by their own enables (valid word, write strobe, cadence
 read). Every gate's enable includes the reset, so every register with a reset
 sees clock edges while the reset is asserted. Data registers without a reset
-may be gated by valid alone. Every gate's test enable is ``test_mode``, so all
-gates are open in shift and capture.
+may be gated by valid alone. Every gate's test enable is ``scan_en``, so all
+gates are open in shift. In capture the gates follow their functional enables,
+which the scan flops control, so the enable logic is tested and its paths are
+timed in capture mode. No cell of either level reads ``test_mode``. It is held
+by the tester and selects the test modes for case analysis (section 2.1).
 
 At least 90% of the flops of each level are gated. An SRAM is enabled only for
 a valid word and is never enabled in idle. A bank is written for each word

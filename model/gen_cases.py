@@ -594,8 +594,40 @@ def late_pulse():
     return s
 
 
+# ----------------------------------------------------------------------
+# requests that meet on one register or resource
+# ----------------------------------------------------------------------
+# The testbench runs and judges these itself, on ports that the model keeps
+# disabled, so they add no frame records.
+MEET_SYS_ALARM, MEET_SWAP, MEET_MBIST, MEET_PORT_ALARM, MEET_RATE = 20, 21, 22, 23, 24
+
+
+def meet():
+    s = Scenario('meet')
+    s.set_pulses(1000, 22, mode=0, mfp_first=0)
+    common_setup(s, ports_enabled=0)
+
+    # counters and status are read-only, so a write changes nothing
+    clock = Clock(s.at(1, 100))
+    s.write(clock.take(), reg(2, SLIPS), ALL_BITS)
+    s.read(clock.take(), reg(2, SLIPS), need=ALL_BITS)
+    s.write(clock.take(), reg(2, STATUS), ALL_BITS)
+    s.read(clock.take(), reg(2, STATUS), need=0x1F)
+
+    s.add(s.at(2, 40), MEET_SYS_ALARM, [], deadline=s.at(2, 1200))
+
+    # a reference sys_mfp at pulse 5 makes it a multiframe pulse
+    s.misplaced_mfp(5)
+    s.add(s.at(4, 100), MEET_SWAP, [0, 5], deadline=s.at(8, 50))
+    s.add(s.at(8, 100), MEET_MBIST, [1, 2, 3], deadline=s.at(13, 1200))
+    s.add(s.at(14, 100), MEET_RATE, [5, 16], deadline=s.at(19, 1000))
+    s.add(s.at(19, 1100), MEET_PORT_ALARM, [4], deadline=s.at(20, 1000))
+    s.finish(s.at(21, 100))
+    return s
+
+
 SCENARIOS = [workload, peak, power, slip, reframe, lof_lom, jc_swap, port_enable,
-             core_reset, apb_reset, mbist, late_pulse]
+             core_reset, apb_reset, mbist, late_pulse, meet]
 
 
 # ----------------------------------------------------------------------

@@ -95,7 +95,7 @@ reason = "the port registers are at most 17 bits wide and read cfg_wdata[16:0] o
 [[allow]]
 what   = "unread_input"
 names  = ["test_mode"]
-reason = "the clock gates take scan_en as their test enable, and the port gate opens in capture through port_en, which comes from a scan flop of the feed, so nothing in the partition needs test_mode; the port is kept so that every level has the same test ports"
+reason = "every clock gate takes scan_en as its test enable, open in shift and following its functional enable in capture, which the scan flops control, so nothing in the partition needs test_mode; the port is kept so that every level has the same test ports"
 
 # ---------------------------------------------------------------------------
 # Scan

@@ -35,6 +35,13 @@ package mfa_tb_pkg;
   localparam int ACT_RANGE         = 11;
   localparam int ACT_IRQ           = 12;
 
+  // requests that meet, numbered apart from the codes above
+  localparam int ACT_MEET_SYS_ALARM  = 20;
+  localparam int ACT_MEET_SWAP       = 21;
+  localparam int ACT_MEET_MBIST      = 22;
+  localparam int ACT_MEET_PORT_ALARM = 23;
+  localparam int ACT_MEET_RATE       = 24;
+
   function automatic logic [31:0] mix(input logic [31:0] value);
     logic [31:0] x;
     x = value;

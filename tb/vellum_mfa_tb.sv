@@ -840,6 +840,11 @@ module vellum_mfa_tb;
         if (irq !== 1'(act_arg[i][0])) fail($sformatf("irq %b, expected %0d", irq, act_arg[i][0]));
         else $display("[%0d] irq %b", rel, irq);
       end
+      ACT_MEET_SYS_ALARM:  meet_sys_alarm();
+      ACT_MEET_SWAP:       meet_swap(act_arg[i][0], act_arg[i][1]);
+      ACT_MEET_MBIST:      meet_mbist(act_arg[i][0], act_arg[i][1], act_arg[i][2]);
+      ACT_MEET_PORT_ALARM: meet_port_alarm(act_arg[i][0]);
+      ACT_MEET_RATE:       meet_rate(act_arg[i][0], act_arg[i][1]);
       default: fail($sformatf("unknown action %0d", act_kind[i]));
     endcase
   endtask
@@ -861,6 +866,313 @@ module vellum_mfa_tb;
       $display("BENCH PASS");
     end
     $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // requests that meet
+  // ---------------------------------------------------------------------------
+  localparam int TOP_PORT_EN      = 'h0004;
+  localparam int TOP_SWAP_REQ     = 'h0008;
+  localparam int TOP_FP_WINDOW    = 'h000C;
+  localparam int TOP_SYS_ALARM    = 'h0014;
+  localparam int TOP_IRQ_MASK     = 'h001C;
+  localparam int TOP_MBIST_CTRL   = 'h0020;
+  localparam int TOP_MBIST_STATUS = 'h0024;
+  localparam int MARCH_CYCLES     = 2564;
+  localparam int CADENCE_SPAN     = 128;
+
+  bit               hold_fp;
+  bit               watch_irq;
+  int               irq_drops;
+  bit               watch_quiet;
+  logic [PORTS-1:0] quiet_mask;
+  logic [PORTS-1:0] quiet_seen;
+  bit               watch_resume;
+  int               first_valid [PORTS];
+  bit               first_sof   [PORTS];
+  bit               watch_cadence;
+  int               cadence_port;
+  int               cadence_from;
+  bit               cadence_seen [CADENCE_SPAN];
+
+  function automatic int port_register(input int port, input int register);
+    return 'h1000 * (port + 1) + 4 * register;
+  endfunction
+
+  // Held references and the watches run after the cycle loop has set the
+  // inputs and rel for the cycle, and well before the next rising edge.
+  always @(negedge core_clk) begin
+    #0.05;
+    if (hold_fp) sys_fp = 1'b1;
+    if (watch_irq && irq !== 1'b1) irq_drops++;
+    if (watch_quiet) quiet_seen |= tdm_valid & quiet_mask;
+    if (watch_cadence && rel >= cadence_from && rel < cadence_from + CADENCE_SPAN)
+      cadence_seen[rel - cadence_from] = tdm_valid[cadence_port] === 1'b1;
+    if (watch_resume) begin
+      for (int port = 0; port < PORTS; port++) begin
+        if (first_valid[port] < 0 && tdm_valid[port] === 1'b1) begin
+          first_valid[port] = rel;
+          first_sof[port]   = tdm_sof[port] === 1'b1;
+        end
+      end
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // SYS_ALARM clear in a cycle with an FP_MISPLACED event. A reference held
+  // high for the whole transfer is early in every cycle, so the clear lands
+  // in a cycle with an event whatever the clock phases.
+  task automatic meet_sys_alarm();
+    logic [31:0] rdata;
+    apb_write(TOP_IRQ_MASK, 32'h100);
+    hold_fp = 1'b1;
+    wait_cycles(24);
+    if (irq !== 1'b1) fail("irq not set by references held early");
+    irq_drops = 0;
+    watch_irq = 1'b1;
+    apb_write(TOP_SYS_ALARM, 32'hF);
+    wait_cycles(24);
+    watch_irq = 1'b0;
+    hold_fp   = 1'b0;
+    if (irq_drops != 0) fail($sformatf("SYS_ALARM clear met FP_MISPLACED events and irq fell for %0d cycles", irq_drops));
+    apb_read(TOP_SYS_ALARM, rdata);
+    if (rdata[1] !== 1'b1) fail($sformatf("SYS_ALARM 0x%h after a clear that met FP_MISPLACED events", rdata));
+    else $display("[%0d] SYS_ALARM clear met FP_MISPLACED events: bit kept, irq held", rel);
+
+    // the same clear with no event takes effect
+    apb_write(TOP_SYS_ALARM, 32'h2);
+    apb_read(TOP_SYS_ALARM, rdata);
+    wait_cycles(4);
+    if (rdata[3:0] !== 4'h0 || irq !== 1'b0) fail($sformatf("SYS_ALARM 0x%h, irq %b after a clear with no event", rdata, irq));
+    apb_write(TOP_IRQ_MASK, 32'h0);
+  endtask
+
+  // Standby writes back to back across the multiframe pulse that sends a
+  // swap. A write finished before the pulse at the pin is copied, one begun
+  // after it is not, and every write stays in the standby map.
+  task automatic meet_swap(input int port, input int index);
+    localparam int WRITES = 16;
+    logic [31:0] rdata;
+    int          pulse;
+    int          begun    [WRITES];
+    int          finished [WRITES];
+    bit          copied   [WRITES];
+    int          count;
+    pulse = pulse_cycle[index];
+
+    // a request of 0 leaves the pending request as it is
+    apb_write(TOP_SWAP_REQ, 32'h1);
+    apb_write(TOP_SWAP_REQ, 32'h0);
+    apb_read(TOP_SWAP_REQ, rdata);
+    if (rdata[0] !== 1'b1) fail("SWAP_REQ write of 0 cancelled the pending swap");
+
+    while (rel < pulse - WRITES * 40) @(negedge core_clk);
+    for (int i = 0; i < WRITES; i++) begin
+      begun[i] = rel;
+      apb_write(port_register(port, 'h80 + i), 32'h80 | (i + 1));
+      finished[i] = rel;
+    end
+    while (rel < pulse + 100) @(negedge core_clk);
+    apb_read(TOP_SWAP_REQ, rdata);
+    if (rdata[0] !== 1'b0) fail("swap not sent with its multiframe pulse");
+
+    count = 0;
+    for (int i = 0; i < WRITES; i++) begin
+      apb_read(port_register(port, 'h80 + i), rdata);
+      if (rdata !== (32'h80 | (i + 1))) fail($sformatf("standby entry %0d reads 0x%h after the swap", i, rdata));
+      apb_read(port_register(port, 'h100 + i), rdata);
+      copied[i] = (rdata === (32'h80 | (i + 1)));
+      if (!copied[i] && rdata !== 32'h0)
+        fail($sformatf("active entry %0d reads 0x%h, neither the old nor the new entry", i, rdata));
+      if (finished[i] < pulse && !copied[i])
+        fail($sformatf("standby write %0d ended at %0d, before the swap at %0d, and was not copied", i, finished[i], pulse));
+      if (begun[i] > pulse && copied[i])
+        fail($sformatf("standby write %0d began at %0d, after the swap at %0d, and was copied", i, begun[i], pulse));
+      if (i > 0 && copied[i] && !copied[i - 1])
+        fail($sformatf("standby write %0d copied but write %0d before it not", i, i - 1));
+      count += copied[i];
+    end
+    if (count == 0 || count == WRITES) fail($sformatf("standby writes did not straddle the swap (%0d copied)", count));
+    else $display("[%0d] swap at %0d: %0d of %0d standby writes copied, the rest kept for the next swap", rel, pulse, count, WRITES);
+  endtask
+
+  // MBIST started on running ports, a second start while it runs, one port
+  // disabled and one enabled during the test. The ports carry inserted
+  // frames that the case file does not list, so the east port monitor is
+  // turned off and this task checks the east ports itself.
+  task automatic meet_mbist(input int running_port, input int leaving_port, input int joining_port);
+    logic [31:0] rdata;
+    int          started_by;
+    int          resume;
+    int          waited;
+    checking = 1'b0;
+    apb_write(TOP_PORT_EN, (1 << running_port) | (1 << leaving_port));
+    waited = 0;
+    while (!(tdm_valid[running_port] === 1'b1 && tdm_valid[leaving_port] === 1'b1) && waited < 3000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 3000) fail("enabled ports sent no words before MBIST");
+
+    // The test starts before the write's pready, so it runs at least until
+    // started_by + MARCH_CYCLES - 200 and has ended by started_by + MARCH_CYCLES.
+    apb_write(TOP_MBIST_CTRL, 32'h1);
+    started_by = rel;
+    wait_cycles(20);
+    quiet_mask  = '1;
+    quiet_seen  = '0;
+    watch_quiet = 1'b1;
+    wait_cycles(600);
+    apb_write(TOP_MBIST_CTRL, 32'h1);
+    apb_write(TOP_PORT_EN, (1 << running_port) | (1 << joining_port));
+    apb_read(TOP_MBIST_STATUS, rdata);
+    if (rdata[7:0] !== 8'h00) fail($sformatf("MBIST_STATUS 0x%h while MBIST runs", rdata));
+    while (rel < started_by + MARCH_CYCLES - 200) @(negedge core_clk);
+    watch_quiet = 1'b0;
+    if (quiet_seen !== '0) fail($sformatf("ports %b sent words while MBIST ran", quiet_seen));
+    for (int port = 0; port < PORTS; port++) first_valid[port] = -1;
+    watch_resume = 1'b1;
+
+    // a restart by the second start would still be running here
+    while (rel < started_by + MARCH_CYCLES + 150) @(negedge core_clk);
+    apb_read(TOP_MBIST_STATUS, rdata);
+    if (rdata[15:0] !== 16'h00FF) fail($sformatf("MBIST_STATUS 0x%h after one test time, expected 0x00FF", rdata));
+    else $display("[%0d] MBIST done in every port once, second start ignored", rel);
+
+    // the running and the joining port resume together at a system pulse
+    waited = 0;
+    while ((first_valid[running_port] < 0 || first_valid[joining_port] < 0) && waited < 3000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    resume = -1;
+    for (int k = 0; k < pulse_count; k++) begin
+      if (pulse_cycle[k] + 10 == first_valid[running_port]) resume = k;
+    end
+    if (first_valid[running_port] < 0 || first_valid[running_port] != first_valid[joining_port]
+        || !first_sof[running_port] || !first_sof[joining_port])
+      fail($sformatf("ports %0d and %0d did not resume together after MBIST (%0d, %0d)", running_port, joining_port,
+                     first_valid[running_port], first_valid[joining_port]));
+    else if (resume < 0)
+      fail($sformatf("ports resumed at %0d, not at a system pulse", first_valid[running_port]));
+    else
+      $display("[%0d] ports %0d and %0d resumed at pulse %0d after MBIST", first_valid[running_port], running_port,
+               joining_port, resume);
+    wait_cycles(1400);
+    watch_resume = 1'b0;
+    if (first_valid[leaving_port] >= 0)
+      fail($sformatf("port %0d, disabled during MBIST, sent words at %0d", leaving_port, first_valid[leaving_port]));
+    apb_read(port_register(leaving_port, 2), rdata);
+    if (rdata[4:3] !== 2'b00) fail($sformatf("STATUS of port %0d is 0x%h after MBIST with the port disabled", leaving_port, rdata));
+    apb_read(port_register(joining_port, 2), rdata);
+    if (rdata[4:3] !== 2'b01) fail($sformatf("STATUS of port %0d is 0x%h after MBIST with the port enabled", joining_port, rdata));
+    apb_write(TOP_PORT_EN, 32'h0);
+  endtask
+
+  // Cadence of the frame of one pulse, over its first CADENCE_SPAN cycles:
+  // 1 for RATE.FULL, 0 for the reset FRACTION, -1 for neither.
+  task automatic watch_frame(input int port, input int index);
+    cadence_port  = port;
+    cadence_from  = pulse_cycle[index] + 10;
+    watch_cadence = 1'b1;
+  endtask
+
+  task automatic frame_cadence(output int kind);
+    bit full_ok;
+    bit reset_ok;
+    int word;
+    while (rel < cadence_from + CADENCE_SPAN + 1) @(negedge core_clk);
+    watch_cadence = 1'b0;
+    full_ok  = 1'b1;
+    reset_ok = 1'b1;
+    word     = 0;
+    for (int c = 0; c < CADENCE_SPAN; c++) begin
+      if (cadence_seen[c] != 1'b1) full_ok = 1'b0;
+      if (cadence_seen[c] != (read_offset(word, 47704, 1'b0) == c)) reset_ok = 1'b0;
+      if (read_offset(word, 47704, 1'b0) == c) word++;
+    end
+    kind = full_ok ? 1 : reset_ok ? 0 : -1;
+  endtask
+
+  // RATE writes that end well before a pulse, span it, and begin after it.
+  // Each frame is read at one rate from its first word, the old or the new.
+  task automatic meet_rate(input int port, input int index);
+    localparam int TRIALS = 3;
+    int          lead [TRIALS] = '{400, 60, -5};
+    int          begun;
+    int          finished;
+    int          pulse;
+    int          kind;
+    int          waited;
+    checking = 1'b0;
+    apb_write(TOP_PORT_EN, 32'h1 << port);
+    waited = 0;
+    while (tdm_valid[port] !== 1'b1 && waited < 3000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 3000) fail($sformatf("port %0d sent no words", port));
+
+    for (int j = 0; j < TRIALS; j++) begin
+      pulse = pulse_cycle[index + j];
+      while (rel < pulse - lead[j]) @(negedge core_clk);
+      watch_frame(port, index + j);
+      begun = rel;
+      apb_write(port_register(port, 1), (j % 2 == 0) ? 32'h1BA58 : 32'h0BA58);
+      finished = rel;
+      frame_cadence(kind);
+      if (kind < 0)
+        fail($sformatf("frame of pulse %0d read at neither rate", index + j));
+      else if (finished < pulse && kind != (j % 2 == 0))
+        fail($sformatf("RATE write ended at %0d, before pulse %0d at %0d, and was not used for its frame", finished, index + j, pulse));
+      else if (begun > pulse && kind == (j % 2 == 0))
+        fail($sformatf("RATE write began at %0d, after pulse %0d at %0d, and was used for its frame", begun, index + j, pulse));
+      else
+        $display("[%0d] RATE write %0d to %0d, pulse %0d at %0d: frame read at the %s rate", rel, begun, finished, index + j,
+                 pulse, (kind == (j % 2 == 0)) ? "new" : "old");
+    end
+    watch_frame(port, index + TRIALS);
+    frame_cadence(kind);
+    if (kind != 1) fail("frame after the last RATE write not read at its rate");
+    apb_write(TOP_PORT_EN, 32'h0);
+    apb_write(port_register(port, 1), 32'h0BA58);
+  endtask
+
+  // ALARM clear in a cycle with a CADENCE_SHORT event. With FP_WINDOW.MIN at
+  // 0 every held reference is passed on, so the port's frame is cut short in
+  // every cycle and the clear lands in a cycle with an event.
+  task automatic meet_port_alarm(input int port);
+    logic [31:0] rdata;
+    checking = 1'b0;
+    apb_write(TOP_FP_WINDOW, 32'h0522_0000);
+    apb_write(port_register(port, 4), 32'h200);
+    apb_write(TOP_IRQ_MASK, 32'h1 << port);
+    apb_write(TOP_PORT_EN, 32'h1 << port);
+    hold_fp = 1'b1;
+    wait_cycles(40);
+    if (irq !== 1'b1) fail("irq not set by frames cut short");
+    irq_drops = 0;
+    watch_irq = 1'b1;
+    apb_write(port_register(port, 3), 32'h200);
+    wait_cycles(24);
+    watch_irq = 1'b0;
+    hold_fp   = 1'b0;
+    if (irq_drops != 0) fail($sformatf("ALARM clear met CADENCE_SHORT events and irq fell for %0d cycles", irq_drops));
+    apb_read(port_register(port, 3), rdata);
+    if (rdata[9] !== 1'b1) fail($sformatf("ALARM 0x%h after a clear that met CADENCE_SHORT events", rdata));
+    else $display("[%0d] ALARM clear met CADENCE_SHORT events: bit kept, irq held", rel);
+
+    // with the port disabled no event comes, and the clear takes effect
+    apb_write(TOP_PORT_EN, 32'h0);
+    apb_write(port_register(port, 3), 32'h200);
+    apb_read(port_register(port, 3), rdata);
+    wait_cycles(8);
+    if (rdata[9] !== 1'b0 || irq !== 1'b0) fail($sformatf("ALARM 0x%h, irq %b after a clear with no event", rdata, irq));
+    apb_write(TOP_IRQ_MASK, 32'h0);
+    apb_write(TOP_FP_WINDOW, 32'h0522_0521);
   endtask
 
   // ---------------------------------------------------------------------------
