@@ -63,6 +63,26 @@ signoff: views-mfa_port
 	  CHECK_PORT_DEF=build/mfa_port/final/mfa_port.def || status=1; \
 	exit $$status
 
+# ---------------------------------------------------------------------------
+# Further draws of the deck check
+# ---------------------------------------------------------------------------
+# The deck check runs on a fifth of the die's windows, drawn by a seed. Each
+# seed here draws other windows of the GDS that build/ holds, into a folder
+# of its own. Nothing is built first.
+DRC_SEEDS  ?= 1 2
+DRC_CORES  ?= 3
+DRC_LEVELS := mfa_port vellum_mfa
+
+.PHONY: $(addprefix drc-seeds-,$(DRC_LEVELS))
+$(addprefix drc-seeds-,$(DRC_LEVELS)): drc-seeds-%:
+	mkdir -p build/signoff
+	status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$*.toml --only drc -j $(DRC_CORES) --seed $$seed \
+	    --out build/signoff/$*.drc-seed$$seed 2>&1 | tee build/signoff/$*.drc-seed$$seed.log || status=1; \
+	done; \
+	exit $$status
+
 .PHONY: model
 model:
 	$(PYTHON) model/gen_cases.py

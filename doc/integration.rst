@@ -234,6 +234,10 @@ SPEF       Extracted parasitics (one set of RC rules in the kit)   built        
 SDC        Constraints for func, shift and capture                 built           not built yet
 =========  ======================================================  ==============  ==============
 
+The GDS of each level carries zero dates in its library header and in every
+cell, so a stream of the same database gives the same bytes, and a checksum
+identifies a layout.
+
 The partition's SDC is the project's constraint file with its generator noted.
 It still reads the sign-off tools' helper for the mean clock arrival, so a copy
 with every value resolved remains to be written for the chip.

@@ -32,3 +32,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 25_signoff_both,2026-12-20,mfa_port,signoff,37.6,,10.4,,0,3599.7,"SIGNOFF PASS on the rebuilt GDS (same as run 13)"
 25_signoff_both,2026-12-20,vellum_mfa,signoff,-112.8,,-36.7,,,2473.1,"first layout, stopped in the deck check: 328 slew misses, 152 shorts"
 25_signoff_both,2026-12-20,vellum_mfa,signoff,-121.5,,-27.6,,3186,2850.8,"second layout: SIGNOFF FAIL, drc 461, lvs 192 shorts, 277 slew misses; IR 1.05%, 87.7 mW"
+27_drc_draws_gds,2026-12-20,mfa_port,signoff,,,,,0,,"deck check alone, seed 1: 40 of 200 windows, 26,723 stock markers in 11 rules, none judged; the same again from make drc-seeds-mfa_port"
+27_drc_draws_gds,2026-12-20,mfa_port,signoff,,,,,0,,"deck check alone, seed 2: 40 of 200 windows, 26,815 stock markers in 11 rules, none judged; the same again from make drc-seeds-mfa_port; 81 of 200 windows in the three draws"

@@ -221,7 +221,9 @@ $(MFA_PORT_ECO_DEF): $(MFA_PORT_BUILD)/eco/inputs.sha
 # fill, final database, GDS
 # The layout flow's fill and final steps take the repaired database in the
 # place of its own detailed route, and stream the GDS from its own folder,
-# where the technology file finds the LEF views.
+# where the technology file finds the LEF views. The stream stamps every cell
+# with the time of writing, and the copy clears those dates to give the same
+# GDS bytes for the same database.
 MFA_PORT_FINAL_DEF := $(MFA_PORT_BUILD)/final/mfa_port.def
 MFA_PORT_FINAL_GDS := $(MFA_PORT_BUILD)/final/mfa_port.gds
 
@@ -238,7 +240,7 @@ $(MFA_PORT_FINAL_DEF): $(MFA_PORT_BUILD)/final/inputs.sha
 	cp $(MFA_PORT_RESULTS)/5_2_route_eco.odb $(MFA_PORT_RESULTS)/5_2_route.odb
 	$(call mfa_port_flow,final,finish)
 	$(call mfa_port_report,final,6_final,1,extracted)
-	cp $(MFA_PORT_RESULTS)/6_final.gds $(MFA_PORT_FINAL_GDS)
+	$(PYTHON) $(FLOW_COMMON)/gds_dates.py $(MFA_PORT_RESULTS)/6_final.gds $(MFA_PORT_FINAL_GDS)
 	cp $(MFA_PORT_RESULTS)/6_final.def $@.tmp
 	mv $@.tmp $@
 

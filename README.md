@@ -79,6 +79,7 @@ early constraint check and the project's script tests.
 | `make views-vellum_mfa` | the top's views in `build/vellum_mfa/views/` (no SPEF while the route has shorts) |
 | `make project-checks` | the project's own checks of both levels (`scripts/checks.mk`) |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the project's checks (`scripts/checks.mk`) |
+| `make drc-seeds-mfa_port`, `make drc-seeds-vellum_mfa` | the deck check on two further draws of windows (seeds 1 and 2) of the GDS in `build/`, each in `build/signoff/LEVEL.drc-seedN` |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make -f tools/sim.mk bench-verilator` | every testbench run |
 
