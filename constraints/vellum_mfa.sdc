@@ -42,15 +42,19 @@ switch $sdc_mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
-    # Scan shift: clock gates are forced open by test mode.
+    # Scan shift: test mode is held as the tester holds it. Only the
+    # partitions' test_mode pins take it.
     set_case_analysis 1 [get_ports test_mode]
-    # Scan shift: every scan flop takes its scan input.
+    # Scan shift: every scan flop takes its scan input, and scan enable
+    # holds every clock gate open.
     set_case_analysis 1 [get_ports scan_en]
   }
   capture {
-    # Scan capture: clock gates are forced open by test mode.
+    # Scan capture: test mode is held as the tester holds it. Only the
+    # partitions' test_mode pins take it.
     set_case_analysis 1 [get_ports test_mode]
-    # Scan capture: flops take their functional data input.
+    # Scan capture: flops take their functional data input, and the clock
+    # gates follow their functional enables.
     set_case_analysis 0 [get_ports scan_en]
   }
 }

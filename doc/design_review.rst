@@ -10,7 +10,10 @@ The plan of Vellum-MFA was reviewed against the requirements before design
 work began, and read again once the floorplan and budgets were derived. Each
 fault was shown with a concrete failing case, and the plan was fixed before any
 RTL or layout script depended on it. The Vellum-MFA specification and the
-Vellum-MFA interface specification hold the plan as fixed.
+Vellum-MFA interface specification hold the plan as fixed. The top level's
+clock distribution and outline were changed after RTL freeze (R-20 to R-30)
+and reviewed in the same way, by a reviewer given only the requirements and
+the specification.
 
 1. Result
 =========
@@ -212,3 +215,104 @@ testbench, unless the entry names a check of the flow.
        acknowledges it. Every access that overlaps the reset ends with
        ``apb_pslverr`` and no effect.
      - ``core_reset`` run with a write pending across a 16-cycle core reset
+   * - R-20
+     - The top level's stock clock tree, fed from the middle of the south
+       edge, reached the partitions' clock pins at 755 to 885 ps and the
+       top level's registers at 1,110 to 1,200 ps at SS. Its wire to the
+       partition pins did not shrink at FF, so the partitions' registers
+       stood 73 ps from the top level's mean (allowance 40), the line inputs
+       needed hold buffers at the top level, and those cost 125 ps of setup
+       at SS (run 25).
+     - Serious
+     - The trunk, taps and chains of section 5.2 of the specification, with
+       the clock pin moved to the west edge at channel 3. The partition pin
+       and the chain of a channel hang from one tap driver, and both later
+       parts are made of cells.
+     - Flat timing and the sign-off command's clock checks on the routed
+       top level (run 26)
+   * - R-21
+     - The partition's ``tdm_*`` budget of 540 ps leaves the top level only
+       the 40 ps allowance on top of its 50 ps of wire and buffer, and the
+       5% derate of the unshared clock paths (about 26 to 66 ps) is in no
+       share.
+     - Medium
+     - The partition's budgets stand, since it is signed off. The crossing
+       is judged where it is built, by the top level's setup on the
+       ``tdm_*`` outputs and by flat timing. Section 5.2 gives the derate
+       cost per crossing.
+     - Sign-off setup at the top level and flat timing (run 26)
+   * - R-22
+     - Section 5.3 said the line inputs pass only the port buffer inside the
+       partition. With a minimum delay of -40 ps they need hold buffers there
+       (about 230 ps of them at SS on ``line_data[116]``, run 13), which the
+       partition's timing view carries in its setup arc.
+     - Medium
+     - Section 5.3 corrected. The top tree places the partition's registers
+       one insertion delay after its pin, so that the view's arcs hold at the
+       top level without further hold buffers there.
+     - Sign-off setup and hold of ``line_*`` at the top level (run 26)
+   * - R-23
+     - The 260 and 310 ps shares of the ``sys_*``, ``cfg_*`` and north output
+       budgets do not say whether the top level's clock derate on the
+       channel's chain and leaf tree (about 14 ps) is inside them.
+     - Medium
+     - They include it. The feed registers sit in the channel beside the
+       partition, and both ends are timed at the top level with derates.
+     - Sign-off setup and hold at the top level (run 26)
+   * - R-24
+     - The relay hops join taps that share only the root and the run along
+       channel 3, so each hop's clock paths part by about 650 ps and lose
+       about 65 ps at SS, with no tap-to-tap bound stated.
+     - Medium
+     - Every tap's registers are set to the partitions' register arrival, so
+       the taps agree to within half a chain stage at SS. The hops are
+       register to register at the top level and are timed and repaired
+       there.
+     - Sign-off setup and hold at the top level (run 26)
+   * - R-25
+     - The plan did not say how "from the mean arrival" enters the
+       constraints, or what value holds at FF. A single value would be wrong
+       at one corner.
+     - Medium
+     - Section 5.1 states it: the SDC takes the mean arrival at the
+       registers at each corner from the sign-off command's helper, and the
+       handed-off SDC writes the numbers for each corner.
+     - Sign-off ``sdc`` and ``constrained`` checks
+   * - R-26
+     - Hold at FF of the line inputs and system pulses was not budgeted, and
+       the partition's 40 ps rule at FF rested on the chain following the
+       partition's tree from corner to corner, which was not shown.
+     - Medium
+     - The FF arrivals of the built tree are given in section 5.2, and the
+       rule is checked at SS and FF.
+     - Flat timing at SS and FF, and sign-off hold at FF (run 26)
+   * - R-27
+     - Section 6.1's rule that rows under 14 um beside a macro get no tap
+       would leave the 9.99 um side channels without cells, yet every top
+       port gets a buffer there.
+     - Medium
+     - The rule is the partition's. The top level keeps rows down to 2 um
+       wide with taps in its side channels, and section 6.2 says so.
+     - ``check-vellum_mfa`` and the sign-off placement check
+   * - R-28
+     - The floorplan table, the text on the side channels and the power
+       density of section 7.2 still gave the planned 207 x 880 um die.
+     - Minor
+     - Updated to the die of 213.516 x 894.24 um.
+     - Outline goal of the locked limits (``die_area_um2``)
+   * - R-29
+     - The top level's relays and feeds stand in the channels, while the
+       requirements place the top level's logic in the south strip.
+     - Minor
+     - A run of up to 850 um does not fit a cycle at SS, so each signal is
+       registered in a relay halfway and in a feed beside the partition
+       (run 24). Everything else of the top level stays in the strip.
+     - ``check-vellum_mfa`` and sign-off placement
+   * - R-30
+     - The tree's figures assumed seven equal stages, though the root drives
+       a 142 um run and the entry buffer three loads, and named M6 over the
+       partitions, where only M7 is open.
+     - Minor
+     - Section 5.2 gives the built tree's stage delays, and the layers: M7
+       up and down the column, M6 along the channels.
+     - Tree stage report of run 26

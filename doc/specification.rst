@@ -335,7 +335,10 @@ comes after the decode for every allowed fill.
 
 The top level's port budgets are set by the line chip, in func mode. All
 inputs are driven by ``BUFx4_ASAP7_75t_R``, all outputs load 10 fF, and
-minimum delays are 0 ps. The following table gives each budget and the time it
+minimum delays are 0 ps. Port delays count from the mean clock arrival at the
+registers at each corner. The SDC takes that arrival from the sign-off
+command's helper once the tree is built, and the handed-off SDC writes it as
+a number for each corner. The following table gives each budget and the time it
 leaves inside the top level, from a period of 889 ps and 27 ps of setup
 uncertainty.
 
@@ -373,14 +376,84 @@ uncertainty.
 ------------------
 
 The top level's clock tree must bring ``core_clk`` to every partition register
-within 40 ps of its arrival at the top level's own registers. It balances each
-partition's clock pin as a sink with the insertion delay given in the
-partition's timing view. The partition's budgets carry this 40 ps as an
-allowance. Without it the partition's east budget would be 450 + 50 = 500 ps,
-leaving it 889 - 27 - 500 = 362 ps, exactly what the top level leaves it
-(412 - 50). No difference in clock arrival could then be absorbed, and line
-inputs with a minimum delay of 0 ps would fail hold whenever the partition's
-clock arrives after the top level's.
+within 40 ps of its arrival at the top level's own registers, at the slow and
+the fast corner. The partition's budgets carry this 40 ps as an allowance.
+Without it the partition's east budget would be 450 + 50 = 500 ps, leaving it
+889 - 27 - 500 = 362 ps, exactly what the top level leaves it (412 - 50). No
+difference in clock arrival could then be absorbed, and line inputs with a
+minimum delay of 0 ps would fail hold whenever the partition's clock arrives
+after the top level's.
+
+The tree is built by script, not by the tree builder, down to one tap for each
+channel and two for the strip. The clock enters on the west edge at the middle
+of the column (channel 3, between ports 3 and 4). A run along channel 3 reaches
+the trunk, which lies over the partitions' clock pins (131.6 um from each
+partition's west edge) and climbs on M7 to channel 7 and descends to channel
+0, with one buffer in each channel. Each channel's tap makes up the trunk
+stages that lie below the deepest tap with stages of its own, each driving one
+hop of wire along its channel on M6, so that every tap sees the same cells and
+about the same wire. The tap driver feeds the partition's clock pin and a
+delay chain. The chain's output is the root of the leaf trees of the channel's
+feed and relay registers, which are the only part that the tree builder
+builds. The strip's registers spread over the die's width behind clock gates
+of up to 45 registers, and their leaf trees are slower than a channel's, so
+each half of the strip has a chain of its own hanging, without make-up stages
+or tap driver, from channel 1's trunk buffer.
+
+Once the leaf trees are built, four steps set the arrivals, each on the wires
+estimated from the placement and again on global routes:
+
+#. A tap whose partition pin is later than the median pin by more than half
+   a make-up stage loses a make-up stage.
+#. Pins then get trim stages (``BUFx8_ASAP7_75t_R``) in front of them, or
+   lose them, until they are within half a stage of the median pin.
+#. In each tap, every clock gate, and every ungated register, whose registers
+   arrive early on the tap's median gate gets chain stages in front of its
+   clock pin.
+#. Each chain is lengthened or shortened a stage at a time until the tap's
+   registers arrive within half a stage of the partitions' registers, that is
+   the mean of the partition pin arrivals plus the insertion delay from the
+   partition's own timing view, at SS.
+
+The following table gives the main sizes of the tree. Stage delays are from the
+tree stage of the top level's layout at the slow corner, on wires estimated
+from the placement (estimates).
+
+======================================================  ==========================
+Item                                                    Value
+======================================================  ==========================
+Trunk and make-up cell                                  ``BUFx16f_ASAP7_75t_R``
+Trunk hop, one partition and one channel                108 um on M6 and M7
+Stages from the pin to a partition's clock pin          7 (root, run, 4, tap)
+Trunk stage at SS, with its hop                         about 75 ps
+Partition clock pin arrival at SS                       about 525 ps
+Partition insertion delay at SS and FF (its view)       269 to 290, 149 to 155 ps
+Top register arrival at SS                              about 800 ps
+Chain cell and stage at SS                              ``BUFx2_ASAP7_75t_R``, 25 ps
+======================================================  ==========================
+
+The 5% derates apply to the parts of two clock paths that are not shared.
+A crossing between a channel's registers and its partition shares the path up
+to the tap driver, so that only the chain and leaf tree on one side and the
+partition's own tree on the other are derated, about 280 ps each at SS. Each
+such crossing loses 0.05 x (280 + 280) = 28 ps of setup at SS. A line input
+counts from the top level's mean arrival, which has no path in common with
+the capture clock, so it loses 0.05 x (800 + 525) = 66 ps. The stock tree of
+the earlier layouts had its partition pins at 755 to 885 ps and the top
+level's registers at 1,110 to 1,200 ps, and lost about 93 ps there.
+
+Because a partition's own tree and the chain are both made of cells, their
+delays follow each other from corner to corner. With the stock tree the wire
+from the root to the partition pins did not shrink at the fast corner, so the
+partitions' registers arrived 110 ps late at FF and 95 ps late at SS against
+the top level's, with the line inputs needing hold buffers at the top level
+that then cost their setup at SS.
+
+Lowering the partition's own insertion delay would shorten both derated parts
+of every crossing by the same amount, so a cut of 100 ps would gain 10 ps per
+crossing. That needs a new partition layout and sign-off, and was not done.
+The sizes in the table are checked by the flat timing of section 5.3 and by
+the sign-off command's clock checks, at every corner.
 
 5.3 Partition
 -------------
@@ -425,10 +498,14 @@ the mean clock arrival at the partition's registers.
      - -40
      - 444 in func and 5,000 in shift and capture
 
-The line inputs carry no allowance for an early partition clock, because
-inside the partition they pass only the port buffer before the west port
-register. Flat timing across both levels checks the allowance and the derived
-budgets. It is done by the project's own script, which is not written yet.
+The line inputs carry no allowance for an early partition clock. With a
+minimum delay of -40 ps they need hold buffers inside the partition (about
+230 ps of them at SS on ``line_data[116]`` in the signed-off layout), which
+the partition's timing view carries in its setup arc. The top level's tree
+therefore places the partition's registers one insertion delay after its
+clock pin, so that the view's arcs hold at the top level without further
+hold buffers. Flat timing across both levels (``make flat-timing``) checks
+the allowance and the derived budgets at SS and FF.
 
 5.4 SRAM paths
 --------------
@@ -505,26 +582,32 @@ every other pin on M5 on the north edge. Signals and supplies use M1 to M6.
 -------------
 
 The top level stacks the eight partitions in one column, port 0 at the south.
-The planned dimensions are given in the following table (estimates, from the
-partition outline of section 6.1).
+The dimensions are given in the following table. The channels are the 10 um
+limit snapped down to the placement grid, 37 rows and 185 sites, and the
+strip 30 um snapped up to 112 rows. The partition's west edge can stand only
+where its pins meet the routing tracks, every 0.096 um from 0.048 um, so the
+west side channel is 9.936 um.
 
 =================================================  ==========================
 Item                                               Size
 =================================================  ==========================
-South strip, top level's logic and south pins      207 x 30 um
-Channel on the north side of each partition        8 um
-Channel on the west and east sides                 5 um
-Die width, 5 + 197 + 5                             207 um
-Die height, 30 + 8 x (98 + 8)                      878 um, about 880 um
+South strip, top level's logic and south pins      213.516 x 30.24 um
+Channel on the north side of each partition        9.99 um
+Channel on the west side                           9.936 um
+Channel on the east side                           9.99 um
+Die width, 9.936 + 193.59 + 9.99                   213.516 um
+Die height, 30.24 + 8 x (98.01 + 9.99)             894.24 um
+Die area                                           190,935 um2
 =================================================  ==========================
 
-Global routing of the first top-level layout overflowed with these channels,
-so the channels between partitions and down each side were widened to 10 um,
-the limit, which gives a die of 213.678 x 896.4 um (191,541 um2, run 22),
-fixed at RTL freeze. Every channel is
-within the 10 um limit. The strip carries the APB, system
-reference, clock, reset and test pins. Each partition's line and TDM pins face
-the top level's west and east pins beside it across the 5 um side channels.
+Global routing of the first top-level layout overflowed with the planned
+channels of 8 um between partitions and 5 um down each side, so all of them
+were widened to the limit. The side channels keep their rows, down to 2 um
+wide, with taps, and hold the port buffers. The strip carries the APB, system
+reference, reset and test pins. The clock pin is on the west edge at the
+middle of channel 3, where the trunk of section 5.2 starts. Each partition's
+line and TDM pins face the top level's west and east pins beside it across
+the side channels.
 Feeds from the strip to each partition's north edge run north on M7 over the
 column and drop into the channel north of the partition, where the last
 register of each distribution pipeline is placed. A run of up to 850 um does

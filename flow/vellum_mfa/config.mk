@@ -33,15 +33,19 @@ export TOP_PORTS           = 8
 export TOP_STRIP_HEIGHT    = 30
 export TOP_CHANNEL         = 10
 export TOP_SIDE_CHANNEL    = 10
+export TOP_MACRO_GRID      = 0.096 0.048
 export TOP_FEED_WIDTH      = 80
 export TOP_RELAY_GAP       = 4
 export TOP_RELAY_MIN_WIDTH = 20
+export TOP_RELAY_END_MARGIN = 8
+export TOP_RELAYS_PER_CHANNEL = 2
+export TOP_PORT_COLUMN     = 3
 export MACRO_PLACEMENT_TCL = $(FLOW_TOP)/macros.tcl
 
 # The die is the core, sized from the partition's abstract.
 TOP_OUTLINE := $(shell python3 $(FLOW_TOP)/outline.py --lef $(MFA_PORT_LEF) \
   --count $(TOP_PORTS) --strip $(TOP_STRIP_HEIGHT) --channel $(TOP_CHANNEL) \
-  --side $(TOP_SIDE_CHANNEL))
+  --side $(TOP_SIDE_CHANNEL) --macro-grid $(TOP_MACRO_GRID))
 ifeq ($(TOP_OUTLINE),)
   $(error config.mk: no outline from $(MFA_PORT_LEF))
 endif
@@ -95,18 +99,26 @@ export SCAN_EXCLUDE           = _sync\.stage[12]
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# The tree balances the partitions' clock pins against the top's registers
-# with the insertion delay of the partition's Liberty view, and the hook
-# delays the clock pins of partitions that are still early. Timing is
+# The core clock's trunk and taps are built by the hook, the tree builder
+# adds only the leaf trees, and the hook then sets each tap's delay chain
+# to the partition's insertion delay from its Liberty view. Timing is
 # repaired in the hook, after the SDC is read again with the tree built.
 export PRE_CTS_TCL            = $(FLOW_TOP)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_TOP)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export CTS_CLOCK_LAYER        = M5
-export PARTITION_CLOCK_AIM    = 12
-export PARTITION_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_TRUNK_CELL       = BUFx16f_ASAP7_75t_R
+export CLOCK_CHAIN_CELL       = BUFx2_ASAP7_75t_R
+export CLOCK_CHAIN_STAGES     = 9
+export CLOCK_STAGE_PS         = 25
+export CLOCK_TRIM_CELL        = BUFx8_ASAP7_75t_R
+export CLOCK_TRIM_PS          = 30
+export CLOCK_STRIP_SOURCE     = 1
+export CLOCK_TRUNK_LAYERS     = M6-M7
 export HOLD_SLACK_MARGIN      = 15
+export SCAN_ENABLE_SPINE_X    = 175
+export TEST_MODE_SPINE_X      = 180
 export PORT_BUFFER_CELL       = BUFx4_ASAP7_75t_R
 export SETUP_SLACK_MARGIN     = 0
 

@@ -12,11 +12,17 @@ estimate_parasitics -placement
 stage_summary 4_1_tree
 
 # ---------------------------------------------------------------------------
-# Partition clock pins
+# Partition pins, clock gates and register chains
 # ---------------------------------------------------------------------------
-# The tree builder balances the partitions by their insertion delay only
-# loosely, 60 ps early to 290 ps late from run to run.
-align_partition_clocks $::env(PARTITION_CLOCK_AIM) $::env(PARTITION_CLOCK_DELAY_CELL) 6
+align_partition_pins
+balance_clock_gates
+tune_register_chains 3
+
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clock_(trunk|makeup|tap|chain|trim|gate_delay)_} [$inst getName]]} { lappend clock_cells [$inst getName] }
+}
+set_dont_touch [get_cells $clock_cells]
 
 # ---------------------------------------------------------------------------
 # Timing repair
@@ -27,15 +33,14 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # Port buffers and test nets
 # ---------------------------------------------------------------------------
-# test_mode and scan_en are constant under case analysis in every mode, so
-# no repair sees their nets. The analysis is lifted while they alone are
-# mended: a whole repair_design with it lifted cost 260 to 980 ps of setup
-# in two trial runs, before and after the timing repair.
 source $::env(FLOW_TOP)/ports.tcl
-set test_ports [get_ports {test_mode scan_en}]
-unset_case_analysis $test_ports
 buffer_bare_ports $::env(PORT_BUFFER_CELL)
-chain_up_column test_mode $::env(PORT_BUFFER_CELL)
+build_test_tree scan_en [um_to_dbu $::env(SCAN_ENABLE_SPINE_X)] 40 24 BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+build_test_tree test_mode [um_to_dbu $::env(TEST_MODE_SPINE_X)] 40 24 BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
+global_connect
+
+# The scan runs are traced with the test ports at their shift values.
+set test_ports [get_ports {test_mode scan_en}]
 set_case_analysis 1 $test_ports
 repeat_long_nets [scan_run_nets {g_port*.u_port/scan_*}] $::env(PORT_BUFFER_CELL)
 upsize_drivers */scan_in* 6

@@ -45,19 +45,12 @@ stage_summary 5_3_route
 # ---------------------------------------------------------------------------
 # Repair round
 # ---------------------------------------------------------------------------
-# Partitions that the routed tree left early get their clock pins delayed,
-# and timing is repaired. Cells that the round adds, resizes or moves get
-# their nets routed again; every other wire stays as it is.
+# Timing is repaired on the extracted wires, and the clock is left as the
+# tree stage built it. Cells that the round adds, resizes or moves get their
+# nets routed again; every other wire stays as it is.
 set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.0}]
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.0}]
-# On placement estimates hold read 32 ps better than sign-off's extraction
-# at FF (-4.7 against -36.7 ps, run 25), so the round then aims 42 ps
-# further.
-if {!$::extracted} {
-  set hold_margin [expr {$hold_margin + $::env(ESTIMATE_HOLD_ALLOWANCE)}]
-}
-lassign [clock_balance 5_3_route] mean offset
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || abs($offset) > $::env(PARTITION_CLOCK_AIM)} {
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -66,7 +59,6 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0 || abs($offset) > $::env(PA
 
   remove_fillers
   global_route -start_incremental
-  align_partition_clocks $::env(PARTITION_CLOCK_AIM) $::env(PARTITION_CLOCK_DELAY_CELL) 3 {extract_all 5_4_align}
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

@@ -18,8 +18,14 @@ proc snap_up {value step} {
   expr {ceil(round($value / $step * 1e6) / 1e6) * $step}
 }
 
-set side    [snap_up $::env(TOP_SIDE_CHANNEL) $site_width]
-set channel [snap_up $::env(TOP_CHANNEL) $row_height]
+proc snap_down {value step} {
+  expr {floor(round($value / $step * 1e6) / 1e6) * $step}
+}
+
+# channels at most their limit, the strip at least its height
+lassign $::env(TOP_MACRO_GRID) grid offset
+set side    [expr {$offset + [snap_down [expr {$::env(TOP_SIDE_CHANNEL) - $offset}] $grid]}]
+set channel [snap_down $::env(TOP_CHANNEL) $row_height]
 set strip   [snap_up $::env(TOP_STRIP_HEIGHT) $row_height]
 
 # ---------------------------------------------------------------------------
@@ -39,7 +45,14 @@ set y [expr {[dbu_to_um [$core yMin]] + $strip}]
 foreach inst $ports {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus LOCKED
-  puts [format "floorplan: %-20s R0 at (%.3f, %.3f)" [$inst getName] $x $y]
+  set box [$inst getBBox]
+  puts [format "floorplan: %-20s R0 at (%.3f, %.3f), side channels %.3f and %.3f um" [$inst getName] \
+    [dbu_to_um [$box xMin]] [dbu_to_um [$box yMin]] [dbu_to_um [expr {[$box xMin] - [$core xMin]}]] \
+    [dbu_to_um [expr {[$core xMax] - [$box xMax]}]]]
+  if {[$box xMin] - [$core xMin] > [um_to_dbu $::env(TOP_SIDE_CHANNEL)] ||
+      [$core xMax] - [$box xMax] > [um_to_dbu $::env(TOP_SIDE_CHANNEL)]} {
+    utl::error FLW 946 "[$inst getName]: a side channel is over $::env(TOP_SIDE_CHANNEL) um"
+  }
   set y [expr {$y + $pitch}]
 }
 
@@ -113,6 +126,9 @@ set channels {}
 foreach inst $ports {
   lappend channels [expr {[[$inst getBBox] yMax] + [um_to_dbu $channel] / 2}]
 }
+# A channel takes at most two relays, and a relay whose channel is full
+# goes to the next one up: with three relays, channel 0 overflowed in global
+# routing by up to 13 tracks a cell over its west half (run 26).
 set channel_relays [dict create]
 foreach inst $ports {
   regexp {\[(\d+)\\?\]} [$inst getName] -> port
@@ -125,6 +141,10 @@ foreach inst $ports {
     if {abs($centre - $middle) < abs([lindex $channels $best] - $middle)} {
       set best [lsearch $channels $centre]
     }
+  }
+  while {[dict exists $channel_relays $best] &&
+         [llength [dict get $channel_relays $best]] >= $::env(TOP_RELAYS_PER_CHANNEL)} {
+    incr best
   }
   dict lappend channel_relays $best $port
   puts "floorplan: relay of port $port in channel $best"
@@ -153,13 +173,16 @@ foreach inst $ports {
   set feed_x2 [expr {[$box xMin] + $north_ux}]
   confine "feed_$port" [dict get $feeds $port] $feed_x1 $y1 $feed_x2 $y2
 
-  # relay stretches, equal in width, over the wider side of the feed
+  # relay stretches, equal in width, over the wider side of the feed, clear
+  # of the channel's end, where the wires from the side channel turn in and
+  # global routing overflowed under the first relay (run 26)
   if {![dict exists $channel_relays $port]} continue
   set hosted [dict get $channel_relays $port]
-  set west [expr {$feed_x1 - $relay_gap - [$box xMin]}]
-  set east [expr {[$box xMax] - $feed_x2 - $relay_gap}]
+  set end_margin [um_to_dbu $::env(TOP_RELAY_END_MARGIN)]
+  set west [expr {$feed_x1 - $relay_gap - [$box xMin] - $end_margin}]
+  set east [expr {[$box xMax] - $feed_x2 - $relay_gap - $end_margin}]
   if {$west >= $east} {
-    set lx [$box xMin]
+    set lx [expr {[$box xMin] + $end_margin}]
     set span $west
   } else {
     set lx [expr {$feed_x2 + $relay_gap}]
@@ -197,3 +220,39 @@ foreach inst $strip_cells {
 }
 confine strip_apb $apb_cells [$core xMin] [$core yMin] $split [expr {[$first yMin] - $halo}]
 confine strip_core $core_cells $split [$core yMin] [$core xMax] [expr {[$first yMin] - $halo}]
+
+# ---------------------------------------------------------------------------
+# Side channels
+# ---------------------------------------------------------------------------
+# The side channels are left to wires and port buffers. Gates and repair
+# buffers between the strip and channel 0 had filled the west side channel
+# beside port 0, and global routing overflowed there by up to 13 tracks a
+# cell (run 26). Rows beside the partitions keep only a column along each
+# die edge, for the port buffers; the channels' and the strip's rows stay
+# whole.
+set column [um_to_dbu $::env(TOP_PORT_COLUMN)]
+set spans {}
+foreach inst $ports {
+  lappend spans [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+}
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set beside 0
+  foreach span $spans {
+    if {[$box yMin] >= [lindex $span 0] && [$box yMax] <= [lindex $span 1]} { set beside 1 }
+  }
+  if {!$beside} continue
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set sites [expr {$column / [$row_site getWidth]}]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block ${name}_west $row_site [$core xMin] $y $orient HORIZONTAL $sites [$row_site getWidth]
+  odb::dbRow_create $block ${name}_east $row_site [expr {[$core xMax] - $sites * [$row_site getWidth]}] $y \
+    $orient HORIZONTAL $sites [$row_site getWidth]
+  incr trimmed
+}
+puts [format "floorplan: %d rows beside the partitions cut to columns of %.3f um at the die edges" \
+  $trimmed [dbu_to_um $column]]

@@ -5,8 +5,11 @@
 """Print the die of the top, which is also its core, for the layout flow.
 
 The partitions stand in one column above the south strip, each with a
-channel on its north side and a side channel to the west and east. Every
-size snaps up to the placement grid, in the same way as macros.tcl does.
+channel on its north side and a side channel to the west and east. The
+channels snap down to the placement grid, since 10 um is their limit, and the
+strip snaps up, in the same way as macros.tcl does. The partition's west
+edge can stand only where its pins meet the routing tracks, every 0.096 um
+from 0.048 um, so the west side channel snaps down to that grid.
 """
 import argparse
 import math
@@ -27,6 +30,10 @@ def snap_up(value, step):
     return math.ceil(round(value / step, 6)) * step
 
 
+def snap_down(value, step):
+    return math.floor(round(value / step, 6)) * step
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="partition abstract")
@@ -36,24 +43,28 @@ def main():
     parser.add_argument("--channel", type=float, required=True, help="channel between partitions, um")
     parser.add_argument("--side", type=float, required=True, help="side channel width, um")
     parser.add_argument("--site", type=float, nargs=2, default=(0.054, 0.270))
+    parser.add_argument("--macro-grid", type=float, nargs=2, default=(0.096, 0.048),
+                        help="pitch and offset of the partition's legal x positions, um")
     parser.add_argument("--format", choices=("box", "text"), default="box")
     args = parser.parse_args()
 
     site_width, row_height = args.site
     width, height = lef_size(args.lef, args.master)
-    side = snap_up(args.side, site_width)
-    channel = snap_up(args.channel, row_height)
+    grid, offset = args.macro_grid
+    west = offset + snap_down(args.side - offset, grid)
+    channel = snap_down(args.channel, row_height)
     strip = snap_up(args.strip, row_height)
     pitch = snap_up(height, row_height) + channel
 
-    die_width = 2 * side + snap_up(width, site_width)
+    die_width = snap_down(west + width + args.side, site_width)
+    side = die_width - west - width
     die_height = strip + args.count * pitch
 
     if args.format == "box":
         print("0.000 0.000 %.3f %.3f" % (die_width, die_height))
     else:
-        print("partition %.3f x %.3f um, side channels %.3f um, channels %.3f um, strip %.3f um"
-              % (width, height, side, channel, strip))
+        print("partition %.3f x %.3f um, side channels %.3f and %.3f um, channels %.3f um, strip %.3f um"
+              % (width, height, west, side, channel, strip))
         print("die %.3f x %.3f um" % (die_width, die_height))
 
 

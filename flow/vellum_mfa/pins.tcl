@@ -3,8 +3,7 @@
 # ---------------------------------------------------------------------------
 # Line pins of port p lie on the west edge and slot switch pins on the east
 # edge, beside the pins of partition p. Everything else is on the
-# south edge, beside the strip. The clock enters at the middle of the south
-# edge, under the column.
+# south edge, beside the strip, but for the clock.
 
 source $::env(FLOW_COMMON)/floorplan_util.tcl
 source $::env(FLOW_COMMON)/pin_util.tcl
@@ -56,16 +55,19 @@ if {[llength $placed] != $line_ports + $tdm_ports} {
 # ---------------------------------------------------------------------------
 # South edge
 # ---------------------------------------------------------------------------
-set clock_x [expr {([dbu_to_um [$die xMin]] + [dbu_to_um [$die xMax]]) / 2.0}]
-place_pin -pin_name core_clk -layer $::env(IO_PLACER_V) -location [list $clock_x 0] \
-  -pin_size {0.024 0.240} -force_to_die_boundary
+# The clock enters on the west edge at the middle channel of the column,
+# where the trunk starts, clear of the line pins beside the partitions.
+set entry [lindex $ports [expr {[llength $ports] / 2 - 1}]]
+set above [lindex $ports [expr {[llength $ports] / 2}]]
+set clock_y [dbu_to_um [expr {([[$entry getBBox] yMax] + [[$above getBBox] yMin]) / 2}]]
+place_pin -pin_name core_clk -layer $::env(IO_PLACER_H) -location [list [dbu_to_um [$die xMin]] $clock_y] \
+  -pin_size {0.240 0.024} -force_to_die_boundary
 lappend placed core_clk
 
 # South pins are spread evenly, the APB side over the west third of the edge
 # and the system references, the core reset and test access over the rest,
 # so that none crowd into a corner. Each scan input stands beside the output
 # of its chain.
-# The clock keeps a clear stretch on either side.
 proc spread {names x1 x2 keep_out} {
   lassign $keep_out skip_lx skip_ux
   set length [expr {$x2 - $x1 - ($skip_ux - $skip_lx)}]
@@ -84,7 +86,6 @@ proc spread {names x1 x2 keep_out} {
 set die_lx [dbu_to_um [$die xMin]]
 set die_ux [dbu_to_um [$die xMax]]
 set split [expr {$die_lx + ($die_ux - $die_lx) / 3.0}]
-set clock_keep_out [list [expr {$clock_x - 1.5}] [expr {$clock_x + 1.5}]]
 
 set apb [ports_by_index {apb_* pclk presetn irq}]
 spread $apb [expr {$die_lx + 1.0}] [expr {$split - 1.0}] {0 0}
@@ -94,7 +95,7 @@ foreach chain [lsort -integer [lmap name [ports_by_index {scan_in[*]}] { regsub 
   lappend test "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 lappend test {*}[ports_by_index {scan_en test_mode}]
-spread $test [expr {$split + 1.0}] [expr {$die_ux - 1.0}] $clock_keep_out
+spread $test [expr {$split + 1.0}] [expr {$die_ux - 1.0}] {0 0}
 lappend placed {*}$apb {*}$test
 
 set rest {}

@@ -95,13 +95,18 @@ proc upsize_drivers {pattern size} {
 # held at their shift values, so that the scan enable input of each gate is
 # constant and not followed.
 proc channel_centres {} {
-  set centres {}
+  set tops {}
+  set bottoms {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      lappend centres [expr {[[$inst getBBox] yMax] + [um_to_dbu $::env(TOP_CHANNEL)] / 2}]
+      lappend tops [[$inst getBBox] yMax]
+      lappend bottoms [[$inst getBBox] yMin]
     }
   }
-  return [lsort -integer $centres]
+  set tops [lsort -integer $tops]
+  set bottoms [lsort -integer $bottoms]
+  set channel [expr {[lindex $bottoms 1] - [lindex $tops 0]}]
+  lmap top $tops { expr {$top + $channel / 2} }
 }
 
 proc pin_centre {pin} {
@@ -168,4 +173,116 @@ proc repeat_long_nets {nets cell} {
     }
   }
   puts "ports: $count repeaters on [llength $nets] scan nets"
+}
+
+# ---------------------------------------------------------------------------
+# Test-net trees
+# ---------------------------------------------------------------------------
+# scan_en and test_mode are constant under case analysis in every mode, so
+# no repair step sees their nets, and they get a tree of their own. A spine
+# climbs the column with one buffer in the strip and in each channel. Each
+# spine buffer drives its region's loads through one leaf buffer for every
+# stretch of the region, or directly where the region has only a few.
+proc test_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set w [$site getWidth]
+  set h [$site getHeight]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {[$core xMin] + round(($x - [$core xMin]) / double($w)) * $w}] \
+    [expr {[$core yMin] + round(($y - [$core yMin]) / double($h)) * $h}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Loads behind buffers that an earlier step put on the net count as the
+# net's own; those buffers are removed.
+proc test_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUFx} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[test_loads $output]
+        foreach load [$output getITerms] { if {![$load isOutputSignal]} { $load disconnect } }
+        odb::dbNet_destroy $output
+      }
+      $iterm disconnect
+      odb::dbInst_destroy $inst
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc build_test_tree {port spine_x stretch fanout spine_cell leaf_cell} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set db [ord::get_db]
+  set spine_master [$db findMaster $spine_cell]
+  set leaf_master [$db findMaster $leaf_cell]
+  set net [[$block findBTerm $port] getNet]
+  set loads [test_loads $net]
+  set centres [channel_centres]
+  set first_y [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : [continue]} }]]
+
+  # loads by region: -1 for the strip, else the channel nearest above
+  set regions [dict create]
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set region -1
+    if {$y >= $first_y} {
+      set best 0
+      for {set k 0} {$k < [llength $centres]} {incr k} {
+        if {abs([lindex $centres $k] - $y) < abs([lindex $centres $best] - $y)} { set best $k }
+      }
+      set region $best
+    }
+    dict lappend regions $region [list $x $y $iterm]
+  }
+
+  set strip_y [expr {([$core yMin] + $first_y) / 2}]
+  set input $net
+  set leaves 0
+  set name [string map {[ _ ] _} $port]
+  for {set region -1} {$region < [llength $centres]} {incr region} {
+    set y [expr {$region < 0 ? $strip_y : [lindex $centres $region]}]
+    set input [test_buffer ${name}_spine_[expr {$region + 1}] $spine_master [dbu_to_um $spine_x] [dbu_to_um $y] $input]
+    if {![dict exists $regions $region]} continue
+    set members [lsort -integer -index 0 [dict get $regions $region]]
+    if {[llength $members] <= $fanout / 4} {
+      foreach member $members { [lindex $member 2] connect $input }
+      continue
+    }
+    # stretches of at most the given width and fanout, west to east
+    set group {}
+    set start [lindex $members 0 0]
+    foreach member [concat $members [list {}]] {
+      if {$member ne {} && [llength $group] < $fanout && [lindex $member 0] - $start <= [um_to_dbu $stretch]} {
+        lappend group $member
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach item $group { incr sum_x [lindex $item 0]; incr sum_y [lindex $item 1] }
+      set leaf [test_buffer ${name}_leaf_$leaves $leaf_master [dbu_to_um [expr {$sum_x / [llength $group]}]] \
+        [dbu_to_um [expr {$sum_y / [llength $group]}]] $input]
+      foreach item $group { [lindex $item 2] connect $leaf }
+      incr leaves
+      if {$member eq {}} break
+      set group [list $member]
+      set start [lindex $member 0]
+    }
+  }
+  puts "ports: $port tree of [expr {[llength $centres] + 1}] spine and $leaves leaf buffers for [llength $loads] loads"
 }

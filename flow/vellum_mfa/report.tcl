@@ -87,54 +87,298 @@ proc clock_balance {stage} {
   return [list $mean $worst]
 }
 
-# A delay buffer goes in front of the clock pin of every partition whose
-# registers are early on the top's mean by more than the aim, one per round,
-# placed at the pin so that each adds one short stage, and one that such a
-# round put in is taken out again where the partition has become late by
-# more than the aim. Moving the pin of a late partition up the tree was
-# tried and made it later still: the upstream cell then drives the pin's
-# wire too.
-proc partition_pin {name} {
+# ---------------------------------------------------------------------------
+# Register chains
+# ---------------------------------------------------------------------------
+# The clock steps below time each change on the estimate that the stage
+# holds: placement after the tree, global routes after global routing.
+if {![info exists ::clock_estimate]} { set ::clock_estimate {estimate_parasitics -placement} }
+
+# Clock cells are kept from the repair steps, and freed for these.
+proc clock_cells_touch {keep} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] && [string map {\\ ""} [$inst getName]] eq $name} {
-      return [$inst findITerm core_clk]
-    }
+    if {[regexp {^clock_(trunk|makeup|tap|chain|trim|gate_delay)_} [$inst getName]]} { $inst setDoNotTouch $keep }
   }
-  utl::error FLW 974 "clock: no partition $name"
 }
 
-proc align_partition_clocks {aim cell rounds {estimate {estimate_parasitics -placement}}} {
-  for {set round 0} {$round < $rounds} {incr round} {
-    set arrivals [top_clock_arrivals]
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+# Each tap's delay chain is made longer or shorter, one stage at a time at
+# its output, until the tap's registers stand within half a stage of the
+# partitions' registers. The stage delay is read off the chain itself.
+proc tap_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "mfa_port"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { dict lappend arrivals [tap_of_pin $pin] $arrival }
+  }
+  dict map {tap values} $arrivals { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+}
+
+# The chain stages of a tap, in order from the tap driver.
+proc chain_stages {tap} {
+  set stages {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clock_chain_${tap}_(\\d+)\$" [$inst getName] -> index]} {
+      lappend stages [list $index $inst]
+    }
+  }
+  lmap entry [lsort -integer -index 0 $stages] { lindex $entry 1 }
+}
+
+proc chain_output {tap} {
+  set last [lindex [chain_stages $tap] end]
+  [$last findITerm Y] getNet
+}
+
+# Registers are found by walking back from their clock pin to the chain,
+# noting the clock gate on the way.
+proc clock_source_of_pin {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set gate ""
+  for {set step 0} {$step < 16} {incr step} {
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} { set input [$inst findITerm A] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [list "" $gate] }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return [list "" $gate] }
+    set inst [$driver getInst]
+    if {$gate eq "" && [string match ICG* [[$inst getMaster] getName]]} { set gate [$inst getName] }
+    if {[regexp {^clock_chain_(\w+)_\d+$} [$inst getName] -> tap]} { return [list $tap $gate] }
+  }
+  return [list "" $gate]
+}
+
+proc tap_of_pin {pin} {
+  lindex [clock_source_of_pin $pin] 0
+}
+
+# One clock stage in front of a pin, on its own net.
+proc clock_stage_before {iterm name {cell ""}} {
+  set block [ord::get_db_block]
+  if {$cell eq ""} { set cell $::env(CLOCK_CHAIN_CELL) }
+  set master [[ord::get_db] findMaster $cell]
+  set inst [odb::dbInst_create $block $master $name]
+  set box [$iterm getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  set net [$iterm getNet]
+  set new [odb::dbNet_create $block $name]
+  $new setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $new
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new
+  return $inst
+}
+
+# ---------------------------------------------------------------------------
+# Partition clock pins
+# ---------------------------------------------------------------------------
+# A tap whose partition pin is later than the others' median by more than
+# half a make-up stage loses a make-up stage. Pins then get trim stages in
+# front of them, or lose them, until they are within half a stage of the
+# median. The trim cell is stronger than the chain's, since a chain cell at
+# the pin gave a slew of 144 ps there.
+proc align_partition_pins {} {
+  set block [ord::get_db_block]
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    regexp {\[(\d+)\\?\]} [$inst getName] -> port
+    dict set arrivals $port [get_property [get_pins [string map {\\ ""} [$inst getName]]/core_clk] arrival_max_rise]
+  }
+  set sorted [lsort -real [dict values $arrivals]]
+  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set removed 0
+  dict for {port arrival} $arrivals {
+    set makeups [lsort -dictionary [lmap inst [$block getInsts] {
+      expr {[regexp "^clock_makeup_${port}_\\d+\$" [$inst getName]] ? [$inst getName] : [continue]} }]]
+    if {![llength $makeups]} continue
+    set last [$block findInst [lindex $makeups end]]
+    set first [$block findInst [lindex $makeups 0]]
+    set step [expr {([get_property [get_pins [$last getName]/Y] arrival_max_rise] -
+                     [get_property [get_pins [$first getName]/A] arrival_max_rise]) / [llength $makeups]}]
+    if {$arrival - $median > $step / 2} {
+      set input [[$last findITerm A] getNet]
+      set output [[$last findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $last} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $output
+      puts [format "clock: tap %d pin %.1f ps, median %.1f ps, one make-up stage of %.1f ps removed" \
+        $port $arrival $median $step]
+      incr removed
+    }
+  }
+  if {$removed} { uplevel #0 $::clock_estimate }
+
+  set step $::env(CLOCK_TRIM_PS)
+  set ::clock_trims 0
+  for {set round 0} {$round < 2} {incr round} {
+    set arrivals [dict create]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      dict set arrivals $inst [get_property [get_pins [string map {\\ ""} [$inst getName]]/core_clk] arrival_max_rise]
+    }
+    set sorted [lsort -real [dict values $arrivals]]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
     set changed 0
-    dict for {name entry} [partition_clocks $mean] {
-      set offset [lindex $entry 3]
-      puts [format "clock: round %d, %s %+.1f ps from the mean" $round $name $offset]
-      set pin [partition_pin $name]
-      set driver [[$pin getNet] getFirstOutput]
-      if {$offset < -$aim} {
-        set box [$pin getBBox]
-        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [ord::dbu_to_microns [expr {[$box yMax] + 1000}]]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $name/core_clk] -location [list $x $y] \
-          -buffer_name partition_clock_delay -net_name partition_clock_delay
-        incr changed
-      } elseif {$offset > $aim && $driver ne "NULL" &&
-                [string match partition_clock_delay* [[$driver getInst] getName]]} {
-        set buffer [$driver getInst]
-        set input [[$buffer findITerm A] getNet]
-        set net [$pin getNet]
-        $pin disconnect
-        $pin connect $input
-        odb::dbInst_destroy $buffer
-        if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+    dict for {inst arrival} $arrivals {
+      regexp {\[(\d+)\\?\]} [$inst getName] -> port
+      set trims [lsort -dictionary [lmap trim [$block getInsts] {
+        expr {[regexp "^clock_trim_${port}_\\d+\$" [$trim getName]] ? [$trim getName] : [continue]} }]]
+      if {[llength $trims]} {
+        set trim [lindex $trims 0]
+        set step [expr {[get_property [get_pins $trim/Y] arrival_max_rise] - [get_property [get_pins $trim/A] arrival_max_rise]}]
+      }
+      set moves [expr {round(($median - $arrival) / $step)}]
+      puts [format "clock: round %d, pin %d at %.1f ps, median %.1f ps, trim stage %.1f ps, %+d" \
+        $round $port $arrival $median $step $moves]
+      if {$moves > 0} {
+        for {set stage 0} {$stage < min($moves, 4)} {incr stage} {
+          clock_stage_before [$inst findITerm core_clk] clock_trim_${port}_[incr ::clock_trims] \
+            $::env(CLOCK_TRIM_CELL)
+          incr changed
+        }
+      } elseif {$moves < 0 && [llength $trims]} {
+        # the trim nearest the pin is taken out
+        set pin [$inst findITerm core_clk]
+        set driver [[[$pin getNet] getFirstOutput] getInst]
+        if {[string match clock_trim_* [$driver getName]]} {
+          set input [[$driver findITerm A] getNet]
+          set output [$pin getNet]
+          $pin disconnect
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $output
+          $pin connect $input
+          incr changed
+        }
+      }
+    }
+    if {!$changed} break
+    global_connect
+    detailed_placement
+    uplevel #0 $::clock_estimate
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+# The leaf trees behind the gates of one tap differ by up to 130 ps, as the
+# gates' registers lie close together or spread along the channel. Each
+# gate whose registers are early on the tap's median gate, and each ungated
+# register that is, gets chain stages in front of its clock pin. Aiming at
+# the latest gate instead left the strip's registers 117 ps late with its
+# chain at one stage, and leaving the ungated registers early left 370 ps
+# of skew in the strip (run 26).
+proc balance_clock_gates {} {
+  set block [ord::get_db_block]
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock==1"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "mfa_port"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    lassign [clock_source_of_pin $pin] tap gate
+    if {$tap eq ""} continue
+    # an ungated register counts as a group of its own
+    if {$gate eq ""} { set gate [list pin [sta::sta_to_db_pin $pin]] }
+    dict lappend groups $tap [list $gate $arrival]
+  }
+  set added 0
+  dict for {tap members} $groups {
+    set by_gate [dict create]
+    foreach member $members { dict lappend by_gate [lindex $member 0] [lindex $member 1] }
+    set means [dict map {gate values} $by_gate { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    set sorted [lsort -real [dict values $means]]
+    set latest [lindex $sorted [expr {[llength $sorted] / 2}]]
+    dict for {gate mean} $means {
+      set stages [expr {min(10, round(($latest - $mean) / $::env(CLOCK_STAGE_PS)))}]
+      if {[lindex $gate 0] eq "pin" && [llength $gate] == 2} {
+        set iterm [lindex $gate 1]
+      } else {
+        set iterm [[$block findInst $gate] findITerm CLK]
+      }
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        clock_stage_before $iterm clock_gate_delay_${tap}_$added
+        incr added
+      }
+    }
+    puts [format "clock: tap %-5s %d gates, median %.1f ps, latest %.1f ps" $tap [expr {[dict size $means] - 1}] \
+      $latest [lindex $sorted end]]
+  }
+  puts "clock: $added stages in front of clock gates"
+  if {$added} {
+    global_connect
+    detailed_placement
+    uplevel #0 $::clock_estimate
+  }
+}
+
+proc tune_register_chains {rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(CLOCK_CHAIN_CELL)]
+  set step 25.0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrivals [dict values [partition_clocks 0.0]]
+    set target [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { expr {[lindex $entry 0] + [lindex $entry 2]} }]] / [llength $arrivals]}]
+    set changed 0
+    set means [tap_arrivals]
+    set taps [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp {^clock_chain_(\w+)_\d+$} [$inst getName] -> tap]} { dict set taps $tap 1 }
+    }
+    foreach tap [lsort -dictionary [dict keys $taps]] {
+      set stages [chain_stages $tap]
+      if {[llength $stages] > 1} {
+        set first [get_property [get_pins [[lindex $stages 0] getName]/Y] arrival_max_rise]
+        set second [get_property [get_pins [[lindex $stages 1] getName]/Y] arrival_max_rise]
+        set step [expr {$second - $first}]
+      }
+      # a stage that legalization moved away reads as a long one
+      set step [expr {max(0.6, min(1.4, $step / $::env(CLOCK_STAGE_PS))) * $::env(CLOCK_STAGE_PS)}]
+      if {![dict exists $means $tap]} continue
+      set arrival [dict get $means $tap]
+      set moves [expr {round(($target - $arrival) / $step)}]
+      puts [format "clock: round %d, tap %-5s registers %6.1f ps, partitions %6.1f ps, stage %4.1f ps, %+d stages" \
+        $round $tap $arrival $target $step $moves]
+      for {set move 0} {$move < abs($moves)} {incr move} {
+        set stages [chain_stages $tap]
+        set last [lindex $stages end]
+        set output [[$last findITerm Y] getNet]
+        if {$moves > 0} {
+          set index [expr {[regsub {.*_} [$last getName] {}] + 1}]
+          set name clock_chain_${tap}_$index
+          set inst [odb::dbInst_create $block $master $name]
+          lassign [$last getLocation] x y
+          $inst setLocation $x $y
+          $inst setPlacementStatus PLACED
+          set net [odb::dbNet_create $block $name]
+          $net setSigType CLOCK
+          [$last findITerm Y] disconnect
+          [$last findITerm Y] connect $net
+          [$inst findITerm A] connect $net
+          [$inst findITerm Y] connect $output
+        } elseif {[llength $stages] > 1} {
+          set input [[$last findITerm A] getNet]
+          foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $last} continue
+            $iterm disconnect
+            $iterm connect $input
+          }
+          odb::dbInst_destroy $last
+          odb::dbNet_destroy $output
+        }
         incr changed
       }
     }
     if {!$changed} break
+    global_connect
     detailed_placement
-    uplevel #0 $estimate
+    uplevel #0 $::clock_estimate
   }
 }
 

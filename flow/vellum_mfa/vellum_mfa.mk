@@ -147,8 +147,7 @@ VELLUM_STAGE_ENV = RESULTS_DIR=$(VELLUM_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   WC_LIB_FILES='$(KIT_SS_LIBS) $(abspath $(MFA_PORT_LIB))' \
   BC_LIB_FILES='$(KIT_FF_LIBS) $(abspath $(MFA_PORT_FAST_LIB))' \
   DONT_USE_CELLS='$(VELLUM_DONT_USE)' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=15 ESTIMATE_HOLD_ALLOWANCE=42 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-  PARTITION_CLOCK_AIM=12 PARTITION_CLOCK_DELAY_CELL=BUFx2_ASAP7_75t_R \
+  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=15 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   FILL_CELLS='$(VELLUM_FILL_CELLS)'
 
 .PHONY: cts-vellum_mfa grt-vellum_mfa route-vellum_mfa eco-vellum_mfa final-vellum_mfa
@@ -165,7 +164,7 @@ vellum_stamp = @STAMP_VALUES='$(2) $(VELLUM_DONT_USE)' $(FLOW_COMMON)/stamp.sh $
   $(FLOW_TOP)/config.mk $(VELLUM_SDC)
 
 $(VELLUM_BUILD)/stamps/cts.sha: $(VELLUM_DEF) FORCE
-	$(call vellum_stamp,$(VELLUM_DEF) $(addprefix $(FLOW_TOP)/,cts_pre.tcl cts_post.tcl ports.tcl report.tcl),$(VELLUM_THREADS))
+	$(call vellum_stamp,$(VELLUM_DEF) $(addprefix $(FLOW_TOP)/,cts_pre.tcl clock_trunk.tcl cts_post.tcl ports.tcl report.tcl),$(VELLUM_THREADS))
 
 $(VELLUM_BUILD)/stamps/grt.sha: $(VELLUM_RESULTS)/4_cts.odb FORCE
 	$(call vellum_stamp,$(VELLUM_RESULTS)/4_cts.odb $(FLOW_TOP)/grt_post.tcl,$(VELLUM_ROUTE_THREADS))
@@ -210,6 +209,7 @@ $(VELLUM_RESULTS)/6_1_fill.odb: $(VELLUM_BUILD)/stamps/eco.sha
 # The final report writes the DEF and netlist, and the GDS takes in the
 # partition's own GDS where it exists. Its extraction refuses a route with
 # shorts after the DEF is written, and sign-off then extracts on its own.
+# The GDS is copied with the stream's dates cleared, as the partition's is.
 $(VELLUM_ROUTED): $(VELLUM_BUILD)/stamps/final.sha
 	rm -f $(VELLUM_RESULTS)/6_final* $(VELLUM_RESULTS)/6_report*
 	$(VELLUM_LAYOUT) NUM_CORES=$(VELLUM_ROUTE_THREADS) do-6_report > $(VELLUM_BUILD)/final.log 2>&1 || test -f $(VELLUM_RESULTS)/6_final.def \
@@ -219,7 +219,7 @@ $(VELLUM_ROUTED): $(VELLUM_BUILD)/stamps/final.sha
 	mkdir -p $(VELLUM_FINAL)
 	cp $(VELLUM_RESULTS)/6_final.v $(VELLUM_FINAL)/vellum_mfa.v
 	cp $(VELLUM_RESULTS)/6_final.odb $(VELLUM_FINAL)/vellum_mfa.odb
-	cp $(VELLUM_RESULTS)/6_final.gds $(VELLUM_GDS)
+	$(PYTHON) $(FLOW_COMMON)/gds_dates.py $(VELLUM_RESULTS)/6_final.gds $(VELLUM_GDS)
 	cp $(VELLUM_RESULTS)/6_final.def $@
 
 .PHONY: layout-vellum_mfa
