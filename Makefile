@@ -19,6 +19,7 @@ all: place-mfa_port
 include $(FLOW_COMMON)/asap7.mk
 include tools/tools.mk
 include tools/sim.mk
+include tools/views.mk
 include $(FLOW_PORT)/mfa_port.mk
 -include flow/vellum_mfa/vellum_mfa.mk
 include scripts/checks.mk
@@ -49,8 +50,9 @@ ci-signoff:
 # Sign-off of both levels
 # ---------------------------------------------------------------------------
 # Rebuilds both levels to GDS, runs the sign-off command on each, the
-# partition first, then the project's own checks on the final netlists. Every
-# step runs even when one before it failed, and the target fails at the end.
+# partition first, writes the top's views, then the project's own checks on
+# the final netlists. Every step runs even when one before it failed, and the
+# target fails at the end.
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
@@ -59,6 +61,7 @@ signoff: views-mfa_port
 	signoff run signoff/mfa_port.toml -j $(SIGNOFF_CORES) --out build/signoff/mfa_port || status=1; \
 	$(MAKE) --no-print-directory final-vellum_mfa || status=1; \
 	signoff run signoff/vellum_mfa.toml -j $(SIGNOFF_CORES) --out build/signoff/vellum_mfa || status=1; \
+	$(MAKE) --no-print-directory views-vellum_mfa || status=1; \
 	$(MAKE) --no-print-directory project-checks CHECK_PORT_NETLIST=build/mfa_port/final/mfa_port.v \
 	  CHECK_PORT_DEF=build/mfa_port/final/mfa_port.def || status=1; \
 	exit $$status

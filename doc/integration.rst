@@ -62,8 +62,9 @@ were. A transfer cut off by it may or may not take effect.
 
 The budgets at the macro's pins are given in the following table, in func
 mode. Inputs are assumed driven by ``BUFx4_ASAP7_75t_R``, and every output
-loads 10 fF. Minimum delays are 0 ps. Delays count from the clock at the
-macro's pin.
+loads 10 fF. Minimum delays are 0 ps. Delays count from the mean arrival of
+their clock at the macro's own registers, except those of the two resets,
+which count from the clock's edge at its pin.
 
 ===============================  ==========  ========  ========  =======
 Pins                             Clock       Input     Output    Min
@@ -76,6 +77,55 @@ Pins                             Clock       Input     Output    Min
 ===============================  ==========  ========  ========  =======
 
 In shift and capture every pin has 50% of the 10 ns period each way.
+
+3.1 Delays from the clock pin
+-----------------------------
+
+The hand-off SDC files (section 10) give the same budgets as plain numbers,
+counted from the clock's edge at its pin, so that the chip's timing needs no
+measurement of the macro's clock tree. An input launches at the mean clock
+arrival A at the registers, so its delay is the budget plus A. An output is
+captured at A, so its delay is the budget less A.
+
+A is the mean of the arrival at every rising-edge register of the clock,
+each taken midway between its early and late arrival, without macros and
+clock gates, as the sign-off tools' helper ``mean_clock_arrival`` gives it. It
+is measured with the committed constraints on the final layout, in each mode
+and at each corner, by ``flow/common/handoff_sdc.py``. The following table
+gives A on the top's layout of run 25 and on the partition's signed-off
+layout. It is the same in func, shift and capture.
+
+==============  ==========  ============  ============  ============
+Level           Clock       Slow (ps)     Typical (ps)  Fast (ps)
+==============  ==========  ============  ============  ============
+``vellum_mfa``  core_clk    1,023.8       772.0         621.5
+``vellum_mfa``  pclk        150.0         105.3         80.2
+``mfa_port``    core_clk    260.6         186.8         145.1
+==============  ==========  ============  ============  ============
+
+The following table gives the macro's delays in func mode that follow
+(maximum / minimum, ps). The reset delays are the budgets themselves.
+
+=========================  ===================  ==================  =================
+Pins                       Slow                 Typical             Fast
+=========================  ===================  ==================  =================
+``line_*`` in              1,423.8 / 1,023.8    1,172.0 / 772.0     1,021.5 / 621.5
+``sys_fp``, ``sys_mfp``    1,503.8 / 1,023.8    1,252.0 / 772.0     1,101.5 / 621.5
+``tdm_*`` out              -573.8 / -1,023.8    -322.0 / -772.0     -171.5 / -621.5
+``apb_*`` in               4,150.0 / 150.0      4,105.3 / 105.3     4,080.2 / 80.2
+``apb_*`` out              3,850.0 / -150.0     3,894.7 / -105.3    3,919.8 / -80.2
+Other core_clk inputs      1,468.2 / 1,023.8    1,216.4 / 772.0     1,065.9 / 621.5
+``irq``, core scan out     -579.3 / -1,023.8    -327.5 / -772.0     -177.0 / -621.5
+=========================  ===================  ==================  =================
+
+Note that these numbers carry no derate. The committed constraints count from
+the arrival at one register, which takes the same 5% derate as the registers
+that a port path meets, so sign-off launches and captures at the ports about
+5% of the clock latency later or earlier than the numbers do. With A near
+1 ns at the top, the hand-off files read the top's worst setup slack 33 to
+60 ps better and its worst hold slack 43 to 75 ps better than sign-off does,
+and the partition's worst setup slack 3 to 10 ps better (section 10). The
+chip's timing must keep that much margin at the macro's ports.
 
 4. Latency
 ==========
@@ -217,13 +267,6 @@ measured yet.
 10. Hand-off views
 ==================
 
-The views are listed in the following table for each level. The partition's
-views serve the macro's top level, and the macro's views serve the chip.
-``make views-mfa_port`` writes the partition's into ``build/mfa_port/views``
-from its final routed database. The top level's route has not closed, so the
-macro's views are not built yet.
-
-=========  ======================================================  ==============  ==============
 View       Content                                                 mfa_port        vellum_mfa
 =========  ======================================================  ==============  ==============
 GDS        Layout (the macro's with the partitions merged)         built           not built yet
@@ -241,8 +284,126 @@ identifies a layout.
 The partition's SDC is the project's constraint file with its generator noted.
 It still reads the sign-off tools' helper for the mean clock arrival, so a copy
 with every value resolved remains to be written for the chip.
+=======
+The views of each level are built by ``make views-mfa_port`` into
+``build/mfa_port/views`` from the partition's final routed database, and by
+``make views-vellum_mfa`` into ``build/vellum_mfa/views`` from the top's
+routed layout (``VELLUM_VIEW_LAYOUT`` names the folder of another one). The
+partition's views serve the macro's top level, and the macro's views serve
+the chip. The files of each level (``NAME``) are listed in the following
+table.
+
+==============================  ================================================================
+File                            Content
+==============================  ================================================================
+``NAME.gds``                    Layout (the macro's with the partitions merged)
+``NAME.lef``                    Abstract with pins, obstructions and supply pins
+``NAME.v``                      Final netlist with scan and clock tree, without fill and taps
+``NAME_CORNER.lib``             Timing model at the slow (SS), typical (TT) and fast (FF) corner
+``NAME_CORNER.spef``            Parasitics of the slow (max RC), typical and fast (min RC) corner
+``NAME_MODE_CORNER.sdc``        Constraints of func, shift and capture at each corner
+``NAME_sdc.txt``                Mean clock arrival and slack of each SDC file, as read back
+==============================  ================================================================
+
+The macro's views in this document come from the top's layout of run 25,
+whose route still has 192 shorts. They are estimates until the route closes.
+
+The GDS of each level carries zero dates in its library header and in every
+cell, so a stream of the same database gives the same bytes, and a checksum
+identifies a layout.
 
 Each Liberty view is written in a session of its own for one corner, from
 constraints without a driving cell on ``core_clk``, so that the clock buffer is
 counted once at the level above. The partition's view also carries its clock
 insertion delay, with which the macro's top level balances its clock tree.
+The macro's Liberty views are timed on its SPEF.
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold one extraction. The router refuses to extract a route with shorts or
+opens. The macro's extraction is then repeated with the faults kept, so its
+SPEF holds the wires as drawn, and the nets of the shorts are wrong in it.
+
+The SDC files stand alone. They are generated by ``make handoff-sdc-NAME``
+(part of the views) from the committed constraints and name their generator.
+Their port delays are numbers from the clock's edge at its pin (section 3.1).
+Each file is read back on the layout, and the summary gives its worst slack
+beside that of the committed constraints. The func files give the slack in
+the following table (ps).
+
+==============  =======  ==================  ==================
+Level           Corner   Committed SDC       Hand-off SDC
+                         (setup / hold)      (setup / hold)
+==============  =======  ==================  ==================
+``mfa_port``    slow     34.6 / 27.8         44.3 / 27.8
+``mfa_port``    typical  138.0 / 16.1        140.6 / 16.1
+``mfa_port``    fast     187.8 / 10.5        193.5 / 10.5
+``vellum_mfa``  slow     -126.0 / -11.3      -65.9 / 64.1
+``vellum_mfa``  typical  47.6 / -23.5        100.1 / 29.1
+``vellum_mfa``  fast     142.7 / -31.5       175.6 / 11.6
+==============  =======  ==================  ==================
+
+10.1 Timing models against their layout
+---------------------------------------
+
+``make model-timing`` times each level's ports twice with the same
+constraints, once on its Liberty view and once on its netlist with its SPEF,
+at the slow and fast corners in func mode. The partition is timed in place at
+the top, in all eight instances, on the top's netlist, SPEF and committed
+constraints. The macro is timed alone on its hand-off SDC, its model inside a
+shell that joins each of its pins to a port, and its netlist with the
+partitions on their Liberty views, as its model was written. At each pin the slack through it
+is taken, and the model's less the netlist's is the difference. A positive
+difference is a model that reads better than its layout. The check fails
+when that exceeds 15 ps at any pin, the hold margin of the top's repair,
+because the level above would use it up unseen.
+
+The partition's model on its signed-off layout, timed at the top of run 25,
+gives the differences in the following table (ps). Worst is the difference
+of the worst slack of the group, and the range is that of the difference at
+single pins. The configuration group holds ``cfg_*``, ``port_en``,
+``mbist_*`` and ``alm_summary``.
+
+==============  =======  ======  ===============  ======  ===============
+Group           Corner   Setup   Setup range      Hold    Hold range
+==============  =======  ======  ===============  ======  ===============
+Line inputs     slow     -17.5   -25.6 to -16.1   +15.0   +14.2 to +22.2
+Line inputs     fast     +0.3    -3.6 to +1.6     +8.1    +6.9 to +11.5
+System inputs   slow     +1.2    +0.8 to +2.2     -1.5    -75.4 to -1.0
+System inputs   fast     +1.6    +0.3 to +1.6     -1.1    -42.9 to -0.2
+TDM outputs     slow     +16.2   +14.8 to +17.3   -21.5   -22.2 to -19.8
+TDM outputs     fast     -1.2    -2.4 to -0.4     -10.2   -11.3 to -9.7
+Configuration   slow     +1.6    -83.5 to +2.2    +0.8    -96.4 to +24.3
+Configuration   fast     -1.3    -50.3 to +1.5    +1.4    -43.4 to +2.1
+==============  =======  ======  ===============  ======  ===============
+
+At the slow corner the model fails the check: it reads the hold of the line
+inputs up to 22.2 ps better than the netlist, the setup of the TDM outputs up
+to 17.3 ps better, and the hold of ``alm_summary`` 24.3 ps better. At the
+fast corner every difference is within the allowance, but the model still
+reads the line inputs' worst hold 8.1 ps better (-22.4 ps, against -30.5 ps
+on the netlist). Within the line inputs and the TDM outputs the difference
+changes by only a few ps from pin to pin, so it lies in the partition's clock
+rather than in single wires. At the slow corner its sign is opposite for setup
+and hold and for inputs and outputs, as a clock about 20 ps earlier at the
+partition's registers would give. At the fast corner only hold differs, by
+about 10 ps. The wide ranges of the system and configuration groups come from
+pins whose model reads worse than the netlist.
+
+The macro's model of run 25 passes. It differs from its netlist by at most
+8.7 ps, and reads at most 6.2 ps better, as the following table gives (ps).
+Both sides rest on the SPEF of a route with shorts.
+
+==============  =======  ======  =============  =====  =============
+Group           Corner   Setup   Setup range    Hold   Hold range
+==============  =======  ======  =============  =====  =============
+Line inputs     slow     +5.8    +5.5 to +6.0   -6.8   -6.9 to -6.4
+Line inputs     fast     +4.6    +4.4 to +4.8   -5.2   -5.3 to -5.0
+System inputs   slow     -1.6    -1.6 to -1.4   +1.0   +1.0 to +1.0
+System inputs   fast     -0.8    -0.8 to -0.7   +0.5   +0.5 to +0.6
+TDM outputs     slow     -7.6    -8.7 to -7.0   +5.9   +4.1 to +6.2
+TDM outputs     fast     -6.4    -6.7 to -5.8   +4.8   +3.9 to +4.8
+APB and irq     slow     -7.3    -8.5 to +1.5   +1.4   -2.1 to +6.1
+APB and irq     fast     -5.9    -5.9 to +1.6   +0.6   -2.0 to +4.4
+==============  =======  ======  =============  =====  =============
+
+Both checks must run again on the next layout of the top.

@@ -35,8 +35,9 @@ FLAT_TOP_NETLIST   ?= build/signoff/vellum_mfa/layout/final.v
 FLAT_TOP_SPEF      ?= build/signoff/vellum_mfa/parasitics/{corner}.spef
 
 .PHONY: project-checks scan-shift xprop-reset gated-flops slvt-share utilization latency-netlist \
-        power-loads flat-timing check-scripts-test
-project-checks: scan-shift xprop-reset gated-flops slvt-share utilization latency-netlist power-loads flat-timing
+        power-loads flat-timing model-timing check-scripts-test
+project-checks: scan-shift xprop-reset gated-flops slvt-share utilization latency-netlist power-loads flat-timing \
+                model-timing
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain
@@ -169,6 +170,42 @@ flat-timing:
 	  $(addprefix --slow-lib ,$(KIT_SS_LIBS) $(KIT_SRAM_LIBS)) \
 	  $(addprefix --fast-lib ,$(KIT_FF_LIBS) $(KIT_SRAM_LIBS)) \
 	  --clock core_clk --allowance-ps 40 --timer '$(FLAT_TIMER)' --work $(CHECK_BUILD)/flat_timing
+
+# ---------------------------------------------------------------------------
+# Timing models against the netlists they came from
+# ---------------------------------------------------------------------------
+# Each level's ports are timed on its Liberty view and on its netlist with
+# its SPEF, with the same constraints, at the slow and fast corners. The
+# partition is timed in place at the top, on the committed constraints. The
+# top is timed alone on its hand-off SDC, its model in a shell of its own
+# ports. The allowance is the top's hold margin in repair (15 ps), which a
+# model that reads better than its netlist would use up unseen.
+MODEL_TOP_VIEWS    ?= build/vellum_mfa/views
+MODEL_ALLOWANCE_PS ?= 15
+MODEL_CORNERS       = --corner 'slow=$(KIT_SS_LIBS) $(KIT_SRAM_LIBS)' --corner 'fast=$(KIT_FF_LIBS) $(KIT_SRAM_LIBS)'
+
+model-timing: model-timing-mfa_port model-timing-vellum_mfa
+
+.PHONY: model-timing-mfa_port model-timing-vellum_mfa
+model-timing-mfa_port:
+	$(CHECK_RUN)/model_timing.py --level mfa_port --block mfa_port --top vellum_mfa \
+	  --top-netlist $(MODEL_TOP_VIEWS)/vellum_mfa.v --top-spef '$(MODEL_TOP_VIEWS)/vellum_mfa_{corner}.spef' \
+	  --block-netlist $(CHECK_PORT_VIEWS)/mfa_port.v --block-spef '$(CHECK_PORT_VIEWS)/mfa_port_{corner}.spef' \
+	  --block-model '$(CHECK_PORT_VIEWS)/mfa_port_{corner}.lib' --instances 'g_port\[{p}\].u_port' --count 8 \
+	  --sdc constraints/vellum_mfa.sdc $(MODEL_CORNERS) \
+	  --group 'line_in=line_*' --group 'sys_in=sys_*' --group 'tdm_out=tdm_*' \
+	  --group 'config=cfg_*,port_en,mbist_*,alm_summary' \
+	  --allowance-ps $(MODEL_ALLOWANCE_PS) --timer '$(FLAT_TIMER)' --work $(CHECK_BUILD)/model_timing/mfa_port
+
+model-timing-vellum_mfa:
+	$(CHECK_RUN)/model_timing.py --level vellum_mfa --block vellum_mfa \
+	  --block-netlist $(MODEL_TOP_VIEWS)/vellum_mfa.v --block-spef '$(MODEL_TOP_VIEWS)/vellum_mfa_{corner}.spef' \
+	  --block-model '$(MODEL_TOP_VIEWS)/vellum_mfa_{corner}.lib' \
+	  --sdc '$(MODEL_TOP_VIEWS)/vellum_mfa_{mode}_{corner}.sdc' \
+	  --corner 'slow=$(KIT_SS_LIBS) $(CHECK_PORT_VIEWS)/mfa_port_slow.lib' \
+	  --corner 'fast=$(KIT_FF_LIBS) $(CHECK_PORT_VIEWS)/mfa_port_fast.lib' \
+	  --group 'line_in=line_*' --group 'sys_in=sys_*' --group 'tdm_out=tdm_*' --group 'config=apb_*,irq' \
+	  --allowance-ps $(MODEL_ALLOWANCE_PS) --timer '$(FLAT_TIMER)' --work $(CHECK_BUILD)/model_timing/vellum_mfa
 
 # ---------------------------------------------------------------------------
 # Tests of the scripts on small faulty inputs

@@ -11,7 +11,9 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPTS = os.path.join(ROOT, "scripts")
 sys.path.insert(0, SCRIPTS)
+sys.path.insert(0, os.path.join(ROOT, "flow", "common"))
 
+import handoff_sdc  # noqa: E402
 import power_loads  # noqa: E402
 import vcd_saif  # noqa: E402
 
@@ -344,6 +346,82 @@ def test_flat_timing_unrouted(folder):
                              "--mode", "func", "--lef", "none.lef", "--slow-lib", "none.lib", "--fast-lib",
                              "none.lib", "--timer", "false", "--work", os.path.join(folder, "flat"))
     expect(returncode, line, False, ["do not exist yet"])
+
+
+def test_model_timing_unrouted(folder):
+    returncode, line = check("model_timing.py", "--level", "mfa_port", "--block", "mfa_port",
+                             "--block-netlist", os.path.join(folder, "none.v"), "--block-spef", "none_{corner}.spef",
+                             "--block-model", "none_{corner}.lib", "--sdc", "none.sdc", "--corner", "slow=none.lib",
+                             "--group", "line_in=line_*", "--allowance-ps", "15", "--timer", "false",
+                             "--work", os.path.join(folder, "model"))
+    expect(returncode, line, False, ["do not exist yet"])
+
+
+# The timer stands in for OpenSTA: the model reads 20 ps better hold than
+# the netlist at one pin of the group, and the same elsewhere.
+FAKE_TIMER = """import os
+model = "block_slow.lib" in os.environ["MODEL_LIBS"]
+print("model_slack: setup 10.0 hold 5.0")
+print("model_pin: u_0 line_data[0] input 40.0 %s 2" % ("25.0" if model else "5.0"))
+print("model_pin: u_0 line_data[1] input 30.0 8.0 2")
+print("model_pin: u_0 tdm_sof output 12.0 9.0 1")
+print("model_done")
+"""
+
+
+def test_model_timing_gap(folder):
+    for name in ("top.v", "block.v", "block_slow.spef", "block_slow.lib", "top.sdc"):
+        write(folder, name, "")
+    timer = write(folder, "timer.py", FAKE_TIMER)
+    arguments = ["--level", "mfa_port", "--block", "mfa_port", "--top", "top",
+                 "--top-netlist", os.path.join(folder, "top.v"),
+                 "--block-netlist", os.path.join(folder, "block.v"),
+                 "--block-spef", os.path.join(folder, "block_{corner}.spef"),
+                 "--block-model", os.path.join(folder, "block_{corner}.lib"), "--instances", "u_{p}",
+                 "--sdc", os.path.join(folder, "top.sdc"), "--corner", "slow=cells.lib",
+                 "--group", "line_in=line_*", "--group", "tdm_out=tdm_*",
+                 "--timer", "%s %s" % (sys.executable, timer), "--work", os.path.join(folder, "model")]
+    returncode, line = check("model_timing.py", *(arguments + ["--allowance-ps", "15"]))
+    expect(returncode, line, False, ["slow line_in hold 3.0 (pins 0.0 to 20.0)",
+                                     "over 15 ps: slow line_in hold +20.0 ps at one pin"])
+    returncode, line = check("model_timing.py", *(arguments + ["--allowance-ps", "25"]))
+    expect(returncode, line, True, ["slow tdm_out setup 0.0 (pins 0.0 to 0.0)"])
+
+
+def test_model_timing_untimed(folder):
+    for name in ("block_slow.spef", "block_slow.lib", "block.sdc"):
+        write(folder, name, "")
+    write(folder, "block.v", "module block (line_data);\n  input [1:0] line_data;\nendmodule\n")
+    timer = write(folder, "timer.py", 'print("model_pin: top line_data[0] input INF INF 0")\nprint("model_done")\n')
+    returncode, line = check("model_timing.py", "--level", "vellum_mfa", "--block", "block",
+                             "--block-netlist", os.path.join(folder, "block.v"),
+                             "--block-spef", os.path.join(folder, "block_{corner}.spef"),
+                             "--block-model", os.path.join(folder, "block_{corner}.lib"),
+                             "--sdc", os.path.join(folder, "block.sdc"), "--corner", "slow=cells.lib",
+                             "--group", "line_in=line_*", "--allowance-ps", "15",
+                             "--timer", "%s %s" % (sys.executable, timer), "--work", os.path.join(folder, "model"))
+    expect(returncode, line, False, ["no setup path through any pin of the group line_in"])
+
+
+def test_handoff_sdc(folder):
+    raw = ["set_input_delay 450.000 -clock [get_clocks {core_clk}] -max -add_delay "
+           "-reference_pin [get_pins {u_reg/CLK}] [get_ports {line_data[0]}]",
+           "set_input_delay 450.000 -clock [get_clocks {core_clk}] -max -add_delay "
+           "-reference_pin [get_pins {u_reg/CLK}] [get_ports {line_data[1]}]",
+           "set_output_delay 540.000 -clock [get_clocks {core_clk}] -max -add_delay \\",
+           "    -reference_pin [get_pins {u_reg/CLK}] [get_ports {tdm_sof}]"]
+    try:
+        handoff_sdc.resolve(raw, {"pclk": 100.0})
+    except handoff_sdc.Failure as error:
+        if "core_clk" not in str(error):
+            raise AssertionError("wrong refusal: %s" % error)
+    else:
+        raise AssertionError("a reference pin of a clock without a mean was accepted")
+    lines = handoff_sdc.compact(handoff_sdc.resolve(raw, {"core_clk": 260.6}), {"line_data": {0, 1}})
+    wanted = ["set_input_delay 710.6 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {line_data[*]}]",
+              "set_output_delay 279.4 -clock [get_clocks {core_clk}] -max -add_delay [get_ports {tdm_sof}]"]
+    if lines != wanted:
+        raise AssertionError("wrong constraints %s" % lines)
 
 
 # ---------------------------------------------------------------------------

@@ -247,23 +247,30 @@ sources-vellum_mfa: $(VELLUM_DEF)
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
-# Each timing view is written in a session of its own corner, from an SDC
-# without the input drivers, as the partition's are.
-VELLUM_VIEWS    := $(VELLUM_BUILD)/views
-VELLUM_VIEW_DB  := $(VELLUM_FINAL)/vellum_mfa.odb
+# VELLUM_VIEW_LAYOUT is the folder of the routed layout (vellum_mfa.odb,
+# .def and .gds), the final stage of this build unless named otherwise.
+# Parasitics are extracted once, and each timing view is written in a
+# session of its own corner on them, from an SDC without the input drivers,
+# as the partition's are.
+VELLUM_VIEWS        := $(VELLUM_BUILD)/views
+VELLUM_VIEW_LAYOUT  ?= $(VELLUM_FINAL)
+VELLUM_VIEW_DB       = $(VELLUM_VIEW_LAYOUT)/vellum_mfa.odb
+VELLUM_VIEW_CORNERS := slow typical fast
+VELLUM_VIEW_MODES   := func shift capture
 
 vellum_view_libs_slow    = $(KIT_SS_LIBS) $(MFA_PORT_VIEWS)/mfa_port_slow.lib
 vellum_view_libs_typical = $(KIT_TT_LIBS) $(MFA_PORT_VIEWS)/mfa_port_typical.lib
 vellum_view_libs_fast    = $(KIT_FF_LIBS) $(MFA_PORT_VIEWS)/mfa_port_fast.lib
 
-VELLUM_VIEW_FILES := $(addprefix $(VELLUM_VIEWS)/vellum_mfa,.lef .v _slow.lib _typical.lib _fast.lib .sdc .gds .spef)
+VELLUM_VIEW_FILES := $(addprefix $(VELLUM_VIEWS)/vellum_mfa,.lef .v _slow.lib _typical.lib _fast.lib .gds _sdc.txt) \
+                     $(foreach corner,$(VELLUM_VIEW_CORNERS),$(VELLUM_VIEWS)/vellum_mfa_$(corner).spef)
 
 .PHONY: views-vellum_mfa
 views-vellum_mfa: $(VELLUM_VIEW_FILES)
 
-$(VELLUM_VIEWS)/inputs.sha: $(VELLUM_ROUTED) FORCE
-	@STAMP_VALUES='$(KIT_VT) $(VELLUM_ROUTE_THREADS)' $(FLOW_COMMON)/stamp.sh $@ $(VELLUM_ROUTED) \
-	  $(VELLUM_SDC) $(FLOW_TOP)/views.tcl $(MFA_PORT_VIEWS)/mfa_port_slow.lib \
+$(VELLUM_VIEWS)/inputs.sha: $(VELLUM_VIEW_LAYOUT)/vellum_mfa.def FORCE
+	@STAMP_VALUES='$(KIT_VT) $(VIEW_THREADS)' $(FLOW_COMMON)/stamp.sh $@ $(VELLUM_VIEW_LAYOUT)/vellum_mfa.def \
+	  $(VELLUM_VIEW_DB) $(VELLUM_SDC) $(FLOW_TOP)/views.tcl $(MFA_PORT_VIEWS)/mfa_port_slow.lib \
 	  $(MFA_PORT_VIEWS)/mfa_port_typical.lib $(MFA_PORT_VIEWS)/mfa_port_fast.lib
 
 $(VELLUM_VIEWS)/vellum_mfa_views.sdc: $(VELLUM_SDC) $(VELLUM_VIEWS)/inputs.sha
@@ -272,30 +279,48 @@ $(VELLUM_VIEWS)/vellum_mfa_views.sdc: $(VELLUM_SDC) $(VELLUM_VIEWS)/inputs.sha
 
 vellum_view_run = env VIEW_DB=$(VELLUM_VIEW_DB) VIEW_SDC=$(VELLUM_VIEWS)/vellum_mfa_views.sdc PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(VELLUM_VIEWS)/vellum_mfa_%.lib: $(VELLUM_VIEWS)/vellum_mfa_views.sdc $(VELLUM_VIEWS)/inputs.sha
-	$(vellum_view_run) VIEW_CORNER=$* VIEW_LIBS='$(vellum_view_libs_$*)' VIEW_LIB_OUT=$@.tmp \
-	  $(ROUTER_EXE) -no_splash -threads $(VELLUM_ROUTE_THREADS) -exit $(FLOW_TOP)/views.tcl \
-	  > $(VELLUM_VIEWS)/$*.log 2>&1 || { tail -30 $(VELLUM_VIEWS)/$*.log; exit 1; }
+# The kit has one set of extraction rules, so the slow (max RC), typical
+# and fast (min RC) parasitics are one extraction under three names.
+$(VELLUM_VIEWS)/vellum_mfa_slow.spef: $(VELLUM_VIEWS)/vellum_mfa_views.sdc $(VELLUM_VIEWS)/inputs.sha
+	$(vellum_view_run) VIEW_CORNER=slow VIEW_LIBS='$(vellum_view_libs_slow)' VIEW_SPEF=$@.tmp \
+	  VIEW_EXTRACT_FAULTS='$(VIEW_EXTRACT_FAULTS)' $(VIEW_RUN) $(FLOW_TOP)/views.tcl \
+	  > $(VELLUM_VIEWS)/spef.log 2>&1 || { tail -30 $(VELLUM_VIEWS)/spef.log; exit 1; }
+	grep '^views:' $(VELLUM_VIEWS)/spef.log
 	mv $@.tmp $@
 
-$(VELLUM_VIEWS)/vellum_mfa.spef: $(VELLUM_VIEWS)/vellum_mfa_views.sdc $(VELLUM_VIEWS)/inputs.sha
-	$(vellum_view_run) VIEW_CORNER=slow VIEW_LIBS='$(vellum_view_libs_slow)' VIEW_SPEF=$@.tmp \
-	  $(ROUTER_EXE) -no_splash -threads $(VELLUM_ROUTE_THREADS) -exit $(FLOW_TOP)/views.tcl \
-	  > $(VELLUM_VIEWS)/spef.log 2>&1 || { tail -30 $(VELLUM_VIEWS)/spef.log; exit 1; }
+$(VELLUM_VIEWS)/vellum_mfa_typical.spef $(VELLUM_VIEWS)/vellum_mfa_fast.spef: $(VELLUM_VIEWS)/vellum_mfa_slow.spef
+	cp $< $@
+
+$(VELLUM_VIEWS)/vellum_mfa_%.lib: $(VELLUM_VIEWS)/vellum_mfa_%.spef
+	$(vellum_view_run) VIEW_CORNER=$* VIEW_LIBS='$(vellum_view_libs_$*)' VIEW_SPEF_IN=$< VIEW_LIB_OUT=$@.tmp \
+	  $(VIEW_RUN) $(FLOW_TOP)/views.tcl > $(VELLUM_VIEWS)/$*.log 2>&1 || { tail -30 $(VELLUM_VIEWS)/$*.log; exit 1; }
 	mv $@.tmp $@
 
 $(VELLUM_VIEWS)/vellum_mfa.v: $(VELLUM_VIEWS)/vellum_mfa.lef ;
 
-$(VELLUM_VIEWS)/vellum_mfa.lef: $(VELLUM_VIEWS)/vellum_mfa_views.sdc $(VELLUM_VIEWS)/inputs.sha
-	$(vellum_view_run) VIEW_CORNER=slow VIEW_LIBS='$(vellum_view_libs_slow)' \
+$(VELLUM_VIEWS)/vellum_mfa.lef: $(VELLUM_VIEWS)/vellum_mfa_slow.spef
+	$(vellum_view_run) VIEW_CORNER=slow VIEW_LIBS='$(vellum_view_libs_slow)' VIEW_SPEF_IN=$< \
 	  VIEW_LEF_OUT=$@.tmp VIEW_NETLIST_OUT=$(VELLUM_VIEWS)/vellum_mfa.v \
-	  $(ROUTER_EXE) -no_splash -threads $(VELLUM_ROUTE_THREADS) -exit $(FLOW_TOP)/views.tcl \
-	  > $(VELLUM_VIEWS)/abstract.log 2>&1 || { tail -30 $(VELLUM_VIEWS)/abstract.log; exit 1; }
+	  $(VIEW_RUN) $(FLOW_TOP)/views.tcl > $(VELLUM_VIEWS)/abstract.log 2>&1 || { tail -30 $(VELLUM_VIEWS)/abstract.log; exit 1; }
 	mv $@.tmp $@
 
-$(VELLUM_VIEWS)/vellum_mfa.sdc: $(VELLUM_SDC) $(VELLUM_VIEWS)/inputs.sha
-	{ echo "# generated by make views-vellum_mfa from $(VELLUM_SDC)"; cat $<; } > $@.tmp
-	mv $@.tmp $@
-
-$(VELLUM_VIEWS)/vellum_mfa.gds: $(VELLUM_GDS) $(VELLUM_VIEWS)/inputs.sha
+$(VELLUM_VIEWS)/vellum_mfa.gds: $(VELLUM_VIEW_LAYOUT)/vellum_mfa.gds $(VELLUM_VIEWS)/inputs.sha
 	cp $< $@
+
+# ---------------------------------------------------------------------------
+# Hand-off constraints
+# ---------------------------------------------------------------------------
+# One SDC for each mode and corner, with the port delays of the committed
+# constraints written as numbers from the mean arrival of both clocks on
+# the routed layout. The summary lists each file's means and its slack
+# against the committed constraints.
+.PHONY: handoff-sdc-vellum_mfa
+handoff-sdc-vellum_mfa: $(VELLUM_VIEWS)/vellum_mfa_sdc.txt
+
+$(VELLUM_VIEWS)/vellum_mfa_sdc.txt: $(VELLUM_SDC) $(FLOW_COMMON)/handoff_sdc.py $(FLOW_COMMON)/handoff_sdc.tcl \
+                                    $(foreach corner,$(VELLUM_VIEW_CORNERS),$(VELLUM_VIEWS)/vellum_mfa_$(corner).spef)
+	$(PYTHON) $(FLOW_COMMON)/handoff_sdc.py --level vellum_mfa --sdc $(VELLUM_SDC) --db $(VELLUM_VIEW_DB) \
+	  $(foreach corner,$(VELLUM_VIEW_CORNERS),--corner '$(corner)=$(vellum_view_libs_$(corner))=$(VELLUM_VIEWS)/vellum_mfa_$(corner).spef') \
+	  $(addprefix --mode ,$(VELLUM_VIEW_MODES)) --clock core_clk --clock pclk --router '$(VIEW_RUN)' \
+	  --generator 'flow/common/handoff_sdc.py (make handoff-sdc-vellum_mfa)' \
+	  --out $(VELLUM_VIEWS) --work $(VELLUM_VIEWS)/sdc

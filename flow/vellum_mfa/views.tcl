@@ -6,23 +6,30 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics
-# Extraction refuses a route that has shorts. A SPEF is then not written, and
-# the timing views rest on wires estimated from the placement, as the log
-# says.
-if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
-  puts "views: not extracted ($message), wires estimated from the placement"
-  if {[info exists ::env(VIEW_SPEF)]} {
-    utl::error FLW 980 "views: no SPEF, since the routed top cannot be extracted"
+# The SPEF session extracts, and every other session reads its result.
+# Extraction refuses a route with shorts or opens. It is then run again
+# with the option of VIEW_EXTRACT_FAULTS, which keeps the wires as drawn,
+# so that the views of a route that has not closed rest on its own metal.
+if {[info exists ::env(VIEW_SPEF)]} {
+  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+    puts "views: extraction refused ($message), repeated with $::env(VIEW_EXTRACT_FAULTS)"
+    extract_parasitics {*}$::env(VIEW_EXTRACT_FAULTS) -ext_model_file $rules
+    puts "views: parasitics of a route with connection faults"
+  } else {
+    puts "views: parasitics of a clean route"
   }
-  estimate_parasitics -placement
-} elseif {[info exists ::env(VIEW_SPEF)]} {
   write_spef $::env(VIEW_SPEF)
+} else {
+  read_spef $::env(VIEW_SPEF_IN)
 }
+
+# The port delays follow the mean clock arrival, measured on these wires.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 # The model carries the tree's insertion delay, not a source latency.

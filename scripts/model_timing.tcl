@@ -1,0 +1,116 @@
+# ---------------------------------------------------------------------------
+# model_timing.tcl : slack at block pins, on a model or flat
+# ---------------------------------------------------------------------------
+
+# libraries, netlists and parasitics of one corner
+foreach lib $::env(MODEL_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(MODEL_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(MODEL_TOP)
+
+# parasitics, one file a line, after the instance it belongs to or '-'
+# The instance names keep the escapes of their brackets, which a Tcl list
+# would drop, so lines are split at their first space.
+foreach line [split [string trim $::env(MODEL_SPEFS)] "\n"] {
+  set space [string first " " $line]
+  set instance [string range $line 0 [expr {$space - 1}]]
+  set spef [string range $line [expr {$space + 1}] end]
+  if {$instance eq "-"} {
+    read_spef $spef
+  } else {
+    read_spef -path $instance $spef
+  }
+}
+set instances [split [string trim $::env(MODEL_INSTANCES)] " "]
+
+set ::clock_tree_built 1
+read_sdc $::env(MODEL_SDC)
+set_propagated_clock [all_clocks]
+puts "model_slack: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
+
+# slack through a pin
+# A pin of a netlist block has no timing node of its own. The paths through
+# it are those through the leaf pins that its net reaches on the far side:
+# the loads inside for an input, those outside for an output.
+proc leaf_loads {net skip} {
+  set loads {}
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {$pin eq $skip} continue
+    if {[$pin is_top_level_port]} {
+      if {[$pin is_driver]} continue
+      lappend loads $pin
+    } elseif {[$pin is_hierarchical]} {
+      set inner [[$pin term] net]
+      if {$inner ne "NULL"} { lappend loads {*}[leaf_loads $inner $pin] }
+    } elseif {[$pin is_load]} {
+      lappend loads $pin
+    }
+  }
+  $pins finish
+  return $loads
+}
+
+proc through {pin} {
+  if {[$pin is_top_level_port] || ![$pin is_hierarchical]} {
+    return [list $pin]
+  }
+  if {[get_property $pin direction] eq "input"} {
+    set net [[$pin term] net]
+  } else {
+    set net [$pin net]
+  }
+  if {$net eq "NULL"} { return {} }
+  return [leaf_loads $net $pin]
+}
+
+proc worst {pins side} {
+  set found INF
+  foreach pin $pins {
+    set value [get_property $pin slack_$side]
+    if {$value eq "INF" || abs($value) > 1e20} continue
+    if {$found eq "INF" || $value < $found} { set found $value }
+  }
+  return $found
+}
+
+proc report_pin {label direction loads} {
+  puts "model_pin: $label $direction [worst $loads max] [worst $loads min] [llength $loads]"
+}
+
+proc others {net skip} {
+  set count 0
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    if {[$pins next] ne $skip} { incr count }
+  }
+  $pins finish
+  return $count
+}
+
+# block pins, or the design's own ports
+if {[llength $instances]} {
+  foreach instance $instances {
+    set cell [get_cells $instance]
+    set label [string map {\\ ""} [get_full_name $cell]]
+    foreach pin [get_pins -of_objects $cell] {
+      report_pin "$label [get_name $pin]" [get_property $pin direction] [through $pin]
+    }
+  }
+} else {
+  # A port that reaches no cell has no path, and its slack is left out.
+  # The net of a port lies inside the design, behind the port's term.
+  foreach port [get_ports *] {
+    set pin [sta::find_pin [get_full_name $port]]
+    set net NULL
+    if {[$pin term] ne "NULL"} { set net [[$pin term] net] }
+    set loads {}
+    if {$net ne "NULL" && [others $net $pin]} { set loads [list $port] }
+    report_pin "top [get_full_name $port]" [get_property $port direction] $loads
+  }
+}
+puts "model_done"

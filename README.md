@@ -54,6 +54,7 @@ Each figure names the run that gave it; run records are in `runs/`.
 | Power, no port enabled | at most 15% of full load | 9.4% of the design (estimate); 7.2% partition, 28.6% of the top's own cells | `make power-loads`, runs/25 |
 | Power, two ports of 20 tributaries | at most 40% of full load | 31.6% of the design (estimate); 40.1% of the top's own cells | `make power-loads`, runs/25 |
 | Flat timing, port skew | within 40 ps | 72.8 ps; flat setup -88.7 ps, hold -96.9 ps | `make flat-timing`, runs/25 |
+| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition: up to 24.3 ps better at SS (line hold, TDM setup, `alm_summary` hold), within 11.5 ps at FF; top: within 8.7 ps | `make model-timing` on the layout of runs/25 |
 | Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, runs/25 |
 | MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, runs/25 |
 | Mutants, general / control | 26 of 30 / 14 of 20 | partition 29 / 17, top 27 / 20 | runs/04_mutants |
@@ -76,9 +77,11 @@ early constraint check and the project's script tests.
 | `make ci-flow` | placed partition held to its constraints, macros, legality and supplies |
 | `make views-mfa_port` | partition to GDS and its views in `build/mfa_port/views/` |
 | `make final-vellum_mfa` | top level to GDS in `build/vellum_mfa/final/`, on the partition's views |
-| `make views-vellum_mfa` | the top's views in `build/vellum_mfa/views/` (no SPEF while the route has shorts) |
+| `make views-vellum_mfa` | the top's views in `build/vellum_mfa/views/`; `VELLUM_VIEW_LAYOUT=DIR` takes another routed layout |
+| `make handoff-sdc-mfa_port`, `make handoff-sdc-vellum_mfa` | stand-alone SDC of each mode and corner, part of the views |
+| `make model-timing` | each level's timing model against its netlist and SPEF (`scripts/checks.mk`) |
 | `make project-checks` | the project's own checks of both levels (`scripts/checks.mk`) |
-| `make signoff` | both levels to GDS, the sign-off command on each, then the project's checks (`scripts/checks.mk`) |
+| `make signoff` | both levels to GDS, the sign-off command on each, the top's views, then the project's checks (`scripts/checks.mk`) |
 | `make drc-seeds-mfa_port`, `make drc-seeds-vellum_mfa` | the deck check on two further draws of windows (seeds 1 and 2) of the GDS in `build/`, each in `build/signoff/LEVEL.drc-seedN` |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make -f tools/sim.mk bench-verilator` | every testbench run |
