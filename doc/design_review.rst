@@ -129,7 +129,8 @@ testbench, unless the entry names a check of the flow.
      - Feed points along the M9 straps under each pad, M8 and M9 straps sized
        for 71 um between bumps of one rail, and the drop split 0.4% in a
        partition and 2.0% at the top level.
-     - Sign-off drop analysis at both levels, IR map from the power_loads run
+     - Sign-off drop analysis at both levels, with the drop maps and the
+       summed drop of both levels drawn from its output (run 28)
    * - R-11
      - Two banks turned on each long edge take 168 of the partition's 197 um,
        not the east three quarters (148 um), so a script to the stated figure

@@ -245,24 +245,32 @@ chain.
 ====================
 
 Power is given for three loads. Full load is every port at line rate with 80
-tributaries and the maps swapping. The partition's figures in the
-following table come from its sign-off run (full load, typical corner) and from
-``make power-loads`` on its placed netlist (no port enabled, 10 us window).
-The macro's figures are not measured yet.
+tributaries and the maps swapping. Full-load power comes from the sign-off
+power check over the full-load window of the workload run, at the typical
+corner, with the SRAM power of the Vellum-MFA specification, section 7.1. The
+standard-cell power of the three loads comes from ``make power-loads``, which
+runs the testbench on the final netlists of both levels and takes the
+activity of the top level and of each partition from those runs. The
+figures are given in the following table (run 28, estimates, since the SRAM
+views are typical only).
 
-====================================  ================  ==================
-Load                                  Power             Limit
-====================================  ================  ==================
-Full load, one partition              10.18 mW          
-No port enabled, one partition        3.5% of full      15% of full load
-Two ports of 20 tributaries           not measured      40% of full load
-====================================  ================  ==================
+============================================  ================  ==================
+Load                                          Power             Limit
+============================================  ================  ==================
+Full load, one partition                      15.71 mW
+Full load, macro                              134.4 mW
+Standard cells, full load, macro              86.86 mW
+Standard cells, no port enabled               8.36 mW (9.6%)    15% of full load
+Standard cells, two ports of 20 tributaries   27.43 mW (31.6%)  40% of full load
+============================================  ================  ==================
 
-The full-load estimate is 210 to 250 mW for the macro. Static drop is limited to
-3% on each rail at 1.25 times full load, that is 2.4% at full load, of which
-0.4% is allotted inside a partition and 2.0% to the macro's top level. The
-partition's drop is 0.23% in its sign-off run. The top level's drop is not
-measured yet.
+Static drop is limited to 3% on each rail at 1.25 times full load, that is
+2.4% at full load, of which 0.4% is allotted inside a partition and 2.0% to
+the macro's top level. At full load the partition drops 0.24% and the top
+level 1.62% on the layout of run 25, 1.86% together, or 2.32% at 1.25 times
+full load. ``scripts/ir_map.py`` draws the drop map of each rail of each level
+into ``doc/img`` from the sign-off output and sums the worst drops of the
+levels.
 
 10. Hand-off views
 ==================

@@ -624,12 +624,14 @@ of the column. The top level routes signals on M1 to M7.
 7. Power
 ========
 
-7.1 SRAM access rates
----------------------
+7.1 SRAM power
+--------------
 
 SRAM power is taken as 4.0 mW for a 256x128 bank and 1.5 mW for a 128x64 SRAM
 at one access per cycle, scaled by the access rate. The rates at full load
-follow from the frame format and are given in the following table.
+follow from the frame format and the units (section 1.1, and the Vellum-MFA
+interface specification, sections 3.5 and 3.6), and are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -639,35 +641,89 @@ follow from the frame format and are given in the following table.
      - Accesses
      - Rate per cycle
      - Power (mW)
-   * - Four banks together
-     - One write per line word and one read per system word, each
-       956 / 1,313.65 = 0.728 of cycles, spread over four banks (0.364 for
-       each bank)
+   * - Each bank
+     - Every word is written once and read once, each 956 / 1,313.65 =
+       0.7277 of cycles, spread over four banks
+     - 0.3639
      - 1.456
-     - 5.82
    * - Slot state
-     - One read and one write per frame, in 80 of every 256 frames
-     - 0.0005
-     - under 0.01
+     - One read and one write in each of the 80 frames of 256 that carry an
+       MSI, and a sweep of 80 reads after each map swap, at most one a
+       multiframe
+     - 0.0007
+     - 0.001
    * - Justification history
      - One read and one write per frame
      - 0.0015
-     - under 0.01
+     - 0.002
 
-At one word every cycle on every port the banks reach 2.0 accesses per cycle
-(8.0 mW). During MBIST all six SRAMs of a partition run at one access per
-cycle (19 mW).
+A partition's SRAMs therefore draw 5.83 mW at full load by these figures. The
+chip enables on the final netlists give 0.3639 for every bank over the
+workload run's full-load window, 0.0015 for the justification history and
+0.0020 for the slot state, whose window holds an MSI in 64 of its 78 frames
+and one map swap (run 28). At one word every cycle on every port the banks
+reach 0.5 accesses per cycle each (8.0 mW for four). During MBIST all six
+SRAMs of a partition run at one access per cycle (19 mW).
 
-7.2 Full-load estimate
-----------------------
+The SRAM views are typical only, and their Liberty gives an energy for each
+clock edge and pin change and a leakage of 0.129 mW, not the figures above.
+The sign-off power and drop analysis of the partition take each SRAM's power
+from its view and add the figure entered for its type in the partition's
+sign-off configuration. That figure is the power above at the SRAM's rate,
+less the power that its view gives over the same full-load window, so that
+no part is counted twice. The views' own power was measured in a run with
+nothing added (run 28). Where a view gives more than the specified figure,
+nothing is added and the view's figure stands. The figures are given in the
+following table (mW for each instance).
+
+========================  ==========  ==========  ========  ==========
+SRAM                      Specified   View's own  Added     Counted
+========================  ==========  ==========  ========  ==========
+Bank (256x128)            1.456       1.287       0.169     1.456
+Slot state (128x64)       0.001       0.135       0         0.135
+Justification history     0.002       0.134       0         0.134
+========================  ==========  ==========  ========  ==========
+
+The top level adds no SRAM power, because each partition counts there with the
+power of its own sign-off run, which holds its SRAMs. A partition's SRAMs are
+counted at 6.09 mW at full load.
+
+7.2 Full-load power
+-------------------
 
 Full load is every port at line rate with 80 tributaries and the slot maps
-swapping. The estimate is 25 to 30 mW a partition, of which 5.8 mW is SRAM,
-and 10 mW for the top level's logic. The macro then draws 210 to 250 mW,
-1.15 to 1.37 W/mm2 over the die (estimates). Standard-cell power with no port
-enabled must be at most 15% of full load, and with two ports of 20
-tributaries each at most 40%. All three loads will be measured by the
-power_loads run.
+swapping. It is the window of the workload run between the figures
+``full_load_start_ns`` and ``full_load_end_ns`` (57.8 to 148.8 us), after the
+configuration. The plan estimated 25 to 30 mW a partition, 10 mW for the top
+level's logic and 210 to 250 mW for the macro. Measured by the sign-off power
+check over that window at the typical corner (run 28), a partition draws
+15.71 mW, of which 6.09 mW is SRAM (section 7.1) and 9.62 mW standard cells,
+and the top level's own cells draw 8.77 mW. The macro therefore draws
+134.4 mW, 0.70 W/mm2 over the die. The SRAM figures and views make these
+figures estimates.
+
+Standard-cell power with no port enabled must be at most 15% of full load,
+and with two ports of 20 tributaries each at most 40%, both over the whole
+macro. The project's power loads script runs the testbench on the final
+netlists of both levels, one run for each load, and takes the activity of the
+top level and of each of the eight partition instances from that run. The
+full load is the workload run's window above, and the other two are the
+windows that the power run prints. The figures are given in the following
+table (run 28, typical corner, wires of the top level estimated from its
+placement).
+
+=============================  ==========  ===========  ==========  =======  =======
+Load                           Top level   Partitions   Macro       Share    Limit
+=============================  ==========  ===========  ==========  =======  =======
+Full load                      8.74 mW     78.12 mW     86.86 mW    100%
+No port enabled                2.50 mW     5.85 mW      8.36 mW     9.6%     15%
+Two ports of 20 tributaries    3.51 mW     23.92 mW     27.43 mW    31.6%    40%
+=============================  ==========  ===========  ==========  =======  =======
+
+The top level's own cells alone draw 28.7% of their full-load power with no
+port enabled and 40.2% with two ports, because its clock tree, relays and
+feeds keep running. A partition with its port disabled draws 0.73 to 0.74 mW,
+7.4 to 7.6% of its full load.
 
 7.3 Grid
 --------
@@ -700,6 +756,13 @@ Top level    2.0%             A mesh fed at one point under each bump drops
                               along the M9 straps under every pad
 Total        2.4%
 ===========  ===============  =============================================
+
+The sign-off drop at full load, with the SRAM power of section 7.1, is 0.24%
+in the partition (VSS) and 1.62% at the top level (VDD, on the layout of run
+25), 1.86% together, which is 2.32% at 1.25 times full load (run 28). The
+drop maps of each rail are in ``doc/img`` (``LEVEL_RAIL_drop.png``), drawn by
+``scripts/ir_map.py`` from the sign-off output, blue for no drop and red for
+the worst drop of that rail and level.
 
 8. Test
 =======
@@ -794,6 +857,9 @@ own scripts.
    * - Static IR drop at full load
      - 0.4% partition, 2.0% top level
      - Sign-off command
+   * - Static IR drop of both levels summed, 1.25 times full load
+     - 3% on each rail
+     - Project script, from the sign-off output
    * - Utilization of the partition
      - 53%
      - Floorplan check in CI
@@ -804,11 +870,11 @@ own scripts.
      - At least 90% at each level
      - Project script
    * - Standard-cell power, no port enabled
-     - At most 15% of full load
-     - power_loads run
+     - At most 15% of full load, whole macro
+     - Project script (power loads)
    * - Standard-cell power, two ports of 20 tributaries
-     - At most 40% of full load
-     - power_loads run
+     - At most 40% of full load, whole macro
+     - Project script (power loads)
    * - Scan chain length
      - At most 400 flops
      - Floorplan check in CI, scan shift simulation

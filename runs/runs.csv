@@ -34,3 +34,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 25_signoff_both,2026-12-20,vellum_mfa,signoff,-121.5,,-27.6,,3186,2850.8,"second layout: SIGNOFF FAIL, drc 461, lvs 192 shorts, 277 slew misses; IR 1.05%, 87.7 mW"
 27_drc_draws_gds,2026-12-20,mfa_port,signoff,,,,,0,,"deck check alone, seed 1: 40 of 200 windows, 26,723 stock markers in 11 rules, none judged; the same again from make drc-seeds-mfa_port"
 27_drc_draws_gds,2026-12-20,mfa_port,signoff,,,,,0,,"deck check alone, seed 2: 40 of 200 windows, 26,815 stock markers in 11 rules, none judged; the same again from make drc-seeds-mfa_port; 81 of 200 windows in the three draws"
+28_sram_power_loads,2026-12-20,mfa_port,signoff,,,,,,,"power and ir only, full-load window, bank SRAM power added: 15.71 mW, drop 0.24%"
+28_sram_power_loads,2026-12-20,vellum_mfa,signoff,,,,,,,"power and ir only on the layout of run 25, partitions at 15.708 mW: 134.4 mW, drop 1.62%; macro standard cells 9.6% idle, 31.6% two ports"

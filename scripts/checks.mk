@@ -133,29 +133,30 @@ latency-netlist-mbist:
 	  --show '0x00000024 reached 0x[0-9a-f]+' --work $(CHECK_BUILD)/latency_netlist/mbist
 
 # ---------------------------------------------------------------------------
-# Power at three loads and the IR map
+# Power at three loads
 # ---------------------------------------------------------------------------
-# Typical corner, as the sign-off power check. The partition's power is
-# that of port 0, whose line carries traffic in every load. The full-load
-# window is about 91 us, so POWER_LOADS_OPTIONS='--max-window-ns 10000'
-# gives a quicker figure from its first 10 us. Port 0 is one of the two
-# ports that carry traffic in the two-port load, so that share is judged at
-# the top only.
-POWER_LOADS_OPTIONS ?=
+# Typical corner, as the sign-off power check. One run of the testbench on
+# the netlists of both levels for each load gives the activity of the top
+# and of each partition instance. The windows are those that the workload
+# and power runs print, 91 us at full load, so the target takes about 20
+# minutes. CHECK_PORT_SPEF names the partition's extracted parasitics, else
+# both levels take wires estimated from the placement.
+CHECK_PORT_SPEF ?=
 
 power-loads:
 	$(CHECK_RUN)/power_loads.py \
+	  $(addprefix --rtl-source ,$(CHECK_TOP_RTL) tb/models/ICGx1_ASAP7_75t_R.sv $(CHECK_SRAM_MODELS)) \
 	  $(addprefix --source ,$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(CHECK_SRAM_MODELS) rtl/mfa_pkg.sv) \
 	  $(addprefix --bench ,$(CHECK_BENCH)) --cell-models $(CHECK_CELL_MODELS) --period-ns $(BENCH_PERIOD) \
-	  --level 'mfa_port:dut.\g_port[0].u_port :$(CHECK_PORT_DEF)' --level 'vellum_mfa:dut:$(CHECK_TOP_DEF)' \
+	  --top vellum_mfa:$(CHECK_TOP_DEF) --block mfa_port:$(CHECK_PORT_DEF) \
+	  --instances 'g_port[{p}].u_port' --count 8 \
 	  $(addprefix --lef ,$(CHECK_TOP_LEFS)) \
 	  $(addprefix --lib ,$(KIT_TT_LIBS) $(KIT_SRAM_LIBS) $(CHECK_PORT_VIEWS)/mfa_port_typical.lib) \
 	  --sdc mfa_port:$(MFA_PORT_SDC) --sdc vellum_mfa:constraints/vellum_mfa.sdc \
-	  --platform-dir $(PLATFORM_DIR) --supply-v 0.7 \
+	  $(if $(CHECK_PORT_SPEF),--spef mfa_port:$(CHECK_PORT_SPEF)) --platform-dir $(PLATFORM_DIR) \
 	  --sram fakeram_256x128:4.0 --sram fakeram7_128x64:1.5 --idle-max-pct 15 --two-ports-max-pct 40 \
-	  --two-ports-judged vellum_mfa \
-	  --simulate '$(CHECK_SIMULATE)' --timer '$(CHECK_TIMER)' \
-	  --work $(CHECK_BUILD)/power_loads --picture-dir $(CHECK_BUILD)/power_loads $(POWER_LOADS_OPTIONS)
+	  --simulate '$(CHECK_SIMULATE)' --simulate-activity '$(CHECK_SIMULATE_ACTIVITY)' --timer '$(CHECK_TIMER)' \
+	  --work $(CHECK_BUILD)/power_loads
 
 # ---------------------------------------------------------------------------
 # Flat timing across both levels

@@ -105,3 +105,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# Power and drop are taken over the full-load window of the workload run,
+# which leaves out the configuration before it.
+[power]
+from_ns = "full_load_start_ns"
+to_ns   = "full_load_end_ns"
+
+# SRAM power, Vellum-MFA specification, section 7.1. A bank at 0.3639
+# accesses a cycle draws 1.456 mW, of which its view already gives 1.287 mW
+# over the window (clock and pin energies and leakage), so only the
+# difference is added. The 128x64 views give 0.134 mW each, mostly leakage,
+# above the 0.001 and 0.002 mW of their rates, so they take no entry.
+macro_mw.fakeram_256x128 = 0.169

@@ -45,6 +45,16 @@ name  = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 # ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The feed points are in vellum_mfa.sources.toml. Each partition counts with
+# the power of its own run, which holds its SRAMs' power, so no SRAM power is
+# entered at this level.
+[power]
+from_ns = "full_load_start_ns"
+to_ns   = "full_load_end_ns"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]

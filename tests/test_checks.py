@@ -13,9 +13,10 @@ SCRIPTS = os.path.join(ROOT, "scripts")
 sys.path.insert(0, SCRIPTS)
 sys.path.insert(0, os.path.join(ROOT, "flow", "common"))
 
+import checks_common  # noqa: E402
 import handoff_sdc  # noqa: E402
 import power_loads  # noqa: E402
-import vcd_saif  # noqa: E402
+import saif_activity  # noqa: E402
 
 SIMULATE = os.environ.get("CHECK_SIMULATE", "")
 CELL_MODELS = os.environ.get("CHECK_CELL_MODELS",
@@ -308,35 +309,81 @@ def test_power_verdict(folder):
         raise AssertionError("idle at 20% of full load must fail")
 
 
-def test_vcd_activity(folder):
-    vcd = write(folder, "small.vcd", """$timescale 1 ps $end
-$scope module top $end
-$scope module dut $end
-$var wire 1 ! clk $end
-$var wire 2 " bus [1:0] $end
-$upscope $end
-$upscope $end
-$enddefinitions $end
-#0
-0!
-b00 "
-#500
-1!
-#1000
-0!
-b11 "
-#1500
-1!
-#2000
-0!
-b01 "
-#2500
-$dumpoff
-""")
-    signals, start, end = vcd_saif.read_vcd(vcd, ["top.dut"], window=(500, 2500))
-    activity = vcd_saif.bit_activity(signals["top.dut"])
-    if activity["clk"] != (1000, 1000, 0, 3) or activity["bus[1]"][3] != 2 or activity["bus[0]"][3] != 1:
-        raise AssertionError("wrong activity %s" % activity)
+SAIF = """(SAIFILE
+(SAIFVERSION "2.0")
+(DIRECTION "backward")
+(DESIGN )
+(DIVIDER / )
+(TIMESCALE 1 ps)
+(DURATION 2000)
+(INSTANCE top
+(INSTANCE dut
+(NET
+(clk (T0 1000) (T1 1000) (TX 0) (TC 3))
+(bus\\[1\\] (T0 500) (T1 1500) (TX 0) (TC 2))
+)
+(INSTANCE g_port\\[0\\]\\.u_port
+(NET
+(n\\[1\\]\\.x (T0 2000) (T1 0) (TX 0) (TC 0))
+)
+(INSTANCE cell0
+(NET
+(Y (T0 1000) (T1 1000) (TX 0) (TC 7))
+)
+)
+)
+)
+)
+)
+"""
+
+
+def test_saif_activity(folder):
+    saif = write(folder, "small.saif", SAIF)
+    nets, duration = saif_activity.read_saif(saif, [("top", "dut"), ("top", "dut", "g_port[0].u_port")])
+    block = nets[("top", "dut", "g_port[0].u_port")]
+    if duration != 2000 or nets[("top", "dut")] != {"clk": (1000, 1000, 0, 3), "bus[1]": (500, 1500, 0, 2)} \
+            or block != {"n[1].x": (2000, 0, 0, 0)}:
+        raise AssertionError("wrong activity %s %s" % (nets, duration))
+
+
+def test_saif_truncated(folder):
+    """A file cut short, as by a simulator that stopped, cannot be read."""
+    saif = write(folder, "cut.saif", SAIF[:SAIF.index("(INSTANCE cell0")])
+    try:
+        saif_activity.read_saif(saif, [("top", "dut")])
+    except checks_common.Unreadable as error:
+        if "open block" not in str(error):
+            raise AssertionError("unexpected message: %s" % error)
+        return None
+    raise AssertionError("a truncated SAIF was read")
+
+
+def voltage_files(folder, name, vdd_low, vss_high, garbled=False):
+    """One level's sign-off drop output with four nodes a rail."""
+    os.makedirs(os.path.join(folder, name, "ir"))
+    for net, values in (("VDD", (0.7, 0.699, vdd_low, 0.6995)), ("VSS", (0.0, 0.0005, vss_high, 0.0))):
+        rows = ["Instance,Terminal,Layer,X location,Y location,Voltage"]
+        rows += ["u%d,%s,M1,%d.0,%d.0,%g" % (index, net, index, index % 2, value) for index, value in enumerate(values)]
+        if garbled:
+            rows.append("u9,%s,M1,9.0" % net)
+        write(os.path.join(folder, name, "ir"), "%s.voltage.csv" % net, "\n".join(rows) + "\n")
+    return "%s:%s" % (name, os.path.join(folder, name))
+
+
+def test_ir_map(folder):
+    """Drops add over the levels and are judged at 1.25 times full load."""
+    pictures = os.path.join(folder, "img")
+    good = [voltage_files(folder, "block", 0.6986, 0.0010), voltage_files(folder, "top", 0.686, 0.012)]
+    expect(*check("ir_map.py", "--level", good[0], "--level", good[1], "--picture-dir", pictures), True,
+           ["summed worst drop 2.200% at full load", "2.750% at 1.25 times"])
+    if not os.path.isfile(os.path.join(pictures, "top_VSS_drop.png")):
+        raise AssertionError("no map drawn")
+    over = voltage_files(folder, "over", 0.684, 0.003)
+    expect(*check("ir_map.py", "--level", good[0], "--level", over, "--picture-dir", pictures), False,
+           ["2.486% at full load"])
+    garbled = voltage_files(folder, "garbled", 0.6986, 0.0010, garbled=True)
+    expect(*check("ir_map.py", "--level", garbled, "--picture-dir", pictures), False, ["unparsed node"])
 
 
 def test_flat_timing_unrouted(folder):

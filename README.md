@@ -48,11 +48,13 @@ Each figure names the run that gave it; run records are in `runs/`.
 | Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run |
 | Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run |
 | Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, runs/25 |
-| Partition static IR drop | 0.4% | 0.23% | sign-off, runs/25 |
-| Top static IR drop | 2.0% | 1.05% VDD, 1.02% VSS | sign-off, runs/25 |
-| Partition power, full load (typical) | estimate 25 to 30 mW | 10.18 mW | sign-off, runs/25 |
-| Power, no port enabled | at most 15% of full load | 9.4% of the design (estimate); 7.2% partition, 28.6% of the top's own cells | `make power-loads`, runs/25 |
-| Power, two ports of 20 tributaries | at most 40% of full load | 31.6% of the design (estimate); 40.1% of the top's own cells | `make power-loads`, runs/25 |
+| Partition static IR drop | 0.4% | 0.24% (with SRAM power, full-load window) | sign-off, runs/28 |
+| Top static IR drop | 2.0% | 1.62% VDD, 1.47% VSS (layout of run 25) | sign-off, runs/28 |
+| Static IR drop, both levels at 1.25 times full load | 3% | 2.32% | `scripts/ir_map.py`, runs/28 |
+| Partition power, full load (typical) | planned 25 to 30 mW | 15.71 mW (estimate, 6.09 mW of it SRAM) | sign-off, runs/28 |
+| Macro power, full load (typical) | planned 210 to 250 mW | 134.4 mW (estimate) | sign-off, runs/28 |
+| Standard-cell power, no port enabled | at most 15% of full load | 9.6% of the macro (8.36 of 86.86 mW) | `make power-loads`, runs/28 |
+| Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.6% of the macro (27.43 of 86.86 mW) | `make power-loads`, runs/28 |
 | Flat timing, port skew | within 40 ps | 72.8 ps; flat setup -88.7 ps, hold -96.9 ps | `make flat-timing`, runs/25 |
 | Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition: up to 24.3 ps better at SS (line hold, TDM setup, `alm_summary` hold), within 11.5 ps at FF; top: within 8.7 ps | `make model-timing` on the layout of runs/25 |
 | Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, runs/25 |
