@@ -22,16 +22,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # The extracted parasitics are read once for each corner, so that the fast
 # corner's hold is not timed on the slow corner's reading.
-# Extraction refuses a route that still has shorts. The round then times
-# wires estimated from the placement, and says so.
+# Extraction refuses a route that still has shorts. It is then asked to keep
+# the wires as drawn (EXTRACT_FAULT_ARGS), and only if that fails too does
+# the round time wires estimated from the placement, and say so.
 define_process_corner -ext_model_index 0 X
 set ::extracted 1
 proc extract_all {name} {
   if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
-    puts "eco: $name not extracted ($message), wires estimated from the placement"
-    estimate_parasitics -placement
-    set ::extracted 0
-    return
+    puts "eco: $name not extracted ($message), extracted again with the wires as drawn"
+    if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_FAULT_ARGS)} message]} {
+      puts "eco: $name not extracted ($message), wires estimated from the placement"
+      estimate_parasitics -placement
+      set ::extracted 0
+      return
+    }
   }
   write_spef $::env(VELLUM_REPORTS)/$name.spef
   foreach corner $::env(CORNERS) {
