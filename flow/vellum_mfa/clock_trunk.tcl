@@ -32,8 +32,11 @@ proc snap_to_row {x y} {
   list $x $y
 }
 
+# A net takes its driver's name with a suffix: a net and an instance of one
+# name in one module are not legal Verilog, and the simulator warned on
+# every one in the netlist of run 26.
 proc trunk_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_y]
   $net setSigType CLOCK
   return $net
 }
