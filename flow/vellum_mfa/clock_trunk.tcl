@@ -32,11 +32,8 @@ proc snap_to_row {x y} {
   list $x $y
 }
 
-# A net takes its driver's name with a suffix: a net and an instance of one
-# name in one module are not legal Verilog, and the simulator warned on
-# every one in the netlist of run 26.
 proc trunk_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] ${name}_y]
+  set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
   return $net
 }

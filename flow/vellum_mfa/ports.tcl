@@ -194,7 +194,7 @@ proc test_buffer {name master x y input} {
     [expr {[$core yMin] + round(($y - [$core yMin]) / double($h)) * $h}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block ${name}_y]
+  set output [odb::dbNet_create $block $name]
   [$inst findITerm Y] connect $output
   return $output
 }

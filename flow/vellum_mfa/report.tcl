@@ -162,7 +162,7 @@ proc clock_stage_before {iterm name {cell ""}} {
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
   set net [$iterm getNet]
-  set new [odb::dbNet_create $block ${name}_y]
+  set new [odb::dbNet_create $block $name]
   $new setSigType CLOCK
   $iterm disconnect
   $iterm connect $new
@@ -356,7 +356,7 @@ proc tune_register_chains {rounds} {
           lassign [$last getLocation] x y
           $inst setLocation $x $y
           $inst setPlacementStatus PLACED
-          set net [odb::dbNet_create $block ${name}_y]
+          set net [odb::dbNet_create $block $name]
           $net setSigType CLOCK
           [$last findITerm Y] disconnect
           [$last findITerm Y] connect $net
