@@ -95,5 +95,8 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   stage_summary 5_4_eco
 }
 
+source $::env(FLOW_TOP)/net_names.tcl
+name_nets_apart
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
