@@ -190,6 +190,8 @@ proc test_buffer {name master x y input} {
   set w [$site getWidth]
   set h [$site getHeight]
   set inst [odb::dbInst_create $block $master $name]
+  set x [um_to_dbu $x]
+  set y [um_to_dbu $y]
   $inst setLocation [expr {[$core xMin] + round(($x - [$core xMin]) / double($w)) * $w}] \
     [expr {[$core yMin] + round(($y - [$core yMin]) / double($h)) * $h}]
   $inst setPlacementStatus PLACED
