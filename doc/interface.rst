@@ -611,7 +611,9 @@ end without an error, and the reset then clears its effect.
 --------------------
 
 While ``presetn`` is asserted, the APB slave is in reset and ``apb_pready`` is
-0. The core domain keeps its configuration and its traffic. A transfer cut off
+0. From the second rising edge of ``pclk`` in the reset, ``apb_prdata`` and
+``apb_pslverr`` are 0 as well. The core domain keeps its configuration and its
+traffic. A transfer cut off
 by the APB reset may or may not take effect (the order is free), but the core
 side returns to idle, and the first transfer after ``presetn`` rises completes
 normally.

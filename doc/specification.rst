@@ -224,7 +224,11 @@ taken with frame lock and read for each cadence word of a frame that holds
 data. Inserted and invalid words read nothing. The two 128x64 SRAMs are
 accessed for the once-a-frame update, a register read or MBIST. Their gates,
 like those of the banks, hang from the root, so a disabled port still answers
-SLOT_STATE and JC_STATE reads.
+SLOT_STATE and JC_STATE reads. The slot state SRAM is also read by the
+tributary sweep, which refreshes TRIB_STATUS from the accepted MSIs. The sweep
+reads slots 0 to 79 in order after an update that changes a slot's mismatch
+flag, a map swap, a reset or MBIST, and starts again at slot 0 on a new change.
+A map swap therefore costs 80 reads in every port, enabled or not.
 
 A port is disabled and enabled in sequence. On disable the data path is held in
 reset for 8 cycles with the gate open, and then the gate closes. On enable the
@@ -869,6 +873,9 @@ own scripts.
    * - Gated flops
      - At least 90% at each level
      - Project script
+   * - SRAM enables
+     - Only for valid words, never in idle
+     - SRAM bench, on RTL and the final netlists
    * - Standard-cell power, no port enabled
      - At most 15% of full load, whole macro
      - Project script (power loads)

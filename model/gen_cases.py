@@ -518,6 +518,14 @@ def apb_reset():
     s.irq(clock.take(), 1)
     s.write(clock.take(), IRQ_MASK, 0x0FF)
     s.irq(clock.take(), 0)
+
+    # The second reset cuts the write before the core side takes it, so the
+    # bridge still holds TOP_ID as its last read data while apb_prdata must
+    # be 0. One cycle past APB_SPAN puts the reset in a pclk phase that cuts
+    # the write before its request rises.
+    s.read(s.at(10, 600), TOP_ID)
+    s.apb_reset(s.at(10, 600) + APB_SPAN + 1, 4, reg(2, ALARM_MASK), reg(3, ALARM_MASK), 0x0AB)
+    s.read(s.at(11, 300), reg(3, ALARM_MASK))
     s.finish(s.at(11, 1400))
     return s
 
@@ -626,8 +634,31 @@ def meet():
     return s
 
 
+# ----------------------------------------------------------------------
+# port disables in mid-frame, for the SRAM enable check
+# ----------------------------------------------------------------------
+def sram_enables():
+    s = Scenario('sram_enables', dims=('first_sof', 'latency', 'disable_state'))
+    s.set_pulses(1000, 22, mode=1, mfp_first=0)
+    common_setup(s, maps=[(ALL, MAP_DIRECT)], full=True)
+    for port in range(PORTS):
+        s.line(LineConfig(port, start_for_fill(s, 1, 400 + port, FULL_RATE), *FULL_RATE,
+                          mfas0=0, omfi0=port))
+
+    # At one word a cycle the write and the read of a port keep one distance,
+    # so the two ports whose distance is a multiple of 4 meet a read in the
+    # same bank every cycle. Each disable then finds a write that must be
+    # dropped, in a bank that moves with the offset of the disable.
+    for pulse, offset in ((3, 300), (6, 411), (9, 522), (12, 633), (15, 744), (18, 855)):
+        s.write(s.at(pulse, offset), PORT_EN, 0)
+        s.write(s.at(pulse + 1, 300), PORT_EN, ALL)
+    s.read_group(s.at(21, 100), [reg(port, STATUS) for port in range(PORTS)], need=0x8)
+    s.finish(s.at(21, 900))
+    return s
+
+
 SCENARIOS = [workload, peak, power, slip, reframe, lof_lom, jc_swap, port_enable,
-             core_reset, apb_reset, mbist, late_pulse, meet]
+             core_reset, apb_reset, mbist, late_pulse, meet, sram_enables]
 
 
 # ----------------------------------------------------------------------

@@ -35,9 +35,9 @@ FLAT_TOP_NETLIST   ?= build/signoff/vellum_mfa/layout/final.v
 FLAT_TOP_SPEF      ?= build/signoff/vellum_mfa/parasitics/{corner}.spef
 
 .PHONY: project-checks scan-shift xprop-reset gated-flops slvt-share utilization latency-netlist \
-        power-loads flat-timing model-timing check-scripts-test
-project-checks: scan-shift xprop-reset gated-flops slvt-share utilization latency-netlist power-loads flat-timing \
-                model-timing
+        sram-enables-netlist power-loads flat-timing model-timing check-scripts-test
+project-checks: scan-shift xprop-reset gated-flops slvt-share utilization latency-netlist sram-enables-netlist \
+                power-loads flat-timing model-timing
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain
@@ -131,6 +131,23 @@ latency-netlist-peak:
 latency-netlist-mbist:
 	$(CHECK_RUN)/latency_netlist.py $(LATENCY_ARGS) --run +test=mbist \
 	  --show '0x00000024 reached 0x[0-9a-f]+' --work $(CHECK_BUILD)/latency_netlist/mbist
+
+# ---------------------------------------------------------------------------
+# SRAM enables on the netlists
+# ---------------------------------------------------------------------------
+SRAM_NETLIST_ARGS = --level vellum_mfa \
+  $(addprefix --source ,$(CHECK_TOP_NETLIST) $(CHECK_PORT_NETLIST) $(CHECK_SRAM_MODELS) rtl/mfa_pkg.sv) \
+  $(addprefix --bench ,$(CHECK_BENCH) tb/sram_probe.sv tb/partition_probe.sv tb/sram_enable_tb.sv) \
+  --bench-top vellum_mfa_sram_tb --cell-models $(CHECK_CELL_MODELS) --period-ns $(BENCH_PERIOD) \
+  --show 'SRAM enables: .*' --simulate '$(CHECK_SIMULATE)'
+
+sram-enables-netlist:
+	$(CHECK_RUN)/latency_netlist.py $(SRAM_NETLIST_ARGS) --run +test=power \
+	  --work $(CHECK_BUILD)/sram_enables_netlist/power; \
+	status=$$?; \
+	$(CHECK_RUN)/latency_netlist.py $(SRAM_NETLIST_ARGS) --run +test=sram_enables \
+	  --work $(CHECK_BUILD)/sram_enables_netlist/sram_enables || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Power at three loads

@@ -121,3 +121,13 @@ to_ns   = "full_load_end_ns"
 # difference is added. The 128x64 views give 0.134 mW each, mostly leakage,
 # above the 0.001 and 0.002 mW of their rates, so they take no entry.
 macro_mw.fakeram_256x128 = 0.169
+
+# ---------------------------------------------------------------------------
+# SRAM enable bench
+# ---------------------------------------------------------------------------
+# Binds probes to the SRAM models and the partitions, which the main bench
+# may not do, and runs the cases that enable every SRAM in every way.
+[[extra_bench]]
+top      = "vellum_mfa_sram_tb"
+files    = ["tb/mfa_tb_pkg.sv", "tb/vellum_mfa_tb.sv", "tb/sram_probe.sv", "tb/partition_probe.sv", "tb/sram_enable_tb.sv"]
+plusargs = ["+test=peak", "+test=power", "+test=port_enable", "+test=core_reset", "+test=mbist", "+test=sram_enables"]

@@ -1176,6 +1176,21 @@ module vellum_mfa_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // APB read data in the APB reset
+  // ---------------------------------------------------------------------------
+  int apb_reset_edges;
+
+  always @(posedge pclk) begin
+    if (presetn === 1'b0) apb_reset_edges++;
+    else apb_reset_edges = 0;
+  end
+
+  always @(negedge pclk) begin
+    if (checking && apb_reset_edges >= 2 && (apb_prdata !== '0 || apb_pslverr !== 1'b0))
+      fail($sformatf("apb_prdata 0x%h pslverr %b in the APB reset", apb_prdata, apb_pslverr));
+  end
+
+  // ---------------------------------------------------------------------------
   // main sequence
   // ---------------------------------------------------------------------------
   initial begin

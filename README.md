@@ -45,6 +45,7 @@ Each figure names the run that gave it; run records are in `runs/`.
 | Top's own cells | about 14,000 | 16,188 placed, 26,441 final (repair, hold and scan repeaters) | runs/24 |
 | SLVT share | at most 32% | 1.04% partition, 5.86% top (final) | `make slvt-share`, runs/25 |
 | Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, runs/25 |
+| SRAM enables | only for valid words, never in idle | every access of the six SRAMs of each port is one that the specification calls for, none in the idle window, on the RTL and the final netlists | SRAM bench, `make sram-enables-netlist`, runs/04_mutants |
 | Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run |
 | Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run |
 | Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, runs/25 |
@@ -59,7 +60,7 @@ Each figure names the run that gave it; run records are in `runs/`.
 | Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition: up to 24.3 ps better at SS (line hold, TDM setup, `alm_summary` hold), within 11.5 ps at FF; top: within 8.7 ps | `make model-timing` on the layout of runs/25 |
 | Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, runs/25 |
 | MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, runs/25 |
-| Mutants, general / control | 26 of 30 / 14 of 20 | partition 29 / 17, top 27 / 20 | runs/04_mutants |
+| Mutants, general / control | 26 of 30 / 14 of 20 | partition 30 / 18, top 28 / 20 | runs/04_mutants |
 
 ## Use
 
