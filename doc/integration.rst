@@ -18,16 +18,17 @@ in the Vellum-MFA specification.
 
 The macro has no parameters at instantiation. ``TRIBUTARIES`` is fixed when the
 macro is hardened and can be read from PORT_ID of any port. The outline is
-213.678 x 896.4 um (191,541 um2), fixed at RTL freeze. The pins are grouped by
-edge as in the following table.
+213.516 x 894.24 um (190,935 um2). The pins are grouped by edge as in the
+following table.
 
 =========  ============================================================
 Edge       Pins
 =========  ============================================================
 West       ``line_data``, ``line_valid``, ``line_sof``, port ``p`` beside
-           its partition
+           its partition, and ``core_clk`` at y = 457.245 um, between
+           ports 3 and 4
 East       Every ``tdm_*`` output, port ``p`` beside its partition
-South      ``core_clk``, ``core_rst_n``, ``pclk``, ``presetn``,
+South      ``core_rst_n``, ``pclk``, ``presetn``,
            ``sys_fp``, ``sys_mfp``, ``apb_*``, ``irq``, ``test_mode``,
            ``scan_en``, ``scan_in``, ``scan_out``
 =========  ============================================================
@@ -42,6 +43,15 @@ cross it.
 
 ``core_clk`` runs at 1.125 GHz and ``pclk`` at 100 MHz, asynchronous to each
 other. In shift and capture the tester drives both at 100 MHz.
+
+``core_clk`` enters on the west edge between ports 3 and 4, and a trunk of
+clock buffers brings it up and down the column (Vellum-MFA specification,
+section 5.2). The chip's clock should reach that pin with no more skew to
+the macro's data pins than the port budgets allow. On the routed layout of
+run 29, at SS, the partitions' clock pins see 527 to 564 ps from the macro's
+pin and the macro's own registers 810 ps on average, and the partitions'
+registers stand +0.7 to +37.4 ps from that mean (estimates of the layout
+flow, extracted with the route's faults as drawn).
 
 Both resets are active low, asserted asynchronously and released through a
 synchronizer in their own domain. Every other register of the macro resets
@@ -92,14 +102,14 @@ each taken midway between its early and late arrival, without macros and
 clock gates, as the sign-off tools' helper ``mean_clock_arrival`` gives it. It
 is measured with the committed constraints on the final layout, in each mode
 and at each corner, by ``flow/common/handoff_sdc.py``. The following table
-gives A on the top's layout of run 25 and on the partition's signed-off
+gives A on the top's layout of run 29 and on the partition's signed-off
 layout. It is the same in func, shift and capture.
 
 ==============  ==========  ============  ============  ============
 Level           Clock       Slow (ps)     Typical (ps)  Fast (ps)
 ==============  ==========  ============  ============  ============
-``vellum_mfa``  core_clk    1,023.8       772.0         621.5
-``vellum_mfa``  pclk        150.0         105.3         80.2
+``vellum_mfa``  core_clk    757.7         559.2         442.5
+``vellum_mfa``  pclk        165.4         114.4         85.8
 ``mfa_port``    core_clk    260.6         186.8         145.1
 ==============  ==========  ============  ============  ============
 
@@ -109,23 +119,25 @@ The following table gives the macro's delays in func mode that follow
 =========================  ===================  ==================  =================
 Pins                       Slow                 Typical             Fast
 =========================  ===================  ==================  =================
-``line_*`` in              1,423.8 / 1,023.8    1,172.0 / 772.0     1,021.5 / 621.5
-``sys_fp``, ``sys_mfp``    1,503.8 / 1,023.8    1,252.0 / 772.0     1,101.5 / 621.5
-``tdm_*`` out              -573.8 / -1,023.8    -322.0 / -772.0     -171.5 / -621.5
-``apb_*`` in               4,150.0 / 150.0      4,105.3 / 105.3     4,080.2 / 80.2
-``apb_*`` out              3,850.0 / -150.0     3,894.7 / -105.3    3,919.8 / -80.2
-Other core_clk inputs      1,468.2 / 1,023.8    1,216.4 / 772.0     1,065.9 / 621.5
-``irq``, core scan out     -579.3 / -1,023.8    -327.5 / -772.0     -177.0 / -621.5
+``line_*`` in              1,157.7 / 757.7      959.2 / 559.2       842.5 / 442.5
+``sys_fp``, ``sys_mfp``    1,237.7 / 757.7      1,039.2 / 559.2     922.5 / 442.5
+``tdm_*`` out              -307.7 / -757.7      -109.2 / -559.2     7.5 / -442.5
+``apb_*`` in               4,165.4 / 165.4      4,114.4 / 114.4     4,085.8 / 85.8
+``apb_*`` out              3,834.6 / -165.4     3,885.6 / -114.4    3,914.2 / -85.8
+Other core_clk inputs      1,202.2 / 757.7      1,003.7 / 559.2     887.0 / 442.5
+``irq``, core scan out     -313.3 / -757.7      -114.8 / -559.2     1.9 / -442.5
 =========================  ===================  ==================  =================
 
 Note that these numbers carry no derate. The committed constraints count from
 the arrival at one register, which takes the same 5% derate as the registers
 that a port path meets, so sign-off launches and captures at the ports about
-5% of the clock latency later or earlier than the numbers do. With A near
-1 ns at the top, the hand-off files read the top's worst setup slack 33 to
-60 ps better and its worst hold slack 43 to 75 ps better than sign-off does,
-and the partition's worst setup slack 3 to 10 ps better (section 10). The
-chip's timing must keep that much margin at the macro's ports.
+5% of the clock latency later or earlier than the numbers do. On the top's
+layout of run 25, with A near 1 ns, the hand-off files read the top's worst
+setup slack 33 to 60 ps better and its worst hold slack 43 to 75 ps better
+than sign-off did; on run 29, with A at 758 ps, they read setup up to 36 ps
+and hold up to 11 ps better. The partition's worst setup slack reads 3 to
+10 ps better (section 10). The chip's timing must keep that much margin at
+the macro's ports.
 
 4. Latency
 ==========
@@ -313,8 +325,10 @@ File                            Content
 ``NAME_sdc.txt``                Mean clock arrival and slack of each SDC file, as read back
 ==============================  ================================================================
 
-The macro's views in this document come from the top's layout of run 25,
-whose route still has 192 shorts. They are estimates until the route closes.
+The macro's mean arrivals and port delays in section 3.1 come from the top's
+layout of run 29, and its model check in section 10.1 from that of run 25.
+Neither route has closed (run 29 leaves 6,819 router markers), so they are
+estimates until it does.
 
 The GDS of each level carries zero dates in its library header and in every
 cell, so a stream of the same database gives the same bytes, and a checksum

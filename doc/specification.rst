@@ -419,21 +419,24 @@ estimated from the placement and again on global routes:
    the mean of the partition pin arrivals plus the insertion delay from the
    partition's own timing view, at SS.
 
-The following table gives the main sizes of the tree. Stage delays are from the
-tree stage of the top level's layout at the slow corner, on wires estimated
-from the placement (estimates).
+The following table gives the main sizes of the tree. Stage delays are from
+the tree stage on wires estimated from the placement, and arrivals from the
+routed layout of run 29, extracted with its wires as drawn, at SS.
 
 ======================================================  ==========================
 Item                                                    Value
 ======================================================  ==========================
-Trunk and make-up cell                                  ``BUFx16f_ASAP7_75t_R``
-Trunk hop, one partition and one channel                108 um on M6 and M7
+Trunk, make-up and tap cell                             ``BUFx16f_ASAP7_75t_R``
+Trunk hop, one partition and one channel                108 um, M7 up and down,
+                                                        M6 along the channels
 Stages from the pin to a partition's clock pin          7 (root, run, 4, tap)
 Trunk stage at SS, with its hop                         about 75 ps
-Partition clock pin arrival at SS                       about 525 ps
+Partition clock pin arrival at SS                       527 to 564 ps
 Partition insertion delay at SS and FF (its view)       269 to 290, 149 to 155 ps
-Top register arrival at SS                              about 800 ps
+Top register arrival at SS, mean (range)                810 (697 to 903) ps
+Partitions' registers from the top's mean at SS         +0.7 to +37.4 ps
 Chain cell and stage at SS                              ``BUFx2_ASAP7_75t_R``, 25 ps
+Trim cell at a partition pin                            ``BUFx8_ASAP7_75t_R``
 ======================================================  ==========================
 
 The 5% derates apply to the parts of two clock paths that are not shared.
@@ -442,16 +445,16 @@ to the tap driver, so that only the chain and leaf tree on one side and the
 partition's own tree on the other are derated, about 280 ps each at SS. Each
 such crossing loses 0.05 x (280 + 280) = 28 ps of setup at SS. A line input
 counts from the top level's mean arrival, which has no path in common with
-the capture clock, so it loses 0.05 x (800 + 525) = 66 ps. The stock tree of
+the capture clock, so it loses 0.05 x (810 + 545) = 68 ps. The stock tree of
 the earlier layouts had its partition pins at 755 to 885 ps and the top
 level's registers at 1,110 to 1,200 ps, and lost about 93 ps there.
 
 Because a partition's own tree and the chain are both made of cells, their
 delays follow each other from corner to corner. With the stock tree the wire
-from the root to the partition pins did not shrink at the fast corner, so the
-partitions' registers arrived 110 ps late at FF and 95 ps late at SS against
-the top level's, with the line inputs needing hold buffers at the top level
-that then cost their setup at SS.
+from the root to the partition pins did not shrink at the fast corner: a
+partition pin stood 355 ps ahead of the line inputs' reference register at
+SS but only 2 ps ahead at FF (run 25), so the line inputs needed hold buffers
+at the top level, which then cost their setup at SS.
 
 Lowering the partition's own insertion delay would shorten both derated parts
 of every crossing by the same amount, so a cut of 100 ps would gain 10 ps per

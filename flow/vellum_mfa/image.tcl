@@ -1,15 +1,17 @@
 # ---------------------------------------------------------------------------
-# image.tcl : picture of the placed top
+# image.tcl : picture of the placed or routed top
 # ---------------------------------------------------------------------------
 foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
 }
 read_def $::env(VELLUM_DEF)
 
-save_image -width $::env(IMAGE_WIDTH) \
-  -display_option {Layers/* false} \
-  -display_option {Layers/M1 true} \
-  -display_option {Layers/M9 true} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
-  $::env(IMAGE_FILE)
+# layers shown, and whether signal and clock wires are drawn
+set options [list -display_option {Layers/* false}]
+foreach layer $::env(IMAGE_LAYERS) {
+  lappend options -display_option [list Layers/$layer true]
+}
+foreach kind {Signal Clock} {
+  lappend options -display_option [list Nets/$kind $::env(IMAGE_WIRES)]
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)
