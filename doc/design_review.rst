@@ -230,7 +230,9 @@ testbench, unless the entry names a check of the flow.
        and the chain of a channel hang from one tap driver, and both later
        parts are made of cells.
      - Flat timing and the sign-off command's clock checks on the routed
-       top level (run 26)
+       top level (run 29). Open: the line inputs now meet setup, but hold
+       misses by 12.0 ps at FF, the top's port registers spread 101 ps and
+       flat timing's port skew is 96.5 ps.
    * - R-21
      - The partition's ``tdm_*`` budget of 540 ps leaves the top level only
        the 40 ps allowance on top of its 50 ps of wire and buffer, and the
@@ -241,7 +243,7 @@ testbench, unless the entry names a check of the flow.
        is judged where it is built, by the top level's setup on the
        ``tdm_*`` outputs and by flat timing. Section 5.2 gives the derate
        cost per crossing.
-     - Sign-off setup at the top level and flat timing (run 26)
+     - Sign-off setup at the top level and flat timing (run 29: open, see signoff/pending)
    * - R-22
      - Section 5.3 said the line inputs pass only the port buffer inside the
        partition. With a minimum delay of -40 ps they need hold buffers there
@@ -251,7 +253,7 @@ testbench, unless the entry names a check of the flow.
      - Section 5.3 corrected. The top tree places the partition's registers
        one insertion delay after its pin, so that the view's arcs hold at the
        top level without further hold buffers there.
-     - Sign-off setup and hold of ``line_*`` at the top level (run 26)
+     - Sign-off setup and hold of ``line_*`` at the top level (run 29: open, see signoff/pending)
    * - R-23
      - The 260 and 310 ps shares of the ``sys_*``, ``cfg_*`` and north output
        budgets do not say whether the top level's clock derate on the
@@ -259,7 +261,7 @@ testbench, unless the entry names a check of the flow.
      - Medium
      - They include it. The feed registers sit in the channel beside the
        partition, and both ends are timed at the top level with derates.
-     - Sign-off setup and hold at the top level (run 26)
+     - Sign-off setup and hold at the top level (run 29: open, see signoff/pending)
    * - R-24
      - The relay hops join taps that share only the root and the run along
        channel 3, so each hop's clock paths part by about 650 ps and lose
@@ -269,7 +271,7 @@ testbench, unless the entry names a check of the flow.
        the taps agree to within half a chain stage at SS. The hops are
        register to register at the top level and are timed and repaired
        there.
-     - Sign-off setup and hold at the top level (run 26)
+     - Sign-off setup and hold at the top level (run 29: open, see signoff/pending)
    * - R-25
      - The plan did not say how "from the mean arrival" enters the
        constraints, or what value holds at FF. A single value would be wrong
@@ -286,7 +288,7 @@ testbench, unless the entry names a check of the flow.
      - Medium
      - The FF arrivals of the built tree are given in section 5.2, and the
        rule is checked at SS and FF.
-     - Flat timing at SS and FF, and sign-off hold at FF (run 26)
+     - Flat timing at SS and FF, and sign-off hold at FF (run 29: open, see signoff/pending)
    * - R-27
      - Section 6.1's rule that rows under 14 um beside a macro get no tap
        would leave the 9.99 um side channels without cells, yet every top

@@ -36,3 +36,12 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 27_drc_draws_gds,2026-12-20,mfa_port,signoff,,,,,0,,"deck check alone, seed 2: 40 of 200 windows, 26,815 stock markers in 11 rules, none judged; the same again from make drc-seeds-mfa_port; 81 of 200 windows in the three draws"
 28_sram_power_loads,2026-12-20,mfa_port,signoff,,,,,,,"power and ir only, full-load window, bank SRAM power added: 15.71 mW, drop 0.24%"
 28_sram_power_loads,2026-12-20,vellum_mfa,signoff,,,,,,,"power and ir only on the layout of run 25, partitions at 15.708 mW: 134.4 mW, drop 1.62%; macro standard cells 9.6% idle, 31.6% two ports"
+26_top_clock_trunk,2026-12-20,vellum_mfa,cts,-259.7,-12749.3,2.8,,,2070.2,"designed trunk from the west edge at channel 3; partitions -38.0 to +21.1 ps from the top's mean; 17,927 cells"
+26_top_clock_trunk,2026-12-20,vellum_mfa,grt,-336.4,-24400.0,-19.0,374 edges,,2069.5,"taps tuned again on global routes; two relays a channel, side rows cut to 3 um columns"
+26_top_clock_trunk,2026-12-20,vellum_mfa,route,-180.0,-10694.3,-34.7,,7114,2069.5,"router stopped after 9 rounds (DRT-9910); test-net trees misplaced at the west column's foot"
+26_top_clock_trunk,2026-12-20,vellum_mfa,eco,-111.6,-10370.6,15.3,,7494,2281.7,"extracted with the route's faults as drawn; 20,467 cells"
+26_top_clock_trunk,2026-12-20,vellum_mfa,signoff,-137.6,,-10.8,,,2281.7,"stopped after 21 checks: 1,646 slew misses from the misplaced test-net trees, port skew 91.7 ps; first attempt stopped on the net-name clash"
+29_top_signoff,2026-12-20,vellum_mfa,grt,-484.8,-31991.3,-10.6,144 edges,,2062.5,"test-net trees in place"
+29_top_signoff,2026-12-20,vellum_mfa,route,-152.0,-11937.2,-0.1,,5922,2062.5,"router stopped after 8 rounds (DRT-9910)"
+29_top_signoff,2026-12-20,vellum_mfa,eco,-111.8,-11600.8,15.6,,6819,2126.6,"223 nets named apart from instances; 18,549 cells"
+29_top_signoff,2026-12-20,vellum_mfa,signoff,-138.4,,-12.0,,7800,2126.6,"SIGNOFF FAIL: 23 pass; slack, clocks (port skew 101 ps) fail; routing 7,800, drc 1,293, lvs 88 shorts, 81 slew misses open; IR 0.92%, 88.1 mW; 67 min"

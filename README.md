@@ -10,26 +10,30 @@ ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![mfa_port placed](doc/img/mfa_port_place.png)
 
-**Status: not signed off.** Both levels are routed to GDS and each has a whole
-sign-off run recorded (`runs/25_signoff_both.rst`). The partition `mfa_port`
-ends in SIGNOFF PASS. The top level `vellum_mfa` ends in SIGNOFF FAIL: its
-route leaves 3,186 router markers (461 in the deck, 192 shorts in LVS), the line inputs
-miss setup by 121.5 ps at SS, 23 inputs miss hold by up to 27.6 ps at FF, and
-277 pins of the scan enable tree break the slew limit. Every failing item
-stands in `signoff/pending` with its figure and reason.
+**Status: not signed off.** Both levels are routed to GDS. The partition
+`mfa_port` ends in SIGNOFF PASS (run 25). The top level `vellum_mfa`, rebuilt
+with a designed clock trunk, ends in SIGNOFF FAIL in its whole sign-off run
+(`runs/29_top_signoff.rst`): its route leaves 7,800 router markers (1,293 in the deck, 88 shorts in LVS), setup misses by
+138.4 ps at SS inside the strip, hold by 12.0 ps at FF on the line inputs, 82
+pins break the slew limit and the top's port registers spread 101 ps (limit
+44). Every failing item stands in `signoff/pending` with its figure and
+cause.
+
+![vellum_mfa routed](doc/img/vellum_mfa_route.png)
 
 ## RTL freeze
 
 RTL freeze is declared on the RTL of commit efab194, the last change under
 `rtl/`, after the whole sign-off runs of both levels. From here on an RTL
 change needs a reason from a report, a review or a failing test. The
-outlines are fixed as the following table gives, measured on the final
-layouts of runs 13 and 24.
+outlines are as the following table gives, measured on the final layouts of
+runs 13 and 29. The top's channels were snapped down to their 10 um limit
+after freeze (run 26), within the locked goal of 191,000 um2.
 
 | Level | Die (um) | Die area (um2) | Core utilization |
 |---|---|---|---|
 | `mfa_port` | 193.59 x 98.01 | 18,973.8 | 52.8% placed, 54.6% final (target 53%) |
-| `vellum_mfa` | 213.678 x 896.4 | 191,541 | 81.0% final, with the partitions |
+| `vellum_mfa` | 213.516 x 894.24 | 190,935 | 80.8% final, with the partitions |
 
 ## Targets and results
 
@@ -38,28 +42,30 @@ Each figure names the run that gave it; run records are in `runs/`.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, runs/25 |
-| Clock, top level | 0.8889 ns, every mode and corner | setup -121.5 ps (line inputs, SS), hold -27.6 ps (FF) | sign-off, runs/25 |
-| Top level route | no marker | 3,186 router markers, 192 shorts | sign-off, runs/25 |
+| Clock, top level | 0.8889 ns, every mode and corner | setup -138.4 ps (strip, SS), -12.1 ps (TT); hold -12.0 ps (line inputs, FF) | sign-off, runs/29 |
+| Top level route | no marker | 7,800 router markers, 1,293 deck markers, 88 shorts | sign-off, runs/29 |
 | Partition size (placed cells) | about 23,000 | 23,522 at `TRIBUTARIES` = 80 | runs/10_clock_tree |
 | Partition utilization | 53% | 52.8% placed, 54.6% final | runs/01, runs/13 |
-| Top's own cells | about 14,000 | 16,188 placed, 26,441 final (repair, hold and scan repeaters) | runs/24 |
-| SLVT share | at most 32% | 1.04% partition, 5.86% top (final) | `make slvt-share`, runs/25 |
-| Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, runs/25 |
+| Top's own cells | about 14,000 | 16,444 placed, 18,549 final (clock trunk, repair and scan repeaters) | runs/29 |
+| SLVT share | at most 32% | 1.04% partition, 10.09% top (final) | `make slvt-share`, runs/29 |
+| Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, runs/29 |
 | SRAM enables | only for valid words, never in idle | every access of the six SRAMs of each port is one that the specification calls for, none in the idle window, on the RTL and the final netlists | SRAM bench, `make sram-enables-netlist`, runs/04_mutants |
 | Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run |
 | Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run |
-| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, runs/25 |
+| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, runs/29 |
 | Partition static IR drop | 0.4% | 0.24% (with SRAM power, full-load window) | sign-off, runs/28 |
-| Top static IR drop | 2.0% | 1.62% VDD, 1.47% VSS (layout of run 25) | sign-off, runs/28 |
+| Top static IR drop | 2.0% | 0.87% VDD, 0.92% VSS with the partitions at 10.18 mW (run 29); 1.62% VDD, 1.47% VSS at 15.71 mW (layout of run 25, run 28) | sign-off, runs/29, runs/28 |
 | Static IR drop, both levels at 1.25 times full load | 3% | 2.32% | `scripts/ir_map.py`, runs/28 |
 | Partition power, full load (typical) | planned 25 to 30 mW | 15.71 mW (estimate, 6.09 mW of it SRAM) | sign-off, runs/28 |
 | Macro power, full load (typical) | planned 210 to 250 mW | 134.4 mW (estimate) | sign-off, runs/28 |
-| Standard-cell power, no port enabled | at most 15% of full load | 9.6% of the macro (8.36 of 86.86 mW) | `make power-loads`, runs/28 |
-| Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.6% of the macro (27.43 of 86.86 mW) | `make power-loads`, runs/28 |
-| Flat timing, port skew | within 40 ps | 72.8 ps; flat setup -88.7 ps, hold -96.9 ps | `make flat-timing`, runs/25 |
-| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition: up to 24.3 ps better at SS (line hold, TDM setup, `alm_summary` hold), within 11.5 ps at FF; top: within 8.7 ps | `make model-timing` on the layout of runs/25 |
-| Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, runs/25 |
-| MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, runs/25 |
+| Standard-cell power, no port enabled | at most 15% of full load | 9.1% of the macro (7.72 of 84.69 mW) | `make power-loads`, runs/29 |
+| Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.6% of the macro (26.78 of 84.69 mW) | `make power-loads`, runs/29 |
+| Flat timing, port skew | within 40 ps | 96.5 ps; flat setup -50.2 ps, hold -99.5 ps | `make flat-timing`, runs/29 |
+| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition: up to 24.3 ps better at SS (line hold, TDM setup, `alm_summary` hold), within 11.5 ps at FF (top of run 25); top: within the allowance (run 29) | `make model-timing`, runs/25, runs/29 |
+| Top outline | at most 191,000 um2, channels at most 10 um | 190,935 um2; channels 9.99 um, side channels 9.936 and 9.99 um | runs/26, runs/29 |
+| Top clock, partitions' registers from the top's mean | within 40 ps | +0.7 to +37.4 ps at SS on the layout flow's extraction; sign-off's port skew of the top's port registers 101 ps (limit 44.4) | runs/29 |
+| Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, runs/29 |
+| MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, runs/29 |
 | Mutants, general / control | 26 of 30 / 14 of 20 | partition 30 / 18, top 28 / 20 | runs/04_mutants |
 
 ## Use
