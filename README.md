@@ -68,6 +68,27 @@ Each figure names the run that gave it; run records are in `runs/`.
 | MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, runs/29 |
 | Mutants, general / control | 26 of 30 / 14 of 20 | partition 30 / 18, top 28 / 20 | runs/04_mutants |
 
+## Open items
+
+The following items are not signed off; `signoff/pending` gives each with its
+figure and cause, from the runs named.
+
+- Top route (run 29): 7,800 router markers, 1,293 deck markers on a fifth of
+  the windows and 88 shorts, nearly all in the side channels beside
+  partition 0, where the wires from the strip climb to the channels.
+- Top setup (run 29): -138.4 ps at SS inside the strip and to the relays of
+  ports 6 and 7, -12.1 ps at TT on `sys_mfp`.
+- Top hold (run 29): -12.0 ps at FF on the line inputs.
+- Top clocks (run 29): the top's port registers spread 101 ps (limit 44.4).
+- Top slew (run 29): 81 pins at SS, a repair buffer and the scan enable pins
+  of the strip's clock gates.
+- Flat timing (run 29): port skew 96.5 ps (allowance 40), setup -50.2 ps,
+  hold -99.5 ps.
+- The partition's timing model reads up to 24.3 ps better than its netlist
+  at SS (allowance 15), and the top's views rest on an extraction that keeps
+  the route's faults.
+- Not run: the deck check on further draws of the top's GDS.
+
 ## Use
 
 The test command, which CI runs, is
@@ -89,7 +110,8 @@ early constraint check and the project's script tests.
 | `make views-vellum_mfa` | the top's views in `build/vellum_mfa/views/`; `VELLUM_VIEW_LAYOUT=DIR` takes another routed layout |
 | `make handoff-sdc-mfa_port`, `make handoff-sdc-vellum_mfa` | stand-alone SDC of each mode and corner, part of the views |
 | `make model-timing` | each level's timing model against its netlist and SPEF (`scripts/checks.mk`) |
-| `make project-checks` | the project's own checks of both levels (`scripts/checks.mk`) |
+| `make project-checks` | the project's own checks of both levels (`scripts/checks.mk`), among them `sram-enables-netlist`, `power-loads`, `flat-timing` and `model-timing` |
+| `make image-routed-vellum_mfa` | the picture of the routed top in `doc/img/vellum_mfa_route.png` |
 | `make signoff` | both levels to GDS, the sign-off command on each, the top's views, then the project's checks (`scripts/checks.mk`) |
 | `make drc-seeds-mfa_port`, `make drc-seeds-vellum_mfa` | the deck check on two further draws of windows (seeds 1 and 2) of the GDS in `build/`, each in `build/signoff/LEVEL.drc-seedN` |
 | `make model` | regenerates `tests/cases/` from the reference model |
