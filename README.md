@@ -37,7 +37,10 @@ after freeze (run 26), within the locked goal of 191,000 um2.
 
 ## Targets and results
 
-Each figure names the run that gave it; run records are in `runs/`.
+Each figure names the run that gave it; run records are in `runs/`. The
+top's layout of run 29 was built from the scripts of commit 859d35b, which
+the later commits leave unchanged but for the picture target; the
+partition's layout is that of runs 13 and 25.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
