@@ -45,3 +45,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 29_top_signoff,2026-12-20,vellum_mfa,route,-152.0,-11937.2,-0.1,,5922,2062.5,"router stopped after 8 rounds (DRT-9910)"
 29_top_signoff,2026-12-20,vellum_mfa,eco,-111.8,-11600.8,15.6,,6819,2126.6,"223 nets named apart from instances; 18,549 cells"
 29_top_signoff,2026-12-20,vellum_mfa,signoff,-138.4,,-12.0,,7800,2126.6,"SIGNOFF FAIL: 23 pass; slack, clocks (port skew 101 ps) fail; routing 7,800, drc 1,293, lvs 88 shorts, 81 slew misses open; IR 0.92%, 88.1 mW; 67 min"
+30_port_resign,2026-12-20,mfa_port,signoff,37.6,,10.4,,0,3599.7,"SIGNOFF PASS with the SRAM power entry and the SRAM enable bench: 15.71 mW, drop 0.24%, 36 min"

@@ -15,7 +15,7 @@ mfa_port,excepted_endpoints,0
 mfa_port,exceptions,6
 mfa_port,hold_slack_ns,0.010409
 mfa_port,period_ns,0.8889
-mfa_port,power_mw,10.1783
+mfa_port,power_mw,15.7075
 mfa_port,setup_slack_ns,0.037594
 mfa_port,synth_cells,20327
 mfa_port,timed_endpoints,29757

@@ -11,7 +11,8 @@ ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 ![mfa_port placed](doc/img/mfa_port_place.png)
 
 **Status: not signed off.** Both levels are routed to GDS. The partition
-`mfa_port` ends in SIGNOFF PASS (run 25). The top level `vellum_mfa`, rebuilt
+`mfa_port` ends in SIGNOFF PASS (run 25, and again with its final
+configuration in run 30). The top level `vellum_mfa`, rebuilt
 with a designed clock trunk, ends in SIGNOFF FAIL in its whole sign-off run
 (`runs/29_top_signoff.rst`): its route leaves 7,800 router markers (1,293 in the deck, 88 shorts in LVS), setup misses by
 138.4 ps at SS inside the strip, hold by 12.0 ps at FF on the line inputs, 82
@@ -44,7 +45,7 @@ partition's layout is that of runs 13 and 25.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, runs/25 |
+| Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, runs/30 |
 | Clock, top level | 0.8889 ns, every mode and corner | setup -138.4 ps (strip, SS), -12.1 ps (TT); hold -12.0 ps (line inputs, FF) | sign-off, runs/29 |
 | Top level route | no marker | 7,800 router markers, 1,293 deck markers, 88 shorts | sign-off, runs/29 |
 | Partition size (placed cells) | about 23,000 | 23,522 at `TRIBUTARIES` = 80 | runs/10_clock_tree |
@@ -56,10 +57,10 @@ partition's layout is that of runs 13 and 25.
 | Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run |
 | Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run |
 | Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, runs/29 |
-| Partition static IR drop | 0.4% | 0.24% (with SRAM power, full-load window) | sign-off, runs/28 |
+| Partition static IR drop | 0.4% | 0.24% (with SRAM power, full-load window) | sign-off, runs/30 |
 | Top static IR drop | 2.0% | 0.87% VDD, 0.92% VSS with the partitions at 10.18 mW (run 29); 1.62% VDD, 1.47% VSS at 15.71 mW (layout of run 25, run 28) | sign-off, runs/29, runs/28 |
 | Static IR drop, both levels at 1.25 times full load | 3% | 2.32% | `scripts/ir_map.py`, runs/28 |
-| Partition power, full load (typical) | planned 25 to 30 mW | 15.71 mW (estimate, 6.09 mW of it SRAM) | sign-off, runs/28 |
+| Partition power, full load (typical) | planned 25 to 30 mW | 15.71 mW (estimate, 6.09 mW of it SRAM) | sign-off, runs/30 |
 | Macro power, full load (typical) | planned 210 to 250 mW | 134.4 mW (estimate) | sign-off, runs/28 |
 | Standard-cell power, no port enabled | at most 15% of full load | 9.1% of the macro (7.72 of 84.69 mW) | `make power-loads`, runs/29 |
 | Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.6% of the macro (26.78 of 84.69 mW) | `make power-loads`, runs/29 |
