@@ -130,13 +130,18 @@ set deepest [expr {max($count - 1 - $entry, $entry)}]
 
 # The strip's registers spread over the die's width behind large clock
 # gates, and one leaf tree over the whole strip came out 120 to 150 ps
-# slower than a channel's. The strip therefore has a tap for each half, and
-# both hang, with no make-up stages and no tap driver, from the trunk buffer
-# of a channel nearer the entry.
-set strip_source $::env(CLOCK_STRIP_SOURCE)
+# slower than a channel's. The strip therefore has a tap for each half. The
+# trunk goes on one hop below channel 0 to a node in the strip, one level
+# deeper than channel 0, and each half's tap hangs from that node with a
+# tap driver as a channel's does. Hung from channel 1's trunk buffer without
+# a driver, the west half's first chain stage took 277 ps behind a 230 um
+# wire, and the strip's registers set the worst setup paths (run 29).
 set die_width [dbu_to_um [$core dx]]
-dict set tap_inputs strip_west [list [dict get $nodes $strip_source] $deepest $strip_y [expr {$die_width / 4}]]
-dict set tap_inputs strip_east [list [dict get $nodes $strip_source] $deepest $strip_y [expr {$die_width * 3 / 4}]]
+set strip_node [trunk_buffer clock_trunk_strip $trunk_master $spine_x $strip_y [dict get $nodes 0]]
+set strip_depth [expr {$entry + 1}]
+set deepest [expr {max($deepest, $strip_depth)}]
+dict set tap_inputs strip_west [list $strip_node $strip_depth $strip_y [expr {$die_width / 4}]]
+dict set tap_inputs strip_east [list $strip_node $strip_depth $strip_y [expr {$die_width * 3 / 4}]]
 
 # ---------------------------------------------------------------------------
 # Taps
@@ -149,13 +154,18 @@ dict for {tap item} $tap_inputs {
   lassign $item net depth y tap_x
   if {$tap_x eq ""} { set tap_x $driver_x }
   set makeup [expr {$deepest - $depth}]
+  # The strip's leaf trees run over the die's width behind large gates, and
+  # its registers stood about 150 ps after the partitions' even with its
+  # chain cut to one stage (run 31). Every other tap waits for it with
+  # CLOCK_STRIP_LEAD more make-up stages.
+  if {![string match strip_* $tap]} { incr makeup $::env(CLOCK_STRIP_LEAD) }
   set x $spine_x
   for {set stage 1} {$stage <= $makeup} {incr stage} {
     set x [expr {$x == $spine_x ? $turn_x : $spine_x}]
     set net [trunk_buffer clock_makeup_${tap}_$stage $trunk_master $x $y $net]
   }
+  set net [trunk_buffer clock_tap_$tap $trunk_master $tap_x $y $net]
   if {[dict exists $partition_pins $tap]} {
-    set net [trunk_buffer clock_tap_$tap $trunk_master $tap_x $y $net]
     [dict get $partition_pins $tap] connect $net
   }
   for {set stage 1} {$stage <= $stages} {incr stage} {

@@ -82,8 +82,21 @@ export IO_PLACER_V            = M5
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Global placement changes no cells: its own buffering, done while the cells
+# still moved, left buffer chains that climbed from channel 3 to channel 5
+# and back on their way to the strip (run 31, 1.6 ns of buffers on one
+# read-back path). The placement repair buffers the placed nets instead.
+export GPL_KEEP_OVERFLOW      = 0
 export TNS_END_PERCENT        = 100
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_TOP)/scan_stitch.tcl
+
+# The line and slot switch ports are buffered before placement, and their
+# buffers alone may stand in the side columns (port_columns.tcl); every
+# later buffer on a port net joins them before each legalization.
+export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_TOP)/port_columns.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_TOP)/port_columns_free.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_TOP)/port_columns_join.tcl
 
 # scan: chains 128 to 135 on core_clk and 136 on pclk, with the synchronizer
 # flops kept out by their stage names
@@ -112,9 +125,9 @@ export CLOCK_TRUNK_CELL       = BUFx16f_ASAP7_75t_R
 export CLOCK_CHAIN_CELL       = BUFx2_ASAP7_75t_R
 export CLOCK_CHAIN_STAGES     = 9
 export CLOCK_STAGE_PS         = 25
+export CLOCK_STRIP_LEAD       = 2
 export CLOCK_TRIM_CELL        = BUFx8_ASAP7_75t_R
 export CLOCK_TRIM_PS          = 30
-export CLOCK_STRIP_SOURCE     = 1
 export CLOCK_TRUNK_LAYERS     = M6-M7
 export HOLD_SLACK_MARGIN      = 15
 export SCAN_ENABLE_SPINE_X    = 175

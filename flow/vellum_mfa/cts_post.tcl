@@ -4,6 +4,7 @@
 # Port delays count from the mean arrival at the registers once the tree is
 # built, so the SDC is read again before the repair.
 source $::env(FLOW_TOP)/report.tcl
+source $::env(FLOW_TOP)/port_group.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(VELLUM_SDC)
@@ -27,7 +28,11 @@ set_dont_touch [get_cells $clock_cells]
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-repair_timing_helper
+# Setup only: hold is repaired once, on the extracted route. Repaired here
+# on the placement's estimates, hold put 900 buffers on the line inputs,
+# which then missed setup at SS by up to 98 ps (run 31).
+repair_timing_helper -setup
+join_port_columns
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -42,9 +47,13 @@ global_connect
 # The scan runs are traced with the test ports at their shift values.
 set test_ports [get_ports {test_mode scan_en}]
 set_case_analysis 1 $test_ports
-repeat_long_nets [scan_run_nets {g_port*.u_port/scan_*}] $::env(PORT_BUFFER_CELL)
+# Only the chains' inputs and outputs: the pattern scan_* also took in the
+# partitions' scan enable pins and put repeaters into the enable's tree
+# (run 29).
+repeat_long_nets [scan_run_nets {g_port*.u_port/scan_in* g_port*.u_port/scan_out*}] $::env(PORT_BUFFER_CELL)
 upsize_drivers */scan_in* 6
 set_case_analysis 0 $test_ports
+join_port_columns
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,7 @@
 # each corner's library list, FILL_CELLS, DONT_USE_CELLS, MIN_ROUTING_LAYER,
 # MAX_ROUTING_LAYER, VELLUM_REPORTS. Writes 6_1_fill.odb for the final report.
 source $::env(FLOW_TOP)/report.tcl
+source $::env(FLOW_TOP)/port_group.tcl
 
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
@@ -44,6 +45,21 @@ proc extract_all {name} {
 }
 
 extract_all 5_3_route
+
+# The port delays count from the register that stood at the mean arrival
+# when the SDC was read. Read with the tree stage's estimates, that register
+# stood 112 ps before the mean on the extracted route, and the round
+# repaired the line inputs and the outputs against budgets 112 ps off
+# (run 31's first route). The SDC is read again on the extracted wires, and
+# the parasitics after it, since a load that the SDC sets is timed wrongly
+# until they are read again.
+read_sdc $::env(VELLUM_SDC)
+set_propagated_clock [all_clocks]
+if {$::extracted} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(VELLUM_REPORTS)/5_3_route.spef
+  }
+}
 stage_summary 5_3_route
 
 # ---------------------------------------------------------------------------
@@ -65,7 +81,21 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  join_port_columns
+  # Only new and resized cells move: with every cell free, legalization
+  # moved enough neighbours that 6,035 nets were routed again, and the
+  # router left 296 markers (run 31).
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  puts "eco: [llength $locked] cells held in place while the new and resized ones were legalized"
 
   set touched [dict create]
   foreach inst [$block getInsts] {

@@ -256,3 +256,108 @@ foreach row [$block getRows] {
 }
 puts [format "floorplan: %d rows beside the partitions cut to columns of %.3f um at the die edges" \
   $trimmed [dbu_to_um $column]]
+
+# ---------------------------------------------------------------------------
+# Gates follow their registers
+# ---------------------------------------------------------------------------
+# Gates that synthesis named anew were left free, to follow their registers.
+# Timing-driven placement instead put some far from both ends: with the side
+# columns closed to them, the strip's bridge gates landed at the east end of
+# channel 0, and the placement repair wove their nets through channels 0
+# and 1 (WNS -2.4 ns at placement). Each such gate now joins the group of the
+# registers that its output reaches: the fan-in cone of every input but the
+# clock of each confined cell, and of each partition input pin, is walked
+# back through unnamed gates, and each gate goes to the group that most of
+# its cones' ends belong to.
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK core_clk}} continue
+    if {[$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  return $nets
+}
+
+proc cone_votes {votes_name group todo} {
+  upvar 1 $votes_name votes
+  set seen [dict create]
+  for {set step 0} {$step < 40 && [llength $todo]} {incr step} {
+    set next {}
+    foreach net $todo {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set gate [$driver getInst]
+      set name [$gate getName]
+      if {![string match _* $name] || [dict exists $seen $name]} continue
+      if {[regexp {^(SDF|DFF|ICG|DLL)} [[$gate getMaster] getName]]} continue
+      dict set seen $name 1
+      dict incr votes [list $name $group]
+      foreach input [$gate getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend next [$input getNet] }
+      }
+    }
+    set todo $next
+  }
+}
+
+set votes [dict create]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    if {[string match _* [$inst getName]]} continue
+    cone_votes votes [$group getName] [input_nets $inst]
+  }
+}
+
+# The gates in front of a partition's input pins go to the group whose box
+# lies nearest the pin, the feed of the channel that the pin faces. Left
+# free, an inverter between a feed register and its partition pin was
+# placed far off, and the path ran through 25 buffers (run 31).
+set boxes {}
+foreach group [$block getGroups] {
+  foreach box [[$group getRegion] getBoundaries] {
+    lappend boxes [list [$group getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+foreach inst $ports {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "core_clk"} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set nearest ""
+    foreach entry $boxes {
+      lassign $entry name bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq "" || $distance < $best_distance} {
+        set nearest $name
+        set best_distance $distance
+      }
+    }
+    cone_votes votes $nearest [list [$iterm getNet]]
+  }
+}
+# The gates in front of the output ports of the south edge go to the
+# strip: left free, the inverter in front of irq was placed far off, and
+# the path to the pin ran through eight buffers (run 31). The slot switch
+# outputs come straight from the partitions.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match tdm_* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  cone_votes votes [expr {[string match apb_* [$bterm getName]] ? "strip_apb" : "strip_core"}] [list [$bterm getNet]]
+}
+
+set best [dict create]
+dict for {key count} $votes {
+  lassign $key name group
+  if {![dict exists $best $name] || [lindex [dict get $best $name] 1] < $count} {
+    dict set best $name [list $group $count]
+  }
+}
+set joined [dict create]
+dict for {name entry} $best {
+  set inst [$block findInst $name]
+  if {[$inst getGroup] ne "NULL"} continue
+  [$block findGroup [lindex $entry 0]] addInst $inst
+  dict incr joined [lindex $entry 0]
+}
+puts "floorplan: [dict size $best] gates joined the group of the registers they reach:\
+  [join [lmap {group count} [lsort -stride 2 -index 0 $joined] { format %s=%d $group $count }] {, }]"

@@ -43,7 +43,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
 # strap  layer  width  spacing  pitch
-add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.300
+# The first M5 pair stands 1.3 um in from the west edge: at 0.3 um its via
+# stacks' M4 pads came within 8 nm of the ends of the line pins on M4, and
+# the router left 19 corner-spacing and 19 end-of-line markers there, the
+# only ones of run 31's first route.
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 1.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width $::env(PDN_M7_WIDTH) \
   -spacing [expr {$::env(PDN_M7_PITCH) / 2.0 - $::env(PDN_M7_WIDTH)}] \

@@ -67,21 +67,29 @@ foreach inst $ports {
 # ---------------------------------------------------------------------------
 # Feed regions
 # ---------------------------------------------------------------------------
+# A region may have several boxes (the port columns have one at each die
+# edge beside each partition); a cell is in the region when it lies inside
+# one of them.
 foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
+  set boxes [$region getBoundaries]
   set outside 0
   set count 0
   foreach group [$region getGroups] {
     foreach inst [$group getInsts] {
       incr count
       set cell [$inst getBBox]
-      if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] ||
-          [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} { incr outside }
+      set inside 0
+      foreach box $boxes {
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+            [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} { set inside 1; break }
+      }
+      if {!$inside} { incr outside }
     }
   }
+  set box [lindex $boxes 0]
   lassign [band_use [$box yMin] [$box yMax]] area free
-  puts [format "place: %-8s %4d cells in the region, %d outside, band cells %.1f um2 of %.1f um2, utilization %.1f%%" \
-    [$region getName] $count $outside $area $free [expr {100.0 * $area / $free}]]
+  puts [format "place: %-8s %4d cells in %d boxes, %d outside, band cells %.1f um2 of %.1f um2, utilization %.1f%%" \
+    [$region getName] $count [llength $boxes] $outside $area $free [expr {100.0 * $area / $free}]]
   if {$outside} { incr failures }
 }
 

@@ -202,13 +202,17 @@ proc test_buffer {name master x y input} {
 }
 
 # Loads behind buffers that an earlier step put on the net count as the
-# net's own; those buffers are removed.
+# net's own; those buffers are removed. So are the loads behind a pair of
+# inverters: synthesis gave the strip's clock gates their test enable
+# through an inverter pair that placement put in channel 3, and its repair
+# buffers then ran 350 um down the side column to the strip (run 29).
 proc test_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^BUFx} [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx} $master] && ![[$inst getMaster] isBlock]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend loads {*}[test_loads $output]
@@ -219,8 +223,48 @@ proc test_loads {net} {
       odb::dbInst_destroy $inst
       continue
     }
+    if {[regexp {^INVx} $master]} {
+      set pair [inverter_pair_loads $inst]
+      if {[llength $pair]} {
+        $iterm disconnect
+        odb::dbInst_destroy $inst
+        lappend loads {*}$pair
+        continue
+      }
+    }
     lappend loads $iterm
   }
+  return $loads
+}
+
+# The loads behind an inverter whose every load, through buffers, is a
+# second inverter; empty, with the inverter left as it was, otherwise.
+proc inverter_pair_loads {first} {
+  set output [[$first findITerm Y] getNet]
+  if {$output eq "NULL"} { return {} }
+  set inner [test_loads $output]
+  set pair 1
+  foreach iterm $inner {
+    if {![regexp {^INVx} [[[$iterm getInst] getMaster] getName]]} { set pair 0 }
+  }
+  if {!$pair || ![llength $inner]} {
+    foreach iterm $inner { if {[$iterm getNet] eq "NULL"} { $iterm connect $output } }
+    return {}
+  }
+  set loads {}
+  foreach iterm $inner {
+    set second [$iterm getInst]
+    set second_output [[$second findITerm Y] getNet]
+    if {$second_output ne "NULL"} {
+      lappend loads {*}[test_loads $second_output]
+      foreach load [$second_output getITerms] { if {![$load isOutputSignal]} { $load disconnect } }
+      odb::dbNet_destroy $second_output
+    }
+    $iterm disconnect
+    odb::dbInst_destroy $second
+  }
+  foreach load [$output getITerms] { if {![$load isOutputSignal]} { $load disconnect } }
+  odb::dbNet_destroy $output
   return $loads
 }
 
@@ -256,6 +300,7 @@ proc build_test_tree {port spine_x stretch fanout spine_cell leaf_cell} {
   set strip_y [expr {([$core yMin] + $first_y) / 2}]
   set input $net
   set leaves 0
+  set branches 0
   set name [string map {[ _ ] _} $port]
   for {set region -1} {$region < [llength $centres]} {incr region} {
     set y [expr {$region < 0 ? $strip_y : [lindex $centres $region]}]
@@ -267,6 +312,7 @@ proc build_test_tree {port spine_x stretch fanout spine_cell leaf_cell} {
       continue
     }
     # stretches of at most the given width and fanout, west to east
+    set groups {}
     set group {}
     set start [lindex $members 0 0]
     foreach member [concat $members [list {}]] {
@@ -274,17 +320,40 @@ proc build_test_tree {port spine_x stretch fanout spine_cell leaf_cell} {
         lappend group $member
         continue
       }
-      set sum_x 0
-      set sum_y 0
-      foreach item $group { incr sum_x [lindex $item 0]; incr sum_y [lindex $item 1] }
-      set leaf [test_buffer ${name}_leaf_$leaves $leaf_master [dbu_to_um [expr {$sum_x / [llength $group]}]] \
-        [dbu_to_um [expr {$sum_y / [llength $group]}]] $input]
-      foreach item $group { [lindex $item 2] connect $leaf }
-      incr leaves
+      lappend groups $group
       if {$member eq {}} break
       set group [list $member]
       set start [lindex $member 0]
     }
+    # A spine buffer drives at most a few leaves, and branch buffers of the
+    # spine's size share out the rest: the strip's spine buffer drove 13
+    # leaves over the die's width, and their inputs saw 0.44 ns (run 29).
+    set per_branch 4
+    set branch_inputs {}
+    if {[llength $groups] > $per_branch} {
+      for {set first 0} {$first < [llength $groups]} {incr first $per_branch} {
+        set share [lrange $groups $first [expr {$first + $per_branch - 1}]]
+        set items [concat {*}$share]
+        set sum_x 0
+        set sum_y 0
+        foreach item $items { incr sum_x [lindex $item 0]; incr sum_y [lindex $item 1] }
+        set branch [test_buffer ${name}_branch_$branches $spine_master [dbu_to_um [expr {$sum_x / [llength $items]}]] \
+          [dbu_to_um [expr {$sum_y / [llength $items]}]] $input]
+        incr branches
+        foreach member $share { lappend branch_inputs $branch }
+      }
+    } else {
+      foreach member $groups { lappend branch_inputs $input }
+    }
+    foreach group $groups source $branch_inputs {
+      set sum_x 0
+      set sum_y 0
+      foreach item $group { incr sum_x [lindex $item 0]; incr sum_y [lindex $item 1] }
+      set leaf [test_buffer ${name}_leaf_$leaves $leaf_master [dbu_to_um [expr {$sum_x / [llength $group]}]] \
+        [dbu_to_um [expr {$sum_y / [llength $group]}]] $source]
+      foreach item $group { [lindex $item 2] connect $leaf }
+      incr leaves
+    }
   }
-  puts "ports: $port tree of [expr {[llength $centres] + 1}] spine and $leaves leaf buffers for [llength $loads] loads"
+  puts "ports: $port tree of [expr {[llength $centres] + 1}] spine, $branches branch and $leaves leaf buffers for [llength $loads] loads"
 }

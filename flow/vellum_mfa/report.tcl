@@ -293,7 +293,12 @@ proc balance_clock_gates {} {
     set by_gate [dict create]
     foreach member $members { dict lappend by_gate [lindex $member 0] [lindex $member 1] }
     set means [dict map {gate values} $by_gate { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
-    set sorted [lsort -real [dict values $means]]
+    # The median is taken over the gates alone where the tap has any: with
+    # more ungated registers than gates on the strip's tap, the median fell
+    # among the ungated ones, which were then left 100 ps before the gated
+    # registers (run 29).
+    set gated [lmap {gate mean} $means { expr {[lindex $gate 0] eq "pin" && [llength $gate] == 2 ? [continue] : $mean} }]
+    set sorted [lsort -real [expr {[llength $gated] ? $gated : [dict values $means]}]]
     set latest [lindex $sorted [expr {[llength $sorted] / 2}]]
     dict for {gate mean} $means {
       set stages [expr {min(10, round(($latest - $mean) / $::env(CLOCK_STAGE_PS)))}]
@@ -342,7 +347,10 @@ proc tune_register_chains {rounds} {
       set step [expr {max(0.6, min(1.4, $step / $::env(CLOCK_STAGE_PS))) * $::env(CLOCK_STAGE_PS)}]
       if {![dict exists $means $tap]} continue
       set arrival [dict get $means $tap]
-      set moves [expr {round(($target - $arrival) / $step)}]
+      # Moves are damped and at most four a round: a tap with few sinks
+      # swung from 793 to 991 to 696 ps in three rounds of full moves (run 31).
+      set moves [expr {round(($target - $arrival) / $step * 0.7)}]
+      set moves [expr {max(-4, min(4, $moves))}]
       puts [format "clock: round %d, tap %-5s registers %6.1f ps, partitions %6.1f ps, stage %4.1f ps, %+d stages" \
         $round $tap $arrival $target $step $moves]
       for {set move 0} {$move < abs($moves)} {incr move} {
@@ -356,7 +364,11 @@ proc tune_register_chains {rounds} {
           lassign [$last getLocation] x y
           $inst setLocation $x $y
           $inst setPlacementStatus PLACED
-          set net [odb::dbNet_create $block $name]
+          # a chain cut back in this session leaves its output on a net
+          # named after the stage that now ends it
+          set net_name $name
+          while {[$block findNet $net_name] ne "NULL"} { append net_name _n }
+          set net [odb::dbNet_create $block $net_name]
           $net setSigType CLOCK
           [$last findITerm Y] disconnect
           [$last findITerm Y] connect $net

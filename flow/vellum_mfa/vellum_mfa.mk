@@ -59,7 +59,8 @@ VELLUM_REPORTS := $(abspath $(VELLUM_BUILD)/reports)
 
 VELLUM_FLOW_FILES := $(FLOW_TOP)/config.mk $(FLOW_TOP)/outline.py \
                      $(addprefix $(FLOW_TOP)/,macros.tcl pins.tcl pdn.tcl grid_check.tcl scan.tcl \
-                       scan_swap.tcl scan_stitch.tcl place_report.tcl) \
+                       scan_swap.tcl scan_stitch.tcl place_report.tcl port_columns.tcl \
+                       port_columns_free.tcl port_columns_join.tcl port_group.tcl) \
                      $(addprefix $(FLOW_COMMON)/,floorplan_util.tcl pin_util.tcl tapcell.tcl scan.tcl \
                        stage_report.tcl asap7.mk) \
                      $(TOOLS_DIR)/tools.mk
@@ -141,13 +142,16 @@ VELLUM_GDS     := $(VELLUM_FINAL)/vellum_mfa.gds
 VELLUM_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 \
                        DECAPx4 DECAPx6 DECAPx10))
 
+# Hold margin of the repair round (ps).
+VELLUM_ECO_HOLD_MARGIN ?= 15
+
 VELLUM_STAGE_ENV = RESULTS_DIR=$(VELLUM_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_TOP=$(abspath $(FLOW_TOP)) VELLUM_SDC=$(abspath $(VELLUM_SDC)) VELLUM_REPORTS=$(VELLUM_REPORTS) \
   MFA_PORT_LIB=$(abspath $(MFA_PORT_LIB)) CORNERS='WC BC' \
   WC_LIB_FILES='$(KIT_SS_LIBS) $(abspath $(MFA_PORT_LIB))' \
   BC_LIB_FILES='$(KIT_FF_LIBS) $(abspath $(MFA_PORT_FAST_LIB))' \
   DONT_USE_CELLS='$(VELLUM_DONT_USE)' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=15 MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=$(VELLUM_ECO_HOLD_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   EXTRACT_FAULT_ARGS='$(VIEW_EXTRACT_FAULTS)' \
   FILL_CELLS='$(VELLUM_FILL_CELLS)'
 
@@ -165,7 +169,7 @@ vellum_stamp = @STAMP_VALUES='$(2) $(VELLUM_DONT_USE)' $(FLOW_COMMON)/stamp.sh $
   $(FLOW_TOP)/config.mk $(VELLUM_SDC)
 
 $(VELLUM_BUILD)/stamps/cts.sha: $(VELLUM_DEF) FORCE
-	$(call vellum_stamp,$(VELLUM_DEF) $(addprefix $(FLOW_TOP)/,cts_pre.tcl clock_trunk.tcl cts_post.tcl ports.tcl report.tcl),$(VELLUM_THREADS))
+	$(call vellum_stamp,$(VELLUM_DEF) $(addprefix $(FLOW_TOP)/,cts_pre.tcl clock_trunk.tcl cts_post.tcl ports.tcl report.tcl port_group.tcl),$(VELLUM_THREADS))
 
 $(VELLUM_BUILD)/stamps/grt.sha: $(VELLUM_RESULTS)/4_cts.odb FORCE
 	$(call vellum_stamp,$(VELLUM_RESULTS)/4_cts.odb $(FLOW_TOP)/grt_post.tcl,$(VELLUM_ROUTE_THREADS))
@@ -174,7 +178,7 @@ $(VELLUM_BUILD)/stamps/route.sha: $(VELLUM_RESULTS)/5_1_grt.odb FORCE
 	$(call vellum_stamp,$(VELLUM_RESULTS)/5_1_grt.odb $(FLOW_TOP)/route_post.tcl,$(VELLUM_ROUTE_THREADS))
 
 $(VELLUM_BUILD)/stamps/eco.sha: $(VELLUM_RESULTS)/5_route.odb FORCE
-	$(call vellum_stamp,$(VELLUM_RESULTS)/5_route.odb $(FLOW_TOP)/eco.tcl $(FLOW_TOP)/report.tcl $(FLOW_TOP)/net_names.tcl,$(VELLUM_ROUTE_THREADS))
+	$(call vellum_stamp,$(VELLUM_RESULTS)/5_route.odb $(FLOW_TOP)/eco.tcl $(FLOW_TOP)/report.tcl $(FLOW_TOP)/net_names.tcl $(FLOW_TOP)/port_group.tcl,$(VELLUM_ROUTE_THREADS) $(VELLUM_ECO_HOLD_MARGIN))
 
 $(VELLUM_BUILD)/stamps/final.sha: $(VELLUM_RESULTS)/6_1_fill.odb FORCE
 	$(call vellum_stamp,$(VELLUM_RESULTS)/6_1_fill.odb $(wildcard $(MFA_PORT_GDS)),$(VELLUM_ROUTE_THREADS))

@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------------------
+# port_group.tcl : later buffers of the port nets join the port columns
+# ---------------------------------------------------------------------------
+# Only the group's members may stand in the side columns (port_columns.tcl).
+# A buffer that a repair step puts on a port buffer's net, such as a hold
+# buffer on a line input, would be legalized into a channel 50 um away and
+# wired back along the side channel; it joins the group instead, so that it
+# stays in the column beside the port. Called before each legalization.
+proc join_port_columns {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup port_columns]
+  if {$group eq "NULL"} {
+    utl::error FLW 992 "port_columns: no group port_columns in the database"
+  }
+  set joined 0
+  for {set round 0} {$round < 8} {incr round} {
+    set added 0
+    foreach member [$group getInsts] {
+      foreach iterm [$member getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {$inst eq $member || [[$inst getMaster] isBlock]} continue
+          if {[$inst getGroup] ne "NULL" || [$inst getRegion] ne "NULL"} continue
+          if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+          $group addInst $inst
+          incr added
+        }
+      }
+    }
+    incr joined $added
+    if {!$added} break
+  }
+  puts "columns: $joined buffers on port nets joined the port columns, [llength [$group getInsts]] members"
+  return $joined
+}
+
+# Once global placement is done, each port buffer is set beside its pin.
+# Kept from the buffer removal, the buffers of the south edge's ports were
+# left where global placement put them, up to 130 um from their pins, and
+# the placement repair then drove those wires through up to nine buffers
+# (run 31's first placement: WNS -2.5 ns). The buffers in the columns are
+# freed for sizing, and the region holds them there. The others keep
+# dont_touch, since the timing repair moves cells and had moved the sys_mfp
+# buffer 150 um from its pin (run 31).
+proc free_port_columns {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup port_columns]
+  if {$group eq "NULL"} {
+    utl::error FLW 992 "port_columns: no group port_columns in the database"
+  }
+  set core [$block getCoreArea]
+  set freed 0
+  set held 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    $net setDoNotTouch 0
+    set pin [$bterm getBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![regexp {^BUF} [$master getName]] || ![$inst isDoNotTouch]} continue
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+      set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+      set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+      $inst setLocation $x $y
+      if {[$inst getGroup] ne "NULL"} {
+        $inst setDoNotTouch 0
+        incr freed
+      } else {
+        incr held
+      }
+    }
+  }
+  puts "columns: [expr {$freed + $held}] port buffers set beside their pins, $freed of them in the columns and free for sizing"
+  puts "columns: $held port buffers outside the columns stay where they are, unsized (dont_touch)"
+}
