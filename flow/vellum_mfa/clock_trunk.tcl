@@ -11,6 +11,7 @@
 # the same make. The tree builder only builds the leaf trees below the
 # chains and the clock gates.
 source $::env(FLOW_COMMON)/floorplan_util.tcl
+source $::env(FLOW_TOP)/port_group.tcl
 
 set block  [ord::get_db_block]
 set core   [$block getCoreArea]
@@ -43,6 +44,7 @@ proc trunk_buffer {name master x y input} {
   lassign [snap_to_row $x $y] dx dy
   $inst setLocation $dx $dy
   $inst setPlacementStatus PLACED
+  join_group_at $inst
   [$inst findITerm A] connect $input
   set output [trunk_net $name]
   [$inst findITerm Y] connect $output

@@ -31,9 +31,11 @@ set_dont_touch [get_cells $clock_cells]
 # Setup only: hold is repaired once, on the extracted route. Repaired here
 # on the placement's estimates, hold put 900 buffers on the line inputs,
 # which then missed setup at SS by up to 98 ps (run 31).
+hold_clock_stages LOCKED
 repair_timing_helper -setup
 join_port_columns
-detailed_placement
+legalize
+hold_clock_stages PLACED
 
 # ---------------------------------------------------------------------------
 # Port buffers and test nets
@@ -54,7 +56,7 @@ repeat_long_nets [scan_run_nets {g_port*.u_port/scan_in* g_port*.u_port/scan_out
 upsize_drivers */scan_in* 6
 set_case_analysis 0 $test_ports
 join_port_columns
-detailed_placement
+legalize
 check_placement -verbose
 
 estimate_parasitics -placement

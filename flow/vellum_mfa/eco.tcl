@@ -79,8 +79,10 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
 
   remove_fillers
   global_route -start_incremental
+  hold_clock_stages LOCKED
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  hold_clock_stages PLACED
   join_port_columns
   # Only new and resized cells move: with every cell free, legalization
   # moved enough neighbours that 6,035 nets were routed again, and the
@@ -93,7 +95,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
-  detailed_placement
+  legalize
   foreach inst $locked { $inst setPlacementStatus PLACED }
   puts "eco: [llength $locked] cells held in place while the new and resized ones were legalized"
 

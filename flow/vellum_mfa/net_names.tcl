@@ -21,6 +21,20 @@ proc name_nets_apart {} {
     incr renamed
   }
   puts "net names: $renamed nets named apart from instances"
+
+  # A port's net takes the port's name. Buffered in front of placement, the
+  # scan outputs of the top's own chains kept nets of other names, which the
+  # netlist writes as assignments to the ports, and sign-off read those as
+  # second drivers (run 31).
+  set ported 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getName] eq [$bterm getName] || [llength [$net getBTerms]] != 1} continue
+    if {[$block findNet [$bterm getName]] ne "NULL"} continue
+    $net rename [$bterm getName]
+    incr ported
+  }
+  puts "net names: $ported port nets named after their ports"
 }
 
 # Standalone, on a routed layout: the database, its DEF and its netlist are

@@ -58,11 +58,12 @@ set group [odb::dbGroup_create $region port_columns]
 # ---------------------------------------------------------------------------
 # Each line or slot switch port has one buffer between its pin and its
 # partition pin; that buffer joins the group. The port buffering passes by
-# some slot switch outputs (tdm_slot[0] among them, which the partition's
-# view gives no arc); they get a buffer of the port-buffer cell here, named
-# as the tree stage names the buffers of bare ports.
+# the slot switch outputs that the partition ties low (the SDC holds them at
+# 0), and they stay bare, as the tree stage leaves them: buffered, their
+# nets met inside the partition, and the trace of the top's GDS read each
+# group of them as a short (run 31).
 set members 0
-set added 0
+set bare 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^(line|tdm)_} [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -71,15 +72,8 @@ foreach bterm [$block getBTerms] {
     expr {[[$inst getMaster] isBlock] ? [continue] : $inst}
   }]
   if {![llength $buffers]} {
-    set base [string map {[ _ ] _} [$bterm getName]]
-    insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net [get_full_name [get_nets -of_objects [get_ports [$bterm getName]]]] \
-      -buffer_name port_buffer_$base -net_name port_net_$base
-    set net [$bterm getNet]
-    set buffers [lmap iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      expr {[[$inst getMaster] isBlock] ? [continue] : $inst}
-    }]
-    incr added
+    incr bare
+    continue
   }
   if {[llength $buffers] != 1} {
     utl::error FLW 990 "port_columns: port [$bterm getName] has [llength $buffers] buffers, not one"
@@ -90,10 +84,10 @@ foreach bterm [$block getBTerms] {
   incr members
 }
 set expected [expr {[llength [get_ports {line_*}]] + [llength [get_ports {tdm_*}]]}]
-if {$members != $expected} {
-  utl::error FLW 991 "port_columns: $members port buffers in the columns, of $expected ports"
+if {$members + $bare != $expected} {
+  utl::error FLW 991 "port_columns: $members port buffers in the columns and $bare bare ports, of $expected ports"
 }
-puts "columns: $added ports that the port buffering passed by buffered with $::env(PORT_BUFFER_CELL)"
+puts "columns: $bare constant slot switch outputs left bare"
 puts [format "columns: %d port buffers held to %d column boxes of %.3f um" $members \
   [expr {2 * [llength $ports]}] [dbu_to_um $column]]
 

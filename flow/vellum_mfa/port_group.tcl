@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# port_group.tcl : later buffers of the port nets join the port columns
+# port_group.tcl : groups of the port columns, the strip and the channels
 # ---------------------------------------------------------------------------
 # Only the group's members may stand in the side columns (port_columns.tcl).
 # A buffer that a repair step puts on a port buffer's net, such as a hold
@@ -77,4 +77,51 @@ proc free_port_columns {} {
   }
   puts "columns: [expr {$freed + $held}] port buffers set beside their pins, $freed of them in the columns and free for sizing"
   puts "columns: $held port buffers outside the columns stay where they are, unsized (dont_touch)"
+}
+
+# ---------------------------------------------------------------------------
+# Cells placed by script join the group of the box they stand in
+# ---------------------------------------------------------------------------
+# Legalization keeps every cell that belongs to no group out of the groups'
+# boxes, inclusive ones too. The strip's two boxes cover it all but a 0.5 um
+# band, so the strip's trunk node, tap drivers and chain went to that band at
+# the die's corners, and the stages in front of its gates and the scan
+# enable leaves went to channel 0, 100 um from the cells they serve (run 31).
+# A cell that a script places into a box (the port columns aside) therefore
+# joins that box's group before it is legalized.
+proc group_at {x y} {
+  foreach group [[ord::get_db_block] getGroups] {
+    if {[$group getName] eq "port_columns" || [$group getRegion] eq "NULL"} continue
+    foreach box [[$group getRegion] getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return $group }
+    }
+  }
+  return NULL
+}
+
+proc join_group_at {inst} {
+  if {[$inst getGroup] ne "NULL"} { return 0 }
+  lassign [$inst getLocation] x y
+  set group [group_at $x $y]
+  if {$group eq "NULL"} { return 0 }
+  $group addInst $inst
+  return 1
+}
+
+# Every placed standard cell of no group that stands in a box joins it.
+proc group_by_location {} {
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    incr joined [join_group_at $inst]
+  }
+  if {$joined} { puts "groups: $joined cells joined the group of the box they stand in" }
+}
+
+# Legalization after a script has placed cells.
+proc legalize {} {
+  group_by_location
+  detailed_placement
 }

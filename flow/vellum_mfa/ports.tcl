@@ -195,6 +195,7 @@ proc test_buffer {name master x y input} {
   $inst setLocation [expr {[$core xMin] + round(($x - [$core xMin]) / double($w)) * $w}] \
     [expr {[$core yMin] + round(($y - [$core yMin]) / double($h)) * $h}]
   $inst setPlacementStatus PLACED
+  join_group_at $inst
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block $name]
   [$inst findITerm Y] connect $output

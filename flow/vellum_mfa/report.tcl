@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # report.tcl : stage figures and partition clock balance
 # ---------------------------------------------------------------------------
-# Environment: VELLUM_REPORTS, MFA_PORT_LIB. Times are in ps.
+# Environment: VELLUM_REPORTS, MFA_PORT_LIB, FLOW_TOP. Times are in ps.
+source $::env(FLOW_TOP)/port_group.tcl
 
 # ---------------------------------------------------------------------------
 # Partition insertion delay
@@ -161,6 +162,7 @@ proc clock_stage_before {iterm name {cell ""}} {
   set box [$iterm getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
+  join_group_at $inst
   set net [$iterm getNet]
   set new [odb::dbNet_create $block $name]
   $new setSigType CLOCK
@@ -260,7 +262,7 @@ proc align_partition_pins {} {
     }
     if {!$changed} break
     global_connect
-    detailed_placement
+    legalize
     uplevel #0 $::clock_estimate
   }
 }
@@ -318,9 +320,33 @@ proc balance_clock_gates {} {
   puts "clock: $added stages in front of clock gates"
   if {$added} {
     global_connect
-    detailed_placement
+    legalize
     uplevel #0 $::clock_estimate
   }
+}
+
+# The clock stages in front of gates and registers, and the cells they
+# clock, are held in place through timing repair, which moves cells: it had
+# moved registers away from their stages, whose wires then ran 100 um and
+# left the registers up to 400 ps late, with a clock slew of 180 ps at TT
+# (run 31).
+proc hold_clock_stages {status} {
+  set block [ord::get_db_block]
+  set held 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_gate_delay_* [$inst getName]]} continue
+    set cells [list $inst]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend cells [$iterm getInst] }
+    }
+    foreach cell $cells {
+      if {[$cell getPlacementStatus] in {PLACED LOCKED}} {
+        $cell setPlacementStatus $status
+        incr held
+      }
+    }
+  }
+  puts "clock: $held clock stages and their cells set $status"
 }
 
 proc tune_register_chains {rounds} {
@@ -364,6 +390,7 @@ proc tune_register_chains {rounds} {
           lassign [$last getLocation] x y
           $inst setLocation $x $y
           $inst setPlacementStatus PLACED
+          join_group_at $inst
           # a chain cut back in this session leaves its output on a net
           # named after the stage that now ends it
           set net_name $name
@@ -389,7 +416,7 @@ proc tune_register_chains {rounds} {
     }
     if {!$changed} break
     global_connect
-    detailed_placement
+    legalize
     uplevel #0 $::clock_estimate
   }
 }
