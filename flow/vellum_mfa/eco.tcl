@@ -70,7 +70,7 @@ stage_summary 5_3_route
 # nets routed again; every other wire stays as it is.
 set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.0}]
 set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 0.0}]
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {

@@ -26,11 +26,20 @@ proc name_nets_apart {} {
   # scan outputs of the top's own chains kept nets of other names, which the
   # netlist writes as assignments to the ports, and sign-off read those as
   # second drivers (run 31).
+  # A net that already holds the port's name, left behind with a driver and
+  # no load when the scan chains took the port over, is named apart first.
   set ported 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getName] eq [$bterm getName] || [llength [$net getBTerms]] != 1} continue
-    if {[$block findNet [$bterm getName]] ne "NULL"} continue
+    set other [$block findNet [$bterm getName]]
+    if {$other ne "NULL"} {
+      set loads [lmap iterm [$other getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      if {[llength $loads] || [llength [$other getBTerms]]} continue
+      set new [$bterm getName]_open
+      while {[$block findNet $new] ne "NULL"} { append new _y }
+      $other rename $new
+    }
     $net rename [$bterm getName]
     incr ported
   }

@@ -142,7 +142,10 @@ VELLUM_GDS     := $(VELLUM_FINAL)/vellum_mfa.gds
 VELLUM_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 \
                        DECAPx4 DECAPx6 DECAPx10))
 
-# Hold margin of the repair round (ps).
+# Margins of the repair round (ps). Sign-off read the round's route of run
+# 32 33 ps worse in setup than the round did. A hold margin of 30 ps took
+# 2,335 hold buffers and overflowed the incremental global route.
+VELLUM_ECO_SETUP_MARGIN ?= 30
 VELLUM_ECO_HOLD_MARGIN ?= 15
 
 VELLUM_STAGE_ENV = RESULTS_DIR=$(VELLUM_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -151,7 +154,7 @@ VELLUM_STAGE_ENV = RESULTS_DIR=$(VELLUM_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   WC_LIB_FILES='$(KIT_SS_LIBS) $(abspath $(MFA_PORT_LIB))' \
   BC_LIB_FILES='$(KIT_FF_LIBS) $(abspath $(MFA_PORT_FAST_LIB))' \
   DONT_USE_CELLS='$(VELLUM_DONT_USE)' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=$(VELLUM_ECO_HOLD_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  SETUP_SLACK_MARGIN=$(VELLUM_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(VELLUM_ECO_HOLD_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   EXTRACT_FAULT_ARGS='$(VIEW_EXTRACT_FAULTS)' \
   FILL_CELLS='$(VELLUM_FILL_CELLS)'
 
@@ -178,7 +181,7 @@ $(VELLUM_BUILD)/stamps/route.sha: $(VELLUM_RESULTS)/5_1_grt.odb FORCE
 	$(call vellum_stamp,$(VELLUM_RESULTS)/5_1_grt.odb $(FLOW_TOP)/route_post.tcl,$(VELLUM_ROUTE_THREADS))
 
 $(VELLUM_BUILD)/stamps/eco.sha: $(VELLUM_RESULTS)/5_route.odb FORCE
-	$(call vellum_stamp,$(VELLUM_RESULTS)/5_route.odb $(FLOW_TOP)/eco.tcl $(FLOW_TOP)/report.tcl $(FLOW_TOP)/net_names.tcl $(FLOW_TOP)/port_group.tcl,$(VELLUM_ROUTE_THREADS) $(VELLUM_ECO_HOLD_MARGIN))
+	$(call vellum_stamp,$(VELLUM_RESULTS)/5_route.odb $(FLOW_TOP)/eco.tcl $(FLOW_TOP)/report.tcl $(FLOW_TOP)/net_names.tcl $(FLOW_TOP)/port_group.tcl,$(VELLUM_ROUTE_THREADS) $(VELLUM_ECO_SETUP_MARGIN) $(VELLUM_ECO_HOLD_MARGIN))
 
 $(VELLUM_BUILD)/stamps/final.sha: $(VELLUM_RESULTS)/6_1_fill.odb FORCE
 	$(call vellum_stamp,$(VELLUM_RESULTS)/6_1_fill.odb $(wildcard $(MFA_PORT_GDS)),$(VELLUM_ROUTE_THREADS))
