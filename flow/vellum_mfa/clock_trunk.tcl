@@ -156,10 +156,8 @@ dict for {tap item} $tap_inputs {
   lassign $item net depth y tap_x
   if {$tap_x eq ""} { set tap_x $driver_x }
   set makeup [expr {$deepest - $depth}]
-  # The strip's leaf trees run over the die's width behind large gates, and
-  # its registers stood about 150 ps after the partitions' even with its
-  # chain cut to one stage (run 31). Every other tap waits for it with
-  # CLOCK_STRIP_LEAD more make-up stages.
+  # Every tap but the strip's may wait for it with CLOCK_STRIP_LEAD more
+  # make-up stages (config.mk gives the reason for its value).
   if {![string match strip_* $tap]} { incr makeup $::env(CLOCK_STRIP_LEAD) }
   set x $spine_x
   for {set stage 1} {$stage <= $makeup} {incr stage} {

@@ -125,7 +125,12 @@ export CLOCK_TRUNK_CELL       = BUFx16f_ASAP7_75t_R
 export CLOCK_CHAIN_CELL       = BUFx2_ASAP7_75t_R
 export CLOCK_CHAIN_STAGES     = 9
 export CLOCK_STAGE_PS         = 25
-export CLOCK_STRIP_LEAD       = 2
+# Extra make-up stages for every tap but the strip's. Two were needed while
+# the strip's clock cells stood outside its boxes (run 31); with them in
+# place the strip no longer lags, and the two stages only added 170 ps of
+# latency and its derate to every port path (run 33: line inputs 22 ps
+# short at SS).
+export CLOCK_STRIP_LEAD       = 0
 export CLOCK_TRIM_CELL        = BUFx8_ASAP7_75t_R
 export CLOCK_TRIM_PS          = 30
 export CLOCK_TRUNK_LAYERS     = M6-M7
