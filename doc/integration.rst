@@ -48,10 +48,10 @@ other. In shift and capture the tester drives both at 100 MHz.
 clock buffers brings it up and down the column (Vellum-MFA specification,
 section 5.2). The chip's clock should reach that pin with no more skew to
 the macro's data pins than the port budgets allow. On the routed layout of
-run 29, at SS, the partitions' clock pins see 527 to 564 ps from the macro's
-pin and the macro's own registers 810 ps on average, and the partitions'
-registers stand +0.7 to +37.4 ps from that mean (estimates of the layout
-flow, extracted with the route's faults as drawn).
+run 33, at SS, the partitions' clock pins see 505 to 554 ps from the macro's
+pin and the macro's own registers 802 ps on average (729 to 839 ps), and the
+partitions' registers stand -14.9 to +34.3 ps from that mean (the layout
+flow's timing on its extraction of the clean route).
 
 Both resets are active low, asserted asynchronously and released through a
 synchronizer in their own domain. Every other register of the macro resets
@@ -102,14 +102,14 @@ each taken midway between its early and late arrival, without macros and
 clock gates, as the sign-off tools' helper ``mean_clock_arrival`` gives it. It
 is measured with the committed constraints on the final layout, in each mode
 and at each corner, by ``flow/common/handoff_sdc.py``. The following table
-gives A on the top's layout of run 29 and on the partition's signed-off
+gives A on the top's layout of run 33 and on the partition's signed-off
 layout. It is the same in func, shift and capture.
 
 ==============  ==========  ============  ============  ============
 Level           Clock       Slow (ps)     Typical (ps)  Fast (ps)
 ==============  ==========  ============  ============  ============
-``vellum_mfa``  core_clk    757.7         559.2         442.5
-``vellum_mfa``  pclk        165.4         114.4         85.8
+``vellum_mfa``  core_clk    748.3         543.6         424.9
+``vellum_mfa``  pclk        115.8         79.0          59.0
 ``mfa_port``    core_clk    260.6         186.8         145.1
 ==============  ==========  ============  ============  ============
 
@@ -119,13 +119,13 @@ The following table gives the macro's delays in func mode that follow
 =========================  ===================  ==================  =================
 Pins                       Slow                 Typical             Fast
 =========================  ===================  ==================  =================
-``line_*`` in              1,157.7 / 757.7      959.2 / 559.2       842.5 / 442.5
-``sys_fp``, ``sys_mfp``    1,237.7 / 757.7      1,039.2 / 559.2     922.5 / 442.5
-``tdm_*`` out              -307.7 / -757.7      -109.2 / -559.2     7.5 / -442.5
-``apb_*`` in               4,165.4 / 165.4      4,114.4 / 114.4     4,085.8 / 85.8
-``apb_*`` out              3,834.6 / -165.4     3,885.6 / -114.4    3,914.2 / -85.8
-Other core_clk inputs      1,202.2 / 757.7      1,003.7 / 559.2     887.0 / 442.5
-``irq``, core scan out     -313.3 / -757.7      -114.8 / -559.2     1.9 / -442.5
+``line_*`` in              1,148.3 / 748.3      943.6 / 543.6       824.9 / 424.9
+``sys_fp``, ``sys_mfp``    1,228.3 / 748.3      1,023.6 / 543.6     904.9 / 424.9
+``tdm_*`` out              -298.3 / -748.3      -93.6 / -543.6      25.1 / -424.9
+``apb_*`` in               4,115.8 / 115.8      4,079.0 / 79.0      4,059.0 / 59.0
+``apb_*`` out              3,884.2 / -115.8     3,921.0 / -79.0     3,941.0 / -59.0
+Other core_clk inputs      1,192.8 / 748.3      988.1 / 543.6       869.4 / 424.9
+``irq``, core scan out     -303.8 / -748.3      -99.1 / -543.6      19.6 / -424.9
 =========================  ===================  ==================  =================
 
 Note that these numbers carry no derate. The committed constraints count from
@@ -135,7 +135,9 @@ that a port path meets, so sign-off launches and captures at the ports about
 layout of run 25, with A near 1 ns, the hand-off files read the top's worst
 setup slack 33 to 60 ps better and its worst hold slack 43 to 75 ps better
 than sign-off did; on run 29, with A at 758 ps, they read setup up to 36 ps
-and hold up to 11 ps better. The partition's worst setup slack reads 3 to
+and hold up to 11 ps better; on run 33, with A at 748 ps, the layout flow's
+timing of the hand-off files read setup up to 34 ps and hold up to 14 ps
+better than of the committed constraints (``make views-vellum_mfa``). The partition's worst setup slack reads 3 to
 10 ps better (section 10). The chip's timing must keep that much margin at
 the macro's ports.
 
@@ -326,9 +328,8 @@ File                            Content
 ==============================  ================================================================
 
 The macro's mean arrivals and port delays in section 3.1 come from the top's
-layout of run 29, and its model check in section 10.1 from that of run 25.
-Neither route has closed (run 29 leaves 6,819 router markers), so they are
-estimates until it does.
+layout of run 33, whose route is clean (0 router markers), and its model
+check in section 10.1 from that of run 25, whose route had shorts.
 
 The GDS of each level carries zero dates in its library header and in every
 cell, so a stream of the same database gives the same bytes, and a checksum

@@ -400,9 +400,14 @@ about the same wire. The tap driver feeds the partition's clock pin and a
 delay chain. The chain's output is the root of the leaf trees of the channel's
 feed and relay registers, which are the only part that the tree builder
 builds. The strip's registers spread over the die's width behind clock gates
-of up to 45 registers, and their leaf trees are slower than a channel's, so
-each half of the strip has a chain of its own hanging, without make-up stages
-or tap driver, from channel 1's trunk buffer.
+of up to 45 registers, so each half of the strip has a tap of its own. The
+trunk goes on one hop below channel 0 to a node in the strip, and each half's
+tap driver and chain hang from that node as a channel's do. Every clock cell
+that the script places in the strip or a channel joins the placement group
+of the box it stands in, since legalization keeps cells of no group out of
+the groups' boxes: before that rule the strip's clock cells stood outside
+the strip, 100 um from their registers, and the strip lagged the partitions
+by about 150 ps (run 31).
 
 Once the leaf trees are built, four steps set the arrivals, each on the wires
 estimated from the placement and again on global routes:
@@ -421,7 +426,8 @@ estimated from the placement and again on global routes:
 
 The following table gives the main sizes of the tree. Stage delays are from
 the tree stage on wires estimated from the placement, and arrivals from the
-routed layout of run 29, extracted with its wires as drawn, at SS.
+layout flow's timing of the routed layout of run 34 on its extraction, at
+SS.
 
 ======================================================  ==========================
 Item                                                    Value
@@ -431,10 +437,10 @@ Trunk hop, one partition and one channel                108 um, M7 up and down,
                                                         M6 along the channels
 Stages from the pin to a partition's clock pin          7 (root, run, 4, tap)
 Trunk stage at SS, with its hop                         about 75 ps
-Partition clock pin arrival at SS                       527 to 564 ps
+Partition clock pin arrival at SS                       403 to 426 ps
 Partition insertion delay at SS and FF (its view)       269 to 290, 149 to 155 ps
-Top register arrival at SS, mean (range)                810 (697 to 903) ps
-Partitions' registers from the top's mean at SS         +0.7 to +37.4 ps
+Top register arrival at SS, mean (range)                689 (604 to 724) ps
+Partitions' registers from the top's mean at SS         -3.1 to +19.1 ps
 Chain cell and stage at SS                              ``BUFx2_ASAP7_75t_R``, 25 ps
 Trim cell at a partition pin                            ``BUFx8_ASAP7_75t_R``
 ======================================================  ==========================
@@ -444,10 +450,13 @@ A crossing between a channel's registers and its partition shares the path up
 to the tap driver, so that only the chain and leaf tree on one side and the
 partition's own tree on the other are derated, about 280 ps each at SS. Each
 such crossing loses 0.05 x (280 + 280) = 28 ps of setup at SS. A line input
-counts from the top level's mean arrival, which has no path in common with
-the capture clock, so it loses 0.05 x (810 + 545) = 68 ps. The stock tree of
-the earlier layouts had its partition pins at 755 to 885 ps and the top
-level's registers at 1,110 to 1,200 ps, and lost about 93 ps there.
+counts from the top level's mean arrival, which sign-off takes at one
+register whose clock path shares nothing with the capture clock but the
+root, so it loses 0.05 x (689 + 415) = 55 ps; with the two extra make-up
+stages of run 33 (mean 802 ps) it lost 67 ps, and the line inputs missed
+setup at SS by up to 22 ps. The stock tree of the earlier layouts had its
+partition pins at 755 to 885 ps and the top level's registers at 1,110 to
+1,200 ps, and lost about 93 ps there.
 
 Because a partition's own tree and the chain are both made of cells, their
 delays follow each other from corner to corner. With the stock tree the wire
@@ -609,8 +618,12 @@ Die area                                           190,935 um2
 
 Global routing of the first top-level layout overflowed with the planned
 channels of 8 um between partitions and 5 um down each side, so all of them
-were widened to the limit. The side channels keep their rows, down to 2 um
-wide, with taps, and hold the port buffers. The strip carries the APB, system
+were widened to the limit. Beside the partitions the side channels keep only
+a 3 um column of rows along each die edge, with taps. The columns form an
+exclusive placement region that holds the line and slot switch port buffers
+and the buffers later put on their nets, and nothing else: cells of the
+strip that stood there in run 29 could wire out only along the side channel,
+and the route left 7,800 markers there. The strip carries the APB, system
 reference, reset and test pins. The clock pin is on the west edge at the
 middle of channel 3, where the trunk of section 5.2 starts. Each partition's
 line and TDM pins face the top level's west and east pins beside it across

@@ -46,3 +46,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 29_top_signoff,2026-12-20,vellum_mfa,eco,-111.8,-11600.8,15.6,,6819,2126.6,"223 nets named apart from instances; 18,549 cells"
 29_top_signoff,2026-12-20,vellum_mfa,signoff,-138.4,,-12.0,,7800,2126.6,"SIGNOFF FAIL: 23 pass; slack, clocks (port skew 101 ps) fail; routing 7,800, drc 1,293, lvs 88 shorts, 81 slew misses open; IR 0.92%, 88.1 mW; 67 min"
 30_port_resign,2026-12-20,mfa_port,signoff,37.6,,10.4,,0,3599.7,"SIGNOFF PASS with the SRAM power entry and the SRAM enable bench: 15.71 mW, drop 0.24%, 36 min"
+31_top_columns,2026-12-20,vellum_mfa,place,-1110.1,-71870.9,55.7,,,1907.1,"layout 9: side columns held to the port buffers, gates grouped with their registers, no cell changes in global placement; 16,758 cells"
+31_top_columns,2026-12-20,vellum_mfa,cts,-319.7,-11435.8,-418.3,,,2296.5,"setup repair only; strip trunk node, two more make-up stages on the other taps"
+31_top_columns,2026-12-20,vellum_mfa,grt,-248.3,-6808.3,-440.8,0 edges short,,2295.8,"857 gcell edges over the adjusted capacity, all with free tracks"
+31_top_columns,2026-12-20,vellum_mfa,route,-131.5,-2340.8,-339.9,,0,2295.8,"router closed with 0 markers"
+31_top_columns,2026-12-20,vellum_mfa,eco,-85.5,-6284.6,-11.3,,0,2470.9,"SDC read again on the extraction; 1,746 cells added; 0 markers after rerouting 6,609 nets; 19,638 cells"
