@@ -51,3 +51,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 31_top_columns,2026-12-20,vellum_mfa,grt,-248.3,-6808.3,-440.8,0 edges short,,2295.8,"857 gcell edges over the adjusted capacity, all with free tracks"
 31_top_columns,2026-12-20,vellum_mfa,route,-131.5,-2340.8,-339.9,,0,2295.8,"router closed with 0 markers"
 31_top_columns,2026-12-20,vellum_mfa,eco,-85.5,-6284.6,-11.3,,0,2470.9,"SDC read again on the extraction; 1,746 cells added; 0 markers after rerouting 6,609 nets; 19,638 cells"
+32_top_strip_groups,2026-12-20,vellum_mfa,place,-1113.0,-68887.8,55.6,,,1888.3,"run 34: scripted clock and test cells join the group of the box they stand in; tied slot outputs bare; 16,571 cells; commit 8224ed8"
+32_top_strip_groups,2026-12-20,vellum_mfa,cts,-229.3,-14125.4,-28.5,,,2280.6,"run 34: no strip clock lead; clock stages held in place through repair"
+32_top_strip_groups,2026-12-20,vellum_mfa,grt,-120.2,-5861.8,-31.0,,,2279.3,"run 34"
+32_top_strip_groups,2026-12-20,vellum_mfa,route,-81.4,-353.3,-27.9,,0,2279.3,"run 34: router closed with 0 markers"
+32_top_strip_groups,2026-12-20,vellum_mfa,eco,-3.8,-11.9,14.9,,0,2356.1,"run 34: setup margin 30 ps; 365 setup and 240 hold buffers; 0 markers; 18,270 cells; same GDS bytes from two builds"
