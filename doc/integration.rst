@@ -280,9 +280,10 @@ Standard cells, two ports of 20 tributaries   27.43 mW (31.6%)  40% of full load
 
 Static drop is limited to 3% on each rail at 1.25 times full load, that is
 2.4% at full load, of which 0.4% is allotted inside a partition and 2.0% to
-the macro's top level. At full load the partition drops 0.24% and the top
-level 1.62% on the layout of run 25, 1.86% together, or 2.32% at 1.25 times
-full load. ``scripts/ir_map.py`` draws the drop map of each rail of each level
+the macro's top level. At full load the partition drops 0.24% (run 30) and
+the top level 1.34% on the layout of run 34, with the partitions at
+15.71 mW each, 1.58% together, or 1.98% at 1.25 times full load (1.62% and
+2.32% on the layout of run 25). ``scripts/ir_map.py`` draws the drop map of each rail of each level
 into ``doc/img`` from the sign-off output and sums the worst drops of the
 levels.
 

@@ -140,3 +140,11 @@ net, so the top's GDS joins their ports; a tie cell for each output inside
 the partition, a new partition layout and sign-off, would part them. The
 deck check ran on the default draw of windows only; further draws (seeds 1
 and 2) were not run on this GDS.
+
+The drop maps in ``doc/img`` were drawn again by ``scripts/ir_map.py`` from
+the sign-off output of run 34 and of the partition's run 30::
+
+    ir_map mfa_port: worst drop 0.236% on VSS at full load
+    ir_map vellum_mfa: worst drop 1.344% on VSS at full load
+    ir_map mfa_port+vellum_mfa: PASS  summed worst drop 1.580% at full load,
+      1.976% at 1.25 times full load (limit 3.0%)

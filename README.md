@@ -61,7 +61,7 @@ and 25.
 | Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, run 34 |
 | Partition static IR drop | 0.4% | 0.24% (with SRAM power, full-load window) | sign-off, runs/30 |
 | Top static IR drop | 2.0% | 1.25% VDD, 1.34% VSS with the partitions at 15.71 mW | sign-off, run 34 (runs/32) |
-| Static IR drop, both levels at 1.25 times full load | 3% | 2.32% | `scripts/ir_map.py`, runs/28 |
+| Static IR drop, both levels at 1.25 times full load | 3% | 1.98% (0.24% partition, run 30, and 1.34% top, run 34, summed at full load, times 1.25) | `scripts/ir_map.py`, run 34 |
 | Partition power, full load (typical) | planned 25 to 30 mW | 15.71 mW (estimate, 6.09 mW of it SRAM) | sign-off, runs/30 |
 | Macro power, full load (typical) | planned 210 to 250 mW | 132.2 mW (estimate, the partitions at 15.71 mW each) | sign-off, run 34 |
 | Standard-cell power, no port enabled | at most 15% of full load | 9.1% of the macro (7.37 of 81.33 mW) | `make power-loads`, run 34 |
