@@ -143,3 +143,16 @@ likely reason why run 29's ungrouped gates of the strip stood in the side
 columns beside partition 0, the nearest rows outside the strip's boxes;
 that was not checked on run 29's database. Run 32 places every scripted
 cell into the group of the box it is meant to stand in.
+
+4. Flow checks
+==============
+
+``port_columns.tcl`` stops the flow when a line or slot switch port has
+more than one buffer (FLW-990) or the column group does not account for
+every such port (FLW-991); FLW-990 stopped the first placement of this run,
+when it still required one buffer on every port and the tied slot switch
+outputs had none. The placement report's region check (FLW-960) stopped the
+second placement, since it then read only the first box of a region and
+counted 4,238 of the 4,368 column buffers as outside; it now reads every box,
+and passed with 0 outside. ``port_group.tcl`` stops the flow when the column
+group is missing (FLW-992); that was not seen to fire.
