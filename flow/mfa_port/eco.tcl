@@ -74,6 +74,50 @@ foreach net [$block getNets] {
 # repair
 remove_fillers
 global_route -start_incremental
+
+# Outputs held constant by the RTL (the slot switch's tied slot bits) leave
+# synthesis as one tie cell whose net reaches every such port. The top
+# drives each of those ports onto a net of its own, so in the merged GDS the
+# partition's one net joins them (the top's LVS shorts of run 34). Each port
+# after the first gets a tie cell of its own, placed at its pin, on a net
+# named after the port.
+proc split_tied_ports {block} {
+  set split 0
+  set core [$block getCoreArea]
+  foreach net [$block getNets] {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] < 2} continue
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+    }
+    if {[llength $drivers] != 1} continue
+    set driver [lindex $drivers 0]
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^TIE} [$master getName]]} continue
+    set out [[$driver getMTerm] getName]
+    foreach bterm $bterms {
+      set port [$bterm getName]
+      if {$port eq [$net getName]} continue
+      $bterm disconnect
+      set port_net [odb::dbNet_create $block $port]
+      $bterm connect $port_net
+      set tie [odb::dbInst_create $block $master "tie_[regsub -all {[^A-Za-z0-9]} $port _]"]
+      [$tie findITerm $out] connect $port_net
+      set box [$bterm getBBox]
+      set x [expr {min([$core xMax] - [$master getWidth], max([$core xMin], [$box xCenter] - [$master getWidth] / 2))}]
+      set y [expr {min([$core yMax] - [$master getHeight], max([$core yMin], [$box yCenter] - [$master getHeight] / 2))}]
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      incr split
+    }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_connect
+  puts "eco: $split tied ports given tie cells of their own"
+  return $split
+}
+split_tied_ports $block
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -223,7 +223,10 @@ $(MFA_PORT_ECO_DEF): $(MFA_PORT_BUILD)/eco/inputs.sha
 # place of its own detailed route, and stream the GDS from its own folder,
 # where the technology file finds the LEF views. The stream stamps every cell
 # with the time of writing, and the copy clears those dates to give the same
-# GDS bytes for the same database.
+# GDS bytes for the same database. The steps are named one by one, since the
+# flow's own 'finish' target checks the dates of every stage back to the
+# floorplan: in a build folder older than the checked-out hook scripts it
+# ran the whole layout again and dropped the repaired database.
 MFA_PORT_FINAL_DEF := $(MFA_PORT_BUILD)/final/mfa_port.def
 MFA_PORT_FINAL_GDS := $(MFA_PORT_BUILD)/final/mfa_port.gds
 
@@ -238,7 +241,7 @@ $(MFA_PORT_BUILD)/final/inputs.sha: $(MFA_PORT_ECO_DEF) FORCE
 $(MFA_PORT_FINAL_DEF): $(MFA_PORT_BUILD)/final/inputs.sha
 	rm -f $(MFA_PORT_RESULTS)/5_3_* $(MFA_PORT_RESULTS)/5_route* $(MFA_PORT_RESULTS)/6_*
 	cp $(MFA_PORT_RESULTS)/5_2_route_eco.odb $(MFA_PORT_RESULTS)/5_2_route.odb
-	$(call mfa_port_flow,final,finish)
+	$(call mfa_port_flow,final,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 	$(call mfa_port_report,final,6_final,1,extracted)
 	$(PYTHON) $(FLOW_COMMON)/gds_dates.py $(MFA_PORT_RESULTS)/6_final.gds $(MFA_PORT_FINAL_GDS)
 	cp $(MFA_PORT_RESULTS)/6_final.def $@.tmp
