@@ -6,6 +6,7 @@
 # MAX_ROUTING_LAYER, VELLUM_REPORTS. Writes 6_1_fill.odb for the final report.
 source $::env(FLOW_TOP)/report.tcl
 source $::env(FLOW_TOP)/port_group.tcl
+source $::env(FLOW_TOP)/eco_fixes.tcl
 
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
@@ -80,8 +81,17 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   remove_fillers
   global_route -start_incremental
   hold_clock_stages LOCKED
+  # Targeted edits (eco_fixes.tcl) around the stock repair. The hold
+  # buffers are trimmed after the hold repair, which put four on each of
+  # the scan inputs' paths that ended 75 ps over the hold margin. The slew
+  # drivers are sized last: sized first, their nets lost the extracted
+  # wires in the repair's eyes, and the repair took all its setup work back
+  # (RSZ-9930). Both seen in trial rounds on run 34's route.
+  clone_enable_inverters 100
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  trim_hold_buffers $setup_margin $hold_margin
+  upsize_slew_drivers 4
   hold_clock_stages PLACED
   join_port_columns
   # Only new and resized cells move: with every cell free, legalization
@@ -113,7 +123,7 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  puts "eco: [dict size $touched] nets routed again"
+  puts "eco: [dict size $touched] nets of new, resized and moved cells routed again, [eco_clear_edited_wires] more that the edits changed"
 
   global_route -end_incremental
   # The round is bounded in time, as the flow's own routing is, so that a

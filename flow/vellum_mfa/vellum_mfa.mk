@@ -181,7 +181,7 @@ $(VELLUM_BUILD)/stamps/route.sha: $(VELLUM_RESULTS)/5_1_grt.odb FORCE
 	$(call vellum_stamp,$(VELLUM_RESULTS)/5_1_grt.odb $(FLOW_TOP)/route_post.tcl,$(VELLUM_ROUTE_THREADS))
 
 $(VELLUM_BUILD)/stamps/eco.sha: $(VELLUM_RESULTS)/5_route.odb FORCE
-	$(call vellum_stamp,$(VELLUM_RESULTS)/5_route.odb $(FLOW_TOP)/eco.tcl $(FLOW_TOP)/report.tcl $(FLOW_TOP)/net_names.tcl $(FLOW_TOP)/port_group.tcl,$(VELLUM_ROUTE_THREADS) $(VELLUM_ECO_SETUP_MARGIN) $(VELLUM_ECO_HOLD_MARGIN))
+	$(call vellum_stamp,$(VELLUM_RESULTS)/5_route.odb $(FLOW_TOP)/eco.tcl $(FLOW_TOP)/eco_fixes.tcl $(FLOW_TOP)/report.tcl $(FLOW_TOP)/net_names.tcl $(FLOW_TOP)/port_group.tcl,$(VELLUM_ROUTE_THREADS) $(VELLUM_ECO_SETUP_MARGIN) $(VELLUM_ECO_HOLD_MARGIN))
 
 $(VELLUM_BUILD)/stamps/final.sha: $(VELLUM_RESULTS)/6_1_fill.odb FORCE
 	$(call vellum_stamp,$(VELLUM_RESULTS)/6_1_fill.odb $(wildcard $(MFA_PORT_GDS)),$(VELLUM_ROUTE_THREADS))

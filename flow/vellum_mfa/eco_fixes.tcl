@@ -1,0 +1,362 @@
+# ---------------------------------------------------------------------------
+# eco_fixes.tcl : targeted edits of the repair round on the routed top
+# ---------------------------------------------------------------------------
+# Sourced by eco.tcl. Each edit answers one class of sign-off miss that the
+# stock timing repair leaves on the routed top (run 34):
+#   upsize_slew_drivers     slew over the limit on the configuration router's
+#                           broadcast nets (73 pins at SS), which no step
+#                           after the tree repairs;
+#   clone_enable_inverters  clock gate enables in the feeds and relays whose
+#                           path runs out to an inverter shared with the
+#                           strip and back (12 buffers on port 5's feed);
+#   trim_hold_buffers       hold buffers that the round's own hold repair
+#                           put on the scan inputs' paths into the strip's
+#                           first scan flops, which then kept 65 to 79 ps of
+#                           hold slack at FF while setup missed at SS.
+# Every edit is counted in the log (lines 'eco:'). Nets whose wires an edit
+# makes wrong are collected in ::eco_reroute, so that the round routes them
+# again with the nets of new and moved cells.
+
+set ::eco_reroute [dict create]
+set ::eco_repeater_cell BUFx8_ASAP7_75t_SL
+
+proc eco_note_net {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} { dict set ::eco_reroute [$net getName] 1 }
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc eco_is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# A pin by its full name, as the timer writes it.
+proc eco_iterm {name} {
+  set slash [string last / $name]
+  if {$slash < 1} { return NULL }
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { return NULL }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+# ---------------------------------------------------------------------------
+# Drive strengths
+# ---------------------------------------------------------------------------
+# Cells of one function and threshold flavour differ only in the drive
+# number of their name (BUFx2 to BUFx24, SDFHx1 to SDFHx4). Fractional
+# drives are the kit's restricted cells and are left out.
+proc eco_families {} {
+  if {[info exists ::eco_family]} return
+  set ::eco_family [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![regexp {^([A-Z0-9]+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base drive f vt]} continue
+      dict lappend ::eco_family "$base $vt" [list $drive $master]
+    }
+  }
+}
+
+proc eco_next_size {master} {
+  eco_families
+  if {![regexp {^([A-Z0-9]+?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base drive f vt]} { return NULL }
+  set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+  set best NULL
+  set best_drive 0
+  foreach entry [dict get $::eco_family "$base $vt"] {
+    lassign $entry other_drive other
+    if {$other_drive <= $drive} continue
+    if {[lsort [lmap mterm [$other getMTerms] { $mterm getName }]] ne $pins} continue
+    if {[sta::find_liberty_cell [$other getName]] eq "NULL"} continue
+    if {$best eq "NULL" || $other_drive < $best_drive} {
+      set best $other
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
+# ---------------------------------------------------------------------------
+# Slew
+# ---------------------------------------------------------------------------
+# Pins over the slew limit, read on the extracted wires at every corner,
+# with the libraries' limits that sign-off applies. A limit set on the design
+# for the reading put limits on the ports and the partitions' pins as well,
+# and the stock repair then took all its setup work back (RSZ-9985 and
+# RSZ-9930 in run 35's second round). On run 34's route the layout flow's
+# extraction read 76 pins over the limit where sign-off read 73, and higher
+# slews on most of them.
+proc eco_slew_violators {} {
+  set file $::env(VELLUM_REPORTS)/eco_slew.txt
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+# The driver of every net with a pin over the bound takes the next drive of
+# its family, for some rounds; a driver that is a clock cell or already the
+# largest is counted and left.
+proc upsize_slew_drivers {rounds} {
+  set block [ord::get_db_block]
+  set upsized 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set pins [eco_slew_violators]
+    puts "eco: slew round $round, [llength $pins] pins over the limit"
+    if {![llength $pins]} break
+    set drivers [dict create]
+    set stuck 0
+    foreach name $pins {
+      set iterm [eco_iterm $name]
+      if {$iterm eq "NULL"} { incr stuck; continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} { incr stuck; continue }
+      set driver [expr {[$iterm isOutputSignal] ? $iterm : [eco_driver $net]}]
+      if {$driver eq "NULL"} { incr stuck; continue }
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+    set changed 0
+    dict for {name inst} $drivers {
+      if {[$inst isDoNotTouch] && ![regexp {^(input|output)\d+$} $name]} { incr stuck; continue }
+      set bigger [expr {[[$inst getMaster] getType] eq "CORE" ? [eco_next_size [$inst getMaster]] : "NULL"}]
+      if {$bigger ne "NULL"} {
+        $inst swapMaster $bigger
+        incr changed
+      } elseif {[eco_repeat_nets $inst]} {
+        incr changed
+      } else {
+        incr stuck
+      }
+    }
+    incr upsized $changed
+    puts "eco: slew round $round, $changed drivers upsized, $stuck pins or drivers left as they are"
+    if {!$changed} break
+  }
+  set left [llength [eco_slew_violators]]
+  puts "eco: $upsized drivers upsized for slew, $left pins over the limit left"
+  return $upsized
+}
+
+# A driver with no larger size (a partition's output, or the largest
+# buffer) gets a repeater on each of its nets with a pin over the limit,
+# placed halfway between it and its loads' centre.
+proc eco_repeat_nets {inst} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set repeated 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set loads {}
+    set sx 0
+    set sy 0
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} continue
+      lassign [$other getAvgXY] ok x y
+      if {!$ok} { lassign [[$other getInst] getLocation] x y }
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend loads [sta::find_pin "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+    }
+    if {![llength $loads] || "NULL" in $loads || "" in $loads} continue
+    lassign [$iterm getAvgXY] ok dx dy
+    if {!$ok} { lassign [$inst getLocation] dx dy }
+    set mx [expr {($dx + $sx / [llength $loads]) / 2.0 / $dbu}]
+    set my [expr {($dy + $sy / [llength $loads]) / 2.0 / $dbu}]
+    set buffer [insert_buffer -buffer_cell $::eco_repeater_cell -load_pins $loads -location [list $mx $my] \
+      -buffer_name slew_repeater -net_name slew_repeater_net]
+    eco_note_net $net
+    puts [format "eco: repeater %s on %s at (%.1f, %.1f) um for %d loads" [get_full_name $buffer] [$net getName] $mx $my [llength $loads]]
+    incr repeated
+  }
+  return $repeated
+}
+
+# ---------------------------------------------------------------------------
+# Paths
+# ---------------------------------------------------------------------------
+proc eco_setup_ends {margin_ps} {
+  return [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin_ps]
+}
+
+# The data pins of a path, from the end back to the register's output.
+proc eco_data_pins {path_end} {
+  set pins {}
+  foreach pin [[$path_end path] pins] {
+    set name [get_full_name $pin]
+    lappend pins $name
+    set iterm [eco_iterm $name]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal] && [regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} break
+  }
+  return $pins
+}
+
+proc eco_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# ---------------------------------------------------------------------------
+# Clock gate enables
+# ---------------------------------------------------------------------------
+# In the feeds and relays, a register's output is inverted once for the
+# configuration router in the strip and for the clock gate beside the
+# register. The placer put the shared inverter between the two, so the gate's
+# enable ran to it and back through two chains of slew buffers (about 560 ps
+# at SS on port 5's feed) and missed at the gate's early clock. Here the
+# gate's side gets an inverter of its own, fed from the register's output net
+# beside the register and placed at the first gate after the chain. The
+# chain that then drives nothing is removed.
+proc clone_enable_inverters {margin_ps} {
+  set block [ord::get_db_block]
+  set cloned 0
+  foreach path_end [eco_setup_ends $margin_ps] {
+    set end [get_full_name [$path_end pin]]
+    if {![regexp {/ENA$} $end]} continue
+    set pins [eco_data_pins $path_end]
+    # the inverter with more than one load nearest to the end
+    set index -1
+    for {set i 0} {$i < [llength $pins]} {incr i} {
+      set iterm [eco_iterm [lindex $pins $i]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^INV} [[$inst getMaster] getName]]} continue
+      if {[llength [lsearch -all -inline -not [lmap x [[$iterm getNet] getITerms] { $x isInputSignal }] 0]] < 2} continue
+      set index $i
+      break
+    }
+    if {$index < 1} continue
+    set inverter [[eco_iterm [lindex $pins $index]] getInst]
+    # the first load after the inverter that is not a buffer
+    set sink NULL
+    for {set i [expr {$index - 1}]} {$i >= 0} {incr i -1} {
+      set iterm [eco_iterm [lindex $pins $i]]
+      if {$iterm eq "NULL"} break
+      if {[$iterm isInputSignal] && ![eco_is_buffer [$iterm getInst]]} { set sink $iterm; break }
+    }
+    # the first driver before the inverter that is not a buffer
+    set source NULL
+    for {set i [expr {$index + 1}]} {$i < [llength $pins]} {incr i} {
+      set iterm [eco_iterm [lindex $pins $i]]
+      if {$iterm eq "NULL"} break
+      if {[$iterm isOutputSignal] && ![eco_is_buffer [$iterm getInst]]} { set source $iterm; break }
+    }
+    if {$sink eq "NULL" || $source eq "NULL"} continue
+    # Only where the register stands by the gate and the shared inverter
+    # away from both: elsewhere a clone would hang a long branch on the
+    # register's net or gain nothing.
+    set near [expr {60 * [$block getDbUnitsPerMicron]}]
+    if {[eco_distance [$source getInst] [$sink getInst]] > $near ||
+        [eco_distance $inverter [$sink getInst]] < $near} continue
+    set old_net [$sink getNet]
+    if {[eco_driver $old_net] eq "NULL" || [[eco_driver $old_net] getInst] eq $inverter} continue
+
+    set clone [odb::dbInst_create $block [$inverter getMaster] "enable_inv_[incr ::eco_clone_count]"]
+    set out [odb::dbNet_create $block "enable_inv_net_$::eco_clone_count"]
+    set in_net [$source getNet]
+    foreach iterm [$clone getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $in_net }
+      if {[$iterm isOutputSignal]} { $iterm connect $out }
+    }
+    $sink disconnect
+    $sink connect $out
+    lassign [[$sink getInst] getLocation] x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    eco_note_net $in_net
+    eco_note_net $old_net
+    incr cloned
+    puts "eco: enable of $end: [$inverter getName] cloned at [[$sink getInst] getName], fed from [[$source getInst] getName]"
+    eco_remove_dead_buffers $old_net
+  }
+  global_connect
+  puts "eco: $cloned clock gate enables given an inverter of their own"
+  return $cloned
+}
+
+# Buffers whose output drives nothing are removed, back along the chain.
+proc eco_remove_dead_buffers {net} {
+  set removed 0
+  while {$net ne "NULL"} {
+    set loads [lsearch -all -inline -not [lmap x [$net getITerms] { $x isInputSignal }] 0]
+    if {[llength $loads] || [llength [$net getBTerms]]} break
+    set driver [eco_driver $net]
+    if {$driver eq "NULL" || ![eco_is_buffer [$driver getInst]]} break
+    set inst [$driver getInst]
+    set next [[$inst findITerm A] getNet]
+    dict unset ::eco_reroute [$net getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $next
+    eco_note_net $net
+  }
+  if {$removed} { puts "eco: $removed buffers left without a load removed" }
+  return $removed
+}
+
+# ---------------------------------------------------------------------------
+# Hold buffers
+# ---------------------------------------------------------------------------
+# Run after the hold repair. A hold buffer on a path within the setup margin
+# is removed when the hold slack through it, less its own delay at the fast
+# corner, still exceeds the hold margin. The timing is read again after each
+# removal, so a chain keeps the buffers that its hold needs. The delay is
+# read as the difference of arrivals, so a removal that slows the next
+# stage's input is not counted; the final report and sign-off read hold on
+# the routed result.
+proc trim_hold_buffers {setup_margin_ps hold_margin_ps} {
+  set candidates {}
+  foreach path_end [eco_setup_ends $setup_margin_ps] {
+    foreach name [eco_data_pins $path_end] {
+      if {[regexp {^(hold\d+)/Y$} $name -> inst]} { lappend candidates $inst }
+    }
+  }
+  set removed 0
+  foreach name [lsort -unique $candidates] {
+    set y [get_pins $name/Y]
+    set a [get_pins $name/A]
+    set delay [expr {max([get_property $y arrival_min_rise] - [get_property $a arrival_min_rise],
+                         [get_property $y arrival_min_fall] - [get_property $a arrival_min_fall])}]
+    set hold [get_property $y slack_min]
+    if {$hold - $delay <= $hold_margin_ps} continue
+    set inst [[ord::get_db_block] findInst $name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    eco_note_net $in_net
+    eco_note_net $out_net
+    remove_buffers $name
+    incr removed
+    puts [format "eco: hold buffer %s removed (hold %.1f ps, its delay %.1f ps)" $name $hold $delay]
+  }
+  # nets that the removal merged away
+  dict for {name _} $::eco_reroute {
+    if {[[ord::get_db_block] findNet $name] eq "NULL"} { dict unset ::eco_reroute $name }
+  }
+  puts "eco: $removed hold buffers removed from paths within $setup_margin_ps ps of setup"
+  return $removed
+}
+
+# Wires of the nets that the edits changed are taken out.
+proc eco_clear_edited_wires {} {
+  set cleared 0
+  dict for {name _} $::eco_reroute {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  return $cleared
+}
