@@ -75,7 +75,7 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before [$inst getName] [list [$inst getLocation] [eco_footprint [[$inst getMaster] getName]]]
   }
 
   remove_fillers
@@ -87,21 +87,42 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   # drivers are sized last: sized first, their nets lost the extracted
   # wires in the repair's eyes, and the repair took all its setup work back
   # (RSZ-9930). Both seen in trial rounds on run 34's route.
-  clone_enable_inverters 100
+  #
+  # Sign-off read the data paths of run 35's first route up to 43 ps slower
+  # than this round's extraction did (its parasitics, read into this timer,
+  # gave its figures within 0.3 ps); the difference grows with the wire on
+  # the path. The setup edits and repair therefore time the data nets with
+  # a late derate of 1.35 in place of the SDC's 1.05, which read the clock
+  # gate enables, the register loops and the line inputs of that route
+  # within 17 ps of sign-off. Clock nets and hold keep the SDC's derates.
+  # The stock setup repair times with the SDC's derates: with the larger
+  # one it added a third more buffers, and the round's route was left with
+  # two shorts in the west side channel (trial on run 35's first route).
+  # The inverters are cloned after the stock setup repair: cloned before
+  # it, three clones left nets that the repair read on estimates, and it
+  # set those ends apart and resized only 90 cells (trial on run 35's
+  # first route).
   repair_timing -setup -setup_margin $setup_margin
+  set_timing_derate -late -net_delay -data $::eco_data_net_derate
+  clone_far_inverters $setup_margin
+  vt_upgrade_paths $setup_margin
+  set_timing_derate -late -net_delay -data 1.05
   repair_timing -hold -hold_margin $hold_margin
+  set_timing_derate -late -net_delay -data $::eco_data_net_derate
   trim_hold_buffers $setup_margin $hold_margin
+  set_timing_derate -late -net_delay -data 1.05
   upsize_slew_drivers 4
   hold_clock_stages PLACED
   join_port_columns
   # Only new and resized cells move: with every cell free, legalization
   # moved enough neighbours that 6,035 nets were routed again, and the
-  # router left 296 markers (run 31).
+  # router left 296 markers (run 31). A swap of threshold flavour alone
+  # keeps the cell and its wires (eco_footprint).
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    if {[dict get $before $name] ne [list [$inst getLocation] [eco_footprint [[$inst getMaster] getName]]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -113,7 +134,7 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+        [dict get $before $name] eq [list [$inst getLocation] [eco_footprint [[$inst getMaster] getName]]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }

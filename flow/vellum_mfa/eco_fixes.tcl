@@ -2,23 +2,31 @@
 # eco_fixes.tcl : targeted edits of the repair round on the routed top
 # ---------------------------------------------------------------------------
 # Sourced by eco.tcl. Each edit answers one class of sign-off miss that the
-# stock timing repair leaves on the routed top (run 34):
+# stock timing repair leaves on the routed top (runs 34 and 35):
 #   upsize_slew_drivers     slew over the limit on the configuration router's
 #                           broadcast nets (73 pins at SS), which no step
 #                           after the tree repairs;
-#   clone_enable_inverters  clock gate enables in the feeds and relays whose
-#                           path runs out to an inverter shared with the
-#                           strip and back (12 buffers on port 5's feed);
+#   clone_far_inverters     clock gate enables in the feeds and relays, and
+#                           register loops in the strip, whose path runs out
+#                           to a shared inverter and back (12 buffers on port
+#                           5's feed);
 #   trim_hold_buffers       hold buffers that the round's own hold repair
 #                           put on the scan inputs' paths into the strip's
 #                           first scan flops, which then kept 65 to 79 ps of
-#                           hold slack at FF while setup missed at SS.
+#                           hold slack at FF while setup missed at SS;
+#   vt_upgrade_paths        gates and buffers of the slower flavours left on
+#                           paths that stay short, such as the MBIST done
+#                           flags' way from the relays to the strip.
+# The edits that serve setup pick their paths with the data nets derated
+# as eco.tcl says, so as to read them near sign-off's figures.
 # Every edit is counted in the log (lines 'eco:'). Nets whose wires an edit
 # makes wrong are collected in ::eco_reroute, so that the round routes them
 # again with the nets of new and moved cells.
 
 set ::eco_reroute [dict create]
 set ::eco_repeater_cell BUFx8_ASAP7_75t_SL
+set ::eco_data_net_derate 1.35
+set ::eco_slew_bound 290
 
 proc eco_note_net {net} {
   if {$net ne "NULL" && ![$net isSpecial]} { dict set ::eco_reroute [$net getName] 1 }
@@ -83,16 +91,19 @@ proc eco_next_size {master} {
 # ---------------------------------------------------------------------------
 # Slew
 # ---------------------------------------------------------------------------
-# Pins over the slew limit, read on the extracted wires at every corner,
-# with the libraries' limits that sign-off applies. A limit set on the design
-# for the reading put limits on the ports and the partitions' pins as well,
-# and the stock repair then took all its setup work back (RSZ-9985 and
-# RSZ-9930 in run 35's second round). On run 34's route the layout flow's
-# extraction read 76 pins over the limit where sign-off read 73, and higher
-# slews on most of them.
-proc eco_slew_violators {} {
+# Pins over the libraries' slew limit (320 ps, which sign-off applies), or
+# over a lower bound, read on the extracted wires at every corner. A bound
+# is set on the design for the reading and then lifted to 100 ns, so that
+# the libraries' limits bind again; left on the design, it would put a limit
+# on the ports and the partitions' pins too. The bound stands under the limit
+# since the nets of the sized cells are routed again after the reading: on
+# run 35's first route, 2 pins were read over the limit here and sign-off
+# read 6.
+proc eco_slew_violators {{bound_ps {}}} {
   set file $::env(VELLUM_REPORTS)/eco_slew.txt
+  if {$bound_ps ne ""} { set_max_transition $bound_ps [current_design] }
   report_check_types -max_slew -violators > $file
+  if {$bound_ps ne ""} { set_max_transition 100000 [current_design] }
   set pins {}
   set channel [open $file]
   while {[gets $channel line] >= 0} {
@@ -111,8 +122,8 @@ proc upsize_slew_drivers {rounds} {
   set block [ord::get_db_block]
   set upsized 0
   for {set round 0} {$round < $rounds} {incr round} {
-    set pins [eco_slew_violators]
-    puts "eco: slew round $round, [llength $pins] pins over the limit"
+    set pins [eco_slew_violators $::eco_slew_bound]
+    puts "eco: slew round $round, [llength $pins] pins over $::eco_slew_bound ps"
     if {![llength $pins]} break
     set drivers [dict create]
     set stuck 0
@@ -186,8 +197,8 @@ proc eco_repeat_nets {inst} {
 # ---------------------------------------------------------------------------
 # Paths
 # ---------------------------------------------------------------------------
-proc eco_setup_ends {margin_ps} {
-  return [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $margin_ps]
+proc eco_setup_ends {margin_ps {per_end 1}} {
+  return [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count $per_end -slack_max $margin_ps]
 }
 
 # The data pins of a path, from the end back to the register's output.
@@ -209,22 +220,67 @@ proc eco_distance {a b} {
 }
 
 # ---------------------------------------------------------------------------
+# Threshold flavour
+# ---------------------------------------------------------------------------
+# The kit's three flavours of a cell share one layout but for the implant,
+# so a swap between them keeps every pin and wire where it is. The round
+# counts such a swap as no change of place or size (eco.tcl).
+proc eco_footprint {master_name} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master_name {}]
+}
+
+# Every gate and buffer on a path within the margin takes the fastest
+# flavour. The paths that stay short after the stock repair are the long
+# ones across the die (the MBIST done flags from the relays of ports 6 and 7
+# to the sequencer's clock gate in the strip), whose slow-flavour buffers
+# and XOR gate the repair left.
+# The timing is read again after each round, for up to four rounds, and
+# up to eight paths an end, since the eight relays' flags meet at one gate.
+proc vt_upgrade_paths {margin_ps} {
+  set swapped 0
+  set failed 0
+  for {set round 0} {$round < 4} {incr round} {
+    set before $swapped
+    foreach path_end [eco_setup_ends $margin_ps 8] {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+        set inst [$pin instance]
+        set cell [[$inst cell] name]
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $cell]} break
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $cell -> base]} continue
+        set fast "${base}_ASAP7_75t_SL"
+        if {[sta::find_liberty_cell $fast] eq "NULL" || [[ord::get_db] findMaster $fast] eq "NULL"} continue
+        if {[catch {replace_cell $inst $fast}]} { incr failed; continue }
+        incr swapped
+      }
+    }
+    if {$swapped == $before} break
+  }
+  puts "eco: $swapped cells on paths within $margin_ps ps of setup swapped to the fastest flavour, $failed refused"
+  return $swapped
+}
+
+# ---------------------------------------------------------------------------
 # Clock gate enables
 # ---------------------------------------------------------------------------
 # In the feeds and relays, a register's output is inverted once for the
 # configuration router in the strip and for the clock gate beside the
 # register. The placer put the shared inverter between the two, so the gate's
 # enable ran to it and back through two chains of slew buffers (about 560 ps
-# at SS on port 5's feed) and missed at the gate's early clock. Here the
-# gate's side gets an inverter of its own, fed from the register's output net
-# beside the register and placed at the first gate after the chain. The
-# chain that then drives nothing is removed.
-proc clone_enable_inverters {margin_ps} {
+# at SS on port 5's feed) and missed at the gate's early clock. The port
+# enables in the strip loop back to themselves the same way, through an
+# inverter shared with the relay of their port (run 35's first route). Here
+# the near side gets an inverter of its own, fed from the register's output
+# net and placed at the first gate after the chain, which it drives. The
+# chain that then drives nothing is removed. The clone's input wire slows
+# the register's other loads, so a register whose other paths lack the
+# slack for it is left as it is. Placed at the register instead, a clone
+# was legalized 66 um away (trial on run 35's first route).
+proc clone_far_inverters {margin_ps} {
   set block [ord::get_db_block]
   set cloned 0
   foreach path_end [eco_setup_ends $margin_ps] {
     set end [get_full_name [$path_end pin]]
-    if {![regexp {/ENA$} $end]} continue
     set pins [eco_data_pins $path_end]
     # the inverter with more than one load nearest to the end
     set index -1
@@ -251,17 +307,35 @@ proc clone_enable_inverters {margin_ps} {
     for {set i [expr {$index + 1}]} {$i < [llength $pins]} {incr i} {
       set iterm [eco_iterm [lindex $pins $i]]
       if {$iterm eq "NULL"} break
-      if {[$iterm isOutputSignal] && ![eco_is_buffer [$iterm getInst]]} { set source $iterm; break }
+      if {[$iterm isOutputSignal] && ![eco_is_buffer [$iterm getInst]]} { set source $iterm; set source_pin [lindex [[$path_end path] pins] $i]; break }
     }
     if {$sink eq "NULL" || $source eq "NULL"} continue
-    # Only where the register stands by the gate and the shared inverter
-    # away from both: elsewhere a clone would hang a long branch on the
-    # register's net or gain nothing.
-    set near [expr {60 * [$block getDbUnitsPerMicron]}]
-    if {[eco_distance [$source getInst] [$sink getInst]] > $near ||
-        [eco_distance $inverter [$sink getInst]] < $near} continue
+    # Only where the register stands near the gate (120 um at most; the
+    # port enables stand 68 um from their loop's gate) and the shared
+    # inverter at least three times as far and 100 um away: elsewhere a
+    # clone would hang a long branch on the register's net or gain nothing.
+    set um [$block getDbUnitsPerMicron]
+    set near [eco_distance [$source getInst] [$sink getInst]]
+    set far [eco_distance $inverter [$sink getInst]]
+    if {$near > 120 * $um || $far < 100 * $um || $far < 3 * $near} continue
     set old_net [$sink getNet]
     if {[eco_driver $old_net] eq "NULL" || [[eco_driver $old_net] getInst] eq $inverter} continue
+    # The clone's input wire loads the register's other paths, by about
+    # 0.35 ps a micron at SS (a scan output read 23 ps short behind a port
+    # enable cloned 68 um from its register, in a trial on run 35's first
+    # route). A register whose other paths have less slack than that keeps
+    # its shared inverter.
+    set penalty [expr {0.35 * $near / $um}]
+    set other_slack 1e9
+    foreach other [find_timing_paths -path_delay max -through $source_pin -group_path_count 4 -endpoint_path_count 1] {
+      if {[get_full_name [$other pin]] eq $end} continue
+      set other_slack [expr {min($other_slack, [$other slack] * 1e12)}]
+    }
+    if {$other_slack < $margin_ps + $penalty} {
+      puts [format "eco: path to %s: not cloned, the register's other paths have %.1f ps, the clone would cost about %.1f" \
+        $end $other_slack $penalty]
+      continue
+    }
 
     set clone [odb::dbInst_create $block [$inverter getMaster] "enable_inv_[incr ::eco_clone_count]"]
     set out [odb::dbNet_create $block "enable_inv_net_$::eco_clone_count"]
@@ -278,11 +352,11 @@ proc clone_enable_inverters {margin_ps} {
     eco_note_net $in_net
     eco_note_net $old_net
     incr cloned
-    puts "eco: enable of $end: [$inverter getName] cloned at [[$sink getInst] getName], fed from [[$source getInst] getName]"
+    puts "eco: path to $end: [$inverter getName] cloned at [[$sink getInst] getName], fed from [[$source getInst] getName]"
     eco_remove_dead_buffers $old_net
   }
   global_connect
-  puts "eco: $cloned clock gate enables given an inverter of their own"
+  puts "eco: $cloned paths given an inverter of their own"
   return $cloned
 }
 
