@@ -106,7 +106,6 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   set_timing_derate -late -net_delay -data $::eco_data_net_derate
   clone_far_inverters $setup_margin
   vt_upgrade_paths $setup_margin
-  sharpen_slow_inputs $setup_margin
   set_timing_derate -late -net_delay -data 1.05
   repair_timing -hold -hold_margin $hold_margin
   set_timing_derate -late -net_delay -data $::eco_data_net_derate

@@ -25,7 +25,6 @@
 
 set ::eco_reroute [dict create]
 set ::eco_repeater_cell BUFx8_ASAP7_75t_SL
-set ::eco_sharpen_cell BUFx4f_ASAP7_75t_SL
 set ::eco_data_net_derate 1.35
 set ::eco_slew_bound 290
 
@@ -262,41 +261,6 @@ proc vt_upgrade_paths {margin_ps} {
 }
 
 # ---------------------------------------------------------------------------
-# Slow inputs
-# ---------------------------------------------------------------------------
-# A gate at the far end of a long wire switches on a slow edge: the XOR
-# that compares port 7's MBIST done flag took 90 ps at SS behind a 37 fF
-# wire, for a load under 1 fF (run 35's first route). On paths within the
-# margin, every input of a gate (not a buffer, not a register) whose edge
-# is slower than 40 ps gets a buffer at the gate.
-proc sharpen_slow_inputs {margin_ps} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set done [dict create]
-  set added 0
-  foreach path_end [eco_setup_ends $margin_ps] {
-    foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port] || [$pin is_driver]} continue
-      set name [get_full_name $pin]
-      if {[dict exists $done $name]} continue
-      dict set done $name 1
-      set cell [[[$pin instance] cell] name]
-      if {[regexp {^(BUF|SDF|DFF|ICG|DHL|DLL|mfa_port)} $cell]} continue
-      if {[get_property $pin slew_max] <= 40.0} continue
-      set iterm [eco_iterm $name]
-      if {$iterm eq "NULL"} continue
-      lassign [[$iterm getInst] getLocation] x y
-      insert_buffer -buffer_cell $::eco_sharpen_cell -load_pins [list $pin] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name slow_input -net_name slow_input_net
-      incr added
-    }
-  }
-  puts "eco: $added slow gate inputs on paths within $margin_ps ps of setup given a buffer"
-  return $added
-}
-
-# ---------------------------------------------------------------------------
 # Clock gate enables
 # ---------------------------------------------------------------------------
 # In the feeds and relays, a register's output is inverted once for the
@@ -359,15 +323,15 @@ proc clone_far_inverters {margin_ps} {
     # The clone's input wire loads the register's other paths, by about
     # 0.35 ps a micron at SS (a scan output read 23 ps short behind a port
     # enable cloned 68 um from its register, in a trial on run 35's first
-    # route). A register whose other paths have less slack than that and
-    # 10 ps keeps its shared inverter.
+    # route). A register whose other paths have less slack than that keeps
+    # its shared inverter.
     set penalty [expr {0.35 * $near / $um}]
     set other_slack 1e9
     foreach other [find_timing_paths -path_delay max -through $source_pin -group_path_count 4 -endpoint_path_count 1] {
       if {[get_full_name [$other pin]] eq $end} continue
       set other_slack [expr {min($other_slack, [$other slack] * 1e12)}]
     }
-    if {$other_slack < $penalty + 10.0} {
+    if {$other_slack < $margin_ps + $penalty} {
       puts [format "eco: path to %s: not cloned, the register's other paths have %.1f ps, the clone would cost about %.1f" \
         $end $other_slack $penalty]
       continue
