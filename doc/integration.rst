@@ -48,9 +48,9 @@ other. In shift and capture the tester drives both at 100 MHz.
 clock buffers brings it up and down the column (Vellum-MFA specification,
 section 5.2). The chip's clock should reach that pin with no more skew to
 the macro's data pins than the port budgets allow. On the routed layout of
-run 34, at SS, the partitions' clock pins see 403 to 426 ps from the macro's
-pin and the macro's own registers 689 ps on average (604 to 724 ps), and the
-partitions' registers stand -3.1 to +19.1 ps from that mean (the layout
+run 35, at SS, the partitions' clock pins see 403 to 437 ps from the macro's
+pin and the macro's own registers 694 ps on average (615 to 729 ps), and the
+partitions' registers stand -8.5 to +25.4 ps from that mean (the layout
 flow's timing on its extraction of the clean route).
 
 Both resets are active low, asserted asynchronously and released through a
@@ -102,14 +102,14 @@ each taken midway between its early and late arrival, without macros and
 clock gates, as the sign-off tools' helper ``mean_clock_arrival`` gives it. It
 is measured with the committed constraints on the final layout, in each mode
 and at each corner, by ``flow/common/handoff_sdc.py``. The following table
-gives A on the top's layout of run 34 and on the partition's signed-off
-layout. It is the same in func, shift and capture.
+gives A on the top's layout of run 35 and on the partition's signed-off
+layout of run 35. It is the same in func, shift and capture.
 
 ==============  ==========  ============  ============  ============
 Level           Clock       Slow (ps)     Typical (ps)  Fast (ps)
 ==============  ==========  ============  ============  ============
-``vellum_mfa``  core_clk    641.9         462.9         359.8
-``vellum_mfa``  pclk        115.5         78.9          59.0
+``vellum_mfa``  core_clk    647.2         466.7         362.8
+``vellum_mfa``  pclk        115.0         78.7          58.8
 ``mfa_port``    core_clk    260.6         186.8         145.1
 ==============  ==========  ============  ============  ============
 
@@ -119,13 +119,13 @@ The following table gives the macro's delays in func mode that follow
 =========================  ===================  ==================  =================
 Pins                       Slow                 Typical             Fast
 =========================  ===================  ==================  =================
-``line_*`` in              1,041.9 / 641.9      862.9 / 462.9       759.8 / 359.8
-``sys_fp``, ``sys_mfp``    1,121.9 / 641.9      942.9 / 462.9       839.8 / 359.8
-``tdm_*`` out              -191.9 / -641.9      -12.9 / -462.9      90.2 / -359.8
-``apb_*`` in               4,115.5 / 115.5      4,078.9 / 78.9      4,059.0 / 59.0
-``apb_*`` out              3,884.5 / -115.5     3,921.1 / -78.9     3,941.0 / -59.0
-Other core_clk inputs      1,086.4 / 641.9      907.4 / 462.9       804.3 / 359.8
-``irq``, core scan out     -197.4 / -641.9      -18.4 / -462.9      84.7 / -359.8
+``line_*`` in              1,047.2 / 647.2      866.7 / 466.7       762.8 / 362.8
+``sys_fp``, ``sys_mfp``    1,127.2 / 647.2      946.7 / 466.7       842.8 / 362.8
+``tdm_*`` out              -197.2 / -647.2      -16.7 / -466.7      87.2 / -362.8
+``apb_*`` in               4,115.0 / 115.0      4,078.7 / 78.7      4,058.8 / 58.8
+``apb_*`` out              3,885.0 / -115.0     3,921.3 / -78.7     3,941.2 / -58.8
+Other core_clk inputs      1,091.7 / 647.2      911.2 / 466.7       807.3 / 362.8
+``irq``, core scan out     -202.7 / -647.2      -22.2 / -466.7      81.7 / -362.8
 =========================  ===================  ==================  =================
 
 Note that these numbers carry no derate. The committed constraints count from
@@ -135,8 +135,8 @@ that a port path meets, so sign-off launches and captures at the ports about
 layout of run 25, with A near 1 ns, the hand-off files read the top's worst
 setup slack 33 to 60 ps better and its worst hold slack 43 to 75 ps better
 than sign-off did; on run 29, with A at 758 ps, they read setup up to 36 ps
-and hold up to 11 ps better; on run 34, with A at 642 ps, the layout flow's
-timing of the hand-off files read setup up to 33 ps and hold up to 11 ps
+and hold up to 11 ps better; on run 35, with A at 647 ps, the layout flow's
+timing of the hand-off files read setup up to 33 ps and hold up to 20 ps
 better than of the committed constraints (``make views-vellum_mfa``). The partition's worst setup slack reads 3 to
 10 ps better (section 10). The chip's timing must keep that much margin at
 the macro's ports.
@@ -329,8 +329,7 @@ File                            Content
 ==============================  ================================================================
 
 The macro's mean arrivals and port delays in section 3.1 come from the top's
-layout of run 34, whose route is clean (0 router markers), and its model
-check in section 10.1 from that of run 25, whose route had shorts.
+layout of run 35, whose route is clean (0 router markers).
 
 The GDS of each level carries zero dates in its library header and in every
 cell, so a stream of the same database gives the same bytes, and a checksum

@@ -426,7 +426,7 @@ estimated from the placement and again on global routes:
 
 The following table gives the main sizes of the tree. Stage delays are from
 the tree stage on wires estimated from the placement, and arrivals from the
-layout flow's timing of the routed layout of run 34 on its extraction, at
+layout flow's timing of the routed layout of run 35 on its extraction, at
 SS.
 
 ======================================================  ==========================
@@ -437,10 +437,10 @@ Trunk hop, one partition and one channel                108 um, M7 up and down,
                                                         M6 along the channels
 Stages from the pin to a partition's clock pin          7 (root, run, 4, tap)
 Trunk stage at SS, with its hop                         about 75 ps
-Partition clock pin arrival at SS                       403 to 426 ps
+Partition clock pin arrival at SS                       403 to 437 ps
 Partition insertion delay at SS and FF (its view)       269 to 290, 149 to 155 ps
-Top register arrival at SS, mean (range)                689 (604 to 724) ps
-Partitions' registers from the top's mean at SS         -3.1 to +19.1 ps
+Top register arrival at SS, mean (range)                694 (615 to 729) ps
+Partitions' registers from the top's mean at SS         -8.5 to +25.4 ps
 Chain cell and stage at SS                              ``BUFx2_ASAP7_75t_R``, 25 ps
 Trim cell at a partition pin                            ``BUFx8_ASAP7_75t_R``
 ======================================================  ==========================
@@ -452,7 +452,7 @@ partition's own tree on the other are derated, about 280 ps each at SS. Each
 such crossing loses 0.05 x (280 + 280) = 28 ps of setup at SS. A line input
 counts from the top level's mean arrival, which sign-off takes at one
 register whose clock path shares nothing with the capture clock but the
-root, so it loses 0.05 x (689 + 415) = 55 ps; with the two extra make-up
+root, so it loses 0.05 x (694 + 420) = 56 ps (run 35); with the two extra make-up
 stages of run 33 (mean 802 ps) it lost 67 ps, and the line inputs missed
 setup at SS by up to 22 ps. The stock tree of the earlier layouts had its
 partition pins at 755 to 885 ps and the top level's registers at 1,110 to
@@ -534,6 +534,33 @@ setup and hold. The bank address and chip enable registers (stage 3) have
 (stage 5) has 889 - 27 - 240 = 622 ps for the wire from the bank and the
 multiplexer. The SRAM inputs need at least 50 + 8 = 58 ps of path delay for
 hold, plus any clock skew between the register and the SRAM's gated clock.
+
+5.5 Repair round of the top
+---------------------------
+
+The top's last repair runs on the routed database (``flow/vellum_mfa/eco.tcl``
+with ``eco_fixes.tcl``), at margins of 30 ps for setup and 15 ps for hold. Its
+own extraction reads the long data paths of the top faster than sign-off's
+does, by up to 43 ps on the layout of run 35, so the round's targeted edits
+pick their paths with the data nets derated late by 1.35 in place of the
+SDC's 1.05; the stock repairs time with the SDC's derates. In order:
+
+#. the stock setup repair;
+#. an inverter of its own for each path within the margin that runs from a
+   register out to an inverter shared with another group and back to a gate
+   near the register, where the register's other paths have the slack for
+   the clone's input wire (about 0.35 ps a micron at SS);
+#. the fastest threshold flavour for every gate and buffer on paths within
+   the margin;
+#. the stock hold repair, then removal of hold buffers on paths within the
+   setup margin whose hold slack less their delay stays over the hold margin;
+#. the next drive for every driver of a pin over 290 ps of slew, or a
+   repeater halfway to its loads where there is none.
+
+Only new and resized cells move in the legalization that follows, and only
+their nets and the nets that the edits changed are routed again; a swap of
+threshold flavour counts as no change. On run 35 the round changed 3,855
+nets and left no router marker.
 
 6. Floorplan
 ============

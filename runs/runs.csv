@@ -56,3 +56,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32_top_strip_groups,2026-12-20,vellum_mfa,grt,-120.2,-5861.8,-31.0,,,2279.3,"run 34"
 32_top_strip_groups,2026-12-20,vellum_mfa,route,-81.4,-353.3,-27.9,,0,2279.3,"run 34: router closed with 0 markers"
 32_top_strip_groups,2026-12-20,vellum_mfa,eco,-3.8,-11.9,14.9,,0,2356.1,"run 34: setup margin 30 ps; 365 setup and 240 hold buffers; 0 markers; 18,270 cells; same GDS bytes from two builds"
+35_tie_cells_targeted_round,2026-12-21,mfa_port,eco,37.2,0.0,10.5,,0,3600.7,"run 35: a tie cell for each of the 24 tied slot outputs (23 added); rebuilt from the netlist; commit eb28ea0"
+35_tie_cells_targeted_round,2026-12-21,mfa_port,signoff,37.6,,10.4,,0,3600.7,"run 35: SIGNOFF PASS, 15.71 mW, drop 0.24%, 50 min on 5 cores"
+35_tie_cells_targeted_round,2026-12-21,vellum_mfa,route,-102.4,-572.5,-25.0,,0,2269.5,"run 35: top rebuilt on the partition's new views; 0 router markers"
+35_tie_cells_targeted_round,2026-12-21,vellum_mfa,eco,-10.1,-84.8,10.8,,0,2339.8,"round of commit 1f0f398; sign-off --only: setup -42.7 ps on 6 ends, 6 slew misses at SS"
+35_tie_cells_targeted_round,2026-12-21,vellum_mfa,eco,-10.0,-74.9,10.3,,0,2338.6,"round of commit a7237f4 (data nets derated 1.35 for the edits); sign-off --only: setup -12.1 ps on 3 ends, no slew miss"
+35_tie_cells_targeted_round,2026-12-21,vellum_mfa,eco,-10.0,-85.5,10.7,,0,2338.5,"round of commit c6ff82d (slow-input buffers); sign-off --only: setup -24.4 ps on 5 ends; taken back"
