@@ -192,6 +192,13 @@ Power at three loads        PASS: 81.30 mW full, 9.0% no port, 31.5% two
 Flat timing                 FAIL: port registers 62.0 ps apart (allowance
                             40); hold -76.4 ps on ``scan_in[129]``, -33.1 ps
                             on the APB inputs; setup +38.1 ps
+Model, partition            FAIL: within 15 ps of the netlist but three
+                            groups (one configuration pin's hold at SS
+                            31.4 ps better, line setup and TDM hold at FF
+                            17.5 and 16.4 ps better), on paths with 84 ps
+                            of slack or more
+Model, top                  PASS: within 15 ps of the netlist at both
+                            corners
 ==========================  ==============================================
 
 The flat run counts the scan inputs from a register inside partition 3,

@@ -66,7 +66,7 @@ layouts of run 35 were built in `build/` from the scripts of commit 0d04fcf
 | Standard-cell power, no port enabled | at most 15% of full load | 9.0% of the macro (7.31 of 81.30 mW) | `make power-loads`, run 35 |
 | Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.5% of the macro (25.60 of 81.30 mW) | `make power-loads`, run 35 |
 | Flat timing, port skew | within 40 ps | 62.0 ps; flat setup +38.1 ps, hold -76.4 ps | `make flat-timing`, run 35 |
-| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition: up to 24.3 ps better at SS (line hold, TDM setup, `alm_summary` hold), within 11.5 ps at FF (top of run 25; not run on run 34); top: within the allowance (run 34) | `make model-timing`, runs/25, run 34 |
+| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition, in place at the top: within 15 ps but for three groups on paths with 84 ps of slack or more (one configuration pin's hold at SS 31.4 ps better, line setup and TDM hold at FF 17.5 and 16.4 ps); top: see `signoff/pending` | `make model-timing`, run 35 |
 | Top outline | at most 191,000 um2, channels at most 10 um | 190,935 um2; channels 9.99 um, side channels 9.936 and 9.99 um | runs/26, run 35 |
 | Top clock, partitions' registers from the top's mean | within 40 ps | -8.5 to +25.4 ps at SS on the layout flow's extraction (mean 694 ps); sign-off's clock checks pass at every corner (latency 657.1 ps, clock slew 28.2 ps) | run 35 |
 | Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, run 35 |
@@ -90,8 +90,9 @@ figure and cause, from the runs named.
   trims against sign-off's reference register (the flat run counts from a
   register inside a partition, about 100 ps earlier), and -33.1 ps on the
   APB inputs; setup +38.1 ps.
-- The partition's timing model against its netlist: see the model row
-  above and `signoff/pending`.
+- The partition's timing model (run 35) reads three groups more than 15 ps
+  better than its netlist with SPEF, all on paths with 84 ps of slack or
+  more at the top.
 - Not run: the deck check on further draws of run 35's GDS, a release run.
 
 ## Use
