@@ -265,23 +265,23 @@ corner, with the SRAM power of the Vellum-MFA specification, section 7.1. The
 standard-cell power of the three loads comes from ``make power-loads``, which
 runs the testbench on the final netlists of both levels and takes the
 activity of the top level and of each partition from those runs. The
-figures are given in the following table (run 28, estimates, since the SRAM
+figures are given in the following table (run 35, estimates, since the SRAM
 views are typical only).
 
 ============================================  ================  ==================
 Load                                          Power             Limit
 ============================================  ================  ==================
 Full load, one partition                      15.71 mW
-Full load, macro                              134.4 mW
-Standard cells, full load, macro              86.86 mW
-Standard cells, no port enabled               8.36 mW (9.6%)    15% of full load
-Standard cells, two ports of 20 tributaries   27.43 mW (31.6%)  40% of full load
+Full load, macro                              132.2 mW
+Standard cells, full load, macro              81.30 mW
+Standard cells, no port enabled               7.31 mW (9.0%)    15% of full load
+Standard cells, two ports of 20 tributaries   25.60 mW (31.5%)  40% of full load
 ============================================  ================  ==================
 
 Static drop is limited to 3% on each rail at 1.25 times full load, that is
 2.4% at full load, of which 0.4% is allotted inside a partition and 2.0% to
-the macro's top level. At full load the partition drops 0.24% (run 30) and
-the top level 1.34% on the layout of run 34, with the partitions at
+the macro's top level. At full load the partition drops 0.24% and the top
+level 1.34% on the layouts of run 35, with the partitions at
 15.71 mW each, 1.58% together, or 1.98% at 1.25 times full load (1.62% and
 2.32% on the layout of run 25). ``scripts/ir_map.py`` draws the drop map of each rail of each level
 into ``doc/img`` from the sign-off output and sums the worst drops of the
