@@ -91,17 +91,17 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   # Sign-off read the data paths of run 35's first route up to 43 ps slower
   # than this round's extraction did (its parasitics, read into this timer,
   # gave its figures within 0.3 ps); the difference grows with the wire on
-  # the path. The setup edits and repair therefore time the data nets with
-  # a late derate of 1.35 in place of the SDC's 1.05, which read the clock
+  # the path. The setup edits therefore time the data nets with a late
+  # derate of 1.35 in place of the SDC's 1.05, which read the clock
   # gate enables, the register loops and the line inputs of that route
   # within 17 ps of sign-off. Clock nets and hold keep the SDC's derates.
   # The stock setup repair times with the SDC's derates: with the larger
   # one it added a third more buffers, and the round's route was left with
   # two shorts in the west side channel (trial on run 35's first route).
   # The inverters are cloned after the stock setup repair: cloned before
-  # it, three clones left nets that the repair read on estimates, and it
-  # set those ends apart and resized only 90 cells (trial on run 35's
-  # first route).
+  # it, with three clones in place the repair set some ends apart
+  # (RSZ-9934) and resized only 90 cells (trial on run 35's first route).
+  # The derate is put back to the SDC's 1.05 for the stock repairs.
   repair_timing -setup -setup_margin $setup_margin
   set_timing_derate -late -net_delay -data $::eco_data_net_derate
   clone_far_inverters $setup_margin
