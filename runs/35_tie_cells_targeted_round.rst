@@ -63,7 +63,7 @@ and on this one, each a copy of the routed database through
 ``flow/vellum_mfa/eco.tcl`` alone (about 5 minutes a trial):
 
 * Sizing the slew drivers before the stock repair made the repair take all
-  its setup work back (RSZ-9930): the drivers are sized after the repairs.
+  its setup work back: the drivers are sized after the repairs.
 * The round's own hold repair had put four hold buffers on each scan
   input's path into the strip's first scan flops, which then kept about
   75 ps of hold at FF while setup missed at SS. After the hold repair,

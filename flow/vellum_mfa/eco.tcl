@@ -84,9 +84,8 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   # Targeted edits (eco_fixes.tcl) around the stock repair. The hold
   # buffers are trimmed after the hold repair, which put four on each of
   # the scan inputs' paths that ended 75 ps over the hold margin. The slew
-  # drivers are sized last: sized first, their nets lost the extracted
-  # wires in the repair's eyes, and the repair took all its setup work back
-  # (RSZ-9930). Both seen in trial rounds on run 34's route.
+  # drivers are sized last: sized first, the repair then took all its setup
+  # work back. Both seen in trial rounds on run 34's route.
   #
   # Sign-off read the data paths of run 35's first route up to 43 ps slower
   # than this round's extraction did (its parasitics, read into this timer,
@@ -99,8 +98,8 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   # one it added a third more buffers, and the round's route was left with
   # two shorts in the west side channel (trial on run 35's first route).
   # The inverters are cloned after the stock setup repair: cloned before
-  # it, with three clones in place the repair set some ends apart
-  # (RSZ-9934) and resized only 90 cells (trial on run 35's first route).
+  # it, with three clones in place the repair set some ends apart and
+  # resized only 90 cells (trial on run 35's first route).
   # The derate is put back to the SDC's 1.05 for the stock repairs.
   repair_timing -setup -setup_margin $setup_margin
   set_timing_derate -late -net_delay -data $::eco_data_net_derate
