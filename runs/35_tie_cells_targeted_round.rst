@@ -168,8 +168,10 @@ the sign-off output of run 35 at both levels::
 
 and the picture of the routed top by ``make image-routed-vellum_mfa``. The
 views of both levels were rebuilt (``make views-mfa_port``,
-``make views-vellum_mfa``). The deck check ran on its default draw of
-windows only; further draws were not run on these GDS files.
+``make views-vellum_mfa``). The deck check on further draws of windows:
+``make drc-seeds-mfa_port`` on the partition's GDS of run 35 passed with
+seed 1 (1,153 s) and seed 2 (998 s), each on three cores; on the top's GDS
+see section 5.
 
 4. The project's checks
 =======================
@@ -207,3 +209,16 @@ a register of the top at the mean of the top's registers and reads their
 hold met. The round trims the scan inputs' hold buffers against sign-off's
 reference, so the flat run now reads them worse than the APB inputs,
 its worst hold in run 34 (-33.1 ps).
+
+5. Deck check on a further draw of the top
+==========================================
+
+``signoff run signoff/vellum_mfa.toml --only drc -j 12 --seed 1 --out
+build/signoff/vellum_mfa.drc-seed1`` on the top's GDS of run 35 took 49
+minutes and ended::
+
+    PASS  drc          3 of 3 items passed, 2960 s
+            note: the deck ran on 396 of the die's 1980 windows; --seed draws others
+
+With the default draw, 792 of the 1,980 windows of the top have passed the
+deck. Seed 2 was not run on this GDS.

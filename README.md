@@ -93,7 +93,9 @@ figure and cause, from the runs named.
 - The partition's timing model (run 35) reads three groups more than 15 ps
   better than its netlist with SPEF, all on paths with 84 ps of slack or
   more at the top.
-- Not run: the deck check on further draws of run 35's GDS, a release run.
+- Not run: the deck check's second further draw (seed 2) of the top's GDS
+  of run 35 (the default draw and seed 1 pass there, and both further draws
+  pass on the partition's GDS), a release run.
 
 ## Use
 
