@@ -220,5 +220,5 @@ minutes and ended::
     PASS  drc          3 of 3 items passed, 2960 s
             note: the deck ran on 396 of the die's 1980 windows; --seed draws others
 
-With the default draw, 792 of the 1,980 windows of the top have passed the
-deck. Seed 2 was not run on this GDS.
+The default draw and seed 1 each passed on 396 of the top's 1,980 windows;
+how far the two draws overlap was not read. Seed 2 was not run on this GDS.
