@@ -434,3 +434,243 @@ proc eco_clear_edited_wires {} {
   }
   return $cleared
 }
+
+# ---------------------------------------------------------------------------
+# Partition clock pins and the line inputs
+# ---------------------------------------------------------------------------
+# The line inputs run from the west edge through one input buffer into the
+# partitions, so their setup at SS and their hold at FF are set by where
+# each partition's clock pin stands against the mean arrival that their
+# port delays count from. The tree stage aligns the eight pins to their
+# median within half a trim stage on estimated wires. Read on the
+# extraction after run 36's first repair round, which had no such stage,
+# the line inputs of ports 2 to 7 kept 17 to 25 ps of hold at FF and 5 ps
+# or less of setup at SS (port 4 -0.7 ps), while port 0 kept 21 ps of
+# setup and 6 ps of hold.
+# A partition whose line window is that lopsided gets one clock stage in
+# front of its clock pin. Each candidate cell is put in turn and the
+# partition's slacks read again: the line inputs' setup at SS and hold at
+# FF, and its other inputs' hold and its outputs' setup, which the later
+# clock costs. The cell with the best worst of these is kept, if it gains
+# over no stage. This runs after the hold repair, which would otherwise
+# spend the setup won here on hold buffers up to its margin.
+set ::eco_line_stage_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                            BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R
+                            BUFx4_ASAP7_75t_R}
+
+proc eco_worst {args} {
+  set path [lindex [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path eq ""} { return 1e-9 }
+  return [$path slack]
+}
+
+proc eco_partition_pins {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  set line {}
+  set other_in {}
+  set out {}
+  foreach pin [get_pins $name/*] {
+    set pin_name [get_property $pin lib_pin_name]
+    if {$pin_name eq "core_clk"} continue
+    set direction [get_property $pin direction]
+    if {$direction eq "input" && [string match line_* $pin_name]} {
+      lappend line $pin
+    } elseif {$direction eq "input"} {
+      lappend other_in $pin
+    } elseif {$direction eq "output"} {
+      lappend out $pin
+    }
+  }
+  return [list $line $other_in $out]
+}
+
+# The partition's slacks in ps: line setup at SS, line hold at FF, other
+# inputs' hold at FF, outputs' setup at SS.
+proc eco_partition_window {pins} {
+  lassign $pins line other_in out
+  set slow [lindex $::env(CORNERS) 0]
+  set fast [lindex $::env(CORNERS) end]
+  list [expr {1e12 * [eco_worst -path_delay max -corner $slow -to $line]}] \
+       [expr {1e12 * [eco_worst -path_delay min -corner $fast -to $line]}] \
+       [expr {1e12 * [eco_worst -path_delay min -corner $fast -to $other_in]}] \
+       [expr {1e12 * [eco_worst -path_delay max -corner $slow -through $out]}]
+}
+
+proc eco_window_score {window} {
+  tcl::mathfunc::min {*}$window
+}
+
+proc eco_window_add {base from to} {
+  lmap b $base f $from t $to { expr {$b + $t - $f} }
+}
+
+# The stage is set in the channel just outside the partition's edge at
+# its clock pin, and joins the group of the box that it stands in there.
+# Set on the pin itself, inside the partition's outline, it joined no
+# group, and legalization put it outside the channel's feed box, whose
+# cells no other cell may join: 33 um from the pin on ports 1 to 6, where
+# the stage and its wires then read far slower than the trial had (port 5:
+# line hold -19.1 ps at FF after the route, 12.2 ps foreseen; run 36's
+# third round).
+proc eco_place_beside_pin {stage inst iterm} {
+  set pin [$iterm getBBox]
+  set box [$inst getBBox]
+  set master [$stage getMaster]
+  set row_height [$master getHeight]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  if {[$pin yMax] >= [$box yMax]} {
+    set y [expr {[$box yMax] + 2 * $row_height}]
+  } elseif {[$pin yMin] <= [$box yMin]} {
+    set y [expr {[$box yMin] - 3 * $row_height}]
+  } else {
+    return
+  }
+  $stage setLocation $x $y
+  if {[$stage getGroup] eq "NULL"} { join_group_at $stage }
+  set group [$stage getGroup]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "eco: %s set at (%.2f, %.2f) um beside its pin, group %s" [$stage getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$group eq "NULL" ? "none" : [$group getName]}]]
+}
+
+proc shift_partition_clocks {target_ps spef} {
+  set block [ord::get_db_block]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mfa_port"} continue
+    regexp {\[(\d+)\\?\]} [$inst getName] -> port
+    set pins [eco_partition_pins $inst]
+    set window [eco_partition_window $pins]
+    lassign $window setup hold
+    # only a window short on its setup side and wider on its hold side
+    # gains from a later clock
+    if {$setup >= $target_ps || $hold - $setup < 4.0} {
+      puts [format "eco: partition %d line setup %.1f ps, hold %.1f ps, no clock stage" $port $setup $hold]
+      continue
+    }
+    lappend partitions [list $inst $port $pins $window]
+  }
+  if {![llength $partitions]} { return 0 }
+
+  # A stage cuts the extracted wire of the tap's net, whose parasitics the
+  # timer then drops. Each trial is therefore read as the change that it
+  # makes on estimated wires, on which the net keeps a wire before and
+  # after the cut, added to the extracted window. That is a rough guide
+  # only: the stages that it chose in run 36 read about 17 ps later at
+  # their partitions' line inputs after the route than foreseen, and
+  # tune_partition_clock_stages sizes them again on the extraction.
+  estimate_parasitics -placement
+  set added 0
+  foreach partition $partitions {
+    lassign $partition inst port pins window
+    set estimate [eco_partition_window $pins]
+    set name clock_trim_line_$port
+    set stage [clock_stage_before [$inst findITerm core_clk] $name [lindex $::eco_line_stage_cells 0]]
+    eco_place_beside_pin $stage $inst [$inst findITerm core_clk]
+    set best ""
+    set best_score [eco_window_score $window]
+    set best_hold -1e9
+    foreach cell $::eco_line_stage_cells {
+      replace_cell [get_cells $name] $cell
+      set trial [eco_window_add $window $estimate [eco_partition_window $pins]]
+      set score [eco_window_score $trial]
+      set hold [lindex $trial 1]
+      puts [format "eco: partition %d stage %s: line setup %.1f, hold %.1f, other hold %.1f, outputs %.1f ps" \
+        $port $cell {*}$trial]
+      # The least delay that brings the window to the target on both sides
+      # is kept, since each ps of delay moves the partition's registers
+      # from the top's mean arrival; short of the target, the best window.
+      if {$score >= $target_ps} {
+        if {$best_score < $target_ps || $hold > $best_hold} {
+          set best $cell
+          set best_score $score
+          set best_hold $hold
+        }
+      } elseif {$score > $best_score + 1.0} {
+        set best $cell
+        set best_score $score
+        set best_hold $hold
+      }
+    }
+    if {$best eq ""} {
+      set pin [$inst findITerm core_clk]
+      set input [[$stage findITerm A] getNet]
+      set output [$pin getNet]
+      $pin disconnect
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $output
+      $pin connect $input
+      puts [format "eco: partition %d line setup %.1f ps, hold %.1f ps, no stage gains" $port {*}[lrange $window 0 1]]
+      continue
+    }
+    replace_cell [get_cells $name] $best
+    dict set ::eco_reroute [[[$stage findITerm A] getNet] getName] 1
+    puts [format "eco: partition %d clock stage %s, window %.1f ps to %.1f ps" $port $best \
+      [eco_window_score $window] $best_score]
+    incr added
+  }
+  # the extraction again, for the nets that it holds
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  puts "eco: $added partitions given a clock stage for their line inputs"
+  return $added
+}
+
+# After the round's route, each such stage is chosen again on the
+# extraction, where a candidate of the same pins is read on the stage's own
+# wires: among all sizes and flavours ('sizes'), after which the stage is
+# routed again if its size changed, or among the flavours of its size alone
+# ('flavours'), which keeps the cell and its wires. The choice follows the
+# rule of shift_partition_clocks.
+proc tune_partition_clock_stages {target_ps kind} {
+  set block [ord::get_db_block]
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mfa_port"} continue
+    regexp {\[(\d+)\\?\]} [$inst getName] -> port
+    set stage [$block findInst clock_trim_line_$port]
+    if {$stage eq "NULL"} continue
+    set name clock_trim_line_$port
+    set pins [eco_partition_pins $inst]
+    set first [[$stage getMaster] getName]
+    set window [eco_partition_window $pins]
+    set best $first
+    set best_score [eco_window_score $window]
+    set best_hold [lindex $window 1]
+    puts [format "eco: partition %d clock stage %s: line setup %.1f, hold %.1f, other hold %.1f, outputs %.1f ps after the route" \
+      $port $first {*}$window]
+    if {$kind eq "sizes"} {
+      set cells {}
+      foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8} {
+        foreach flavour {R L SL} { lappend cells ${size}_ASAP7_75t_$flavour }
+      }
+    } else {
+      set cells [lmap flavour {R L SL} { format %s_ASAP7_75t_%s [eco_footprint $first] $flavour }]
+    }
+    foreach cell $cells {
+      if {$cell eq $first} continue
+      replace_cell [get_cells $name] $cell
+      set trial [eco_partition_window $pins]
+      set score [eco_window_score $trial]
+      set hold [lindex $trial 1]
+      if {$score >= $target_ps} {
+        if {$best_score < $target_ps || $hold > $best_hold} {
+          set best $cell
+          set best_score $score
+          set best_hold $hold
+        }
+      } elseif {$score > $best_score + 0.5} {
+        set best $cell
+        set best_score $score
+        set best_hold $hold
+      }
+    }
+    replace_cell [get_cells $name] $best
+    if {$best ne $first} {
+      incr changed
+      puts [format "eco: partition %d clock stage %s to %s, window %.1f ps" $port $first $best $best_score]
+    }
+  }
+  return $changed
+}

@@ -147,6 +147,12 @@ VELLUM_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 
 # 2,335 hold buffers and overflowed the incremental global route.
 VELLUM_ECO_SETUP_MARGIN ?= 30
 VELLUM_ECO_HOLD_MARGIN ?= 15
+# Ends within this setup slack (ps) after the round's own route take the
+# fastest flavour on their paths (eco.tcl).
+VELLUM_ECO_CLOSING_MARGIN ?= 3
+# Setup and hold (ps) that the partitions' clock stages aim to leave the
+# line inputs (eco_fixes.tcl).
+VELLUM_ECO_LINE_TARGET ?= 6
 
 VELLUM_STAGE_ENV = RESULTS_DIR=$(VELLUM_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   FLOW_TOP=$(abspath $(FLOW_TOP)) VELLUM_SDC=$(abspath $(VELLUM_SDC)) VELLUM_REPORTS=$(VELLUM_REPORTS) \
@@ -154,8 +160,10 @@ VELLUM_STAGE_ENV = RESULTS_DIR=$(VELLUM_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
   WC_LIB_FILES='$(KIT_SS_LIBS) $(abspath $(MFA_PORT_LIB))' \
   BC_LIB_FILES='$(KIT_FF_LIBS) $(abspath $(MFA_PORT_FAST_LIB))' \
   DONT_USE_CELLS='$(VELLUM_DONT_USE)' RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-  SETUP_SLACK_MARGIN=$(VELLUM_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(VELLUM_ECO_HOLD_MARGIN) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
-  EXTRACT_FAULT_ARGS='$(VIEW_EXTRACT_FAULTS)' \
+  RCX_EXE=openroad FLOW_COMMON=$(abspath $(FLOW_COMMON)) \
+  RCX_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS) $(abspath $(MFA_PORT_LEF))' \
+  SETUP_SLACK_MARGIN=$(VELLUM_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(VELLUM_ECO_HOLD_MARGIN) \
+  CLOSING_SLACK_MARGIN=$(VELLUM_ECO_CLOSING_MARGIN) LINE_WINDOW_TARGET=$(VELLUM_ECO_LINE_TARGET) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
   FILL_CELLS='$(VELLUM_FILL_CELLS)'
 
 .PHONY: cts-vellum_mfa grt-vellum_mfa route-vellum_mfa eco-vellum_mfa final-vellum_mfa
@@ -181,7 +189,7 @@ $(VELLUM_BUILD)/stamps/route.sha: $(VELLUM_RESULTS)/5_1_grt.odb FORCE
 	$(call vellum_stamp,$(VELLUM_RESULTS)/5_1_grt.odb $(FLOW_TOP)/route_post.tcl,$(VELLUM_ROUTE_THREADS))
 
 $(VELLUM_BUILD)/stamps/eco.sha: $(VELLUM_RESULTS)/5_route.odb FORCE
-	$(call vellum_stamp,$(VELLUM_RESULTS)/5_route.odb $(FLOW_TOP)/eco.tcl $(FLOW_TOP)/eco_fixes.tcl $(FLOW_TOP)/report.tcl $(FLOW_TOP)/net_names.tcl $(FLOW_TOP)/port_group.tcl,$(VELLUM_ROUTE_THREADS) $(VELLUM_ECO_SETUP_MARGIN) $(VELLUM_ECO_HOLD_MARGIN))
+	$(call vellum_stamp,$(VELLUM_RESULTS)/5_route.odb $(FLOW_TOP)/eco.tcl $(FLOW_TOP)/eco_fixes.tcl $(FLOW_TOP)/report.tcl $(FLOW_TOP)/net_names.tcl $(FLOW_TOP)/port_group.tcl $(FLOW_COMMON)/rcx_spef.tcl $(MFA_PORT_LEF),$(VELLUM_ROUTE_THREADS) $(VELLUM_ECO_SETUP_MARGIN) $(VELLUM_ECO_HOLD_MARGIN) $(VELLUM_ECO_CLOSING_MARGIN) $(VELLUM_ECO_LINE_TARGET))
 
 $(VELLUM_BUILD)/stamps/final.sha: $(VELLUM_RESULTS)/6_1_fill.odb FORCE
 	$(call vellum_stamp,$(VELLUM_RESULTS)/6_1_fill.odb $(wildcard $(MFA_PORT_GDS)),$(VELLUM_ROUTE_THREADS))
