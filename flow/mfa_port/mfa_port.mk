@@ -323,7 +323,8 @@ views-mfa_port: $(MFA_PORT_VIEW_FILES)
 
 $(MFA_PORT_VIEWS)/inputs.sha: $(MFA_PORT_VIEW_DEF) FORCE
 	@STAMP_VALUES='$(MFA_PORT_VIEW_STAGE) $(KIT_VT) $(VIEW_THREADS)' \
-	  $(FLOW_COMMON)/stamp.sh $@ $(MFA_PORT_VIEW_DB) $(MFA_PORT_SDC) $(FLOW_PORT)/views.tcl $(FLOW_PORT)/wire_rc.tcl
+	  $(FLOW_COMMON)/stamp.sh $@ $(MFA_PORT_VIEW_DB) $(MFA_PORT_VIEW_DEF) $(MFA_PORT_SDC) $(FLOW_PORT)/views.tcl \
+	  $(FLOW_PORT)/wire_rc.tcl $(FLOW_COMMON)/rcx_spef.tcl
 
 # The views are timed without the input drivers, since the model would
 # otherwise carry the clock port's driver in every arc.
@@ -335,10 +336,16 @@ mfa_port_view_run = env VIEW_DB=$(MFA_PORT_VIEW_DB) VIEW_SDC=$(MFA_PORT_VIEWS)/m
   VIEW_CLOCKED=$(mfa_port_stage_clocked_$(MFA_PORT_VIEW_STAGE)) \
   VIEW_ROUTED=$(mfa_port_stage_routed_$(MFA_PORT_VIEW_STAGE)) VIEW_RC=$(FLOW_PORT)/wire_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR)
 
+# A routed stage's views are timed on its OpenRCX extraction.
+ifeq ($(mfa_port_stage_routed_$(MFA_PORT_VIEW_STAGE)),1)
+mfa_port_view_spef := $(MFA_PORT_VIEWS)/mfa_port_slow.spef
+endif
+
 # One corner a session: with several loaded, every model takes the slow
 # corner's clock-to-output.
-$(MFA_PORT_VIEWS)/mfa_port_%.lib: $(MFA_PORT_VIEWS)/mfa_port_views.sdc $(MFA_PORT_VIEWS)/inputs.sha
+$(MFA_PORT_VIEWS)/mfa_port_%.lib: $(MFA_PORT_VIEWS)/mfa_port_views.sdc $(MFA_PORT_VIEWS)/inputs.sha $(mfa_port_view_spef)
 	$(mfa_port_view_run) VIEW_CORNER=$* VIEW_LIBS='$(mfa_port_view_libs_$*)' VIEW_LIB_OUT=$@.tmp \
+	  VIEW_SPEF_IN=$(mfa_port_view_spef) \
 	  $(VIEW_RUN) $(FLOW_PORT)/views.tcl > $(MFA_PORT_VIEWS)/$*.log 2>&1 \
 	  || { tail -30 $(MFA_PORT_VIEWS)/$*.log; exit 1; }
 	mv $@.tmp $@
@@ -347,11 +354,16 @@ $(MFA_PORT_VIEWS)/mfa_port.lib: $(MFA_PORT_VIEWS)/mfa_port_slow.lib
 	cp $< $@
 
 # The kit has one set of extraction rules, so the slow (max RC), typical
-# and fast (min RC) parasitics are one extraction under three names.
-$(MFA_PORT_VIEWS)/mfa_port_slow.spef: $(MFA_PORT_VIEWS)/mfa_port_views.sdc $(MFA_PORT_VIEWS)/inputs.sha
-	$(mfa_port_view_run) VIEW_CORNER=slow VIEW_LIBS='$(mfa_port_view_libs_slow)' VIEW_SPEF=$@.tmp \
-	  $(VIEW_RUN) $(FLOW_PORT)/views.tcl > $(MFA_PORT_VIEWS)/spef.log 2>&1 \
+# and fast (min RC) parasitics are one extraction under three names. It is
+# OpenRCX's, with the vias' resistance (flow/common/rcx_spef.tcl), as
+# sign-off's is: the router's own read the partition's port arcs up to
+# 26 ps apart from it (run 35's layout).
+$(MFA_PORT_VIEWS)/mfa_port_slow.spef: $(MFA_PORT_VIEWS)/inputs.sha
+	RCX_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS)' RCX_DEF=$(MFA_PORT_VIEW_DEF) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules RCX_RC=$(PLATFORM_DIR)/setRC.tcl RCX_SPEF=$@.tmp \
+	  openroad -no_splash -exit $(FLOW_COMMON)/rcx_spef.tcl > $(MFA_PORT_VIEWS)/spef.log 2>&1 \
 	  || { tail -30 $(MFA_PORT_VIEWS)/spef.log; exit 1; }
+	grep '^rcx:' $(MFA_PORT_VIEWS)/spef.log
 	mv $@.tmp $@
 
 $(MFA_PORT_VIEWS)/mfa_port_typical.spef $(MFA_PORT_VIEWS)/mfa_port_fast.spef: $(MFA_PORT_VIEWS)/mfa_port_slow.spef
@@ -362,9 +374,9 @@ $(MFA_PORT_VIEWS)/mfa_port.gds: $(MFA_PORT_FINAL_GDS) $(MFA_PORT_VIEWS)/inputs.s
 
 $(MFA_PORT_VIEWS)/mfa_port.v: $(MFA_PORT_VIEWS)/mfa_port.lef ;
 
-$(MFA_PORT_VIEWS)/mfa_port.lef: $(MFA_PORT_VIEWS)/mfa_port_views.sdc $(MFA_PORT_VIEWS)/inputs.sha
+$(MFA_PORT_VIEWS)/mfa_port.lef: $(MFA_PORT_VIEWS)/mfa_port_views.sdc $(MFA_PORT_VIEWS)/inputs.sha $(mfa_port_view_spef)
 	$(mfa_port_view_run) VIEW_CORNER=slow VIEW_LIBS='$(mfa_port_view_libs_slow)' \
-	  VIEW_LEF_OUT=$@.tmp VIEW_NETLIST_OUT=$(MFA_PORT_VIEWS)/mfa_port.v \
+	  VIEW_LEF_OUT=$@.tmp VIEW_NETLIST_OUT=$(MFA_PORT_VIEWS)/mfa_port.v VIEW_SPEF_IN=$(mfa_port_view_spef) \
 	  $(VIEW_RUN) $(FLOW_PORT)/views.tcl > $(MFA_PORT_VIEWS)/abstract.log 2>&1 \
 	  || { tail -30 $(MFA_PORT_VIEWS)/abstract.log; exit 1; }
 	mv $@.tmp $@

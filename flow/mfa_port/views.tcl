@@ -13,14 +13,13 @@ read_sdc $::env(VIEW_SDC)
 source $::env(VIEW_RC)
 
 # parasitics
-# A database with signal wires is extracted. Before the tree, clocks stay
-# ideal and the wires are estimated from placement.
-if {$::env(VIEW_ROUTED) && [info exists ::env(VIEW_SPEF)]} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(VIEW_SPEF)
-  read_spef $::env(VIEW_SPEF)
-} elseif {$::env(VIEW_ROUTED)} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# A database with signal wires is timed on the OpenRCX extraction of its DEF
+# (VIEW_SPEF_IN, flow/common/rcx_spef.tcl), which counts the vias'
+# resistance as sign-off's does; the router's own extraction leaves them at
+# 0 ohm. Before the tree, clocks stay ideal and the wires are estimated from
+# placement.
+if {$::env(VIEW_ROUTED)} {
+  read_spef $::env(VIEW_SPEF_IN)
 } else {
   estimate_parasitics -placement
 }

@@ -281,9 +281,10 @@ sources-vellum_mfa: $(VELLUM_DEF)
 # ---------------------------------------------------------------------------
 # VELLUM_VIEW_LAYOUT is the folder of the routed layout (vellum_mfa.odb,
 # .def and .gds), the final stage of this build unless named otherwise.
-# Parasitics are extracted once, and each timing view is written in a
-# session of its own corner on them, from an SDC without the input drivers,
-# as the partition's are.
+# Parasitics are extracted once, by OpenRCX with the vias' resistance
+# (flow/common/rcx_spef.tcl), and each timing view is written in a session
+# of its own corner on them, from an SDC without the input drivers, as the
+# partition's are.
 VELLUM_VIEWS        := $(VELLUM_BUILD)/views
 VELLUM_VIEW_LAYOUT  ?= $(VELLUM_FINAL)
 VELLUM_VIEW_DB       = $(VELLUM_VIEW_LAYOUT)/vellum_mfa.odb
@@ -302,7 +303,8 @@ views-vellum_mfa: $(VELLUM_VIEW_FILES)
 
 $(VELLUM_VIEWS)/inputs.sha: $(VELLUM_VIEW_LAYOUT)/vellum_mfa.def FORCE
 	@STAMP_VALUES='$(KIT_VT) $(VIEW_THREADS)' $(FLOW_COMMON)/stamp.sh $@ $(VELLUM_VIEW_LAYOUT)/vellum_mfa.def \
-	  $(VELLUM_VIEW_DB) $(VELLUM_SDC) $(FLOW_TOP)/views.tcl $(MFA_PORT_VIEWS)/mfa_port_slow.lib \
+	  $(VELLUM_VIEW_DB) $(VELLUM_SDC) $(FLOW_TOP)/views.tcl $(FLOW_COMMON)/rcx_spef.tcl $(MFA_PORT_LEF) \
+	  $(MFA_PORT_VIEWS)/mfa_port_slow.lib \
 	  $(MFA_PORT_VIEWS)/mfa_port_typical.lib $(MFA_PORT_VIEWS)/mfa_port_fast.lib
 
 $(VELLUM_VIEWS)/vellum_mfa_views.sdc: $(VELLUM_SDC) $(VELLUM_VIEWS)/inputs.sha
@@ -313,11 +315,13 @@ vellum_view_run = env VIEW_DB=$(VELLUM_VIEW_DB) VIEW_SDC=$(VELLUM_VIEWS)/vellum_
 
 # The kit has one set of extraction rules, so the slow (max RC), typical
 # and fast (min RC) parasitics are one extraction under three names.
-$(VELLUM_VIEWS)/vellum_mfa_slow.spef: $(VELLUM_VIEWS)/vellum_mfa_views.sdc $(VELLUM_VIEWS)/inputs.sha
-	$(vellum_view_run) VIEW_CORNER=slow VIEW_LIBS='$(vellum_view_libs_slow)' VIEW_SPEF=$@.tmp \
-	  VIEW_EXTRACT_FAULTS='$(VIEW_EXTRACT_FAULTS)' $(VIEW_RUN) $(FLOW_TOP)/views.tcl \
-	  > $(VELLUM_VIEWS)/spef.log 2>&1 || { tail -30 $(VELLUM_VIEWS)/spef.log; exit 1; }
-	grep '^views:' $(VELLUM_VIEWS)/spef.log
+$(VELLUM_VIEWS)/vellum_mfa_slow.spef: $(VELLUM_VIEWS)/inputs.sha
+	RCX_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS) $(abspath $(MFA_PORT_LEF))' \
+	  RCX_DEF=$(VELLUM_VIEW_LAYOUT)/vellum_mfa.def RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  RCX_RC=$(PLATFORM_DIR)/setRC.tcl RCX_SPEF=$@.tmp \
+	  openroad -no_splash -exit $(FLOW_COMMON)/rcx_spef.tcl > $(VELLUM_VIEWS)/spef.log 2>&1 \
+	  || { tail -30 $(VELLUM_VIEWS)/spef.log; exit 1; }
+	grep '^rcx:' $(VELLUM_VIEWS)/spef.log
 	mv $@.tmp $@
 
 $(VELLUM_VIEWS)/vellum_mfa_typical.spef $(VELLUM_VIEWS)/vellum_mfa_fast.spef: $(VELLUM_VIEWS)/vellum_mfa_slow.spef

@@ -9,23 +9,11 @@ read_db $::env(VIEW_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # parasitics
-# The SPEF session extracts, and every other session reads its result.
-# Extraction refuses a route with shorts or opens. It is then run again
-# with the option of VIEW_EXTRACT_FAULTS, which keeps the wires as drawn,
-# so that the views of a route that has not closed rest on its own metal.
-if {[info exists ::env(VIEW_SPEF)]} {
-  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-  if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-    puts "views: extraction refused ($message), repeated with $::env(VIEW_EXTRACT_FAULTS)"
-    extract_parasitics {*}$::env(VIEW_EXTRACT_FAULTS) -ext_model_file $rules
-    puts "views: parasitics of a route with connection faults"
-  } else {
-    puts "views: parasitics of a clean route"
-  }
-  write_spef $::env(VIEW_SPEF)
-} else {
-  read_spef $::env(VIEW_SPEF_IN)
-}
+# Every session reads the OpenRCX extraction of the layout's DEF
+# (VIEW_SPEF_IN, flow/common/rcx_spef.tcl), which counts the vias'
+# resistance as sign-off's does; the router's own extraction leaves them at
+# 0 ohm.
+read_spef $::env(VIEW_SPEF_IN)
 
 # The port delays follow the mean clock arrival, measured on these wires.
 set ::clock_tree_built 1
