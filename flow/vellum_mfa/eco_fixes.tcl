@@ -43,6 +43,10 @@ proc eco_is_buffer {inst} {
   return [regexp {^BUF} [[$inst getMaster] getName]]
 }
 
+proc eco_is_inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+
 # A pin by its full name, as the timer writes it.
 proc eco_iterm {name} {
   set slash [string last / $name]
@@ -295,12 +299,19 @@ proc clone_far_inverters {margin_ps} {
     }
     if {$index < 1} continue
     set inverter [[eco_iterm [lindex $pins $index]] getInst]
-    # the first load after the inverter that is not a buffer
+    # The first load after the inverter that is neither a buffer nor an
+    # inverter. The timing repair remaps some gates into an inverter and a
+    # gate of the other sense, so the way back can hold further inverters
+    # (a NAND behind an inverter 100 um from the register, on port 7's
+    # feed in run 37); their number sets the sense that the sink needs.
     set sink NULL
+    set inversions 1
     for {set i [expr {$index - 1}]} {$i >= 0} {incr i -1} {
       set iterm [eco_iterm [lindex $pins $i]]
       if {$iterm eq "NULL"} break
-      if {[$iterm isInputSignal] && ![eco_is_buffer [$iterm getInst]]} { set sink $iterm; break }
+      if {![$iterm isInputSignal]} continue
+      if {[eco_is_inverter [$iterm getInst]]} { incr inversions; continue }
+      if {![eco_is_buffer [$iterm getInst]]} { set sink $iterm; break }
     }
     # the first driver before the inverter that is not a buffer
     set source NULL
@@ -317,7 +328,11 @@ proc clone_far_inverters {margin_ps} {
     set um [$block getDbUnitsPerMicron]
     set near [eco_distance [$source getInst] [$sink getInst]]
     set far [eco_distance $inverter [$sink getInst]]
-    if {$near > 120 * $um || $far < 100 * $um || $far < 3 * $near} continue
+    if {$near > 120 * $um || $far < 100 * $um || $far < 3 * $near} {
+      puts [format "eco: path to %s: not cloned, register %.0f um and shared inverter %.0f um from the gate" \
+        $end [expr {double($near) / $um}] [expr {double($far) / $um}]]
+      continue
+    }
     set old_net [$sink getNet]
     if {[eco_driver $old_net] eq "NULL" || [[eco_driver $old_net] getInst] eq $inverter} continue
     # The clone's input wire loads the register's other paths, by about
@@ -337,37 +352,45 @@ proc clone_far_inverters {margin_ps} {
       continue
     }
 
-    set clone [odb::dbInst_create $block [$inverter getMaster] "enable_inv_[incr ::eco_clone_count]"]
-    set out [odb::dbNet_create $block "enable_inv_net_$::eco_clone_count"]
+    # An odd number of inversions takes a clone of the shared inverter; an
+    # even number leaves the sink on the register's net itself.
     set in_net [$source getNet]
-    foreach iterm [$clone getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect $in_net }
-      if {[$iterm isOutputSignal]} { $iterm connect $out }
-    }
     $sink disconnect
-    $sink connect $out
-    lassign [[$sink getInst] getLocation] x y
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
+    if {$inversions % 2} {
+      set clone [odb::dbInst_create $block [$inverter getMaster] "enable_inv_[incr ::eco_clone_count]"]
+      set out [odb::dbNet_create $block "enable_inv_net_$::eco_clone_count"]
+      foreach iterm [$clone getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $in_net }
+        if {[$iterm isOutputSignal]} { $iterm connect $out }
+      }
+      $sink connect $out
+      lassign [[$sink getInst] getLocation] x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      puts "eco: path to $end: [$inverter getName] cloned at [[$sink getInst] getName], fed from [[$source getInst] getName]"
+    } else {
+      $sink connect $in_net
+      puts "eco: path to $end: [[$sink getInst] getName] fed from [[$source getInst] getName] itself, past $inversions inverters"
+    }
     eco_note_net $in_net
     eco_note_net $old_net
     incr cloned
-    puts "eco: path to $end: [$inverter getName] cloned at [[$sink getInst] getName], fed from [[$source getInst] getName]"
     eco_remove_dead_buffers $old_net
   }
   global_connect
-  puts "eco: $cloned paths given an inverter of their own"
+  puts "eco: $cloned paths given an inverter of their own or fed from their register"
   return $cloned
 }
 
-# Buffers whose output drives nothing are removed, back along the chain.
+# Buffers and inverters whose output drives nothing are removed, back
+# along the chain.
 proc eco_remove_dead_buffers {net} {
   set removed 0
   while {$net ne "NULL"} {
     set loads [lsearch -all -inline -not [lmap x [$net getITerms] { $x isInputSignal }] 0]
     if {[llength $loads] || [llength [$net getBTerms]]} break
     set driver [eco_driver $net]
-    if {$driver eq "NULL" || ![eco_is_buffer [$driver getInst]]} break
+    if {$driver eq "NULL" || !([eco_is_buffer [$driver getInst]] || [eco_is_inverter [$driver getInst]])} break
     set inst [$driver getInst]
     set next [[$inst findITerm A] getNet]
     dict unset ::eco_reroute [$net getName]
@@ -377,7 +400,7 @@ proc eco_remove_dead_buffers {net} {
     set net $next
     eco_note_net $net
   }
-  if {$removed} { puts "eco: $removed buffers left without a load removed" }
+  if {$removed} { puts "eco: $removed buffers and inverters left without a load removed" }
   return $removed
 }
 
