@@ -315,7 +315,7 @@ vellum_view_run = env VIEW_DB=$(VELLUM_VIEW_DB) VIEW_SDC=$(VELLUM_VIEWS)/vellum_
 
 # The kit has one set of extraction rules, so the slow (max RC), typical
 # and fast (min RC) parasitics are one extraction under three names.
-$(VELLUM_VIEWS)/vellum_mfa_slow.spef: $(VELLUM_VIEWS)/inputs.sha
+$(VELLUM_VIEWS)/vellum_mfa_slow.spef: $(VELLUM_VIEWS)/vellum_mfa_views.sdc $(VELLUM_VIEWS)/inputs.sha
 	RCX_LEFS='$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_SRAM_LEFS) $(abspath $(MFA_PORT_LEF))' \
 	  RCX_DEF=$(VELLUM_VIEW_LAYOUT)/vellum_mfa.def RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  RCX_RC=$(PLATFORM_DIR)/setRC.tcl RCX_SPEF=$@.tmp \
