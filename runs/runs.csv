@@ -62,3 +62,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 35_tie_cells_targeted_round,2026-12-21,vellum_mfa,eco,-10.1,-84.8,10.8,,0,2339.8,"round of commit 1f0f398; sign-off --only: setup -42.7 ps on 6 ends, 6 slew misses at SS"
 35_tie_cells_targeted_round,2026-12-21,vellum_mfa,eco,-10.0,-74.9,10.3,,0,2338.6,"round of commit a7237f4 (data nets derated 1.35 for the edits); sign-off --only: setup -12.1 ps on 3 ends, no slew miss"
 35_tie_cells_targeted_round,2026-12-21,vellum_mfa,eco,-10.0,-85.5,10.7,,0,2338.5,"round of commit c6ff82d (slow-input buffers); sign-off --only: setup -24.4 ps on 5 ends; taken back"
+36_openrcx_round_line_stages,2026-12-21,vellum_mfa,eco,-4.2,-13.8,7.2,,0,2294.4,"round on OpenRCX's parasitics from run 35's route (commit 34cb7bb without the line stages); sign-off --only: setup -4.7 ps on 8 line inputs, hold +7.3 ps"
+36_openrcx_round_line_stages,2026-12-21,vellum_mfa,eco,6.4,0.0,7.2,,0,2295.4,"line stages beside the pins, sized after the route (commit 34cb7bb); sign-off --only: setup +8.3 ps, hold +6.0 ps"
+36_openrcx_round_line_stages,2026-12-21,vellum_mfa,signoff,8.3,,6.0,,0,2295.4,"run 36: SIGNOFF PASS vellum_mfa, 29 passed, 52 min on 10 cores; partitions timed by run 35's views"
