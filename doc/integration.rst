@@ -48,10 +48,13 @@ other. In shift and capture the tester drives both at 100 MHz.
 clock buffers brings it up and down the column (Vellum-MFA specification,
 section 5.2). The chip's clock should reach that pin with no more skew to
 the macro's data pins than the port budgets allow. On the routed layout of
-run 35, at SS, the partitions' clock pins see 403 to 437 ps from the macro's
-pin and the macro's own registers 694 ps on average (615 to 729 ps), and the
-partitions' registers stand -8.5 to +25.4 ps from that mean (the layout
-flow's timing on its extraction of the clean route).
+run 37, at SS, the partitions' clock pins see 428 to 454 ps from the macro's
+pin and the macro's own registers 703 ps on average (623 to 749 ps), and the
+partitions' registers stand +9.7 to +37.7 ps from that mean (the repair
+round's timing on the OpenRCX extraction of the clean route, with each
+partition's insertion delay from its view). Ports 3, 4, 5 and 7 have a clock
+stage in front of their clock pin, sized for their line inputs (Vellum-MFA
+specification, section 5.6).
 
 Both resets are active low, asserted asynchronously and released through a
 synchronizer in their own domain. Every other register of the macro resets
@@ -102,15 +105,16 @@ each taken midway between its early and late arrival, without macros and
 clock gates, as the sign-off tools' helper ``mean_clock_arrival`` gives it. It
 is measured with the committed constraints on the final layout, in each mode
 and at each corner, by ``flow/common/handoff_sdc.py``. The following table
-gives A on the top's layout of run 35 and on the partition's signed-off
-layout of run 35. It is the same in func, shift and capture.
+gives A on the top's layout of run 37 and on the partition's signed-off
+layout of run 35 (with its views of run 37). It is the same in func, shift
+and capture.
 
 ==============  ==========  ============  ============  ============
 Level           Clock       Slow (ps)     Typical (ps)  Fast (ps)
 ==============  ==========  ============  ============  ============
-``vellum_mfa``  core_clk    647.2         466.7         362.8
-``vellum_mfa``  pclk        115.0         78.7          58.8
-``mfa_port``    core_clk    260.6         186.8         145.1
+``vellum_mfa``  core_clk    655.4         474.7         370.5
+``vellum_mfa``  pclk        127.1         86.6          64.6
+``mfa_port``    core_clk    260.5         187.2         145.8
 ==============  ==========  ============  ============  ============
 
 The following table gives the macro's delays in func mode that follow
@@ -119,13 +123,13 @@ The following table gives the macro's delays in func mode that follow
 =========================  ===================  ==================  =================
 Pins                       Slow                 Typical             Fast
 =========================  ===================  ==================  =================
-``line_*`` in              1,047.2 / 647.2      866.7 / 466.7       762.8 / 362.8
-``sys_fp``, ``sys_mfp``    1,127.2 / 647.2      946.7 / 466.7       842.8 / 362.8
-``tdm_*`` out              -197.2 / -647.2      -16.7 / -466.7      87.2 / -362.8
-``apb_*`` in               4,115.0 / 115.0      4,078.7 / 78.7      4,058.8 / 58.8
-``apb_*`` out              3,885.0 / -115.0     3,921.3 / -78.7     3,941.2 / -58.8
-Other core_clk inputs      1,091.7 / 647.2      911.2 / 466.7       807.3 / 362.8
-``irq``, core scan out     -202.7 / -647.2      -22.2 / -466.7      81.7 / -362.8
+``line_*`` in              1,055.4 / 655.4      874.7 / 474.7       770.5 / 370.5
+``sys_fp``, ``sys_mfp``    1,135.4 / 655.4      954.7 / 474.7       850.5 / 370.5
+``tdm_*`` out              -205.4 / -655.4      -24.7 / -474.7      79.5 / -370.5
+``apb_*`` in               4,127.1 / 127.1      4,086.6 / 86.6      4,064.6 / 64.6
+``apb_*`` out              3,872.9 / -127.1     3,913.4 / -86.6     3,935.4 / -64.6
+Other core_clk inputs      1,099.9 / 655.4      919.2 / 474.7       815.0 / 370.5
+``irq``, core scan out     -210.9 / -655.4      -30.2 / -474.7      73.9 / -370.5
 =========================  ===================  ==================  =================
 
 Note that these numbers carry no derate. The committed constraints count from
@@ -135,10 +139,12 @@ that a port path meets, so sign-off launches and captures at the ports about
 layout of run 25, with A near 1 ns, the hand-off files read the top's worst
 setup slack 33 to 60 ps better and its worst hold slack 43 to 75 ps better
 than sign-off did; on run 29, with A at 758 ps, they read setup up to 36 ps
-and hold up to 11 ps better; on run 35, with A at 647 ps, the layout flow's
-timing of the hand-off files read setup up to 33 ps and hold up to 20 ps
-better than of the committed constraints (``make views-vellum_mfa``). The partition's worst setup slack reads 3 to
-10 ps better (section 10). The chip's timing must keep that much margin at
+and hold up to 11 ps better; on run 37, with A at 655 ps, the hand-off
+files read the top's worst setup 0.6 ps better at SS (up to 14 ps worse at
+TT) and its worst hold up to 11.5 ps better at FF than the committed
+constraints did, both timed on the views' OpenRCX extraction, which reads
+as sign-off does (``make views-vellum_mfa``). The partition's worst setup
+slack reads 2 to 11 ps better (section 10). The chip's timing must keep that much margin at
 the macro's ports.
 
 4. Latency
@@ -290,24 +296,6 @@ levels.
 10. Hand-off views
 ==================
 
-View       Content                                                 mfa_port        vellum_mfa
-=========  ======================================================  ==============  ==============
-GDS        Layout (the macro's with the partitions merged)         built           not built yet
-LEF        Abstract with pins, obstructions and supply pins        built           not built yet
-Liberty    Timing model at the SS, TT and FF corners               built           not built yet
-Netlist    Final netlist with scan and clock tree                  built           not built yet
-SPEF       Extracted parasitics (one set of RC rules in the kit)   built           not built yet
-SDC        Constraints for func, shift and capture                 built           not built yet
-=========  ======================================================  ==============  ==============
-
-The GDS of each level carries zero dates in its library header and in every
-cell, so a stream of the same database gives the same bytes, and a checksum
-identifies a layout.
-
-The partition's SDC is the project's constraint file with its generator noted.
-It still reads the sign-off tools' helper for the mean clock arrival, so a copy
-with every value resolved remains to be written for the chip.
-=======
 The views of each level are built by ``make views-mfa_port`` into
 ``build/mfa_port/views`` from the partition's final routed database, and by
 ``make views-vellum_mfa`` into ``build/vellum_mfa/views`` from the top's
@@ -329,7 +317,7 @@ File                            Content
 ==============================  ================================================================
 
 The macro's mean arrivals and port delays in section 3.1 come from the top's
-layout of run 35, whose route is clean (0 router markers).
+layout of run 37, whose route is clean (0 router markers).
 
 The GDS of each level carries zero dates in its library header and in every
 cell, so a stream of the same database gives the same bytes, and a checksum
@@ -342,27 +330,29 @@ insertion delay, with which the macro's top level balances its clock tree.
 The macro's Liberty views are timed on its SPEF.
 
 The kit has one set of extraction rules, so the three SPEF files of a level
-hold one extraction. The router refuses to extract a route with shorts or
-opens. The macro's extraction is then repeated with the faults kept, so its
-SPEF holds the wires as drawn, and the nets of the shorts are wrong in it.
+hold one extraction. It is OpenRCX's, on the level's final DEF, with the
+platform's resistance for each via (``flow/common/rcx_spef.tcl``), which is
+how sign-off extracts; every Liberty view is timed on it. Since run 37 the
+router's own extraction, which counts the vias at 0 ohm, serves no view.
 
 The SDC files stand alone. They are generated by ``make handoff-sdc-NAME``
 (part of the views) from the committed constraints and name their generator.
 Their port delays are numbers from the clock's edge at its pin (section 3.1).
 Each file is read back on the layout, and the summary gives its worst slack
 beside that of the committed constraints. The func files give the slack in
-the following table (ps).
+the following table (ps), on the partition's layout of run 35 and the top's
+of run 37, both with their views of run 37.
 
 ==============  =======  ==================  ==================
 Level           Corner   Committed SDC       Hand-off SDC
                          (setup / hold)      (setup / hold)
 ==============  =======  ==================  ==================
-``mfa_port``    slow     34.6 / 27.8         44.3 / 27.8
-``mfa_port``    typical  138.0 / 16.1        140.6 / 16.1
-``mfa_port``    fast     187.8 / 10.5        193.5 / 10.5
-``vellum_mfa``  slow     -126.0 / -11.3      -65.9 / 64.1
-``vellum_mfa``  typical  47.6 / -23.5        100.1 / 29.1
-``vellum_mfa``  fast     142.7 / -31.5       175.6 / 11.6
+``mfa_port``    slow     34.6 / 27.7         46.0 / 27.7
+``mfa_port``    typical  138.9 / 15.8        141.3 / 15.8
+``mfa_port``    fast     186.9 / 10.4        193.7 / 10.4
+``vellum_mfa``  slow     4.7 / 13.0          5.3 / 13.0
+``vellum_mfa``  typical  152.2 / 17.0        138.3 / 17.0
+``vellum_mfa``  fast     203.5 / 2.4         197.2 / 13.9
 ==============  =======  ==================  ==================
 
 10.1 Timing models against their layout

@@ -426,8 +426,8 @@ estimated from the placement and again on global routes:
 
 The following table gives the main sizes of the tree. Stage delays are from
 the tree stage on wires estimated from the placement, and arrivals from the
-layout flow's timing of the routed layout of run 35 on its extraction, at
-SS.
+repair round's timing of the routed layout of run 37 on its OpenRCX
+extraction, at SS.
 
 ======================================================  ==========================
 Item                                                    Value
@@ -437,12 +437,15 @@ Trunk hop, one partition and one channel                108 um, M7 up and down,
                                                         M6 along the channels
 Stages from the pin to a partition's clock pin          7 (root, run, 4, tap)
 Trunk stage at SS, with its hop                         about 75 ps
-Partition clock pin arrival at SS                       403 to 437 ps
-Partition insertion delay at SS and FF (its view)       269 to 290, 149 to 155 ps
-Top register arrival at SS, mean (range)                694 (615 to 729) ps
-Partitions' registers from the top's mean at SS         -8.5 to +25.4 ps
+Partition clock pin arrival at SS                       428 to 454 ps
+Partition insertion delay at SS (its view)              279 to 286 ps
+Top register arrival at SS, mean (range)                703 (623 to 749) ps
+Partitions' registers from the top's mean at SS         +9.7 to +37.7 ps
 Chain cell and stage at SS                              ``BUFx2_ASAP7_75t_R``, 25 ps
 Trim cell at a partition pin                            ``BUFx8_ASAP7_75t_R``
+Line stage at a partition pin (section 5.6)             ``BUFx6f_ASAP7_75t_SL``,
+                                                        ports 3, 4 and 7 (LVT
+                                                        on port 5)
 ======================================================  ==========================
 
 The 5% derates apply to the parts of two clock paths that are not shared.
@@ -452,7 +455,7 @@ partition's own tree on the other are derated, about 280 ps each at SS. Each
 such crossing loses 0.05 x (280 + 280) = 28 ps of setup at SS. A line input
 counts from the top level's mean arrival, which sign-off takes at one
 register whose clock path shares nothing with the capture clock but the
-root, so it loses 0.05 x (694 + 420) = 56 ps (run 35); with the two extra make-up
+root, so it loses 0.05 x (703 + 440) = 57 ps (run 37); with the two extra make-up
 stages of run 33 (mean 802 ps) it lost 67 ps, and the line inputs missed
 setup at SS by up to 22 ps. The stock tree of the earlier layouts had its
 partition pins at 755 to 885 ps and the top level's registers at 1,110 to
@@ -539,28 +542,66 @@ hold, plus any clock skew between the register and the SRAM's gated clock.
 ---------------------------
 
 The top's last repair runs on the routed database (``flow/vellum_mfa/eco.tcl``
-with ``eco_fixes.tcl``), at margins of 30 ps for setup and 15 ps for hold. Its
-own extraction reads the long data paths of the top faster than sign-off's
-does, by up to 43 ps on the layout of run 35, so the round's targeted edits
-pick their paths with the data nets derated late by 1.35 in place of the
-SDC's 1.05; the stock repairs time with the SDC's derates. In order:
+with ``eco_fixes.tcl``), at margins of 30 ps for setup and 15 ps for hold. It
+times on the OpenRCX extraction of a DEF of its database, with the platform's
+via resistances (``flow/common/rcx_spef.tcl``), which is how sign-off
+extracts: the router's own extraction counts every via at 0 ohm and read the
+long data paths up to 43 ps faster than sign-off (run 35). Read so, the
+round's worst slack came within 2 ps of sign-off's (run 36). In order:
 
 #. the stock setup repair;
-#. an inverter of its own for each path within the margin that runs from a
-   register out to an inverter shared with another group and back to a gate
-   near the register, where the register's other paths have the slack for
-   the clone's input wire (about 0.35 ps a micron at SS);
+#. for each path within the margin that runs from a register out to an
+   inverter shared with another group and back to a gate near the register,
+   a way of its own from the register's net to the first logic gate on the
+   way back, past the buffers and the inverters that the repair remapped
+   there: a clone of the shared inverter when the inversions are odd, the
+   register's net itself when they are even, where the register's other
+   paths have the slack for the new wire (about 0.35 ps a micron at SS);
 #. the fastest threshold flavour for every gate and buffer on paths within
    the margin;
 #. the stock hold repair, then removal of hold buffers on paths within the
    setup margin whose hold slack less their delay stays over the hold margin;
+#. a clock stage in front of each partition's clock pin whose line inputs
+   are short of 6 ps of setup at SS and have at least 4 ps more hold at FF
+   (section 5.6);
 #. the next drive for every driver of a pin over 290 ps of slew, or a
    repeater halfway to its loads where there is none.
 
 Only new and resized cells move in the legalization that follows, and only
 their nets and the nets that the edits changed are routed again; a swap of
-threshold flavour counts as no change. On run 35 the round changed 3,855
-nets and left no router marker.
+threshold flavour counts as no change. The round then extracts again, sizes
+the partitions' clock stages on the extraction and routes a stage of a new
+size again, and last gives each stage its best flavour and the fastest
+flavour to the paths of ends within 3 ps of setup, which needs no route. On
+run 37 the round routed 4,108 nets again in its first route and 6 in its
+second, and left no router marker.
+
+5.6 Line inputs at the partitions' clock pins
+---------------------------------------------
+
+A line input runs from the west edge through one input buffer into its
+partition, and counts from the top's mean clock arrival, so its setup at SS
+and its hold at FF both follow where its partition's clock pin stands. The
+tree stage aligns the eight pins to their median within half a trim stage on
+estimated wires; on the extracted route that left windows such as 21 ps of
+setup and 6 ps of hold on one port and under 5 ps of setup with 17 to 25 ps
+of hold on others (run 36). A later clock at the pin moves its line inputs'
+setup up and their hold down by about the stage's delay, and costs the
+partition's outputs setup by the same.
+
+The repair round therefore puts one stage, in the channel beside the pin, in
+front of each partition whose window is short on the setup side and wider on
+the hold side, and sizes it after the route, on the extraction, to the least
+delay that leaves both sides 6 ps, or failing that to the best window. On
+run 37 ports 3, 4 and 7 took a ``BUFx6f_ASAP7_75t_SL`` and port 5 its LVT
+flavour, which left those four at least 6.6 ps on both sides at the round's
+reading; ports 1, 2 and 6 had 4.6 ps of setup or more and kept no stage.
+Port 0, whose pin came latest (454 ps), keeps no stage and the thinnest hold
+of the macro (2.4 ps at FF, sign-off's figure). The stages
+leave the partitions' registers 10 to 38 ps after the top's mean at SS, within
+the 40 ps of section 5.2, on the round's reading (each partition's insertion
+delay from its view added to its pin's arrival); the project's flat timing
+(section 5.3) reads the port registers themselves.
 
 6. Floorplan
 ============

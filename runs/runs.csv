@@ -65,3 +65,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 36_openrcx_round_line_stages,2026-12-21,vellum_mfa,eco,-4.2,-13.8,7.2,,0,2294.4,"round on OpenRCX's parasitics from run 35's route (commit 34cb7bb without the line stages); sign-off --only: setup -4.7 ps on 8 line inputs, hold +7.3 ps"
 36_openrcx_round_line_stages,2026-12-21,vellum_mfa,eco,6.4,0.0,7.2,,0,2295.4,"line stages beside the pins, sized after the route (commit 34cb7bb); sign-off --only: setup +8.3 ps, hold +6.0 ps"
 36_openrcx_round_line_stages,2026-12-21,vellum_mfa,signoff,8.3,,6.0,,0,2295.4,"run 36: SIGNOFF PASS vellum_mfa, 29 passed, 52 min on 10 cores; partitions timed by run 35's views"
+37_openrcx_views,2026-12-21,vellum_mfa,route,-87.1,-469.4,-48.6,,0,2274.2,"run 37: top laid out again on the partition's views written on OpenRCX; 0 router markers; round's reading before the round"
+37_openrcx_views,2026-12-21,vellum_mfa,eco,-11.6,-21.0,2.6,,0,2382.9,"first round (clone rule of commit 4643c12): 3 clock gate enables miss; not signed off"
+37_openrcx_views,2026-12-21,vellum_mfa,eco,3.7,0.0,2.5,,0,2378.3,"round of commit c1d73c7 (gates fed from their register past remapped inverters); sign-off --only: setup +4.7 ps, hold +2.4 ps"
+37_openrcx_views,2026-12-21,vellum_mfa,signoff,4.7,,2.4,,0,2378.3,"run 37: SIGNOFF PASS vellum_mfa, 29 passed, 37 min on 12 cores; GDS SHA-256 8c0f949f..."

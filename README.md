@@ -10,14 +10,12 @@ ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![mfa_port placed](doc/img/mfa_port_place.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The partition
-`mfa_port` ends in SIGNOFF PASS (run 35, with a tie cell for each tied
-output; runs 25 and 30 before). The top level `vellum_mfa` ends in SIGNOFF
-OPEN in its whole sign-off run (`runs/35_tie_cells_targeted_round.rst`, run
-35): 28 checks pass, among them routing, the deck check on its default draw
-of windows, LVS, slew and hold at every corner, clocks and drop; setup at SS
-misses by 12.1 ps on 3 of 4,954 ends (TT and FF met). The project's flat
-timing check fails (port registers 62.0 ps apart, allowance 40). Every open
+**Status: both levels signed off; two project checks fail.** Both levels
+are routed to GDS and end in SIGNOFF PASS: the partition `mfa_port` in run
+35 (29 passed, layout unchanged since) and the top level `vellum_mfa` in run
+37 (29 passed, `runs/37_openrcx_views.rst`), with both levels' views timed on
+the same extraction as sign-off's. The project's own flat timing and
+partition model checks fail, and no release run has been made. Every open
 item stands in `signoff/pending` with its figure and cause.
 
 ![vellum_mfa routed](doc/img/vellum_mfa_route.png)
@@ -39,63 +37,64 @@ after freeze (run 26), within the locked goal of 191,000 um2.
 ## Targets and results
 
 Each figure names the run that gave it; run records are in `runs/`. The
-layouts of run 35 were built in `build/` from the scripts of commit 0d04fcf
-(top GDS SHA-256 af04af9c..., partition rebuilt from its netlist,
-`runs/35_tie_cells_targeted_round.rst`).
+top's layout of run 37 was built in `build/` from commit d39b584 (top GDS
+SHA-256 8c0f949f..., the same bytes as its first build in a second
+checkout); the partition's layout is run 35's (built from commit 0d04fcf),
+with its views written again in run 37 (`runs/37_openrcx_views.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, run 35 |
-| Clock, top level | 0.8889 ns, every mode and corner | setup -12.1 ps at SS on 3 ends (TT +140.2 ps, FF +196.5 ps); hold +5.8 ps at FF, met at every corner | sign-off, run 35 |
-| Top level route | no marker | 0 router markers; 0 deck markers on the default draw of windows; LVS passes | sign-off, run 35 |
-| Slew, top level | within the libraries' limits | no pin over at any corner (73 at SS in run 34) | sign-off, run 35 |
+| Clock, top level | 0.8889 ns, every mode and corner | setup +4.7 ps at SS (TT +151.0 ps, FF +203.5 ps); hold +2.4 ps at FF, met at every corner and mode | sign-off, run 37 |
+| Top level route | no marker | 0 router markers; 0 deck markers on the default draw of windows; LVS passes | sign-off, run 37 |
+| Slew, top level | within the libraries' limits | no pin over at any corner | sign-off, run 37 |
 | Partition size (placed cells) | about 23,000 | 23,522 at `TRIBUTARIES` = 80 | runs/10_clock_tree |
 | Partition utilization | 53% | 52.8% placed, 54.6% final | runs/01, runs/13 |
-| Top's own cells | about 14,000 | 18,169 final (clock trunk, port buffers, repair and scan repeaters) | run 35 |
-| SLVT share | at most 32% | 1.04% partition, 15.18% top (final) | `make slvt-share`, run 35 |
-| Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, run 35 |
+| Top's own cells | about 14,000 | 18,454 final (clock trunk, port buffers, repair and scan repeaters) | run 37 |
+| SLVT share | at most 32% | 1.04% partition, 12.52% top (final) | `make slvt-share`, run 37 |
+| Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, run 37 |
 | SRAM enables | only for valid words, never in idle | every access of the six SRAMs of each port is one that the specification calls for, none in the idle window, on the RTL and the final netlists | SRAM bench, `make sram-enables-netlist`, runs/04_mutants |
 | Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run |
 | Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run |
 | Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, run 35 |
 | Partition static IR drop | 0.4% | 0.24% (with SRAM power, full-load window) | sign-off, run 35 |
-| Top static IR drop | 2.0% | 1.25% VDD, 1.34% VSS with the partitions at 15.71 mW | sign-off, run 35 |
-| Static IR drop, both levels at 1.25 times full load | 3% | 1.98% (0.24% partition and 1.34% top, summed at full load, times 1.25) | `scripts/ir_map.py`, run 35 |
+| Top static IR drop | 2.0% | 1.25% VDD, 1.34% VSS with the partitions at 15.71 mW | sign-off, run 37 |
+| Static IR drop, both levels at 1.25 times full load | 3% | 1.98% (0.24% partition and 1.34% top, summed at full load, times 1.25) | `scripts/ir_map.py`, runs 35 and 37 |
 | Partition power, full load (typical) | planned 25 to 30 mW | 15.71 mW (estimate, 6.09 mW of it SRAM) | sign-off, run 35 |
-| Macro power, full load (typical) | planned 210 to 250 mW | 132.2 mW (estimate, the partitions at 15.71 mW each) | sign-off, run 35 |
-| Standard-cell power, no port enabled | at most 15% of full load | 9.0% of the macro (7.31 of 81.30 mW) | `make power-loads`, run 35 |
-| Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.5% of the macro (25.60 of 81.30 mW) | `make power-loads`, run 35 |
-| Flat timing, port skew | within 40 ps | 62.0 ps; flat setup +38.1 ps, hold -76.4 ps | `make flat-timing`, run 35 |
-| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition, in place at the top: within 15 ps but for three groups on paths with 84 ps of slack or more (one configuration pin's hold at SS 31.4 ps better, line setup and TDM hold at FF 17.5 and 16.4 ps); top: see `signoff/pending` | `make model-timing`, run 35 |
-| Top outline | at most 191,000 um2, channels at most 10 um | 190,935 um2; channels 9.99 um, side channels 9.936 and 9.99 um | runs/26, run 35 |
-| Top clock, partitions' registers from the top's mean | within 40 ps | -8.5 to +25.4 ps at SS on the layout flow's extraction (mean 694 ps); sign-off's clock checks pass at every corner (latency 657.1 ps, clock slew 28.2 ps) | run 35 |
-| Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, run 35 |
-| MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, run 35 |
-| Mutants, general / control | 26 of 30 / 14 of 20 | partition 30 / 18, top 28 / 20 | sign-off, run 35 |
+| Macro power, full load (typical) | planned 210 to 250 mW | 132.2 mW (estimate, the partitions at 15.71 mW each) | sign-off, run 37 |
+| Standard-cell power, no port enabled | at most 15% of full load | 9.0% of the macro (7.35 of 81.35 mW) | `make power-loads`, run 37 |
+| Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.5% of the macro (25.62 of 81.35 mW) | `make power-loads`, run 37 |
+| Flat timing, port skew | within 40 ps | 60.6 ps; flat setup +29.8 ps, hold -66.7 ps, read without the partitions' own parasitics (see the open items) | `make flat-timing`, run 37 |
+| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition, in place at the top: within 15 ps but for two groups at FF (line setup +26.2 ps and TDM hold +26.3 ps at one pin each); top: see `runs/37_openrcx_views.rst` | `make model-timing`, run 37 |
+| Top outline | at most 191,000 um2, channels at most 10 um | 190,935 um2; channels 9.99 um, side channels 9.936 and 9.99 um | runs/26, run 37 |
+| Top clock, partitions' registers from the top's mean | within 40 ps | +9.7 to +37.7 ps at SS on the repair round's reading (mean 703 ps); sign-off's clock checks pass at every corner (latency 655.2 ps, clock slew 26.7 ps) | run 37 |
+| Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, run 37 |
+| MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, run 37 |
+| Mutants, general / control | 26 of 30 / 14 of 20 | partition 30 / 18 (run 35), top 28 / 20 (run 37) | sign-off, runs 35 and 37 |
 
 ## Open items
 
 The following items are not signed off; `signoff/pending` gives each with its
 figure and cause, from the runs named.
 
-- Top setup (run 35): -12.1 ps at SS on 3 ends: the port 6 enable register's
-  hold loop, which runs out to an inverter shared with port 6's relay and
-  back; the MBIST clock gate's enable from port 7's relay (-0.8 ps), across
-  the die to a gate clocked 138 ps early; and `line_valid` of partition 7
-  (-0.5 ps), since a line input loses about 55 ps to the derates on its
-  unshared clock path. Trial rounds that cleared one of these moved others
-  below zero (`runs/35_tie_cells_targeted_round.rst`).
-- Flat timing (run 35): port registers 62.0 ps apart (allowance 40); hold
-  -76.4 ps on the scan inputs, whose hold buffers the top's repair round
-  trims against sign-off's reference register (the flat run counts from a
-  register inside a partition, about 100 ps earlier), and -33.1 ps on the
-  APB inputs; setup +38.1 ps.
-- The partition's timing model (run 35) reads three groups more than 15 ps
-  better than its netlist with SPEF, all on paths with 84 ps of slack or
-  more at the top.
-- Not run: the deck check's second further draw (seed 2) of the top's GDS
-  of run 35 (the default draw and seed 1 pass there, and both further draws
-  pass on the partition's GDS), a release run.
+- Flat timing (run 37): FAIL, port registers 60.6 ps from the top's mean
+  (allowance 40), hold -66.7 ps on the system frame inputs, setup +29.8 ps.
+  These figures are not to be trusted: the check reads each partition's
+  parasitics with `read_spef -path` in a session with two corners defined,
+  where a probe found that they annotate almost nothing (208,436 drivers
+  left without parasitics), so the partitions were timed with their wires
+  missing. Its hold figures also count the inputs from a register inside a
+  partition, where sign-off counts from one of the top's.
+- The partition's timing model (run 37, views on OpenRCX) reads two groups
+  more than 15 ps better than its netlist with SPEF at FF: the line inputs'
+  setup (+26.2 ps at one pin) and the TDM outputs' hold (+26.3 ps).
+- The hand-off SDC of the top reads hold up to 11.5 ps better at FF than the
+  committed constraints, since its port delays carry no derate
+  (`doc/integration.rst`, section 3.1).
+- Thin margins at the top: hold +2.4 ps at FF on `line_valid[0]` (port 0,
+  whose clock pin is latest and has no stage), setup +4.7 ps at SS.
+- Not run: the deck check's further draws (seeds 1 and 2) of the top's GDS
+  of run 37 (both pass on the partition's GDS of run 35), a release run.
 
 ## Use
 
