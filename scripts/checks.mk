@@ -187,7 +187,7 @@ flat-timing:
 	  $(addprefix --lef ,$(CHECK_LEFS)) \
 	  $(addprefix --slow-lib ,$(KIT_SS_LIBS) $(KIT_SRAM_LIBS)) \
 	  $(addprefix --fast-lib ,$(KIT_FF_LIBS) $(KIT_SRAM_LIBS)) \
-	  --clock core_clk --allowance-ps 40 --timer '$(FLAT_TIMER)' --work $(CHECK_BUILD)/flat_timing
+	  --clock core_clk --allowance-ps 40 --jobs 3 --timer '$(FLAT_TIMER)' --work $(CHECK_BUILD)/flat_timing
 
 # ---------------------------------------------------------------------------
 # Timing models against the netlists they came from

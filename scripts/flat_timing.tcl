@@ -2,20 +2,19 @@
 # flat_timing.tcl : both levels timed flat in one mode
 # ---------------------------------------------------------------------------
 
-# corners and libraries
-define_corners slow fast
+# one corner: its libraries and parasitics
+# One corner a session. With corners defined (define_corners, read_liberty
+# and read_spef -corner), read_spef -path annotated almost none of the
+# partitions' nets: a probe on run 37 left 208,436 drivers without
+# parasitics, against 116 in a session without corners.
 if {[namespace exists ::ord]} {
   foreach lef $::env(FLAT_LEFS) {
     read_lef $lef
   }
 }
-foreach lib $::env(FLAT_SLOW_LIBS) {
-  read_liberty -corner slow $lib
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
 }
-foreach lib $::env(FLAT_FAST_LIBS) {
-  read_liberty -corner fast $lib
-}
-
 # netlists of both levels, linked at the top
 read_verilog $::env(FLAT_BLOCK_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
@@ -25,16 +24,22 @@ if {[namespace exists ::ord]} {
 } else {
   link_design $::env(FLAT_TOP)
 }
-
 # parasitics, the block's once for each instance
 # The instance names keep the escapes of their brackets, which a Tcl list
 # would drop, so they are split on spaces.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLAT_TOP_SPEF_$corner)
-  foreach instance [split $::env(FLAT_INSTANCES) " "] {
-    read_spef -corner $corner -path $instance $::env(FLAT_BLOCK_SPEF_$corner)
-  }
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance [split $::env(FLAT_INSTANCES) " "] {
+  read_spef -path $instance $::env(FLAT_BLOCK_SPEF)
 }
+# drivers left without parasitics, which the check counts against its limit
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "flat_annotation: unread"
+} else {
+  puts "flat_annotation: unannotated $unannotated partial $partial"
+}
+
 # The port budgets count from the mean arrival at the registers, which the
 # constraints measure on the built tree and its parasitics.
 set ::clock_tree_built 1

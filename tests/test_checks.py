@@ -395,6 +395,40 @@ def test_flat_timing_unrouted(folder):
     expect(returncode, line, False, ["do not exist yet"])
 
 
+# The timer stands in for OpenSTA: each session prints the count of drivers
+# left without parasitics that FAKE_UNANNOTATED names, met slack and the
+# clock arrivals of both groups of registers.
+FLAT_TIMER = """import os
+print("flat_annotation: unannotated %s partial 0" % os.environ["FAKE_UNANNOTATED"])
+print("flat_slack: setup 12.0 hold 3.0")
+print("flat_clock: block 100 registers min 400.0 mean 410.0 max 420.0")
+print("flat_clock: top 50 registers min 390.0 mean 405.0 max 425.0")
+"""
+
+
+def test_flat_timing_annotation(folder):
+    """The partitions' parasitics must reach their nets: a session that
+    leaves more drivers without them than the limit fails the check."""
+    for name in ("top.v", "block.v", "top_SS.spef", "top_FF.spef", "block_SS.spef", "block_FF.spef"):
+        write(folder, name, "")
+    timer = write(folder, "timer.py", FLAT_TIMER)
+    arguments = ["--top-netlist", os.path.join(folder, "top.v"), "--block-netlist", os.path.join(folder, "block.v"),
+                 "--top-spef", os.path.join(folder, "top_{corner}.spef"),
+                 "--block-spef", os.path.join(folder, "block_{corner}.spef"),
+                 "--corner-name", "slow=SS", "--corner-name", "fast=FF", "--instances", "u_{p}", "--count", "2",
+                 "--sdc", "none.sdc", "--mode", "func", "--lef", "none.lef", "--slow-lib", "slow.lib",
+                 "--fast-lib", "fast.lib", "--timer", "%s %s" % (sys.executable, timer),
+                 "--work", os.path.join(folder, "flat")]
+    os.environ["FAKE_UNANNOTATED"] = "208436"
+    try:
+        expect(*check("flat_timing.py", *arguments), False, ["208436 drivers without parasitics"])
+        os.environ["FAKE_UNANNOTATED"] = "116"
+        expect(*check("flat_timing.py", *arguments), True,
+               ["func slow setup 12.0 hold 3.0", "func fast setup 12.0 hold 3.0", "skew 15.0 ps"])
+    finally:
+        del os.environ["FAKE_UNANNOTATED"]
+
+
 def test_model_timing_unrouted(folder):
     returncode, line = check("model_timing.py", "--level", "mfa_port", "--block", "mfa_port",
                              "--block-netlist", os.path.join(folder, "none.v"), "--block-spef", "none_{corner}.spef",
