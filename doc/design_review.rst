@@ -193,10 +193,11 @@ testbench, unless the entry names a check of the flow.
        540 ps, minimum delays -40 ps), and a top clock tree that reaches the
        partition registers within 40 ps of the top level's own, balanced with
        the partition's insertion delay from its timing view.
-     - Flat timing across both levels (``make flat-timing``). Open: on the
-       routed layout of run 24 the partitions' port registers stand 72.8 ps
-       from the top's mean clock arrival, and the line inputs miss setup by
-       121.5 ps at the top level (run 25).
+     - Flat timing across both levels (``make flat-timing``). Open on the
+       routed layout of run 24 (port registers 72.8 ps from the top's mean,
+       line inputs -121.5 ps at the top, run 25). Closed in run 37: flat
+       timing passes, port registers 22.0 ps from the top's mean at SS and
+       39.6 ps at FF, and the top signs off.
    * - R-18
      - Each port's maps were swapped by its own APB write. A multiframe pulse
        between two writes leaves the ports on different maps for 80 frames.
@@ -230,9 +231,11 @@ testbench, unless the entry names a check of the flow.
        and the chain of a channel hang from one tap driver, and both later
        parts are made of cells.
      - Flat timing and the sign-off command's clock checks on the routed
-       top level (run 29). Open: the line inputs now meet setup, but hold
-       misses by 12.0 ps at FF, the top's port registers spread 101 ps and
-       flat timing's port skew is 96.5 ps.
+       top level (run 29). Open in run 29: hold missed by 12.0 ps at FF,
+       the top's port registers spread 101 ps and flat timing's port skew
+       was 96.5 ps. Closed in run 37: sign-off passes at every corner (hold
+       +2.4 ps at FF) and flat timing passes (22.0 ps at SS, 39.6 ps at FF;
+       the flat check before run 37 left the partitions' parasitics out).
    * - R-21
      - The partition's ``tdm_*`` budget of 540 ps leaves the top level only
        the 40 ps allowance on top of its 50 ps of wire and buffer, and the
@@ -243,7 +246,8 @@ testbench, unless the entry names a check of the flow.
        is judged where it is built, by the top level's setup on the
        ``tdm_*`` outputs and by flat timing. Section 5.2 gives the derate
        cost per crossing.
-     - Sign-off setup at the top level and flat timing (run 29: open, see signoff/pending)
+     - Sign-off setup at the top level and flat timing (run 29: open; run
+       37: both pass, ``tdm_*`` outputs met at SS)
    * - R-22
      - Section 5.3 said the line inputs pass only the port buffer inside the
        partition. With a minimum delay of -40 ps they need hold buffers there

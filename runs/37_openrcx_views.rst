@@ -139,25 +139,38 @@ Latency and MBIST           PASS on the final netlists (peak, mbist,
                             power and SRAM enable runs)
 Power at three loads        PASS: 81.35 mW full, 9.0% no port, 31.5% two
                             ports (standard cells, whole macro)
-Flat timing                 FAIL: port registers 60.6 ps from the top's
+Flat timing, first          FAIL: port registers 60.6 ps from the top's
                             mean (allowance 40); hold -66.7 ps on the
-                            system frame inputs; setup +29.8 ps
+                            system frame inputs; setup +29.8 ps (check of
+                            commit d39b584, see below)
+Flat timing, mended         PASS (commit b39f52f): func setup +5.2 ps and
+                            hold +13.1 ps at SS, +179.9 and +10.4 ps at
+                            FF; shift and capture met; port registers
+                            22.0 ps from the top's mean at SS, 39.6 ps at
+                            FF
 Model, partition            FAIL: at FF the line inputs' setup +26.2 ps
                             and the TDM outputs' hold +26.3 ps better on
                             the model than on the netlist, at one pin each
+Model, top                  FAIL: one configuration pin's hold at SS
+                            17.9 ps better on the model; every other group
+                            within 5.1 ps
 ==========================  ==============================================
 
-The flat figures are not to be trusted. The flat check reads each
-partition's SPEF with ``read_spef -path`` in a session with two corners
-defined. A probe on this layout counted the drivers left without parasitics
+The first flat figures were wrong. The flat check read each partition's
+SPEF with ``read_spef -path`` in a session with two corners defined. A probe
+on this layout counted the drivers left without parasitics
 (``report_parasitic_annotation``): 212,172 after the top's SPEF, 185,665
 after the first partition's in a session without corners, but 208,436
 after all eight partitions' in the check's own session, with one corner
-defined as with two. So the check times the partitions without their
-wires, which also explains its clock arrivals (the top's mean at 416.5 ps
-against sign-off's 655.2 ps at SS). It also counts the inputs from a
-register inside partition 2, where sign-off counts from one of the top's
-registers.
+defined as with two, and 116 with none. So the check had timed the
+partitions without their wires (the top's mean arrival read 416.5 ps
+against sign-off's 655.2 ps at SS), in this run and before it. The check
+now runs each corner in a session of its own without corners defined,
+three sessions side by side, and fails as unreadable when more than 500
+drivers stay without parasitics; its test feeds it 208,436 and sees it
+fail. Mended, it ran in 21 minutes and passed. It still counts the inputs
+from the register nearest the mean of all registers, one inside a
+partition, where sign-off counts from one of the top's.
 
 The partition's model, now written on OpenRCX, passes at SS; in run 35,
 on the router's extraction, the configuration pins' hold at SS had read

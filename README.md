@@ -10,13 +10,14 @@ ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![mfa_port placed](doc/img/mfa_port_place.png)
 
-**Status: both levels signed off; two project checks fail.** Both levels
+**Status: both levels signed off; the timing model checks fail.** Both levels
 are routed to GDS and end in SIGNOFF PASS: the partition `mfa_port` in run
 35 (29 passed, layout unchanged since) and the top level `vellum_mfa` in run
 37 (29 passed, `runs/37_openrcx_views.rst`), with both levels' views timed on
-the same extraction as sign-off's. The project's own flat timing and
-partition model checks fail, and no release run has been made. Every open
-item stands in `signoff/pending` with its figure and cause.
+the same extraction as sign-off's. The project's flat timing passes; its
+check of the timing models against their layouts fails at single pins of
+both levels, and no release run has been made. Every open item stands in
+`signoff/pending` with its figure and cause.
 
 ![vellum_mfa routed](doc/img/vellum_mfa_route.png)
 
@@ -64,8 +65,8 @@ with its views written again in run 37 (`runs/37_openrcx_views.rst`).
 | Macro power, full load (typical) | planned 210 to 250 mW | 132.2 mW (estimate, the partitions at 15.71 mW each) | sign-off, run 37 |
 | Standard-cell power, no port enabled | at most 15% of full load | 9.0% of the macro (7.35 of 81.35 mW) | `make power-loads`, run 37 |
 | Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.5% of the macro (25.62 of 81.35 mW) | `make power-loads`, run 37 |
-| Flat timing, port skew | within 40 ps | 60.6 ps; flat setup +29.8 ps, hold -66.7 ps, read without the partitions' own parasitics (see the open items) | `make flat-timing`, run 37 |
-| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition, in place at the top: within 15 ps but for two groups at FF (line setup +26.2 ps and TDM hold +26.3 ps at one pin each); top: see `runs/37_openrcx_views.rst` | `make model-timing`, run 37 |
+| Flat timing, port skew | within 40 ps | 22.0 ps at SS, 39.6 ps at FF; flat setup +5.2 ps (SS), hold +10.4 ps (FF), every mode met | `make flat-timing`, run 37 |
+| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition, in place at the top: within 15 ps but for two groups at FF (line setup +26.2 ps and TDM hold +26.3 ps better on the model); top: within 15 ps but for one configuration pin's hold at SS (+17.9 ps) | `make model-timing`, run 37 |
 | Top outline | at most 191,000 um2, channels at most 10 um | 190,935 um2; channels 9.99 um, side channels 9.936 and 9.99 um | runs/26, run 37 |
 | Top clock, partitions' registers from the top's mean | within 40 ps | +9.7 to +37.7 ps at SS on the repair round's reading (mean 703 ps); sign-off's clock checks pass at every corner (latency 655.2 ps, clock slew 26.7 ps) | run 37 |
 | Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, run 37 |
@@ -77,17 +78,10 @@ with its views written again in run 37 (`runs/37_openrcx_views.rst`).
 The following items are not signed off; `signoff/pending` gives each with its
 figure and cause, from the runs named.
 
-- Flat timing (run 37): FAIL, port registers 60.6 ps from the top's mean
-  (allowance 40), hold -66.7 ps on the system frame inputs, setup +29.8 ps.
-  These figures are not to be trusted: the check reads each partition's
-  parasitics with `read_spef -path` in a session with two corners defined,
-  where a probe found that they annotate almost nothing (208,436 drivers
-  left without parasitics), so the partitions were timed with their wires
-  missing. Its hold figures also count the inputs from a register inside a
-  partition, where sign-off counts from one of the top's.
 - The partition's timing model (run 37, views on OpenRCX) reads two groups
   more than 15 ps better than its netlist with SPEF at FF: the line inputs'
-  setup (+26.2 ps at one pin) and the TDM outputs' hold (+26.3 ps).
+  setup (+26.2 ps at one pin) and the TDM outputs' hold (+26.3 ps); the
+  top's model reads one configuration pin's hold at SS 17.9 ps better.
 - The hand-off SDC of the top reads hold up to 11.5 ps better at FF than the
   committed constraints, since its port delays carry no derate
   (`doc/integration.rst`, section 3.1).
