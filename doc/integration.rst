@@ -271,23 +271,23 @@ corner, with the SRAM power of the Vellum-MFA specification, section 7.1. The
 standard-cell power of the three loads comes from ``make power-loads``, which
 runs the testbench on the final netlists of both levels and takes the
 activity of the top level and of each partition from those runs. The
-figures are given in the following table (run 35, estimates, since the SRAM
-views are typical only).
+figures are given in the following table (the partition of run 35 and the
+top of run 37, estimates, since the SRAM views are typical only).
 
 ============================================  ================  ==================
 Load                                          Power             Limit
 ============================================  ================  ==================
 Full load, one partition                      15.71 mW
 Full load, macro                              132.2 mW
-Standard cells, full load, macro              81.30 mW
-Standard cells, no port enabled               7.31 mW (9.0%)    15% of full load
-Standard cells, two ports of 20 tributaries   25.60 mW (31.5%)  40% of full load
+Standard cells, full load, macro              81.35 mW
+Standard cells, no port enabled               7.35 mW (9.0%)    15% of full load
+Standard cells, two ports of 20 tributaries   25.62 mW (31.5%)  40% of full load
 ============================================  ================  ==================
 
 Static drop is limited to 3% on each rail at 1.25 times full load, that is
 2.4% at full load, of which 0.4% is allotted inside a partition and 2.0% to
 the macro's top level. At full load the partition drops 0.24% and the top
-level 1.34% on the layouts of run 35, with the partitions at
+level 1.34% on the layouts of runs 35 (partition) and 37 (top), with the partitions at
 15.71 mW each, 1.58% together, or 1.98% at 1.25 times full load (1.62% and
 2.32% on the layout of run 25). ``scripts/ir_map.py`` draws the drop map of each rail of each level
 into ``doc/img`` from the sign-off output and sums the worst drops of the
@@ -370,53 +370,50 @@ difference is a model that reads better than its layout. The check fails
 when that exceeds 15 ps at any pin, the hold margin of the top's repair,
 because the level above would use it up unseen.
 
-The partition's model on its signed-off layout, timed at the top of run 25,
-gives the differences in the following table (ps). Worst is the difference
-of the worst slack of the group, and the range is that of the difference at
-single pins. The configuration group holds ``cfg_*``, ``port_en``,
-``mbist_*`` and ``alm_summary``.
+The partition's model of run 37 (written on OpenRCX), on its signed-off
+layout of run 35, timed at the top of run 37, gives the differences in the
+following table (ps). Worst is the difference of the worst slack of the
+group, and the range is that of the difference at single pins. The
+configuration group holds ``cfg_*``, ``port_en``, ``mbist_*`` and
+``alm_summary``.
 
 ==============  =======  ======  ===============  ======  ===============
 Group           Corner   Setup   Setup range      Hold    Hold range
 ==============  =======  ======  ===============  ======  ===============
-Line inputs     slow     -17.5   -25.6 to -16.1   +15.0   +14.2 to +22.2
-Line inputs     fast     +0.3    -3.6 to +1.6     +8.1    +6.9 to +11.5
-System inputs   slow     +1.2    +0.8 to +2.2     -1.5    -75.4 to -1.0
-System inputs   fast     +1.6    +0.3 to +1.6     -1.1    -42.9 to -0.2
-TDM outputs     slow     +16.2   +14.8 to +17.3   -21.5   -22.2 to -19.8
-TDM outputs     fast     -1.2    -2.4 to -0.4     -10.2   -11.3 to -9.7
-Configuration   slow     +1.6    -83.5 to +2.2    +0.8    -96.4 to +24.3
-Configuration   fast     -1.3    -50.3 to +1.5    +1.4    -43.4 to +2.1
+Line inputs     slow     -4.5    -12.2 to -1.3    -6.8    -10.4 to -0.9
+Line inputs     fast     +25.8   +20.3 to +26.2   -25.0   -27.6 to -22.3
+System inputs   slow     +3.0    -0.8 to +3.0     -3.6    -52.4 to +0.8
+System inputs   fast     +1.7    -0.9 to +1.9     -2.1    -2.3 to +0.8
+TDM outputs     slow     +4.0    -4.1 to +4.2     +2.6    +0.8 to +7.8
+TDM outputs     fast     -24.3   -28.7 to -24.0   +24.4   +22.3 to +26.3
+Configuration   slow     -0.7    -36.6 to +3.0    +2.8    -52.6 to +4.4
+Configuration   fast     -2.7    -17.9 to +1.9    +0.4    -10.7 to +11.7
 ==============  =======  ======  ===============  ======  ===============
 
-At the slow corner the model fails the check: it reads the hold of the line
-inputs up to 22.2 ps better than the netlist, the setup of the TDM outputs up
-to 17.3 ps better, and the hold of ``alm_summary`` 24.3 ps better. At the
-fast corner every difference is within the allowance, but the model still
-reads the line inputs' worst hold 8.1 ps better (-22.4 ps, against -30.5 ps
-on the netlist). Within the line inputs and the TDM outputs the difference
-changes by only a few ps from pin to pin, so it lies in the partition's clock
-rather than in single wires. At the slow corner its sign is opposite for setup
-and hold and for inputs and outputs, as a clock about 20 ps earlier at the
-partition's registers would give. At the fast corner only hold differs, by
-about 10 ps. The wide ranges of the system and configuration groups come from
-pins whose model reads worse than the netlist.
+At the slow corner every group is within the allowance. At the fast corner
+the model fails the check: it reads the line inputs' setup up to 26.2 ps and
+the TDM outputs' hold up to 26.3 ps better than the netlist, and the line
+inputs' hold and the TDM outputs' setup about as much worse. Within each of
+these groups the difference changes by only a few ps from pin to pin, with
+its sign opposite for setup and hold and for inputs and outputs, as a clock
+about 25 ps later at the partition's registers on the fast model would give.
+Its cause was not found. Before run 37, with views on the router's own
+extraction, the slow model was the one that failed, by a clock about 20 ps
+earlier (run 25) and by 31.4 ps on one configuration pin's hold (run 35).
 
-The macro's model of run 25 passes. It differs from its netlist by at most
-8.7 ps, and reads at most 6.2 ps better, as the following table gives (ps).
-Both sides rest on the SPEF of a route with shorts.
+The macro's model of run 37 differs from its netlist by at most 5.1 ps in
+every group's worst slack, but one configuration pin's hold at the slow
+corner reads 17.9 ps better on the model, and the check fails there (ps):
 
-==============  =======  ======  =============  =====  =============
-Group           Corner   Setup   Setup range    Hold   Hold range
-==============  =======  ======  =============  =====  =============
-Line inputs     slow     +5.8    +5.5 to +6.0   -6.8   -6.9 to -6.4
-Line inputs     fast     +4.6    +4.4 to +4.8   -5.2   -5.3 to -5.0
-System inputs   slow     -1.6    -1.6 to -1.4   +1.0   +1.0 to +1.0
-System inputs   fast     -0.8    -0.8 to -0.7   +0.5   +0.5 to +0.6
-TDM outputs     slow     -7.6    -8.7 to -7.0   +5.9   +4.1 to +6.2
-TDM outputs     fast     -6.4    -6.7 to -5.8   +4.8   +3.9 to +4.8
-APB and irq     slow     -7.3    -8.5 to +1.5   +1.4   -2.1 to +6.1
-APB and irq     fast     -5.9    -5.9 to +1.6   +0.6   -2.0 to +4.4
-==============  =======  ======  =============  =====  =============
-
-Both checks must run again on the next layout of the top.
+==============  =======  ======  ==============  =====  =============
+Group           Corner   Setup   Setup range     Hold   Hold range
+==============  =======  ======  ==============  =====  =============
+Line inputs     slow     +0.4    +0.2 to +0.4    -0.6   -0.6 to -0.4
+Line inputs     fast     +0.1    +0.1 to +0.2    -0.2   -0.3 to -0.1
+System inputs   slow     -3.8    -4.6 to -3.0    +4.2   +3.8 to +4.9
+System inputs   fast     -3.8    -3.8 to -3.1    +3.5   +3.5 to +4.1
+TDM outputs     slow     -1.3    -1.5 to -0.5    +0.2   -0.6 to +0.4
+TDM outputs     fast     -0.5    -0.7 to -0.1    +0.0   -0.5 to +0.1
+APB and irq     slow     -0.5    -25.5 to -0.4   +5.1   -0.2 to +17.9
+APB and irq     fast     -0.2    -18.5 to -0.2   +4.0   -0.0 to +10.7
+==============  =======  ======  ==============  =====  =============
