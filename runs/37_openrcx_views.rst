@@ -180,8 +180,24 @@ the two groups (20.3 to 26.2 and 22.3 to 26.3 ps), as a clock about 26 ps
 later at the partition's registers on the fast model would give. The cause
 was not found in this run.
 
-5. Not run
+5. Deck check on further draws of the top
+=========================================
+
+``signoff run signoff/vellum_mfa.toml --only drc -j 5 --seed N --out
+build/signoff/vellum_mfa.drc-seedN``, the commands of ``make
+drc-seeds-vellum_mfa``, ran for seeds 1 and 2 side by side on the top's
+GDS of this run, and each ended::
+
+    PASS  drc          3 of 3 items passed, 4062 s   (seed 1)
+    PASS  drc          3 of 3 items passed, 4012 s   (seed 2)
+            note: the deck ran on 396 of the die's 1980 windows; --seed draws others
+
+So the default draw and both further draws pass on this GDS; how far the
+three draws overlap was not read. The partition's GDS is run 35's, on
+which seeds 1 and 2 passed then.
+
+6. Not run
 ==========
 
-The deck check's further draws (seeds 1 and 2) on the top's GDS of this
-run, and a release run.
+A clean-checkout ``make signoff`` and the release runs (``signoff run
+--release``) of either level.

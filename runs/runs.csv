@@ -69,3 +69,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 37_openrcx_views,2026-12-21,vellum_mfa,eco,-11.6,-21.0,2.6,,0,2382.9,"first round (clone rule of commit 4643c12): 3 clock gate enables miss; not signed off"
 37_openrcx_views,2026-12-21,vellum_mfa,eco,3.7,0.0,2.5,,0,2378.3,"round of commit c1d73c7 (gates fed from their register past remapped inverters); sign-off --only: setup +4.7 ps, hold +2.4 ps"
 37_openrcx_views,2026-12-21,vellum_mfa,signoff,4.7,,2.4,,0,2378.3,"run 37: SIGNOFF PASS vellum_mfa, 29 passed, 37 min on 12 cores; GDS SHA-256 8c0f949f..."
+37_openrcx_views,2026-12-21,vellum_mfa,drc,,,,,0,,"run 37's GDS: deck check seeds 1 and 2 PASS (4062 s and 4012 s on 5 cores each)"

@@ -87,8 +87,9 @@ figure and cause, from the runs named.
   (`doc/integration.rst`, section 3.1).
 - Thin margins at the top: hold +2.4 ps at FF on `line_valid[0]` (port 0,
   whose clock pin is latest and has no stage), setup +4.7 ps at SS.
-- Not run: the deck check's further draws (seeds 1 and 2) of the top's GDS
-  of run 37 (both pass on the partition's GDS of run 35), a release run.
+- Not run: a clean-checkout `make signoff` and a release run. The deck
+  check's further draws (seeds 1 and 2) pass on the top's GDS of run 37 and
+  on the partition's of run 35.
 
 ## Use
 
