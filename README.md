@@ -47,7 +47,7 @@ with its views written again in run 37 (`runs/37_openrcx_views.rst`).
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, run 35 |
 | Clock, top level | 0.8889 ns, every mode and corner | setup +4.7 ps at SS (TT +151.0 ps, FF +203.5 ps); hold +2.4 ps at FF, met at every corner and mode | sign-off, run 37 |
-| Top level route | no marker | 0 router markers; 0 deck markers on the default draw of windows; LVS passes | sign-off, run 37 |
+| Top level route | no marker | 0 router markers; 0 deck markers on the default draw of windows and on seeds 1 and 2; LVS passes | sign-off and `make drc-seeds-vellum_mfa`'s commands, run 37 |
 | Slew, top level | within the libraries' limits | no pin over at any corner | sign-off, run 37 |
 | Partition size (placed cells) | about 23,000 | 23,522 at `TRIBUTARIES` = 80 | runs/10_clock_tree |
 | Partition utilization | 53% | 52.8% placed, 54.6% final | runs/01, runs/13 |
@@ -57,7 +57,7 @@ with its views written again in run 37 (`runs/37_openrcx_views.rst`).
 | SRAM enables | only for valid words, never in idle | every access of the six SRAMs of each port is one that the specification calls for, none in the idle window, on the RTL and the final netlists | SRAM bench, `make sram-enables-netlist`, runs/04_mutants |
 | Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run |
 | Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run |
-| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, run 35 |
+| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, run 37 |
 | Partition static IR drop | 0.4% | 0.24% (with SRAM power, full-load window) | sign-off, run 35 |
 | Top static IR drop | 2.0% | 1.25% VDD, 1.34% VSS with the partitions at 15.71 mW | sign-off, run 37 |
 | Static IR drop, both levels at 1.25 times full load | 3% | 1.98% (0.24% partition and 1.34% top, summed at full load, times 1.25) | `scripts/ir_map.py`, runs 35 and 37 |
