@@ -11,6 +11,8 @@ import checks_common as common
 
 PIN = re.compile(r"^model_pin: (\S+) (\S+) (\S+) (\S+) (\S+) (\d+)$", re.M)
 SLACK = re.compile(r"^model_slack: setup (\S+) hold (\S+)$", re.M)
+REFERENCE = re.compile(r"^model_reference: (\S+) (.+)$", re.M)
+AT_MEAN = re.compile(r"\[at_mean_arrival\s+([^\s\]]+)\s*\]")
 
 
 def read_pins(log, log_path):
@@ -126,6 +128,30 @@ def shell_sdc(source, path):
     return path
 
 
+def pinned_sdc(source, references, path):
+    """The constraints with each port delay's reference register named, as
+    the model side's session chose it, in place of the helper that picks
+    the register nearest the mean of those the session sees."""
+    with open(source) as handle:
+        text = handle.read()
+
+    def pin(match):
+        clock = match.group(1)
+        if clock not in references:
+            raise common.Unreadable("the model side gave no reference register for clock %s" % clock)
+        register = references[clock]
+        if register == "error":
+            raise common.Unreadable("the model side could not place the mean arrival of clock %s" % clock)
+        if register == "-":
+            return "[list -clock %s]" % clock
+        return "[list -clock %s -reference_pin [get_pins {%s}]]" % (clock, register)
+
+    pinned, count = AT_MEAN.subn(pin, text)
+    with open(path, "w") as handle:
+        handle.write(pinned)
+    return path, count
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, help="level whose model is checked")
@@ -213,10 +239,17 @@ def main():
                          "MODEL_SPEFS": "\n".join(spef for spef in spefs if spef), "MODEL_SDC": sdc,
                          "MODEL_INSTANCES": " ".join(instances)}}
             sessions = {}
+            references = {}
+            sides["model"]["MODEL_REFERENCES"] = "1"
             for side, settings in sides.items():
                 environment = dict(os.environ)
                 environment["SIGNOFF_MODE"] = args.mode
                 environment.update(settings)
+                if side == "flat":
+                    pinned, count = pinned_sdc(settings["MODEL_SDC"], references, os.path.join(
+                        args.work, "%s_%s_flat.sdc" % (args.mode, corner)))
+                    if count:
+                        environment["MODEL_SDC"] = pinned
                 log_path = os.path.join(args.work, "%s_%s_%s.log" % (args.mode, corner, side))
                 status, log, _ = common.run_command(args.timer.split() + [script], log_path, args.timeout,
                                                     env=environment)
@@ -224,6 +257,8 @@ def main():
                     raise common.Unreadable("the %s timing at %s ended with exit %d (log %s)" % (
                         side, corner, status, log_path))
                 sessions[side] = read_pins(log, log_path)
+                if side == "model":
+                    references = dict(REFERENCE.findall(log))
 
             # Only a model that reads better than its netlist can hide a miss
             # at the level above, so only that side is held to the allowance.

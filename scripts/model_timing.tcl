@@ -29,6 +29,28 @@ set instances [split [string trim $::env(MODEL_INSTANCES)] " "]
 set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
+
+# The register that the constraints' port delays count from, for each
+# clock. The helper picks the one nearest the mean arrival of the registers
+# that the session sees, which at the top are the top's own on the model
+# side and every partition's too on the netlist side; the netlist side is
+# then given the model side's register, so that both time one set of port
+# delays.
+if {[info exists ::env(MODEL_REFERENCES)] && $::env(MODEL_REFERENCES) && [llength [info commands at_mean_arrival]]} {
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {[catch {at_mean_arrival $name} words]} {
+      puts "model_reference: $name error"
+      continue
+    }
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+      puts "model_reference: $name -"
+    } else {
+      puts "model_reference: $name [get_full_name [lindex $words [expr {$at + 1}]]]"
+    }
+  }
+}
 puts "model_slack: setup [format %.1f [worst_slack -max]] hold [format %.1f [worst_slack -min]]"
 
 # slack through a pin

@@ -469,6 +469,48 @@ def test_model_timing_gap(folder):
     expect(returncode, line, True, ["slow tdm_out setup 0.0 (pins 0.0 to 0.0)"])
 
 
+# The timer stands in for OpenSTA: the model side names the register its
+# port delays count from when FAKE_REFERENCE is set, and the netlist side
+# reads 26 ps worse setup at a line input unless its constraints count from
+# that same register.
+REFERENCE_TIMER = """import os
+model = "block_slow.lib" in os.environ["MODEL_LIBS"]
+sdc = open(os.environ["MODEL_SDC"]).read()
+if model and os.environ.get("FAKE_REFERENCE"):
+    print("model_reference: core_clk " + os.environ["FAKE_REFERENCE"])
+pinned = "[list -clock core_clk -reference_pin [get_pins {u_top/q_reg/CLK}]]" in sdc
+print("model_slack: setup 10.0 hold 5.0")
+print("model_pin: u_0 line_data[0] input %s 5.0 2" % ("40.0" if model or pinned else "14.0"))
+print("model_done")
+"""
+
+
+def test_model_timing_reference(folder):
+    """Both sides time one set of port delays: the netlist side counts from
+    the register that the model side's helper chose, and the check fails
+    where the model side names none."""
+    for name in ("top.v", "block.v", "block_slow.spef", "block_slow.lib"):
+        write(folder, name, "")
+    sdc = write(folder, "top.sdc", "set outside [at_mean_arrival core_clk]\n"
+                "set_input_delay {*}$outside -max 450 [get_ports line_data*]\n")
+    timer = write(folder, "timer.py", REFERENCE_TIMER)
+    arguments = ["--level", "mfa_port", "--block", "mfa_port", "--top", "top",
+                 "--top-netlist", os.path.join(folder, "top.v"),
+                 "--block-netlist", os.path.join(folder, "block.v"),
+                 "--block-spef", os.path.join(folder, "block_{corner}.spef"),
+                 "--block-model", os.path.join(folder, "block_{corner}.lib"), "--instances", "u_{p}",
+                 "--sdc", sdc, "--corner", "slow=cells.lib", "--group", "line_in=line_*",
+                 "--allowance-ps", "15", "--timer", "%s %s" % (sys.executable, timer),
+                 "--work", os.path.join(folder, "model")]
+    os.environ["FAKE_REFERENCE"] = "u_top/q_reg/CLK"
+    try:
+        expect(*check("model_timing.py", *arguments), True, ["slow line_in setup 0.0 (pins 0.0 to 0.0)"])
+        os.environ["FAKE_REFERENCE"] = ""
+        expect(*check("model_timing.py", *arguments), False, ["no reference register for clock core_clk"])
+    finally:
+        del os.environ["FAKE_REFERENCE"]
+
+
 def test_model_timing_untimed(folder):
     for name in ("block_slow.spef", "block_slow.lib", "block.sdc"):
         write(folder, name, "")
