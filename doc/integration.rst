@@ -13,6 +13,12 @@ above a strip of shared logic. Ports, registers and behaviour are specified in
 the Vellum-MFA interface specification, and structure, budgets and floorplan
 in the Vellum-MFA specification.
 
+Release 1.0 is commit 4fd9df0 (tag ``v1.0``), built and signed off from a
+clean clone in run 38 (``runs/38_release.rst``). That run built the top's
+GDS and DEF with the same bytes as run 37 and the partition with the same
+sign-off figures as run 35, so the figures of those runs that these notes
+quote are the release's.
+
 1. Instantiation
 ================
 
@@ -370,40 +376,51 @@ difference is a model that reads better than its layout. The check fails
 when that exceeds 15 ps at any pin, the hold margin of the top's repair,
 because the level above would use it up unseen.
 
-The partition's model of run 37 (written on OpenRCX), on its signed-off
-layout of run 35, timed at the top of run 37, gives the differences in the
+The port delays of the committed constraints count from the register that
+the sign-off command's helper finds nearest the mean clock arrival of the
+registers that the session sees. On the model side those are the top's own
+registers; on the netlist side every partition's as well, so until run 38
+the two sides timed the partitions' port-fed pins from different registers,
+and the check read that difference as the model's. The netlist side now
+takes the register that the model side's helper chose (run 38: for
+``core_clk`` ``u_top_regs.port_en[7]`` at SS and ``u_top_regs.irq_mask[8]``
+at FF, for ``pclk`` ``u_apb_slave.prdata[21]``), so that both time one set
+of port delays.
+
+The partition's model of run 38 (its layout is run 35's, built again from a
+clean clone), timed at the top of run 38, gives the differences in the
 following table (ps). Worst is the difference of the worst slack of the
 group, and the range is that of the difference at single pins. The
 configuration group holds ``cfg_*``, ``port_en``, ``mbist_*`` and
-``alm_summary``.
+``alm_summary``. Every pin is within the allowance, and the check passes.
 
 ==============  =======  ======  ===============  ======  ===============
 Group           Corner   Setup   Setup range      Hold    Hold range
 ==============  =======  ======  ===============  ======  ===============
-Line inputs     slow     -4.5    -12.2 to -1.3    -6.8    -10.4 to -0.9
-Line inputs     fast     +25.8   +20.3 to +26.2   -25.0   -27.6 to -22.3
+Line inputs     slow     -0.3    -8.0 to +2.9     -5.6    -9.2 to +0.3
+Line inputs     fast     +1.5    -4.0 to +1.9     -2.2    -4.8 to +0.5
 System inputs   slow     +3.0    -0.8 to +3.0     -3.6    -52.4 to +0.8
 System inputs   fast     +1.7    -0.9 to +1.9     -2.1    -2.3 to +0.8
-TDM outputs     slow     +4.0    -4.1 to +4.2     +2.6    +0.8 to +7.8
-TDM outputs     fast     -24.3   -28.7 to -24.0   +24.4   +22.3 to +26.3
+TDM outputs     slow     -0.2    -8.3 to +0.0     +1.3    -0.4 to +6.6
+TDM outputs     fast     +0.0    -4.4 to +0.3     +1.6    -0.4 to +3.5
 Configuration   slow     -0.7    -36.6 to +3.0    +2.8    -52.6 to +4.4
 Configuration   fast     -2.7    -17.9 to +1.9    +0.4    -10.7 to +11.7
 ==============  =======  ======  ===============  ======  ===============
 
-At the slow corner every group is within the allowance. At the fast corner
-the model fails the check: it reads the line inputs' setup up to 26.2 ps and
-the TDM outputs' hold up to 26.3 ps better than the netlist, and the line
-inputs' hold and the TDM outputs' setup about as much worse. Within each of
-these groups the difference changes by only a few ps from pin to pin, with
-its sign opposite for setup and hold and for inputs and outputs, as a clock
-about 25 ps later at the partition's registers on the fast model would give.
-Its cause was not found. Before run 37, with views on the router's own
-extraction, the slow model was the one that failed, by a clock about 20 ps
-earlier (run 25) and by 31.4 ps on one configuration pin's hold (run 35).
+Timed alone, in a shell of its ports with an input transition of 5, 27 or
+60 ps on ``core_clk`` and no driving cell, the same fast and slow models
+read within 1 ps of the netlist with SPEF in setup, and up to 5.8 ps worse
+in hold (``line_valid``), at the nine pins that probe read (``line_valid``,
+``line_sof``, ``line_data[0]``, ``sys_fp``, ``cfg_req``, ``tdm_sof``,
+``tdm_valid``, ``tdm_data[0]`` and ``cfg_ack``), with the constraints'
+derates set. In run 37 the check
+had read the line inputs' setup and the TDM outputs' hold about 26 ps
+better on the fast model; that was the moved reference, not the model.
 
-The macro's model of run 37 differs from its netlist by at most 5.1 ps in
-every group's worst slack, but one configuration pin's hold at the slow
-corner reads 17.9 ps better on the model, and the check fails there (ps):
+The macro's model of run 38 differs from its netlist by at most 5.1 ps in
+every group's worst slack, but the APB pins' hold at the slow corner reads
+up to 17.9 ps better on the model (``apb_pwdata[26]``), and the check fails
+there (ps):
 
 ==============  =======  ======  ==============  =====  =============
 Group           Corner   Setup   Setup range     Hold   Hold range
@@ -417,3 +434,33 @@ TDM outputs     fast     -0.5    -0.7 to -0.1    +0.0   -0.5 to +0.1
 APB and irq     slow     -0.5    -25.5 to -0.4   +5.1   -0.2 to +17.9
 APB and irq     fast     -0.2    -18.5 to -0.2   +4.0   -0.0 to +10.7
 ==============  =======  ======  ==============  =====  =============
+
+At the APB pins the model reads setup worse and hold better by about the
+same amount at each pin, from 3 to 19 ps, as a longer path from the pin
+would give. The Liberty view gives each input one pin capacitance, which
+lumps the wire from the pin to its port buffer; the hand-off SDC drives
+every input with ``BUFx4_ASAP7_75t_R``, which on the model then sees that
+whole capacitance, and on the netlist the wire's resistance shielding part
+of it. The APB inputs' wires are the longest of the macro's inputs: 34.8 fF
+on ``apb_pwdata[26]``, against 16 to 18 fF on the three others read
+(``apb_pwdata[30]``, ``apb_pwdata[3]`` and ``apb_penable``). With the
+driving cell replaced by an input transition of 20 ps in a copy of the
+hand-off SDC, every group of the macro's model is within 0.2 ps of the
+netlist but the configuration pins' setup (up to 18.9 ps worse on the
+model), and the check passes. So a chip that drives the APB pins through a
+strong cell close to them reads hold up to about 18 ps better on the model
+than the layout gives; port buffers placed at the APB pins would shorten
+those wires, and the layout was not changed for it.
+
+11. Open items
+==============
+
+Each item stands in ``signoff/pending`` with its figure and cause.
+
+* The macro's timing model reads the APB pins' hold up to 17.9 ps better
+  than its netlist at SS (section 10.1).
+* The hand-off SDC of the macro reads hold 13.9 ps at FF on its layout,
+  where the committed constraints read 2.4 ps, since its port delays count
+  from the mean arrival with no derate (section 3.1).
+* Thin margins on the macro: hold +2.4 ps at FF on ``line_valid[0]``,
+  setup +4.7 ps at SS on a line input (sign-off, run 38).

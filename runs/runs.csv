@@ -70,3 +70,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 37_openrcx_views,2026-12-21,vellum_mfa,eco,3.7,0.0,2.5,,0,2378.3,"round of commit c1d73c7 (gates fed from their register past remapped inverters); sign-off --only: setup +4.7 ps, hold +2.4 ps"
 37_openrcx_views,2026-12-21,vellum_mfa,signoff,4.7,,2.4,,0,2378.3,"run 37: SIGNOFF PASS vellum_mfa, 29 passed, 37 min on 12 cores; GDS SHA-256 8c0f949f..."
 37_openrcx_views,2026-12-21,vellum_mfa,drc,,,,,0,,"run 37's GDS: deck check seeds 1 and 2 PASS (4062 s and 4012 s on 5 cores each)"
+38_release,2026-12-21,mfa_port,signoff,37.6,,10.4,,0,3600.7,"release 1.0: make signoff in a clean clone of commit 4fd9df0, from synthesis: SIGNOFF PASS (28 passed, lock not applicable there); signoff run --release: SIGNOFF PASS, 29 passed, figures equal to run 35's"
+38_release,2026-12-21,vellum_mfa,eco,3.7,0.0,2.5,,0,2378.3,"clean clone: the repair round reads as run 37's, 18,454 cells"
+38_release,2026-12-21,vellum_mfa,signoff,4.7,,2.4,,0,2378.3,"release 1.0: SIGNOFF PASS in make signoff (30 passed, 71 min on 8 cores); GDS SHA-256 8c0f949f..., run 37's bytes; signoff run --release: SIGNOFF PASS, 30 passed, 89 min on 6 cores"
+38_release,2026-12-21,vellum_mfa,model_timing,,,,,,,"partition model PASS with both sides on one reference register (at most +11.7 ps at one pin); top model FAIL: APB pins' hold at SS +17.9 ps better on the model"

@@ -10,14 +10,16 @@ ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![mfa_port placed](doc/img/mfa_port_place.png)
 
-**Status: both levels signed off; the timing model checks fail.** Both levels
-are routed to GDS and end in SIGNOFF PASS: the partition `mfa_port` in run
-35 (29 passed, layout unchanged since) and the top level `vellum_mfa` in run
-37 (29 passed, `runs/37_openrcx_views.rst`), with both levels' views timed on
-the same extraction as sign-off's. The project's flat timing passes; its
-check of the timing models against their layouts fails at single pins of
-both levels, and no release run has been made. Every open item stands in
-`signoff/pending` with its figure and cause.
+**Status: release 1.0 (tag `v1.0`, commit 4fd9df0); both levels signed off;
+the top's timing model check fails.** Run 38 (`runs/38_release.rst`) built
+both levels from a clean clone with `make signoff`, and then ran
+`signoff run --release` on each: the partition `mfa_port` and the top level
+`vellum_mfa` both end in SIGNOFF PASS under the release bars (29 and 30
+passed), with the top's GDS the same bytes as run 37's. The project's checks
+all pass but one: the top's Liberty view reads the APB pins' hold up to
+17.9 ps better than its netlist, so `make signoff` ends with that one
+failure. Every open item stands in `signoff/pending` with its figure and
+cause.
 
 ![vellum_mfa routed](doc/img/vellum_mfa_route.png)
 
@@ -38,58 +40,62 @@ after freeze (run 26), within the locked goal of 191,000 um2.
 ## Targets and results
 
 Each figure names the run that gave it; run records are in `runs/`. The
-top's layout of run 37 was built in `build/` from commit d39b584 (top GDS
-SHA-256 8c0f949f..., the same bytes as its first build in a second
-checkout); the partition's layout is run 35's (built from commit 0d04fcf),
-with its views written again in run 37 (`runs/37_openrcx_views.rst`).
+release run is run 38: `make signoff` in a clean clone of commit 4fd9df0
+(`v1.0`), which built both levels from synthesis, then `signoff run
+--release` on each level. Its layouts repeat earlier runs exactly: the top's
+GDS and DEF are run 37's bytes (GDS SHA-256 8c0f949f...) and the partition's
+sign-off figures are run 35's, so rows that name runs 35 and 37 hold for the
+release.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, run 35 |
-| Clock, top level | 0.8889 ns, every mode and corner | setup +4.7 ps at SS (TT +151.0 ps, FF +203.5 ps); hold +2.4 ps at FF, met at every corner and mode | sign-off, run 37 |
-| Top level route | no marker | 0 router markers; 0 deck markers on the default draw of windows and on seeds 1 and 2; LVS passes | sign-off and `make drc-seeds-vellum_mfa`'s commands, run 37 |
-| Slew, top level | within the libraries' limits | no pin over at any corner | sign-off, run 37 |
+| Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, runs 35 and 38 (release) |
+| Clock, top level | 0.8889 ns, every mode and corner | setup +4.7 ps at SS (TT +151.0 ps, FF +203.5 ps); hold +2.4 ps at FF, met at every corner and mode | sign-off, runs 37 and 38 (release) |
+| Top level route | no marker | 0 router markers; 0 deck markers on the default draw of windows (runs 37 and 38) and on seeds 1 and 2 (run 37); LVS passes | sign-off, runs 37 and 38; `make drc-seeds-vellum_mfa`'s commands, run 37 |
+| Slew, top level | within the libraries' limits | no pin over at any corner | sign-off, runs 37 and 38 |
 | Partition size (placed cells) | about 23,000 | 23,522 at `TRIBUTARIES` = 80 | runs/10_clock_tree |
 | Partition utilization | 53% | 52.8% placed, 54.6% final | runs/01, runs/13 |
-| Top's own cells | about 14,000 | 18,454 final (clock trunk, port buffers, repair and scan repeaters) | run 37 |
-| SLVT share | at most 32% | 1.04% partition, 12.52% top (final) | `make slvt-share`, run 37 |
-| Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, run 37 |
-| SRAM enables | only for valid words, never in idle | every access of the six SRAMs of each port is one that the specification calls for, none in the idle window, on the RTL and the final netlists | SRAM bench, `make sram-enables-netlist`, runs/04_mutants |
-| Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run |
-| Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run |
-| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, run 37 |
-| Partition static IR drop | 0.4% | 0.24% (with SRAM power, full-load window) | sign-off, run 35 |
-| Top static IR drop | 2.0% | 1.25% VDD, 1.34% VSS with the partitions at 15.71 mW | sign-off, run 37 |
-| Static IR drop, both levels at 1.25 times full load | 3% | 1.98% (0.24% partition and 1.34% top, summed at full load, times 1.25) | `scripts/ir_map.py`, runs 35 and 37 |
-| Partition power, full load (typical) | planned 25 to 30 mW | 15.71 mW (estimate, 6.09 mW of it SRAM) | sign-off, run 35 |
-| Macro power, full load (typical) | planned 210 to 250 mW | 132.2 mW (estimate, the partitions at 15.71 mW each) | sign-off, run 37 |
-| Standard-cell power, no port enabled | at most 15% of full load | 9.0% of the macro (7.35 of 81.35 mW) | `make power-loads`, run 37 |
-| Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.5% of the macro (25.62 of 81.35 mW) | `make power-loads`, run 37 |
-| Flat timing, port skew | within 40 ps | 22.0 ps at SS, 39.6 ps at FF; flat setup +5.2 ps (SS), hold +10.4 ps (FF), every mode met | `make flat-timing`, run 37 |
-| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition, in place at the top: within 15 ps but for two groups at FF (line setup +26.2 ps and TDM hold +26.3 ps better on the model); top: within 15 ps but for one configuration pin's hold at SS (+17.9 ps) | `make model-timing`, run 37 |
-| Top outline | at most 191,000 um2, channels at most 10 um | 190,935 um2; channels 9.99 um, side channels 9.936 and 9.99 um | runs/26, run 37 |
-| Top clock, partitions' registers from the top's mean | within 40 ps | +9.7 to +37.7 ps at SS on the repair round's reading (mean 703 ps); sign-off's clock checks pass at every corner (latency 655.2 ps, clock slew 26.7 ps) | run 37 |
-| Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, run 37 |
-| MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, run 37 |
-| Mutants, general / control | 26 of 30 / 14 of 20 | partition 30 / 18 (run 35), top 28 / 20 (run 37) | sign-off, runs 35 and 37 |
+| Top's own cells | about 14,000 | 18,454 final (clock trunk, port buffers, repair and scan repeaters) | runs 37 and 38 |
+| SLVT share | at most 32% | 1.04% partition, 12.52% top (final) | `make slvt-share`, runs 37 and 38 |
+| Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, runs 37 and 38 |
+| SRAM enables | only for valid words, never in idle | every access of the six SRAMs of each port is one that the specification calls for, none in the idle window, on the RTL and the final netlists | SRAM bench, `make sram-enables-netlist`, runs/04_mutants and run 38 |
+| Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run, run 38 |
+| Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run, run 38 |
+| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, runs 37 and 38 |
+| Partition static IR drop | 0.4% | 0.24% (with SRAM power, full-load window) | sign-off, runs 35 and 38 |
+| Top static IR drop | 2.0% | 1.25% VDD, 1.34% VSS with the partitions at 15.71 mW | sign-off, runs 37 and 38 |
+| Static IR drop, both levels at 1.25 times full load | 3% | 1.98% (0.24% partition and 1.34% top, summed at full load, times 1.25) | `scripts/ir_map.py`, runs 35, 37 and 38 |
+| Partition power, full load (typical) | planned 25 to 30 mW | 15.71 mW (estimate, 6.09 mW of it SRAM) | sign-off, runs 35 and 38 |
+| Macro power, full load (typical) | planned 210 to 250 mW | 132.2 mW (estimate, the partitions at 15.71 mW each) | sign-off, runs 37 and 38 |
+| Standard-cell power, no port enabled | at most 15% of full load | 9.0% of the macro (7.35 of 81.35 mW) | `make power-loads`, runs 37 and 38 |
+| Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.5% of the macro (25.62 of 81.35 mW) | `make power-loads`, runs 37 and 38 |
+| Flat timing, port skew | within 40 ps | 22.0 ps at SS, 39.6 ps at FF; flat setup +5.2 ps (SS), hold +10.4 ps (FF), every mode met | `make flat-timing`, runs 37 and 38 |
+| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition, in place at the top: every pin within the allowance (at most +11.7 ps, a configuration pin's hold at FF); top: within 15 ps but for the APB pins' hold at SS (up to +17.9 ps) | `make model-timing`, run 38 |
+| Top outline | at most 191,000 um2, channels at most 10 um | 190,935 um2; channels 9.99 um, side channels 9.936 and 9.99 um | runs/26, runs 37 and 38 |
+| Top clock, partitions' registers from the top's mean | within 40 ps | +9.7 to +37.7 ps at SS on the repair round's reading (mean 703 ps); sign-off's clock checks pass at every corner (latency 655.2 ps, clock slew 26.7 ps) | runs 37 and 38 |
+| Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, runs 37 and 38 |
+| MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, runs 37 and 38 |
+| Mutants, general / control | 26 of 30 / 14 of 20 | partition 30 / 18 (run 35), top 28 / 20 (run 37) | sign-off, runs 35, 37 and 38 |
 
 ## Open items
 
 The following items are not signed off; `signoff/pending` gives each with its
 figure and cause, from the runs named.
 
-- The partition's timing model (run 37, views on OpenRCX) reads two groups
-  more than 15 ps better than its netlist with SPEF at FF: the line inputs'
-  setup (+26.2 ps at one pin) and the TDM outputs' hold (+26.3 ps); the
-  top's model reads one configuration pin's hold at SS 17.9 ps better.
+- The top's timing model (run 38) reads the APB pins' hold at SS up to
+  17.9 ps better than its netlist with SPEF (`apb_pwdata[26]`). The Liberty
+  view lumps each input's wire into one pin capacitance, and the APB inputs'
+  wires to their port buffers are the macro's longest, so a driver at the
+  level above reads a longer delay on the model; the layout was not changed
+  for it (`doc/integration.rst`, section 10.1). The partition's model passes.
 - The hand-off SDC of the top reads hold up to 11.5 ps better at FF than the
   committed constraints, since its port delays carry no derate
   (`doc/integration.rst`, section 3.1).
 - Thin margins at the top: hold +2.4 ps at FF on `line_valid[0]` (port 0,
   whose clock pin is latest and has no stage), setup +4.7 ps at SS.
-- Not run: a clean-checkout `make signoff` and a release run. The deck
-  check's further draws (seeds 1 and 2) pass on the top's GDS of run 37 and
-  on the partition's of run 35.
+- The deck check's further draws (seeds 1 and 2) ran on the top's GDS of
+  run 37, the release's bytes, and on the partition's of run 35; they were
+  not run again in run 38.
 
 ## Use
 
@@ -114,7 +120,7 @@ early constraint check and the project's script tests.
 | `make model-timing` | each level's timing model against its netlist and SPEF (`scripts/checks.mk`) |
 | `make project-checks` | the project's own checks of both levels (`scripts/checks.mk`), among them `sram-enables-netlist`, `power-loads`, `flat-timing` and `model-timing` |
 | `make image-routed-vellum_mfa` | the picture of the routed top in `doc/img/vellum_mfa_route.png` |
-| `make signoff` | both levels to GDS, the sign-off command on each, the top's views, then the project's checks (`scripts/checks.mk`) |
+| `make signoff` | both levels to GDS, the sign-off command on each, the top's views, then the project's checks (`scripts/checks.mk`); from a clean checkout about three hours on 15 cores (run 38) |
 | `make drc-seeds-mfa_port`, `make drc-seeds-vellum_mfa` | the deck check on two further draws of windows (seeds 1 and 2) of the GDS in `build/`, each in `build/signoff/LEVEL.drc-seedN` |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make -f tools/sim.mk bench-verilator` | every testbench run |
