@@ -195,9 +195,19 @@ The hand-off SDC files read back as in run 37: the top's func files give
 setup 5.3 ps at SS and hold 13.9 ps at FF, against 4.7 and 2.4 ps with the
 committed constraints (``signoff/pending``, row ``top_views``).
 
-6. Not run
+6. Deck check on further draws of the partition
+===============================================
+
+``make drc-seeds-mfa_port DRC_CORES=14`` ran in the same clone on the
+release's partition GDS (SHA-256 881b14a6...) after the release runs, and
+ended for seeds 1 and 2::
+
+    PASS  drc          3 of 3 items passed, 294 s   (seed 1)
+    PASS  drc          3 of 3 items passed, 284 s   (seed 2)
+
+7. Not run
 ==========
 
-The deck check's further draws (``make drc-seeds-*``) were not run again:
-they passed on run 37's top GDS, whose bytes this run repeats, and on the
-partition's GDS of run 35, whose checksum was not recorded then.
+The deck check's further draws of the top (``make drc-seeds-vellum_mfa``)
+were not run again: they passed on run 37's top GDS, whose bytes this run
+repeats (run 37, section 5).

@@ -74,3 +74,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 38_release,2026-12-21,vellum_mfa,eco,3.7,0.0,2.5,,0,2378.3,"clean clone: the repair round reads as run 37's, 18,454 cells"
 38_release,2026-12-21,vellum_mfa,signoff,4.7,,2.4,,0,2378.3,"release 1.0: SIGNOFF PASS in make signoff (30 passed, 71 min on 8 cores); GDS SHA-256 8c0f949f..., run 37's bytes; signoff run --release: SIGNOFF PASS, 30 passed, 89 min on 6 cores"
 38_release,2026-12-21,vellum_mfa,model_timing,,,,,,,"partition model PASS with both sides on one reference register (at most +11.7 ps at one pin); top model FAIL: APB pins' hold at SS +17.9 ps better on the model"
+38_release,2026-12-21,mfa_port,drc,,,,,0,,"release GDS (SHA-256 881b14a6...): deck check seeds 1 and 2 PASS (294 s and 284 s on 14 cores)"

@@ -93,9 +93,9 @@ figure and cause, from the runs named.
   (`doc/integration.rst`, section 3.1).
 - Thin margins at the top: hold +2.4 ps at FF on `line_valid[0]` (port 0,
   whose clock pin is latest and has no stage), setup +4.7 ps at SS.
-- The deck check's further draws (seeds 1 and 2) ran on the top's GDS of
-  run 37, the release's bytes, and on the partition's of run 35; they were
-  not run again in run 38.
+- The deck check's further draws (seeds 1 and 2) of the top ran on its GDS
+  of run 37, the release's bytes, and were not run again in run 38; those
+  of the partition ran on the release's GDS in run 38 and pass.
 
 ## Use
 
