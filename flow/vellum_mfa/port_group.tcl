@@ -44,6 +44,13 @@ proc join_port_columns {} {
 # freed for sizing, and the region holds them there. The others keep
 # dont_touch, since the timing repair moves cells and had moved the sys_mfp
 # buffer 150 um from its pin (run 31).
+#
+# The south edge's buffers also join the group of the strip box they are
+# set in. Belonging to no group, they were set beside their pins here and
+# then legalized out of the strip's boxes into channel 0, 130 um north of
+# their pins and about 100 um from their loads (runs 32 to 38); the top's
+# timing view lumped those 35 fF wires into its APB pins' capacitance, and
+# read their hold at SS up to 17.9 ps better than the netlist (run 38).
 proc free_port_columns {} {
   set block [ord::get_db_block]
   set group [$block findGroup port_columns]
@@ -53,6 +60,8 @@ proc free_port_columns {} {
   set core [$block getCoreArea]
   set freed 0
   set held 0
+  set strip 0
+  set loose {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -71,12 +80,20 @@ proc free_port_columns {} {
         $inst setDoNotTouch 0
         incr freed
       } else {
+        if {[join_group_at $inst]} {
+          incr strip
+        } else {
+          lappend loose [$inst getName]
+        }
         incr held
       }
     }
   }
   puts "columns: [expr {$freed + $held}] port buffers set beside their pins, $freed of them in the columns and free for sizing"
-  puts "columns: $held port buffers outside the columns stay where they are, unsized (dont_touch)"
+  puts "columns: $held port buffers outside the columns stay beside their pins, unsized (dont_touch); $strip joined a strip box's group"
+  if {[llength $loose]} {
+    utl::error FLW 993 "port_columns: [llength $loose] port buffers beside their pins stand in no group's box: [lrange $loose 0 9]"
+  }
 }
 
 # ---------------------------------------------------------------------------
