@@ -145,7 +145,15 @@ proc upsize_slew_drivers {rounds} {
       if {[$inst isDoNotTouch] && ![regexp {^(input|output)\d+$} $name]} { incr stuck; continue }
       set bigger [expr {[[$inst getMaster] getType] eq "CORE" ? [eco_next_size [$inst getMaster]] : "NULL"}]
       if {$bigger ne "NULL"} {
+        # A port buffer of the south edge keeps dont_touch, which holds it
+        # beside its pin, and is freed only for its new size: the database
+        # refuses to resize it otherwise (ODB-0368 on a scan input's buffer,
+        # trial on the placement of commit b0d53b4 with its repair cells
+        # kept in the strip).
+        set held [$inst isDoNotTouch]
+        if {$held} { $inst setDoNotTouch 0 }
         $inst swapMaster $bigger
+        if {$held} { $inst setDoNotTouch 1 }
         incr changed
       } elseif {[eco_repeat_nets $inst]} {
         incr changed
@@ -240,17 +248,42 @@ proc eco_footprint {master_name} {
 # and XOR gate the repair left.
 # The timing is read again after each round, for up to four rounds, and
 # up to eight paths an end, since the eight relays' flags meet at one gate.
+#
+# The walk from the end stops at the launching register, which takes the
+# fastest flavour too, unless that lowers the design's worst hold slack:
+# the port enable of port 6, a slow-flavour register in the strip that
+# drives its relay's clock gate 700 um away through seven fast buffers,
+# was the one end left, at -7.1 ps (trial on the placement with the
+# repair cells kept in the strip).
+proc eco_fast_launch {inst} {
+  set cell [[$inst cell] name]
+  if {![regexp {^((SDFH|DFFH)[A-Za-z0-9]*)_ASAP7_75t_(R|L)$} $cell -> base]} { return 0 }
+  set fast "${base}_ASAP7_75t_SL"
+  if {[sta::find_liberty_cell $fast] eq "NULL" || [[ord::get_db] findMaster $fast] eq "NULL"} { return 0 }
+  set hold [worst_slack -min]
+  if {[catch {replace_cell $inst $fast}]} { return 0 }
+  if {[worst_slack -min] < $hold} {
+    replace_cell $inst $cell
+    return 0
+  }
+  return 1
+}
+
 proc vt_upgrade_paths {margin_ps} {
   set swapped 0
   set failed 0
+  set launches 0
   for {set round 0} {$round < 4} {incr round} {
-    set before $swapped
+    set before [expr {$swapped + $launches}]
     foreach path_end [eco_setup_ends $margin_ps 8] {
       foreach pin [[$path_end path] pins] {
         if {[$pin is_top_level_port] || ![$pin is_driver]} continue
         set inst [$pin instance]
         set cell [[$inst cell] name]
-        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $cell]} break
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} $cell]} {
+          incr launches [eco_fast_launch $inst]
+          break
+        }
         if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $cell -> base]} continue
         set fast "${base}_ASAP7_75t_SL"
         if {[sta::find_liberty_cell $fast] eq "NULL" || [[ord::get_db] findMaster $fast] eq "NULL"} continue
@@ -258,10 +291,11 @@ proc vt_upgrade_paths {margin_ps} {
         incr swapped
       }
     }
-    if {$swapped == $before} break
+    if {$swapped + $launches == $before} break
   }
   puts "eco: $swapped cells on paths within $margin_ps ps of setup swapped to the fastest flavour, $failed refused"
-  return $swapped
+  puts "eco: $launches launching registers of those paths swapped to the fastest flavour"
+  return [expr {$swapped + $launches}]
 }
 
 # ---------------------------------------------------------------------------
