@@ -160,11 +160,17 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
 
   # The partitions' clock stages are sized again on the extracted route,
   # where the timer reads each candidate on the stage's own wires, and a
-  # stage of a new size is routed again.
+  # stage of a new size is routed again. The slew step runs again on that
+  # route too: the route of the edits had drawn a slew chain's net through
+  # the west side channel at 47.8 fF, where the reading before it had
+  # 16.3 fF, and sign-off read 338.6 ps at the next buffer (trial on commit
+  # c8fa379).
   set before [eco_places]
   remove_fillers
   global_route -start_incremental
-  if {[tune_partition_clock_stages $::env(LINE_WINDOW_TARGET) sizes] > 0} {
+  set edits [tune_partition_clock_stages $::env(LINE_WINDOW_TARGET) sizes]
+  incr edits [upsize_slew_drivers 4]
+  if {$edits > 0} {
     eco_route_edits $before 5_5_eco
   } else {
     filler_placement $::env(FILL_CELLS)
