@@ -12,6 +12,7 @@ import checks_common as common
 PIN = re.compile(r"^model_pin: (\S+) (\S+) (\S+) (\S+) (\S+) (\d+)$", re.M)
 SLACK = re.compile(r"^model_slack: setup (\S+) hold (\S+)$", re.M)
 REFERENCE = re.compile(r"^model_reference: (\S+) (.+)$", re.M)
+CRPR_OFF = re.compile(r"^model_crpr: off$", re.M)
 AT_MEAN = re.compile(r"\[at_mean_arrival\s+([^\s\]]+)\s*\]")
 
 
@@ -19,6 +20,11 @@ def read_pins(log, log_path):
     """{(instance, pin): (direction, setup, hold)} of one session."""
     if "model_done" not in log:
         raise common.Unreadable("the timer did not reach the end (log %s)" % log_path)
+    # The pins' slack stands for the worst path's only with clock
+    # reconvergence pessimism removal off (model_timing.tcl).
+    if not CRPR_OFF.search(log):
+        raise common.Unreadable("the timer did not report clock reconvergence pessimism removal off (log %s)"
+                                % log_path)
     pins = {}
     for instance, pin, direction, setup, hold, _ in PIN.findall(log):
         pins[(instance, pin)] = (direction, value(setup), value(hold))

@@ -30,6 +30,19 @@ set ::clock_tree_built 1
 read_sdc $::env(MODEL_SDC)
 set_propagated_clock [all_clocks]
 
+# Clock reconvergence pessimism removal is off. With it on, the slack that
+# the timer keeps at a pin is not that of the worst path through it: at the
+# partitions' output pins it read up to 13.4 ps more than the worst path's
+# own slack, on the model side at one port and on the netlist side at
+# another, so the check saw differences of +15.4 and -14.0 ps where the
+# worst paths differ by +2.0 and -0.6 ps. A path through a block pin shares
+# the same clock path up to the top's tree on both sides, so both lose the
+# same removal; with it off, the slack at each pin probed equals the worst
+# path's, and the differences equal the worst paths' with it on (probe on
+# the layout of commit c8fa379, 42 pin readings at FF).
+set ::sta_crpr_enabled 0
+puts "model_crpr: [expr {$::sta_crpr_enabled ? {on} : {off}}]"
+
 # The register that the constraints' port delays count from, for each
 # clock. The helper picks the one nearest the mean arrival of the registers
 # that the session sees, which at the top are the top's own on the model

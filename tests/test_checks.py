@@ -442,6 +442,7 @@ def test_model_timing_unrouted(folder):
 # the netlist at one pin of the group, and the same elsewhere.
 FAKE_TIMER = """import os
 model = "block_slow.lib" in os.environ["MODEL_LIBS"]
+print("model_crpr: " + os.environ.get("FAKE_CRPR", "off"))
 print("model_slack: setup 10.0 hold 5.0")
 print("model_pin: u_0 line_data[0] input 40.0 %s 2" % ("25.0" if model else "5.0"))
 print("model_pin: u_0 line_data[1] input 30.0 8.0 2")
@@ -469,12 +470,36 @@ def test_model_timing_gap(folder):
     expect(returncode, line, True, ["slow tdm_out setup 0.0 (pins 0.0 to 0.0)"])
 
 
+def test_model_timing_crpr(folder):
+    """A session that keeps clock reconvergence pessimism removal on gives
+    pin slacks that are not the worst paths', and the check refuses it."""
+    for name in ("top.v", "block.v", "block_slow.spef", "block_slow.lib", "top.sdc"):
+        write(folder, name, "")
+    timer = write(folder, "timer.py", FAKE_TIMER)
+    arguments = ["--level", "mfa_port", "--block", "mfa_port", "--top", "top",
+                 "--top-netlist", os.path.join(folder, "top.v"),
+                 "--block-netlist", os.path.join(folder, "block.v"),
+                 "--block-spef", os.path.join(folder, "block_{corner}.spef"),
+                 "--block-model", os.path.join(folder, "block_{corner}.lib"), "--instances", "u_{p}",
+                 "--sdc", os.path.join(folder, "top.sdc"), "--corner", "slow=cells.lib",
+                 "--group", "line_in=line_*", "--group", "tdm_out=tdm_*", "--allowance-ps", "25",
+                 "--timer", "%s %s" % (sys.executable, timer), "--work", os.path.join(folder, "model")]
+    os.environ["FAKE_CRPR"] = "on"
+    try:
+        expect(*check("model_timing.py", *arguments), False,
+               ["did not report clock reconvergence pessimism removal off"])
+    finally:
+        del os.environ["FAKE_CRPR"]
+    expect(*check("model_timing.py", *arguments), True, ["slow tdm_out setup 0.0 (pins 0.0 to 0.0)"])
+
+
 # The timer stands in for OpenSTA: the model side names the register its
 # port delays count from when FAKE_REFERENCE is set, and the netlist side
 # reads 26 ps worse setup at a line input unless its constraints count from
 # that same register.
 REFERENCE_TIMER = """import os
 model = "block_slow.lib" in os.environ["MODEL_LIBS"]
+print("model_crpr: " + os.environ.get("FAKE_CRPR", "off"))
 sdc = open(os.environ["MODEL_SDC"]).read()
 if model and os.environ.get("FAKE_REFERENCE"):
     print("model_reference: core_clk " + os.environ["FAKE_REFERENCE"])
@@ -515,7 +540,8 @@ def test_model_timing_untimed(folder):
     for name in ("block_slow.spef", "block_slow.lib", "block.sdc"):
         write(folder, name, "")
     write(folder, "block.v", "module block (line_data);\n  input [1:0] line_data;\nendmodule\n")
-    timer = write(folder, "timer.py", 'print("model_pin: top line_data[0] input INF INF 0")\nprint("model_done")\n')
+    timer = write(folder, "timer.py", 'print("model_crpr: off")\nprint("model_pin: top line_data[0] input INF INF 0")\n'
+                  'print("model_done")\n')
     returncode, line = check("model_timing.py", "--level", "vellum_mfa", "--block", "block",
                              "--block-netlist", os.path.join(folder, "block.v"),
                              "--block-spef", os.path.join(folder, "block_{corner}.spef"),
