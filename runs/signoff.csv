@@ -29,7 +29,7 @@ vellum_mfa,bench_peak_words_per_cycle,1
 vellum_mfa,bench_two_ports_end_ns,31726.5
 vellum_mfa,bench_two_ports_start_ns,23561.3
 vellum_mfa,bench_words_per_cycle,0.727741
-vellum_mfa,cell_area_um2,2378.29
+vellum_mfa,cell_area_um2,2447.22
 vellum_mfa,core_area_um2,190935
 vellum_mfa,die_area_um2,190935
 vellum_mfa,excepted_endpoints,522
@@ -41,4 +41,4 @@ vellum_mfa,power_mw,132.205
 vellum_mfa,setup_slack_ns,0.004675
 vellum_mfa,synth_cells,4953
 vellum_mfa,timed_endpoints,24670
-vellum_mfa,wire_length_um,716332
+vellum_mfa,wire_length_um,698226
