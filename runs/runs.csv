@@ -75,3 +75,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 38_release,2026-12-21,vellum_mfa,signoff,4.7,,2.4,,0,2378.3,"release 1.0: SIGNOFF PASS in make signoff (30 passed, 71 min on 8 cores); GDS SHA-256 8c0f949f..., run 37's bytes; signoff run --release: SIGNOFF PASS, 30 passed, 89 min on 6 cores"
 38_release,2026-12-21,vellum_mfa,model_timing,,,,,,,"partition model PASS with both sides on one reference register (at most +11.7 ps at one pin); top model FAIL: APB pins' hold at SS +17.9 ps better on the model"
 38_release,2026-12-21,mfa_port,drc,,,,,0,,"release GDS (SHA-256 881b14a6...): deck check seeds 1 and 2 PASS (294 s and 284 s on 14 cores)"
+39_port_buffers_at_pins,2026-12-21,vellum_mfa,eco,6.6,0.0,1.3,,0,,"trial A (commit b0d53b4, south-edge port buffers in the strip's groups, on run 38's build): buffers within 1.65 um of their pins (were up to 172 um); top model PASS (+0.5 ps); sign-off stopped after 5 slew misses at SS (364.6 ps)"
+39_port_buffers_at_pins,2026-12-21,vellum_mfa,route,-36.9,-107.7,-82.4,,0,2329.9,"trial B (commit 7081bcc, 998 placement repair cells kept in the strip's groups): tree -213.9 ps (was -287.9), global route -89.5 ps (was -149.9); repair round stopped on ODB-0368"
+39_port_buffers_at_pins,2026-12-21,vellum_mfa,signoff,7.3,,8.2,,0,2446.6,"trial C (commit c8fa379, port buffer sizing and fast launch registers in the round): SIGNOFF FAIL, 28 passed; electrical (1 slew miss, 338.6 ps) and record; 75 min on 8 cores"
+39_port_buffers_at_pins,2026-12-21,vellum_mfa,eco,7.0,0.0,8.4,,0,2447.2,"trial D and run 39 (commit a76b74f, slew read again after the route of the edits): 9 more drivers upsized, no pin over 320 ps on the round's extraction"
+39_port_buffers_at_pins,2026-12-21,mfa_port,signoff,37.6,,10.4,,0,3600.7,"run 39: make signoff in a clean clone: SIGNOFF PASS, 29 passed (lock compared); signoff run --release: SIGNOFF PASS, 29 passed, 49 min on 4 cores"
+39_port_buffers_at_pins,2026-12-21,vellum_mfa,signoff,7.3,,8.2,,0,2447.2,"run 39: make signoff in a clean clone: SIGNOFF PASS, 30 passed; GDS SHA-256 c25a6b4c...; 653.7 ps latency, 132.6 mW, drop 1.346%"
