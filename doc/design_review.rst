@@ -258,7 +258,8 @@ testbench, unless the entry names a check of the flow.
        one insertion delay after its pin, so that the view's arcs hold at the
        top level without further hold buffers there.
      - Sign-off setup and hold of ``line_*`` at the top level (run 29: open;
-       runs 37 and 38: both met, setup +4.7 ps at SS and hold +2.4 ps at FF)
+       runs 37 and 38: both met, setup +4.7 ps at SS and hold +2.4 ps at FF;
+       run 39: setup +7.3 ps at SS and hold +8.2 ps at FF)
    * - R-23
      - The 260 and 310 ps shares of the ``sys_*``, ``cfg_*`` and north output
        budgets do not say whether the top level's clock derate on the
@@ -266,8 +267,8 @@ testbench, unless the entry names a check of the flow.
      - Medium
      - They include it. The feed registers sit in the channel beside the
        partition, and both ends are timed at the top level with derates.
-     - Sign-off setup and hold at the top level (run 29: open; runs 37 and
-       38: both met at every corner)
+     - Sign-off setup and hold at the top level (run 29: open; runs 37, 38
+       and 39: both met at every corner)
    * - R-24
      - The relay hops join taps that share only the root and the run along
        channel 3, so each hop's clock paths part by about 650 ps and lose
@@ -277,8 +278,8 @@ testbench, unless the entry names a check of the flow.
        the taps agree to within half a chain stage at SS. The hops are
        register to register at the top level and are timed and repaired
        there.
-     - Sign-off setup and hold at the top level (run 29: open; runs 37 and
-       38: both met at every corner)
+     - Sign-off setup and hold at the top level (run 29: open; runs 37, 38
+       and 39: both met at every corner)
    * - R-25
      - The plan did not say how "from the mean arrival" enters the
        constraints, or what value holds at FF. A single value would be wrong
@@ -297,7 +298,9 @@ testbench, unless the entry names a check of the flow.
        rule is checked at SS and FF.
      - Flat timing at SS and FF, and sign-off hold at FF (run 29: open; run
        38: flat hold +13.1 ps at SS and +10.4 ps at FF, port registers 22.0
-       and 39.6 ps from the top's mean; sign-off hold +2.4 ps at FF)
+       and 39.6 ps from the top's mean; sign-off hold +2.4 ps at FF; run 39:
+       flat hold +27.7 ps at SS and +10.4 ps at FF, port registers 20.2 and
+       31.8 ps from the top's mean; sign-off hold +8.2 ps at FF)
    * - R-27
      - Section 6.1's rule that rows under 14 um beside a macro get no tap
        would leave the 9.99 um side channels without cells, yet every top

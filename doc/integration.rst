@@ -14,10 +14,14 @@ the Vellum-MFA interface specification, and structure, budgets and floorplan
 in the Vellum-MFA specification.
 
 Release 1.0 is commit 4fd9df0 (tag ``v1.0``), built and signed off from a
-clean clone in run 38 (``runs/38_release.rst``). That run built the top's
-GDS and DEF with the same bytes as run 37 and the partition with the same
-sign-off figures as run 35, so the figures of those runs that these notes
-quote are the release's.
+clean clone in run 38 (``runs/38_release.rst``). Run 39
+(``runs/39_port_buffers_at_pins.rst``) changed the macro's layout after it:
+the port buffers of the south edge stand beside their pins, the placement
+repair's cells stay in the strip, and both levels were built and signed off
+again from a clean clone. The partition is unchanged (its sign-off figures
+are run 35's). These notes give the macro's figures of run 39 where they
+changed; where a section names run 37 or 38 for the macro, the figure is
+that of the release 1.0 layout.
 
 1. Instantiation
 ================
@@ -58,7 +62,9 @@ run 37, at SS, the partitions' clock pins see 428 to 454 ps from the macro's
 pin and the macro's own registers 703 ps on average (623 to 749 ps), and the
 partitions' registers stand +9.7 to +37.7 ps from that mean (the repair
 round's timing on the OpenRCX extraction of the clean route, with each
-partition's insertion delay from its view). Ports 3, 4, 5 and 7 have a clock
+partition's insertion delay from its view). The layout of run 39 has the same
+trunk; sign-off reads the mean clock latency of the macro's registers at
+653.7 ps at SS (run 38: 655.2 ps). Ports 3, 4, 5 and 7 have a clock
 stage in front of their clock pin, sized for their line inputs (Vellum-MFA
 specification, section 5.6).
 
@@ -111,15 +117,15 @@ each taken midway between its early and late arrival, without macros and
 clock gates, as the sign-off tools' helper ``mean_clock_arrival`` gives it. It
 is measured with the committed constraints on the final layout, in each mode
 and at each corner, by ``flow/common/handoff_sdc.py``. The following table
-gives A on the top's layout of run 37 and on the partition's signed-off
-layout of run 35 (with its views of run 37). It is the same in func, shift
-and capture.
+gives A on the top's layout of run 39 and on the partition's signed-off
+layout of run 35 (with its views of run 39, which read as those of run 37).
+It is the same in func, shift and capture.
 
 ==============  ==========  ============  ============  ============
 Level           Clock       Slow (ps)     Typical (ps)  Fast (ps)
 ==============  ==========  ============  ============  ============
-``vellum_mfa``  core_clk    655.4         474.7         370.5
-``vellum_mfa``  pclk        127.1         86.6          64.6
+``vellum_mfa``  core_clk    653.9         474.0         370.1
+``vellum_mfa``  pclk        122.4         83.4          62.0
 ``mfa_port``    core_clk    260.5         187.2         145.8
 ==============  ==========  ============  ============  ============
 
@@ -129,13 +135,13 @@ The following table gives the macro's delays in func mode that follow
 =========================  ===================  ==================  =================
 Pins                       Slow                 Typical             Fast
 =========================  ===================  ==================  =================
-``line_*`` in              1,055.4 / 655.4      874.7 / 474.7       770.5 / 370.5
-``sys_fp``, ``sys_mfp``    1,135.4 / 655.4      954.7 / 474.7       850.5 / 370.5
-``tdm_*`` out              -205.4 / -655.4      -24.7 / -474.7      79.5 / -370.5
-``apb_*`` in               4,127.1 / 127.1      4,086.6 / 86.6      4,064.6 / 64.6
-``apb_*`` out              3,872.9 / -127.1     3,913.4 / -86.6     3,935.4 / -64.6
-Other core_clk inputs      1,099.9 / 655.4      919.2 / 474.7       815.0 / 370.5
-``irq``, core scan out     -210.9 / -655.4      -30.2 / -474.7      73.9 / -370.5
+``line_*`` in              1,053.9 / 653.9      874.0 / 474.0       770.1 / 370.1
+``sys_fp``, ``sys_mfp``    1,133.9 / 653.9      954.0 / 474.0       850.1 / 370.1
+``tdm_*`` out              -203.9 / -653.9      -24.0 / -474.0      79.9 / -370.1
+``apb_*`` in               4,122.4 / 122.4      4,083.4 / 83.4      4,062.0 / 62.0
+``apb_*`` out              3,877.6 / -122.4     3,916.6 / -83.4     3,938.0 / -62.0
+Other core_clk inputs      1,098.3 / 653.9      918.5 / 474.0       814.5 / 370.1
+``irq``, core scan out     -209.4 / -653.9      -29.6 / -474.0      74.4 / -370.1
 =========================  ===================  ==================  =================
 
 Note that these numbers carry no derate. The committed constraints count from
@@ -149,7 +155,8 @@ and hold up to 11 ps better; on run 37, with A at 655 ps, the hand-off
 files read the top's worst setup 0.6 ps better at SS (up to 14 ps worse at
 TT) and its worst hold up to 11.5 ps better at FF than the committed
 constraints did, both timed on the views' OpenRCX extraction, which reads
-as sign-off does (``make views-vellum_mfa``). The partition's worst setup
+as sign-off does (``make views-vellum_mfa``); on run 39, with A at 653.9 ps,
+setup 13.3 ps better at SS and hold 6.9 ps better at FF. The partition's worst setup
 slack reads 2 to 11 ps better (section 10). The chip's timing must keep that much margin at
 the macro's ports.
 
@@ -278,22 +285,22 @@ standard-cell power of the three loads comes from ``make power-loads``, which
 runs the testbench on the final netlists of both levels and takes the
 activity of the top level and of each partition from those runs. The
 figures are given in the following table (the partition of run 35 and the
-top of run 37, estimates, since the SRAM views are typical only).
+top of run 39, estimates, since the SRAM views are typical only).
 
 ============================================  ================  ==================
 Load                                          Power             Limit
 ============================================  ================  ==================
 Full load, one partition                      15.71 mW
-Full load, macro                              132.2 mW
-Standard cells, full load, macro              81.35 mW
-Standard cells, no port enabled               7.35 mW (9.0%)    15% of full load
-Standard cells, two ports of 20 tributaries   25.62 mW (31.5%)  40% of full load
+Full load, macro                              132.6 mW
+Standard cells, full load, macro              81.81 mW
+Standard cells, no port enabled               7.27 mW (8.9%)    15% of full load
+Standard cells, two ports of 20 tributaries   25.52 mW (31.2%)  40% of full load
 ============================================  ================  ==================
 
 Static drop is limited to 3% on each rail at 1.25 times full load, that is
 2.4% at full load, of which 0.4% is allotted inside a partition and 2.0% to
 the macro's top level. At full load the partition drops 0.24% and the top
-level 1.34% on the layouts of runs 35 (partition) and 37 (top), with the partitions at
+level 1.35% on the layouts of runs 35 (partition) and 39 (top), with the partitions at
 15.71 mW each, 1.58% together, or 1.98% at 1.25 times full load (1.62% and
 2.32% on the layout of run 25). ``scripts/ir_map.py`` draws the drop map of each rail of each level
 into ``doc/img`` from the sign-off output and sums the worst drops of the
@@ -323,7 +330,7 @@ File                            Content
 ==============================  ================================================================
 
 The macro's mean arrivals and port delays in section 3.1 come from the top's
-layout of run 37, whose route is clean (0 router markers).
+layout of run 39, whose route is clean (0 router markers).
 
 The GDS of each level carries zero dates in its library header and in every
 cell, so a stream of the same database gives the same bytes, and a checksum
@@ -347,7 +354,7 @@ Their port delays are numbers from the clock's edge at its pin (section 3.1).
 Each file is read back on the layout, and the summary gives its worst slack
 beside that of the committed constraints. The func files give the slack in
 the following table (ps), on the partition's layout of run 35 and the top's
-of run 37, both with their views of run 37.
+of run 39, both with their views of run 39.
 
 ==============  =======  ==================  ==================
 Level           Corner   Committed SDC       Hand-off SDC
@@ -356,9 +363,9 @@ Level           Corner   Committed SDC       Hand-off SDC
 ``mfa_port``    slow     34.6 / 27.7         46.0 / 27.7
 ``mfa_port``    typical  138.9 / 15.8        141.3 / 15.8
 ``mfa_port``    fast     186.9 / 10.4        193.7 / 10.4
-``vellum_mfa``  slow     4.7 / 13.0          5.3 / 13.0
-``vellum_mfa``  typical  152.2 / 17.0        138.3 / 17.0
-``vellum_mfa``  fast     203.5 / 2.4         197.2 / 13.9
+``vellum_mfa``  slow     7.3 / 35.4          20.6 / 35.4
+``vellum_mfa``  typical  134.8 / 23.8        158.0 / 27.1
+``vellum_mfa``  fast     193.6 / 8.2         210.4 / 15.1
 ==============  =======  ==================  ==================
 
 10.1 Timing models against their layout
@@ -387,24 +394,35 @@ takes the register that the model side's helper chose (run 38: for
 at FF, for ``pclk`` ``u_apb_slave.prdata[21]``), so that both time one set
 of port delays.
 
-The partition's model of run 38 (its layout is run 35's, built again from a
-clean clone), timed at the top of run 38, gives the differences in the
-following table (ps). Worst is the difference of the worst slack of the
-group, and the range is that of the difference at single pins. The
-configuration group holds ``cfg_*``, ``port_en``, ``mbist_*`` and
-``alm_summary``. Every pin is within the allowance, and the check passes.
+The timer's own slack at a pin is not the worst path's through it when clock
+reconvergence pessimism removal is on: at some of the partition's output
+pins it read up to 13.4 ps more, on either side, and until run 39 the check
+read that as the model's (``g_port[7]`` ``cfg_ack`` +15.4 ps at FF, where the
+worst paths differ by +2.0 ps). A path through a block pin shares its clock
+path up to the top's tree on both sides, so the check times both sides with
+the removal off, and the slack at each pin is then its worst path's
+(``runs/39_port_buffers_at_pins.rst``, section 4). The slacks that the check
+prints are therefore lower than sign-off's by the removal; only their
+differences are judged.
+
+The partition's model (its layout is run 35's), timed at the top of run 39,
+gives the differences in the following table (ps). Worst is the difference
+of the worst slack of the group, and the range is that of the difference at
+single pins. The configuration group holds ``cfg_*``, ``port_en``,
+``mbist_*`` and ``alm_summary``. Every pin is within the allowance, and the
+check passes.
 
 ==============  =======  ======  ===============  ======  ===============
 Group           Corner   Setup   Setup range      Hold    Hold range
 ==============  =======  ======  ===============  ======  ===============
-Line inputs     slow     -0.3    -8.0 to +2.9     -5.6    -9.2 to +0.3
-Line inputs     fast     +1.5    -4.0 to +1.9     -2.2    -4.8 to +0.5
-System inputs   slow     +3.0    -0.8 to +3.0     -3.6    -52.4 to +0.8
-System inputs   fast     +1.7    -0.9 to +1.9     -2.1    -2.3 to +0.8
-TDM outputs     slow     -0.2    -8.3 to +0.0     +1.3    -0.4 to +6.6
-TDM outputs     fast     +0.0    -4.4 to +0.3     +1.6    -0.4 to +3.5
-Configuration   slow     -0.7    -36.6 to +3.0    +2.8    -52.6 to +4.4
-Configuration   fast     -2.7    -17.9 to +1.9    +0.4    -10.7 to +11.7
+Line inputs     slow     -1.0    -8.6 to +1.9     -8.3    -8.4 to +0.7
+Line inputs     fast     +1.5    -3.5 to +1.7     -4.5    -4.6 to +0.4
+System inputs   slow     -0.6    -0.7 to +3.0     +0.5    -3.5 to +0.5
+System inputs   fast     -0.9    -0.9 to +1.8     +0.8    -2.1 to +0.8
+TDM outputs     slow     -2.9    -7.4 to +0.6     -0.2    -0.9 to +5.8
+TDM outputs     fast     -2.2    -4.2 to +0.1     +1.5    -0.3 to +3.4
+Configuration   slow     -1.1    -5.7 to +3.0     -0.7    -4.8 to +4.0
+Configuration   fast     -1.2    -3.2 to +1.8     -0.9    -2.6 to +2.5
 ==============  =======  ======  ===============  ======  ===============
 
 Timed alone, in a shell of its ports with an input transition of 5, 27 or
@@ -413,54 +431,46 @@ read within 1 ps of the netlist with SPEF in setup, and up to 5.8 ps worse
 in hold (``line_valid``), at the nine pins that probe read (``line_valid``,
 ``line_sof``, ``line_data[0]``, ``sys_fp``, ``cfg_req``, ``tdm_sof``,
 ``tdm_valid``, ``tdm_data[0]`` and ``cfg_ack``), with the constraints'
-derates set. In run 37 the check
-had read the line inputs' setup and the TDM outputs' hold about 26 ps
-better on the fast model; that was the moved reference, not the model.
+derates set (run 38). In run 37 the check had read the line inputs' setup
+and the TDM outputs' hold about 26 ps better on the fast model; that was the
+moved reference, not the model.
 
-The macro's model of run 38 differs from its netlist by at most 5.1 ps in
-every group's worst slack, but the APB pins' hold at the slow corner reads
-up to 17.9 ps better on the model (``apb_pwdata[26]``), and the check fails
-there (ps):
+The macro's model of run 39 differs from its netlist by at most 0.6 ps at
+any pin in hold, and reads setup up to 9.2 ps worse at a configuration pin
+(ps):
 
 ==============  =======  ======  ==============  =====  =============
 Group           Corner   Setup   Setup range     Hold   Hold range
 ==============  =======  ======  ==============  =====  =============
-Line inputs     slow     +0.4    +0.2 to +0.4    -0.6   -0.6 to -0.4
-Line inputs     fast     +0.1    +0.1 to +0.2    -0.2   -0.3 to -0.1
-System inputs   slow     -3.8    -4.6 to -3.0    +4.2   +3.8 to +4.9
-System inputs   fast     -3.8    -3.8 to -3.1    +3.5   +3.5 to +4.1
-TDM outputs     slow     -1.3    -1.5 to -0.5    +0.2   -0.6 to +0.4
-TDM outputs     fast     -0.5    -0.7 to -0.1    +0.0   -0.5 to +0.1
-APB and irq     slow     -0.5    -25.5 to -0.4   +5.1   -0.2 to +17.9
-APB and irq     fast     -0.2    -18.5 to -0.2   +4.0   -0.0 to +10.7
+Line inputs     slow     +0.3    +0.2 to +0.5    -0.4   -0.6 to -0.4
+Line inputs     fast     +0.1    +0.1 to +0.2    -0.2   -0.3 to -0.2
+System inputs   slow     +0.5    +0.5 to +0.5    -0.6   -0.6 to -0.6
+System inputs   fast     +0.2    +0.2 to +0.2    -0.3   -0.3 to -0.3
+TDM outputs     slow     -0.9    -1.5 to -0.7    +0.2   -0.1 to +0.6
+TDM outputs     fast     -0.6    -0.8 to -0.2    -0.0   -0.2 to +0.1
+APB and irq     slow     -0.7    -9.2 to +0.5    +0.5   -0.7 to +0.6
+APB and irq     fast     -0.5    -5.2 to +0.3    +0.2   -0.4 to +0.3
 ==============  =======  ======  ==============  =====  =============
 
-At the APB pins the model reads setup worse and hold better by about the
-same amount at each pin, from 3 to 19 ps, as a longer path from the pin
-would give. The Liberty view gives each input one pin capacitance, which
-lumps the wire from the pin to its port buffer; the hand-off SDC drives
-every input with ``BUFx4_ASAP7_75t_R``, which on the model then sees that
-whole capacitance, and on the netlist the wire's resistance shielding part
-of it. The APB inputs' wires are the longest of the macro's inputs: 34.8 fF
-on ``apb_pwdata[26]``, against 16 to 18 fF on the three others read
-(``apb_pwdata[30]``, ``apb_pwdata[3]`` and ``apb_penable``). With the
-driving cell replaced by an input transition of 20 ps in a copy of the
-hand-off SDC, every group of the macro's model is within 0.2 ps of the
-netlist but the configuration pins' setup (up to 18.9 ps worse on the
-model), and the check passes. So a chip that drives the APB pins through a
-strong cell close to them reads hold up to about 18 ps better on the model
-than the layout gives; port buffers placed at the APB pins would shorten
-those wires, and the layout was not changed for it.
+In run 38 the macro's model read the APB pins' hold at SS up to 17.9 ps
+better than the netlist (``apb_pwdata[26]``). The Liberty view gives each
+input one pin capacitance, which lumps the wire from the pin to its port
+buffer, and the hand-off SDC's driving cell (``BUFx4_ASAP7_75t_R``) then
+sees the whole of it, where on the netlist the wire's resistance shields
+part of it. The APB inputs' port buffers stood in channel 0, 130 um from
+their pins (34.8 fF on ``apb_pwdata[26]``), since the legalizer had moved
+them out of the strip's placement regions. Since run 39 every port buffer of
+the APB, ``sys_*`` and reset pins stands within 1.4 um of its pin, and the
+view's pin capacitance is that of the buffer and a short wire.
 
 11. Open items
 ==============
 
 Each item stands in ``signoff/pending`` with its figure and cause.
 
-* The macro's timing model reads the APB pins' hold up to 17.9 ps better
-  than its netlist at SS (section 10.1).
-* The hand-off SDC of the macro reads hold 13.9 ps at FF on its layout,
-  where the committed constraints read 2.4 ps, since its port delays count
-  from the mean arrival with no derate (section 3.1).
-* Thin margins on the macro: hold +2.4 ps at FF on ``line_valid[0]``,
-  setup +4.7 ps at SS on a line input (sign-off, run 38).
+* The hand-off SDC of the macro reads hold 15.1 ps at FF on its layout,
+  where the committed constraints read 8.2 ps, and setup 20.6 against
+  7.3 ps at SS, since its port delays count from the mean arrival with no
+  derate (section 3.1; run 39).
+* Margins on the macro: setup +7.3 ps at SS and hold +8.2 ps at FF
+  (sign-off, run 39).

@@ -692,7 +692,10 @@ exclusive placement region that holds the line and slot switch port buffers
 and the buffers later put on their nets, and nothing else: cells of the
 strip that stood there in run 29 could wire out only along the side channel,
 and the route left 7,800 markers there. The strip carries the APB, system
-reference, reset and test pins. The clock pin is on the west edge at the
+reference, reset and test pins, and the port buffer of each stands in the
+strip beside its pin; the cells that the placement repair adds in the strip
+stay there too. Before run 39 both kinds were legalized out of the strip's
+placement regions, the port buffers into channel 0, 130 um from their pins. The clock pin is on the west edge at the
 middle of channel 3, where the trunk of section 5.2 starts. Each partition's
 line and TDM pins face the top level's west and east pins beside it across
 the side channels.

@@ -10,16 +10,15 @@ ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![mfa_port placed](doc/img/mfa_port_place.png)
 
-**Status: release 1.0 (tag `v1.0`, commit 4fd9df0); both levels signed off;
-the top's timing model check fails.** Run 38 (`runs/38_release.rst`) built
-both levels from a clean clone with `make signoff`, and then ran
-`signoff run --release` on each: the partition `mfa_port` and the top level
-`vellum_mfa` both end in SIGNOFF PASS under the release bars (29 and 30
-passed), with the top's GDS the same bytes as run 37's. The project's checks
-all pass but one: the top's Liberty view reads the APB pins' hold up to
-17.9 ps better than its netlist, so `make signoff` ends with that one
-failure. Every open item stands in `signoff/pending` with its figure and
-cause.
+**Status: both levels signed off from a clean clone, and every project
+check passes (run 39); release 1.0 (tag `v1.0`, commit 4fd9df0) is the
+layout before it.** Run 39 (`runs/39_port_buffers_at_pins.rst`) put the top's
+south-edge port buffers beside their pins and kept the placement repair's
+cells in the strip, which closed the top's timing-model failure of run 38,
+and mended the model check's reading of pin slack. One `make signoff` in a
+clean clone then gave SIGNOFF PASS for `mfa_port` (29 passed) and
+`vellum_mfa` (30 passed) and passed every project check. The items still
+open stand in `signoff/pending` with their figures and causes.
 
 ![vellum_mfa routed](doc/img/vellum_mfa_route.png)
 
@@ -39,63 +38,56 @@ after freeze (run 26), within the locked goal of 191,000 um2.
 
 ## Targets and results
 
-Each figure names the run that gave it; run records are in `runs/`. The
-release run is run 38: `make signoff` in a clean clone of commit 4fd9df0
-(`v1.0`), which built both levels from synthesis, then `signoff run
---release` on each level. Its layouts repeat earlier runs exactly: the top's
-GDS and DEF are run 37's bytes (GDS SHA-256 8c0f949f...) and the partition's
-sign-off figures are run 35's, so rows that name runs 35 and 37 hold for the
-release.
+Each figure names the run that gave it; run records are in `runs/`. Run 39
+is `make signoff` in a clean clone (commit c8fa379, with commits a76b74f,
+a90e0fa and d17e770 pulled in before the steps that read them), which built
+both levels from synthesis, signed each off and ran every project check.
+The partition's layout repeats earlier runs exactly (its GDS has run 38's
+bytes, its sign-off figures are run 35's), so rows that name run 35 hold
+for it. Release 1.0 (run 38) is the layout before run 39.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, runs 35 and 38 (release) |
-| Clock, top level | 0.8889 ns, every mode and corner | setup +4.7 ps at SS (TT +151.0 ps, FF +203.5 ps); hold +2.4 ps at FF, met at every corner and mode | sign-off, runs 37 and 38 (release) |
-| Top level route | no marker | 0 router markers; 0 deck markers on the default draw of windows (runs 37 and 38) and on seeds 1 and 2 (run 37); LVS passes | sign-off, runs 37 and 38; `make drc-seeds-vellum_mfa`'s commands, run 37 |
-| Slew, top level | within the libraries' limits | no pin over at any corner | sign-off, runs 37 and 38 |
+| Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, runs 35 and 39 |
+| Clock, top level | 0.8889 ns, every mode and corner | setup +7.3 ps at SS (TT +162.0 ps, FF +219.4 ps); hold +8.2 ps at FF, met at every corner and mode | sign-off, run 39 |
+| Top level route | no marker | 0 router markers; 0 deck markers on the default draw of windows (run 39); LVS passes | sign-off, run 39 |
+| Slew, top level | within the libraries' limits | no pin over at any corner | sign-off, run 39 |
 | Partition size (placed cells) | about 23,000 | 23,522 at `TRIBUTARIES` = 80 | runs/10_clock_tree |
 | Partition utilization | 53% | 52.8% placed, 54.6% final | runs/01, runs/13 |
-| Top's own cells | about 14,000 | 18,454 final (clock trunk, port buffers, repair and scan repeaters) | runs 37 and 38 |
-| SLVT share | at most 32% | 1.04% partition, 12.52% top (final) | `make slvt-share`, runs 37 and 38 |
-| Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, runs 37 and 38 |
-| SRAM enables | only for valid words, never in idle | every access of the six SRAMs of each port is one that the specification calls for, none in the idle window, on the RTL and the final netlists | SRAM bench, `make sram-enables-netlist`, runs/04_mutants and run 38 |
-| Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run, run 38 |
-| Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run, run 38 |
-| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, runs 37 and 38 |
-| Partition static IR drop | 0.4% | 0.24% (with SRAM power, full-load window) | sign-off, runs 35 and 38 |
-| Top static IR drop | 2.0% | 1.25% VDD, 1.34% VSS with the partitions at 15.71 mW | sign-off, runs 37 and 38 |
-| Static IR drop, both levels at 1.25 times full load | 3% | 1.98% (0.24% partition and 1.34% top, summed at full load, times 1.25) | `scripts/ir_map.py`, runs 35, 37 and 38 |
-| Partition power, full load (typical) | planned 25 to 30 mW | 15.71 mW (estimate, 6.09 mW of it SRAM) | sign-off, runs 35 and 38 |
-| Macro power, full load (typical) | planned 210 to 250 mW | 132.2 mW (estimate, the partitions at 15.71 mW each) | sign-off, runs 37 and 38 |
-| Standard-cell power, no port enabled | at most 15% of full load | 9.0% of the macro (7.35 of 81.35 mW) | `make power-loads`, runs 37 and 38 |
-| Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.5% of the macro (25.62 of 81.35 mW) | `make power-loads`, runs 37 and 38 |
-| Flat timing, port skew | within 40 ps | 22.0 ps at SS, 39.6 ps at FF; flat setup +5.2 ps (SS), hold +10.4 ps (FF), every mode met | `make flat-timing`, runs 37 and 38 |
-| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition, in place at the top: every pin within the allowance (at most +11.7 ps, a configuration pin's hold at FF); top: within 15 ps but for the APB pins' hold at SS (up to +17.9 ps) | `make model-timing`, run 38 |
-| Top outline | at most 191,000 um2, channels at most 10 um | 190,935 um2; channels 9.99 um, side channels 9.936 and 9.99 um | runs/26, runs 37 and 38 |
-| Top clock, partitions' registers from the top's mean | within 40 ps | +9.7 to +37.7 ps at SS on the repair round's reading (mean 703 ps); sign-off's clock checks pass at every corner (latency 655.2 ps, clock slew 26.7 ps) | runs 37 and 38 |
-| Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, runs 37 and 38 |
-| MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, runs 37 and 38 |
-| Mutants, general / control | 26 of 30 / 14 of 20 | partition 30 / 18 (run 35), top 28 / 20 (run 37) | sign-off, runs 35, 37 and 38 |
+| Top's own cells | about 14,000 | 18,448 final (clock trunk, port buffers, repair and scan repeaters) | run 39 |
+| SLVT share | at most 32% | 1.04% partition, 15.17% top (final) | `make slvt-share`, run 39 |
+| Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, run 39 |
+| SRAM enables | only for valid words, never in idle | every access of the six SRAMs of each port is one that the specification calls for, none in the idle window, on the RTL and the final netlists | SRAM bench, `make sram-enables-netlist`, runs/04_mutants and run 39 |
+| Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run, run 39 |
+| Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run, run 39 |
+| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, run 39 |
+| Partition static IR drop | 0.4% | 0.24% (with SRAM power, full-load window) | sign-off, runs 35 and 39 |
+| Top static IR drop | 2.0% | 1.25% VDD, 1.35% VSS with the partitions at 15.71 mW | sign-off, run 39 |
+| Static IR drop, both levels at 1.25 times full load | 3% | 1.98% (0.24% partition and 1.35% top, summed at full load, times 1.25) | `scripts/ir_map.py`, run 39 |
+| Partition power, full load (typical) | planned 25 to 30 mW | 15.71 mW (estimate, 6.09 mW of it SRAM) | sign-off, runs 35 and 39 |
+| Macro power, full load (typical) | planned 210 to 250 mW | 132.6 mW (estimate, the partitions at 15.71 mW each) | sign-off, run 39 |
+| Standard-cell power, no port enabled | at most 15% of full load | 8.9% of the macro (7.27 of 81.81 mW) | `make power-loads`, run 39 |
+| Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.2% of the macro (25.52 of 81.81 mW) | `make power-loads`, run 39 |
+| Flat timing, port skew | within 40 ps | 20.2 ps at SS, 31.8 ps at FF; flat setup +15.5 ps (SS), hold +10.4 ps (FF), every mode met | `make flat-timing`, run 39 |
+| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition, in place at the top: every pin within +5.8 ps; top: every pin within +0.6 ps | `make model-timing`, run 39 |
+| Top outline | at most 191,000 um2, channels at most 10 um | 190,935 um2; channels 9.99 um, side channels 9.936 and 9.99 um | runs/26, run 39 |
+| Top clock, partitions' registers from the top's mean | within 40 ps | 20.2 ps at SS and 31.8 ps at FF (flat timing); sign-off's clock checks pass at every corner (latency 653.7 ps, clock slew 27.5 ps) | run 39 |
+| Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 274, all shift on the final netlists | `make scan-shift`, run 39 |
+| MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, run 39 |
+| Mutants, general / control | 26 of 30 / 14 of 20 | partition 30 / 18 (run 35), top 28 / 20 (runs 37 and 39) | sign-off, runs 35, 37 and 39 |
 
 ## Open items
 
 The following items are not signed off; `signoff/pending` gives each with its
 figure and cause, from the runs named.
 
-- The top's timing model (run 38) reads the APB pins' hold at SS up to
-  17.9 ps better than its netlist with SPEF (`apb_pwdata[26]`). The Liberty
-  view lumps each input's wire into one pin capacitance, and the APB inputs'
-  wires to their port buffers are the macro's longest, so a driver at the
-  level above reads a longer delay on the model; the layout was not changed
-  for it (`doc/integration.rst`, section 10.1). The partition's model passes.
-- The hand-off SDC of the top reads hold up to 11.5 ps better at FF than the
-  committed constraints, since its port delays carry no derate
-  (`doc/integration.rst`, section 3.1).
-- Thin margins at the top: hold +2.4 ps at FF on `line_valid[0]` (port 0,
-  whose clock pin is latest and has no stage), setup +4.7 ps at SS.
-- The deck check's further draws (seeds 1 and 2) of the top ran on its GDS
-  of run 37, the release's bytes, and were not run again in run 38; those
-  of the partition ran on the release's GDS in run 38 and pass.
+- The hand-off SDC of the top reads hold 6.9 ps better at FF and setup
+  13.3 ps better at SS than the committed constraints, since its port delays
+  carry no derate (`doc/integration.rst`, section 3.1; run 39).
+- Margins at the top: setup +7.3 ps at SS, hold +8.2 ps at FF (run 39).
+- The deck check's further draws (seeds 1 and 2) of the top ran on run 37's
+  GDS and were not run on run 39's; those of the partition ran on its
+  present GDS in run 38 and pass.
 
 ## Use
 
@@ -120,7 +112,7 @@ early constraint check and the project's script tests.
 | `make model-timing` | each level's timing model against its netlist and SPEF (`scripts/checks.mk`) |
 | `make project-checks` | the project's own checks of both levels (`scripts/checks.mk`), among them `sram-enables-netlist`, `power-loads`, `flat-timing` and `model-timing` |
 | `make image-routed-vellum_mfa` | the picture of the routed top in `doc/img/vellum_mfa_route.png` |
-| `make signoff` | both levels to GDS, the sign-off command on each, the top's views, then the project's checks (`scripts/checks.mk`); from a clean checkout about three hours on 15 cores (run 38) |
+| `make signoff` | both levels to GDS, the sign-off command on each, the top's views, then the project's checks (`scripts/checks.mk`); from a clean checkout about three hours on 15 cores (runs 38 and 39) |
 | `make drc-seeds-mfa_port`, `make drc-seeds-vellum_mfa` | the deck check on two further draws of windows (seeds 1 and 2) of the GDS in `build/`, each in `build/signoff/LEVEL.drc-seedN` |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make -f tools/sim.mk bench-verilator` | every testbench run |
