@@ -13,15 +13,15 @@ above a strip of shared logic. Ports, registers and behaviour are specified in
 the Vellum-MFA interface specification, and structure, budgets and floorplan
 in the Vellum-MFA specification.
 
-Release 1.0 is commit 4fd9df0 (tag ``v1.0``), built and signed off from a
-clean clone in run 38 (``runs/38_release.rst``). Run 39
-(``runs/39_port_buffers_at_pins.rst``) changed the macro's layout after it:
-the port buffers of the south edge stand beside their pins, the placement
-repair's cells stay in the strip, and both levels were built and signed off
-again from a clean clone. The partition is unchanged (its sign-off figures
-are run 35's). These notes give the macro's figures of run 39 where they
-changed; where a section names run 37 or 38 for the macro, the figure is
-that of the release 1.0 layout.
+Release 1.1 is commit d17e770 (tag ``v1.1``), built and signed off from a
+clean clone, and passed under the sign-off command's release bars, in run 39
+(``runs/39_port_buffers_at_pins.rst``). It changed the macro's layout from
+release 1.0 (commit 4fd9df0, tag ``v1.0``, run 38): the port buffers of the
+south edge stand beside their pins, and the placement repair's cells stay in
+the strip. The partition is unchanged (its sign-off figures are run 35's).
+These notes give the macro's figures of run 39 where they changed; where a
+section names run 37 or 38 for the macro, the figure is that of the release
+1.0 layout.
 
 1. Instantiation
 ================

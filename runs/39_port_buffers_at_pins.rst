@@ -187,7 +187,16 @@ Each level's lock check compared the locked limits, and the top's record
 check passed all 24 items. The partition's release run, ``signoff run
 signoff/mfa_port.toml --release -j 4 --out build/signoff/release-mfa_port``,
 ran in the same clone after its sign-off and ended in SIGNOFF PASS, 29
-passed, its record check 23 of 23 (48.5 min).
+passed, its record check 23 of 23 (48.5 min). The top's release run,
+``signoff run signoff/vellum_mfa.toml --release -j 5 --out
+build/signoff/release-vellum_mfa``, ran in the same clone once its sign-off
+had passed, beside the project's checks and the further deck draws, and
+ended::
+
+    SIGNOFF PASS vellum_mfa: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with its record check 24 of 24 (93.7 min). Commit d17e770, the clone's state
+for both release runs, is tagged ``v1.1``.
 
 ==================================  =====================  =====================
 Figure                              ``mfa_port``           ``vellum_mfa``
@@ -333,6 +342,5 @@ the same pin slack.
 * The deck check's further draws (seeds 1 and 2) on this run's top GDS:
   about an hour a draw on 5 cores; they passed on run 37's GDS, a layout
   of the same floorplan and grid.
-* ``signoff run --release`` on this run's top: running when this record was written (section 3 gives the partition's).
 * Trial A's layout was not signed off whole; trial B's was not routed past
   the repair round's stop.

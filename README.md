@@ -10,15 +10,17 @@ ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![mfa_port placed](doc/img/mfa_port_place.png)
 
-**Status: both levels signed off from a clean clone, and every project
-check passes (run 39); release 1.0 (tag `v1.0`, commit 4fd9df0) is the
-layout before it.** Run 39 (`runs/39_port_buffers_at_pins.rst`) put the top's
+**Status: release 1.1 (tag `v1.1`, commit d17e770); both levels signed off
+from a clean clone and under the release bars, and every project check
+passes (run 39).** Release 1.0 (tag `v1.0`, commit 4fd9df0) is the layout
+before it. Run 39 (`runs/39_port_buffers_at_pins.rst`) put the top's
 south-edge port buffers beside their pins and kept the placement repair's
 cells in the strip, which closed the top's timing-model failure of run 38,
 and mended the model check's reading of pin slack. One `make signoff` in a
 clean clone then gave SIGNOFF PASS for `mfa_port` (29 passed) and
-`vellum_mfa` (30 passed) and passed every project check. The items still
-open stand in `signoff/pending` with their figures and causes.
+`vellum_mfa` (30 passed) and passed every project check, and
+`signoff run --release` gave SIGNOFF PASS for both (29 and 30 passed). The
+items still open stand in `signoff/pending` with their figures and causes.
 
 ![vellum_mfa routed](doc/img/vellum_mfa_route.png)
 
@@ -44,7 +46,8 @@ a90e0fa and d17e770 pulled in before the steps that read them), which built
 both levels from synthesis, signed each off and ran every project check.
 The partition's layout repeats earlier runs exactly (its GDS has run 38's
 bytes, its sign-off figures are run 35's), so rows that name run 35 hold
-for it. Release 1.0 (run 38) is the layout before run 39.
+for it. Release 1.1 is run 39's build; release 1.0 (run 38) is the layout
+before it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
