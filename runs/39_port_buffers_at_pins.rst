@@ -332,15 +332,27 @@ prints ``model_crpr: off``, and the check refuses a session that does not
 print it. Its new test sees that refusal, and fails when run on the check of
 commit a76b74f. On trial C's layout both
 models then passed: the partition's within +5.8 ps at any pin (was +15.4),
-the top's within +0.6 ps. The partition's configuration pins that read up
-to 53 ps worse on the model in runs 37 and 38 read within 5.7 ps: that was
-the same pin slack.
+the top's within +0.6 ps. The partition's system and configuration pins
+that read up to 53 ps worse on the model in runs 37 and 38 read within
+5.7 ps: that was the same pin slack.
 
 5. Not run
 ==========
 
-* The deck check's further draws (seeds 1 and 2) on this run's top GDS:
-  about an hour a draw on 5 cores; they passed on run 37's GDS, a layout
-  of the same floorplan and grid.
 * Trial A's layout was not signed off whole; trial B's was not routed past
   the repair round's stop.
+
+6. Deck check on further draws of the top
+=========================================
+
+The commands of ``make drc-seeds-vellum_mfa``, one for each seed, ran side
+by side in the same clone on this run's top GDS (SHA-256 c25a6b4c...),
+beside the top's release run, each with its own folder::
+
+    signoff run signoff/vellum_mfa.toml --only drc -j 4 --seed 1 --out build/signoff/vellum_mfa.drc-seed1
+    signoff run signoff/vellum_mfa.toml --only drc -j 4 --seed 2 --out build/signoff/vellum_mfa.drc-seed2
+
+and ended::
+
+    PASS  drc          3 of 3 items passed, 6116 s   (seed 1)
+    PASS  drc          3 of 3 items passed, 6165 s   (seed 2)

@@ -82,3 +82,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 39_port_buffers_at_pins,2026-12-21,mfa_port,signoff,37.6,,10.4,,0,3600.7,"run 39: make signoff in a clean clone: SIGNOFF PASS, 29 passed (lock compared); signoff run --release: SIGNOFF PASS, 29 passed, 49 min on 4 cores"
 39_port_buffers_at_pins,2026-12-21,vellum_mfa,signoff,7.3,,8.2,,0,2447.2,"run 39: make signoff in a clean clone: SIGNOFF PASS, 30 passed; GDS SHA-256 c25a6b4c...; 653.7 ps latency, 132.6 mW, drop 1.346%"
 39_port_buffers_at_pins,2026-12-21,vellum_mfa,release,7.3,,8.2,,0,2447.2,"release 1.1 (tag v1.1 on commit d17e770): signoff run --release: SIGNOFF PASS, 30 passed, record 24 of 24, 93.7 min on 5 cores"
+39_port_buffers_at_pins,2026-12-21,vellum_mfa,drc,,,,,0,,"run 39's top GDS (SHA-256 c25a6b4c...): deck check seeds 1 and 2 PASS (6116 s and 6165 s on 4 cores each)"

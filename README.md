@@ -53,7 +53,7 @@ before it.
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +37.6 ps, hold +10.4 ps | sign-off, runs 35 and 39 |
 | Clock, top level | 0.8889 ns, every mode and corner | setup +7.3 ps at SS (TT +162.0 ps, FF +219.4 ps); hold +8.2 ps at FF, met at every corner and mode | sign-off, run 39 |
-| Top level route | no marker | 0 router markers; 0 deck markers on the default draw of windows (run 39); LVS passes | sign-off, run 39 |
+| Top level route | no marker | 0 router markers; 0 deck markers on the default draw of windows and on seeds 1 and 2; LVS passes | sign-off and `make drc-seeds-vellum_mfa`'s commands, run 39 |
 | Slew, top level | within the libraries' limits | no pin over at any corner | sign-off, run 39 |
 | Partition size (placed cells) | about 23,000 | 23,522 at `TRIBUTARIES` = 80 | runs/10_clock_tree |
 | Partition utilization | 53% | 52.8% placed, 54.6% final | runs/01, runs/13 |
@@ -81,16 +81,13 @@ before it.
 
 ## Open items
 
-The following items are not signed off; `signoff/pending` gives each with its
-figure and cause, from the runs named.
+The following items are open, from the runs named; `signoff/pending` holds
+the first, with its figure and cause.
 
 - The hand-off SDC of the top reads hold 6.9 ps better at FF and setup
   13.3 ps better at SS than the committed constraints, since its port delays
   carry no derate (`doc/integration.rst`, section 3.1; run 39).
 - Margins at the top: setup +7.3 ps at SS, hold +8.2 ps at FF (run 39).
-- The deck check's further draws (seeds 1 and 2) of the top ran on run 37's
-  GDS and were not run on run 39's; those of the partition ran on its
-  present GDS in run 38 and pass.
 
 ## Use
 
