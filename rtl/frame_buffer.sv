@@ -48,6 +48,7 @@ module frame_buffer
   output logic [FRAME_ENTRIES-1:0][CM_BITS-1:0]       entry_jc_cm,
   output logic [FRAME_ENTRIES-1:0]                    entry_jc_error,
   output logic                                        write_counted,
+  output logic [FRAME_ENTRIES-1:0]                    entry_allocate,
 
   // read side, bank address and chip enable registers
   input  logic [BANKS-1:0]                            read_enable,
@@ -144,6 +145,7 @@ module frame_buffer
     logic fill_step;
 
     assign allocate  = word_first & (tail == 2'(e));
+    assign entry_allocate[e] = allocate;
     assign fill_full = &entry_fill[e];
     assign fill_step = stage_valid & ~fill_full;
     assign entry_fill_counted[e] = entry_fill[e] + FILL_BITS'(fill_step);

@@ -235,10 +235,8 @@ module frame_tracker
   logic [1:0] omfi_good_run;
   logic [1:0] omfi_bad_run;
   logic       omfi_in_sequence;
-  logic       omfi_in_range;
 
   assign captured_omfi    = port_data[7:0];
-  assign omfi_in_range    = (captured_omfi < 8'(OMFI_FRAMES));
   assign omfi_in_sequence = omfi_known & (captured_omfi == {1'b0, omfi_expected});
   assign psi_write        = write_next & ~port_sof & at_psi;
 
@@ -254,7 +252,7 @@ module frame_tracker
       omfi_bad_run  <= 2'd0;
       omfi_lock     <= 1'b0;
     end else if (psi_write) begin
-      omfi_known <= omfi_in_range;
+      omfi_known <= 1'b1;
       if (omfi_in_sequence) begin
         omfi_bad_run <= 2'd0;
         if (omfi_good_run != 2'd2) begin
@@ -275,9 +273,25 @@ module frame_tracker
     end
   end
 
+  // the prediction is the captured OMFI plus 1, modulo 80, for every value
+  // of the byte
+  function automatic logic [6:0] omfi_next(input logic [7:0] omfi);
+    logic [8:0] sum;
+    sum = {1'b0, omfi} + 9'd1;
+    if (sum >= 9'(3 * OMFI_FRAMES)) begin
+      omfi_next = 7'(sum - 9'(3 * OMFI_FRAMES));
+    end else if (sum >= 9'(2 * OMFI_FRAMES)) begin
+      omfi_next = 7'(sum - 9'(2 * OMFI_FRAMES));
+    end else if (sum >= 9'(OMFI_FRAMES)) begin
+      omfi_next = 7'(sum - 9'(OMFI_FRAMES));
+    end else begin
+      omfi_next = 7'(sum);
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
     if (psi_write) begin
-      omfi_expected <= (captured_omfi[6:0] == 7'(OMFI_FRAMES - 1)) ? 7'd0 : captured_omfi[6:0] + 1'b1;
+      omfi_expected <= omfi_next(captured_omfi);
     end
   end
 

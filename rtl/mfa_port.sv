@@ -301,6 +301,7 @@ module mfa_port
   logic [FRAME_ENTRIES-1:0][CM_BITS-1:0]      entry_jc_cm;
   logic [FRAME_ENTRIES-1:0]                   entry_jc_error;
   logic                                       write_counted;
+  logic [FRAME_ENTRIES-1:0]                   entry_allocate;
   logic [BANKS-1:0]                           read_enable;
   logic [BANKS-1:0][BANK_ROW_BITS-1:0]        read_row;
   logic [BANKS-1:0]                           hold_valid;
@@ -346,6 +347,7 @@ module mfa_port
     .entry_jc_cm        (entry_jc_cm),
     .entry_jc_error     (entry_jc_error),
     .write_counted      (write_counted),
+    .entry_allocate     (entry_allocate),
     .read_enable        (read_enable),
     .read_row           (read_row),
     .hold_valid         (hold_valid),
@@ -414,6 +416,7 @@ module mfa_port
     .entry_jc_cm         (entry_jc_cm),
     .entry_jc_error      (entry_jc_error),
     .write_counted       (write_counted),
+    .entry_allocate      (entry_allocate),
     .hold_valid          (hold_valid),
     .hold_row            (hold_row),
     .read_enable         (read_enable),

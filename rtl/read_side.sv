@@ -33,6 +33,7 @@ module read_side
   input  logic [FRAME_ENTRIES-1:0][CM_BITS-1:0]       entry_jc_cm,
   input  logic [FRAME_ENTRIES-1:0]                    entry_jc_error,
   input  logic                                        write_counted,
+  input  logic [FRAME_ENTRIES-1:0]                    entry_allocate,
 
   // banks
   input  logic [BANKS-1:0]                            hold_valid,
@@ -146,6 +147,69 @@ module read_side
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Fields of the frame being read
+  // ---------------------------------------------------------------------------
+  // The table releases the entry at the pulse and may allocate it again to a
+  // new frame while it is read. Until then the fields follow the table, since
+  // the frame may still be written, cut or decoded. From the allocation on,
+  // the read uses the copy taken in the cycle of the allocation.
+  logic                    frame_held;
+  logic                    kept_bad;
+  logic [ADDRESS_BITS-1:0] kept_cut;
+  logic                    kept_jc_valid;
+  logic [SLOT_BITS-1:0]    kept_jc_slot;
+  logic [CM_BITS-1:0]      kept_jc_cm;
+  logic                    kept_jc_error;
+  logic                    frame_bad;
+  logic [ADDRESS_BITS-1:0] frame_cut;
+  logic                    frame_jc_valid;
+  logic [SLOT_BITS-1:0]    frame_jc_slot;
+  logic [CM_BITS-1:0]      frame_jc_cm;
+  logic                    frame_jc_error;
+
+  logic [1:0] keep_entry;
+  logic       keep_now;
+
+  assign keep_entry = frame_pulse ? chosen : frame_entry;
+  assign keep_now   = entry_allocate[keep_entry] & (frame_pulse | frame_held);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_held <= 1'b0;
+    end else if (frame_pulse) begin
+      frame_held <= ~entry_allocate[chosen];
+    end else if (keep_now) begin
+      frame_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept_bad      <= 1'b0;
+      kept_jc_valid <= 1'b0;
+    end else if (keep_now) begin
+      kept_bad      <= entry_bad[keep_entry];
+      kept_jc_valid <= entry_jc_valid[keep_entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep_now) begin
+      kept_cut      <= entry_cut[keep_entry];
+      kept_jc_slot  <= entry_jc_slot[keep_entry];
+      kept_jc_cm    <= entry_jc_cm[keep_entry];
+      kept_jc_error <= entry_jc_error[keep_entry];
+    end
+  end
+
+  assign frame_bad      = frame_held ? entry_bad[frame_entry]      : kept_bad;
+  assign frame_cut      = frame_held ? entry_cut[frame_entry]      : kept_cut;
+  assign frame_jc_valid = frame_held ? entry_jc_valid[frame_entry] : kept_jc_valid;
+  assign frame_jc_slot  = frame_held ? entry_jc_slot[frame_entry]  : kept_jc_slot;
+  assign frame_jc_cm    = frame_held ? entry_jc_cm[frame_entry]    : kept_jc_cm;
+  assign frame_jc_error = frame_held ? entry_jc_error[frame_entry] : kept_jc_error;
+
   // cadence_sum is the accumulator plus the fraction, one cycle ahead, and
   // its carry reads the next word
   always_ff @(posedge clk) begin
@@ -233,7 +297,7 @@ module read_side
 
   assign bank          = address[1:0];
   assign failed_before = failed & ~first;
-  assign cut_reached   = entry_bad[frame_entry] & (index >= entry_cut[frame_entry]);
+  assign cut_reached   = frame_bad & (index >= frame_cut);
   assign held          = hold_valid[bank] & (hold_row[bank] == address[ADDRESS_BITS-1:2]);
   assign reading       = go & frame_from_buffer & ~failed_before & ~cut_reached;
   assign underrun      = reading & ((run_fill == '0) | held);
@@ -274,15 +338,15 @@ module read_side
       word_go    <= go;
       word_first <= go & first;
       word_ok    <= read_word;
-      jc_go      <= go & frame_from_buffer & (index == ADDRESS_BITS'(JC_WORD)) & entry_jc_valid[frame_entry];
+      jc_go      <= go & frame_from_buffer & (index == ADDRESS_BITS'(JC_WORD)) & frame_jc_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (go & (index == ADDRESS_BITS'(JC_WORD))) begin
-      jc_slot  <= entry_jc_slot[frame_entry];
-      jc_cm    <= entry_jc_cm[frame_entry];
-      jc_error <= entry_jc_error[frame_entry];
+      jc_slot  <= frame_jc_slot;
+      jc_cm    <= frame_jc_cm;
+      jc_error <= frame_jc_error;
     end
   end
 

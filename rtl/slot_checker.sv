@@ -180,9 +180,12 @@ module slot_checker
   // verilator lint_on UNUSEDSIGNAL
   logic [17:0]          new_entry;
 
-  // Sweeps run only after a change, so they read every slot rather than put
-  // the mismatch lookup in front of the SRAM clock gate.
-  assign ram_ce = rmw_issue | rmw_write | cfg_issue | sweep_issue;
+  // The sweep reads a slot's accepted MSI only where the tributary flags use
+  // it: the slot mismatches and its entry is valid. Other slots read nothing.
+  logic sweep_read;
+
+  assign sweep_read = sweep_issue & slot_mismatch[sweep_slot] & entry_valid[sweep_slot];
+  assign ram_ce     = rmw_issue | rmw_write | cfg_issue | sweep_read;
 
   always_comb begin
     if (rmw_write) begin
@@ -240,8 +243,15 @@ module slot_checker
   // mismatch of the accepted MSI against the active map
   logic mismatch_new;
   logic mismatch_change;
+  logic msi_out_of_range;
+  logic map_out_of_range;
 
-  assign mismatch_new    = (new_entry[7] != lookup_entry[7]) | (new_entry[7] & lookup_entry[7] & (new_entry[6:0] != lookup_entry[6:0]));
+  // an occupied entry or accepted MSI naming a tributary of TRIBUTARIES or
+  // more makes its slot mismatch
+  assign msi_out_of_range = new_entry[7] & (new_entry[6:0] >= 7'(TRIBUTARIES));
+  assign map_out_of_range = lookup_entry[7] & (lookup_entry[6:0] >= 7'(TRIBUTARIES));
+  assign mismatch_new     = (new_entry[7] != lookup_entry[7]) | (new_entry[7] & lookup_entry[7] & (new_entry[6:0] != lookup_entry[6:0]))
+                          | msi_out_of_range | map_out_of_range;
   assign mismatch_change = rmw_write & (mismatch_new != rmw_mismatch);
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
