@@ -87,6 +87,7 @@ module slot_checker
   logic [SLOT_BITS-1:0] cfg_slot;
   logic                 cfg_capture;
   logic                 sweep_active;
+  logic                 sweep_full;
   logic [SLOT_BITS-1:0] sweep_slot;
   logic                 sweep_restart;
   logic [SLOTS-1:0]     entry_valid;
@@ -180,11 +181,11 @@ module slot_checker
   // verilator lint_on UNUSEDSIGNAL
   logic [17:0]          new_entry;
 
-  // The sweep reads a slot's accepted MSI only where the tributary flags use
-  // it: the slot mismatches and its entry is valid. Other slots read nothing.
+  // A full sweep reads a slot's accepted MSI only where the tributary flags
+  // use it: the slot mismatches and its entry is valid.
   logic sweep_read;
 
-  assign sweep_read = sweep_issue & slot_mismatch[sweep_slot] & entry_valid[sweep_slot];
+  assign sweep_read = sweep_issue & sweep_full & slot_mismatch[sweep_slot] & entry_valid[sweep_slot];
   assign ram_ce     = rmw_issue | rmw_write | cfg_issue | sweep_read;
 
   always_comb begin
@@ -297,25 +298,42 @@ module slot_checker
   // ---------------------------------------------------------------------------
   // Any change restarts a sweep over the 80 slots. It ORs every mismatching
   // slot into the tributary of its map entry and of its accepted MSI, and
-  // publishes the result at its end.
+  // publishes the result at its end. The MSI side changes only with a slot's
+  // mismatch flag, a reset or MBIST. A sweep after a map swap alone reads no
+  // SRAM and takes the MSI side of the last full sweep.
   logic                   sweep_check;
   logic                   sweep_last;
   logic                   check_mismatch;
   logic                   check_valid;
+  logic                   full_restart;
+  logic                   msi_stale;
   logic [TRIBUTARIES-1:0] sweep_flags;
+  logic [TRIBUTARIES-1:0] msi_flags;
   logic [TRIBUTARIES-1:0] check_flags;
+  logic [TRIBUTARIES-1:0] check_msi_flags;
 
-  assign sweep_restart = map_swapped | mismatch_change | mbist_clear | state_rst;
+  assign full_restart  = mismatch_change | mbist_clear | state_rst;
+  assign sweep_restart = map_swapped | full_restart;
 
   always_ff @(posedge state_clk) begin
     if (sweep_restart) begin
       sweep_active <= 1'b1;
+      sweep_full   <= full_restart | msi_stale;
       sweep_slot   <= '0;
     end else if (sweep_issue) begin
       sweep_slot <= sweep_slot + 1'b1;
       if (sweep_slot == SLOT_BITS'(SLOTS - 1)) begin
         sweep_active <= 1'b0;
       end
+    end
+  end
+
+  // set from a change of the MSI side until a full sweep publishes
+  always_ff @(posedge state_clk) begin
+    if (full_restart) begin
+      msi_stale <= 1'b1;
+    end else if (sweep_last & sweep_full & ~sweep_restart) begin
+      msi_stale <= 1'b0;
     end
   end
 
@@ -343,15 +361,8 @@ module slot_checker
     end
   endfunction
 
-  always_comb begin
-    check_flags = '0;
-    if (check_mismatch) begin
-      check_flags = trib_bit(lookup_entry);
-      if (check_valid) begin
-        check_flags = check_flags | trib_bit(ram_rdata[7:0]);
-      end
-    end
-  end
+  assign check_flags     = check_mismatch ? trib_bit(lookup_entry) : '0;
+  assign check_msi_flags = (sweep_full & check_mismatch & check_valid) ? trib_bit(ram_rdata[7:0]) : '0;
 
   always_ff @(posedge state_clk) begin
     if (sweep_restart) begin
@@ -362,10 +373,18 @@ module slot_checker
   end
 
   always_ff @(posedge state_clk) begin
+    if (sweep_restart & (full_restart | msi_stale)) begin
+      msi_flags <= '0;
+    end else if (sweep_check & sweep_full) begin
+      msi_flags <= msi_flags | check_msi_flags;
+    end
+  end
+
+  always_ff @(posedge state_clk) begin
     if (state_rst) begin
       trib_mismatch <= '0;
     end else if (sweep_last) begin
-      trib_mismatch <= sweep_flags | check_flags;
+      trib_mismatch <= sweep_flags | check_flags | msi_flags | check_msi_flags;
     end
   end
 
