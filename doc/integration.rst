@@ -243,13 +243,13 @@ asserted and no event is lost.
 A write of 1 to MBIST_CTRL starts March C- on the six SRAMs of every port.
 MBIST_STATUS gives done for each port in bits [7:0] and a fault for each port
 in bits [15:8], and the port's own MBIST register names the faulty SRAM. The
-test takes under 3,000 cycles (2.7 us). While it runs, each port's data path
-is held in reset, so its traffic stops until the first ``sys_fp`` after the
-test. SRAM contents are lost and the slot state and justification history are
-learned again. MBIST is meant for start-up and maintenance, not for a port in
-service. Every SRAM of the macro runs at one access per cycle during the test,
-which draws more SRAM power than full load (Vellum-MFA specification,
-section 11).
+test's length is given in the Vellum-MFA interface specification, section 6.2.
+While it runs, each port's data path is held in reset, so its traffic stops
+until the first ``sys_fp`` after the test. SRAM contents are lost and the slot
+state and justification history are learned again. MBIST is meant for start-up
+and maintenance, not for a port in service. Every SRAM of the macro runs at one
+access per cycle during the test, which draws more SRAM power than full load
+(Vellum-MFA specification, section 11).
 
 8. Scan
 =======

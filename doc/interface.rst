@@ -157,7 +157,8 @@ next word is expected to wrap to 0 after 956 words.
 The first ``line_sof`` after a reset of the data path is good: it sets frame
 lock, and its frame is written. The misplaced word and the rest of its frame
 are not written, because frame lock is then clear. Loss of frame lock sets
-alarm ``LOF`` (on the fall of the lock).
+alarm ``LOF`` (on the fall of the lock). A lock cleared by a reset of the data
+path sets no alarm.
 
 3.3 Multiframe lock
 -------------------
@@ -165,7 +166,8 @@ alarm ``LOF`` (on the fall of the lock).
 While frame lock is set, MFAS is read from word 0. MFAS lock is set after two
 frames in a row whose MFAS is one more (modulo 256) than the frame before, and
 cleared after three frames in a row in which it is not, or when frame lock is
-cleared. Loss of MFAS lock sets alarm ``LOM``.
+cleared. A loss of frame lock also clears the MFAS and OMFI history, so the
+next frame is taken as a first frame. Loss of MFAS lock sets alarm ``LOM``.
 
 OMFI is read from word 717 and locked in the same way, modulo 80. While OMFI
 lock is set, the tracker predicts each frame's OMFI at word 0 as the last captured
@@ -181,6 +183,8 @@ Each frame start written while frame lock is set (section 3.2) takes an entry
 in a three-entry table. An entry holds the buffer address of word 0, the MFAS,
 the predicted OMFI and its valid flag, and the frame's decoded justification
 (section 3.6). The oldest unread entry is replaced when a fourth frame starts.
+The entry being read holds no place in the table, so up to three frames wait
+unread behind it.
 A frame cut short by a misplaced ``line_sof`` is marked bad in its entry.
 
 3.5 Slot checker
@@ -194,21 +198,23 @@ zeros.
 
 * An MSI equal to the candidate increments the count, up to 3. A different
   MSI becomes the candidate with a count of 1.
-* When the count reaches MSI_ACCEPT (3 after reset) the candidate becomes the
-  accepted MSI. With the reset value an MSI is accepted after three PSI
-  multiframes (768 frames) in a row.
+* When the count is at or above MSI_ACCEPT (3 after reset) the candidate
+  becomes the accepted MSI. With the reset value an MSI is accepted after three
+  PSI multiframes (768 frames) in a row.
 
 Each time a slot's MSI is processed, its accepted MSI is compared with the
-slot's entry in the active map. The slot mismatches when the occupied flags
-differ, or when both are set and the tributaries differ. A slot's mismatch
-flag rises with alarm ``MSI_MISMATCH``.
+slot's entry in the active map. An MSI whose word 717 is at the west port in
+cycle ``m`` is compared with the map of a swap whose ``sys_fp`` is at the port
+in cycle ``m + 1`` or earlier, and not with that of a later swap. The slot
+mismatches when the occupied flags differ, or when both are set and the
+tributaries differ. A slot's mismatch flag rises with alarm ``MSI_MISMATCH``.
 
 Map entries and MSIs that name a tributary of ``TRIBUTARIES`` or more make
-their slot mismatch, and TRIB_STATUS of such tributaries reads 0. A tributary
-mismatches when any slot that the active map gives it, or that an
-accepted MSI gives it, mismatches. The tributary flags (``TRIB_STATUS``) are
-refreshed from the slot flags and the active map within 128 cycles of any
-change.
+their slot mismatch, and TRIB_STATUS of such tributaries reads 0. Only an entry
+or MSI with its occupied flag set names a tributary. A tributary mismatches
+when any slot that the active map gives it, or that an accepted MSI gives it,
+mismatches. The tributary flags (``TRIB_STATUS``) are refreshed from the slot
+flags and the active map within 128 cycles of any change.
 
 3.6 Overhead decoder
 --------------------
@@ -302,14 +308,16 @@ after a delete, above the insert threshold.
 An insert for want of an entry sets no alarm and is not counted in SLIPS.
 READ_FRAME is 0 during an inserted frame.
 
-While a frame is read, the read meets the write when a word reaches stage 2 of
-the read pipeline before it counts as written by the rule above, or while it is
-still in its bank's holding register. The write meets the read when the fill,
-written minus read words, reaches 1,024 before the frame's last word has been
-read. Either marks every remaining word
-of the frame invalid and sets alarm ``UNDERRUN`` or ``OVERRUN``. A frame
-whose entry is marked bad is read as invalid words from the word at which it
-was cut short.
+While a frame is read, a word counts as written in cycle ``m`` if it was at the
+west port in cycle ``m - 4`` or earlier, and as read once it has left stage 2.
+The read meets the write when a word reaches stage 2 of the read pipeline
+before it counts as written, or while it is still in its bank's holding
+register. The write meets the read when the fill, written minus read words,
+reaches 1,024 before the frame's last word has been read. Either marks every
+remaining word of the frame invalid and sets alarm ``UNDERRUN`` or
+``OVERRUN``. A frame whose entry is marked bad is read as invalid words from
+the word at which it was cut short. Words past the cut raise no ``UNDERRUN`` or
+``OVERRUN``.
 
 4.5 East port
 -------------
@@ -353,7 +361,8 @@ addresses read 0 and ignore writes. The configuration bus, the registers, the
 maps, the alarms and MBIST work whether the port is enabled or not.
 
 The registers are listed in the following table. Addresses are word addresses
-on ``cfg_addr``. RW1C bits are cleared by writing 1.
+on ``cfg_addr``. RW1C bits are cleared by writing 1. Bits that the table does
+not list read 0.
 
 ==============  ============  ======  =======  ==================================================
 Address         Name          Access  Reset    Fields
@@ -369,8 +378,8 @@ Address         Name          Access  Reset    Fields
                                                [10] OMFI_MISMATCH
 0x004           ALARM_MASK    RW      0        Bits as ALARM; 1 enables the bit into ``alm_summary``
 0x005           SLIPS         RO      0        [15:0] inserts, [31:16] deletes, saturating
-0x006           READ_FRAME    RO      0        Frame being read: [7:0] MFAS, [14:8] OMFI,
-                                               [15] OMFI valid
+0x006           READ_FRAME    RO      0        Frame being read: [7:0] MFAS, [15] OMFI valid,
+                                               [14:8] OMFI, of no meaning while [15] is 0
 0x007           MSI_ACCEPT    RW      3        [1:0] PSI multiframes in a row that accept an
                                                MSI, 1 to 3 (0 acts as 1)
 0x008           MBIST         RO      0        [5:0] fault in bank 0 to 3, slot state SRAM,
@@ -386,9 +395,11 @@ Address         Name          Access  Reset    Fields
 
 ``alm_summary`` is 1 while any bit of ALARM AND ALARM_MASK is 1, and changes in
 the same cycle as ALARM. ALARM bits are set by events and stay set until
-cleared. ``MSI_MISMATCH`` is set when a slot's mismatch flag rises. A
-TRIB_STATUS JC bit is set when a sideband with ``tdm_jc_err`` leaves for that
-tributary.
+cleared. Each ALARM bit is set within 20 cycles of the line word at the west
+port, the ``sys_fp`` at the port or the word at stage 2 of the read that raises
+it. ``MSI_MISMATCH`` is set when a slot's mismatch flag rises. A TRIB_STATUS
+JC bit is set when a sideband with ``tdm_jc_err`` leaves for that tributary.
+STATUS fill and READ_FRAME keep their values while the data path is in reset.
 
 Software and the core meet on the registers that the core updates. With
 ``cfg_req`` in cycle ``t``, the outcome is as follows.
@@ -428,12 +439,14 @@ kept.
 When ``port_en`` falls, the data path is held in reset for 8 cycles with its
 clock running, so every ``tdm_*`` output becomes 0, and then the clock stops.
 With ``port_en`` changing in cycle ``p``, the data path is in reset from cycle
-``p + 2``, ``tdm_valid`` is 0 from ``p + 3``, and the clock stops at ``p + 10``.
-When ``port_en`` rises, the clock starts with the data path in reset, and the
-reset is released at the first ``sys_fp`` in cycle ``p + 1`` or later, whose
-frame is the first that the port reads. From then on the port's output is in step with every other enabled
-port. Its first frames are inserted until the line side has written enough
-(section 4.4).
+``p + 2``, ``tdm_valid`` is 0 from ``p + 3``, and the clock stops at
+``p + 10``. When ``port_en`` rises, the clock starts with the data path in
+reset, and the reset is released at the first ``sys_fp`` in cycle ``p + 1`` or
+later, whose frame is the first that the port reads. With the releasing
+``sys_fp`` at the port in cycle ``n``, here or after MBIST, line words are
+taken from cycle ``n + 2``. From then on the port's output is in step with
+every other enabled port. Its first frames are inserted until the line side
+has written enough (section 4.4).
 
 6.2 MBIST
 ---------
@@ -442,10 +455,12 @@ port. Its first frames are inserted until the line side has written enough
 While it runs, the data path is held in reset with its clock running, and
 ``mbist_done`` is 0. At the end ``mbist_done`` is 1 and ``mbist_fail`` gives
 the result, both until the next start. SRAM contents are lost, and the valid
-flags and slot mismatch flags of sections 3.5 and 3.6 are cleared. After MBIST
-the data path leaves reset at the next ``sys_fp``, if the port is enabled.
-MBIST starts 2 cycles after ``mbist_start`` and takes 2,564 cycles. A start
-while MBIST runs is ignored.
+flags and slot mismatch flags of sections 3.5 and 3.6 are cleared. MBIST
+starts 2 cycles after ``mbist_start`` and runs for 2,561 cycles (2,560
+operations and one to finish). With ``mbist_start`` at the port in cycle ``t``,
+``mbist_done`` is 1 from cycle ``t + 2,563``, and the data path of an enabled
+port leaves reset at the first ``sys_fp`` at the port in cycle ``t + 2,562`` or
+later. A start while MBIST runs is ignored.
 
 MBIST takes the data path from whatever it is doing. A frame being read is cut
 off, and no word leaves the east port until the data path leaves reset.
@@ -503,15 +518,19 @@ FP_WINDOW.MAX cycles, the flywheel makes the pulse itself and sets
 
 Every 80th output pulse is a multiframe pulse. A reference ``sys_mfp`` aligns
 that count. One that comes at another count sets ``MFP_MISPLACED`` and
-realigns the count, and a count of 80 without it sets ``MFP_MISSING``.
+realigns the count, and its own pulse is a multiframe pulse. A count of 80
+without one sets ``MFP_MISSING``.
 
 The distance to a reference is counted from the last output pulse. The first
 reference after reset is always passed, and SYS_STATUS[0] then stays set until
 a core reset. A reference later than FP_WINDOW.MAX counts as early against the
-flywheel's own pulse, so it is dropped and sets ``FP_MISPLACED``. The first
-``sys_mfp`` that comes with a passed ``sys_fp`` aligns the multiframe count.
-Before that no multiframe pulse is made, no multiframe alarm is raised, and
-SYS_STATUS[1] is 0. A ``sys_mfp`` without a passed ``sys_fp`` is ignored.
+flywheel's own pulse, so it is dropped and sets ``FP_MISPLACED``. The flywheel
+never takes up a new phase of the reference by itself. To follow a reference
+that has moved, software sets FP_WINDOW.MIN to 1 for two frames and then
+restores it. The first ``sys_mfp`` that comes with a passed ``sys_fp`` aligns
+the multiframe count. Before that no multiframe pulse is made, no multiframe
+alarm is raised, and SYS_STATUS[1] is 0. A ``sys_mfp`` without a passed
+``sys_fp`` is ignored.
 
 The pulses reach all eight partitions through pipelines of equal depth. When
 ``sys_fp`` is 1 at the top's port in cycle ``n`` and is passed on, ``sys_fp``
@@ -520,7 +539,8 @@ east port in cycle ``n + 10``. When SWAP_REQ is set, ``sys_swap`` is sent
 with the next multiframe pulse to every partition, and SWAP_REQ then clears,
 so all eight ports swap maps at the same pulse. A SWAP_REQ write of 1 in the
 cycle in which a swap is sent stays pending for the next multiframe, and no
-swap is sent before the multiframe count is aligned.
+swap is sent before the multiframe count is aligned. A swap requested before
+then is sent with the aligning multiframe pulse.
 
 9. Top registers
 ================
@@ -528,7 +548,8 @@ swap is sent before the multiframe count is aligned.
 APB addresses are byte addresses on ``apb_paddr``, and every register is 32
 bits wide. Addresses 0x0000 to 0x0FFF hold the top's registers, listed in the
 following table. Addresses ``0x1000*(p+1)`` to ``0x1000*(p+1) + 0xFFF`` reach
-partition ``p``'s register ``(apb_paddr[11:2])``.
+partition ``p``'s register ``(apb_paddr[11:2])``. Bits that the table does not
+list read 0.
 
 ==========  ============  ======  =========  ================================================
 Address     Name          Access  Reset      Fields
@@ -618,6 +639,11 @@ by the APB reset may or may not take effect (the order is free), but the core
 side returns to idle, and the first transfer after ``presetn`` rises completes
 normally.
 
+After both resets, a transfer whose setup phase begins at the sixth rising
+edge of ``pclk`` after ``core_rst_n`` rises and at the seventh after
+``presetn`` rises, or later, completes normally. An earlier one may end with
+``apb_pslverr``, and then has no effect.
+
 11. Requests that meet
 ======================
 
@@ -638,6 +664,7 @@ SYS_ALARM clear and event, one cycle      The bit stays set (section 9)         
 Write to a status register or counter     Ignored                                     peak, meet
 RATE write and pulse                      Sections 5 and 9                            meet
 MSI_ACCEPT write and MSI                  Order free (section 5)                      Not checked
+MSI and map swap                          Section 3.5                                 Not checked
 Standby write and map swap                Sections 4.6 and 9, the write never lost    meet
 SRAM register read and frame update       The update first, the read within 16        lof_lom, jc_swap
                                           cycles

@@ -883,12 +883,12 @@ project's own script simulates a shift through every chain.
 ---------
 
 Each partition's MBIST controller runs March C- on its six SRAMs in parallel
-through the SRAM wrappers. The 256-word banks set the length at 10 operations
-a word, 2,560 cycles, within the 3,000 cycles allowed by the Vellum-MFA
-interface specification, section 6.2. The data path is held in reset with its clock running while the
-test runs. The top level's sequencer starts every partition from MBIST_CTRL and
-gathers done and fail into MBIST_STATUS. The project's own script shows MBIST
-passing on the final netlist.
+through the SRAM wrappers. The 256-word banks set the length at 10 operations a
+word (Vellum-MFA interface specification, section 6.2). The data path is held
+in reset with its clock running while the test runs. The top level's sequencer
+starts every partition from MBIST_CTRL and gathers done and fail into
+MBIST_STATUS. The project's own script shows MBIST passing on the final
+netlist.
 
 9. Size and cell count
 ======================
