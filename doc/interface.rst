@@ -184,7 +184,8 @@ in a three-entry table. An entry holds the buffer address of word 0, the MFAS,
 the predicted OMFI and its valid flag, and the frame's decoded justification
 (section 3.6). The oldest unread entry is replaced when a fourth frame starts.
 The entry being read holds no place in the table, so up to three frames wait
-unread behind it.
+unread behind it. That entry keeps its bad mark, its cut position and its
+justification until its read ends.
 A frame cut short by a misplaced ``line_sof`` is marked bad in its entry.
 
 3.5 Slot checker
