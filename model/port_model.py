@@ -370,7 +370,9 @@ class PortModel:
                     raise ScenarioError('port %d: MSI of slot %d meets a map swap' % (self.port, slot))
                 accepted = state[0]
                 mismatch = int((accepted & 0x80) != (active & 0x80) or
-                               (accepted & 0x80 and (accepted & 0x7F) != (active & 0x7F)))
+                               (accepted & 0x80 and (accepted & 0x7F) != (active & 0x7F)) or
+                               (accepted & 0x80 and (accepted & 0x7F) >= SLOTS) or
+                               (active & 0x80 and (active & 0x7F) >= SLOTS))
                 rose = mismatch and not state[3]
                 if rose or (mismatch and self.choice['msi_alarm'] == 'every'):
                     timeline.event(time_717, ALARM['MSI_MISMATCH'])
