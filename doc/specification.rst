@@ -225,10 +225,14 @@ data. Inserted and invalid words read nothing. The two 128x64 SRAMs are
 accessed for the once-a-frame update, a register read or MBIST. Their gates,
 like those of the banks, hang from the root, so a disabled port still answers
 SLOT_STATE and JC_STATE reads. The slot state SRAM is also read by the
-tributary sweep, which refreshes TRIB_STATUS from the accepted MSIs. The sweep
-reads slots 0 to 79 in order after an update that changes a slot's mismatch
-flag, a map swap, a reset or MBIST, and starts again at slot 0 on a new change.
-A map swap therefore costs 80 reads in every port, enabled or not.
+tributary sweep, which refreshes TRIB_STATUS. The sweep steps through slots 0
+to 79 after an update that changes a slot's mismatch flag, a map swap, a reset
+or MBIST, and starts again at slot 0 on a new change. It reads the accepted
+MSI of a slot only when the slot mismatches and its entry is valid, and only
+in a sweep that follows a change of a mismatch flag. A sweep that follows a
+map swap alone takes the tributaries of the accepted MSIs from the last such
+sweep, so it reads nothing. Every sweep read therefore follows an MSI update,
+which only a valid word makes.
 
 A port is disabled and enabled in sequence. On disable the data path is held in
 reset for 8 cycles with the gate open, and then the gate closes. On enable the
@@ -739,8 +743,8 @@ following table.
      - 1.456
    * - Slot state
      - One read and one write in each of the 80 frames of 256 that carry an
-       MSI, and a sweep of 80 reads after each map swap, at most one a
-       multiframe
+       MSI, and after an update that changes a mismatch flag, one read for
+       each mismatching slot
      - 0.0007
      - 0.001
    * - Justification history
