@@ -59,7 +59,7 @@ SIGNOFF_CORES ?= 8
 signoff: views-mfa_port
 	status=0; \
 	signoff run signoff/mfa_port.toml -j $(SIGNOFF_CORES) --out build/signoff/mfa_port || status=1; \
-	$(MAKE) --no-print-directory final-vellum_mfa || status=1; \
+	$(MAKE) --no-print-directory final-vellum_mfa sources-check-vellum_mfa || status=1; \
 	signoff run signoff/vellum_mfa.toml -j $(SIGNOFF_CORES) --out build/signoff/vellum_mfa || status=1; \
 	$(MAKE) --no-print-directory views-vellum_mfa || status=1; \
 	$(MAKE) --no-print-directory project-checks CHECK_PORT_NETLIST=build/mfa_port/final/mfa_port.v \
