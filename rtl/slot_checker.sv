@@ -235,9 +235,12 @@ module slot_checker
   assign threshold  = (msi_accept == 2'd0) ? 2'd1 : msi_accept;
   assign accept_now = (new_count >= threshold);
 
+  logic accepted_change;
+
   always_ff @(posedge state_clk) begin
     if (rmw_calc) begin
-      new_entry <= {new_count, rmw_value, accept_now ? rmw_value : old_entry[7:0]};
+      new_entry       <= {new_count, rmw_value, accept_now ? rmw_value : old_entry[7:0]};
+      accepted_change <= accept_now & (rmw_value != old_entry[7:0]);
     end
   end
 
@@ -299,8 +302,8 @@ module slot_checker
   // Any change restarts a sweep over the 80 slots. It ORs every mismatching
   // slot into the tributary of its map entry and of its accepted MSI, and
   // publishes the result at its end. The MSI side changes only with a slot's
-  // mismatch flag, a reset or MBIST. A sweep after a map swap alone reads no
-  // SRAM and takes the MSI side of the last full sweep.
+  // mismatch flag or accepted MSI, a reset or MBIST. A sweep after a map swap
+  // alone reads no SRAM and takes the MSI side of the last full sweep.
   logic                   sweep_check;
   logic                   sweep_last;
   logic                   check_mismatch;
@@ -312,7 +315,7 @@ module slot_checker
   logic [TRIBUTARIES-1:0] check_flags;
   logic [TRIBUTARIES-1:0] check_msi_flags;
 
-  assign full_restart  = mismatch_change | mbist_clear | state_rst;
+  assign full_restart  = mismatch_change | (rmw_write & accepted_change) | mbist_clear | state_rst;
   assign sweep_restart = map_swapped | full_restart;
 
   always_ff @(posedge state_clk) begin
