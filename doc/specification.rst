@@ -226,10 +226,10 @@ accessed for the once-a-frame update, a register read or MBIST. Their gates,
 like those of the banks, hang from the root, so a disabled port still answers
 SLOT_STATE and JC_STATE reads. The slot state SRAM is also read by the
 tributary sweep, which refreshes TRIB_STATUS. The sweep steps through slots 0
-to 79 after an update that changes a slot's mismatch flag, a map swap, a reset
-or MBIST, and starts again at slot 0 on a new change. It reads the accepted
-MSI of a slot only when the slot mismatches and its entry is valid, and only
-in a sweep that follows a change of a mismatch flag. A sweep that follows a
+to 79 after an update that changes a slot's mismatch flag or accepted MSI, a
+map swap, a reset or MBIST, and starts again at slot 0 on a new change. It
+reads the accepted MSI of a slot only when the slot mismatches and its entry
+is valid, and only in a sweep that follows an update. A sweep that follows a
 map swap alone takes the tributaries of the accepted MSIs from the last such
 sweep, so it reads nothing. Every sweep read therefore follows an MSI update,
 which only a valid word makes.
@@ -743,8 +743,8 @@ following table.
      - 1.456
    * - Slot state
      - One read and one write in each of the 80 frames of 256 that carry an
-       MSI, and after an update that changes a mismatch flag, one read for
-       each mismatching slot
+       MSI, and after an update that changes a mismatch flag or an accepted
+       MSI, one read for each mismatching slot
      - 0.0007
      - 0.001
    * - Justification history
