@@ -130,6 +130,7 @@ proc upsize_slew_drivers {rounds} {
     puts "eco: slew round $round, [llength $pins] pins over $::eco_slew_bound ps"
     if {![llength $pins]} break
     set drivers [dict create]
+    set over_nets [dict create]
     set stuck 0
     foreach name $pins {
       set iterm [eco_iterm $name]
@@ -139,6 +140,7 @@ proc upsize_slew_drivers {rounds} {
       set driver [expr {[$iterm isOutputSignal] ? $iterm : [eco_driver $net]}]
       if {$driver eq "NULL"} { incr stuck; continue }
       dict set drivers [[$driver getInst] getName] [$driver getInst]
+      dict lappend over_nets [[$driver getInst] getName] [$net getName]
     }
     set changed 0
     dict for {name inst} $drivers {
@@ -155,7 +157,7 @@ proc upsize_slew_drivers {rounds} {
         $inst swapMaster $bigger
         if {$held} { $inst setDoNotTouch 1 }
         incr changed
-      } elseif {[eco_repeat_nets $inst]} {
+      } elseif {[eco_repeat_nets $inst [lsort -unique [dict get $over_nets $name]]]} {
         incr changed
       } else {
         incr stuck
@@ -172,8 +174,12 @@ proc upsize_slew_drivers {rounds} {
 
 # A driver with no larger size (a partition's output, or the largest
 # buffer) gets a repeater on each of its nets with a pin over the limit,
-# placed halfway between it and its loads' centre.
-proc eco_repeat_nets {inst} {
+# placed halfway between it and its loads' centre. Only those nets are
+# repeated: a partition drives some 2,000 nets, and repeating them all put
+# 4,000 buffers into the round and left global route with an overflow of
+# 162,000 (GRT-0232, run 40's first top layout, where a partition's output
+# was over the bound).
+proc eco_repeat_nets {inst over_nets} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set repeated 0
@@ -181,6 +187,7 @@ proc eco_repeat_nets {inst} {
     if {![$iterm isOutputSignal]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    if {[$net getName] ni $over_nets} continue
     set loads {}
     set sx 0
     set sy 0
