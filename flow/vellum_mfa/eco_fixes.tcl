@@ -25,6 +25,7 @@
 
 set ::eco_reroute [dict create]
 set ::eco_repeater_cell BUFx8_ASAP7_75t_SL
+set ::eco_repeater_reach 10.0
 set ::eco_data_net_derate 1.35
 set ::eco_slew_bound 290
 
@@ -174,11 +175,13 @@ proc upsize_slew_drivers {rounds} {
 
 # A driver with no larger size (a partition's output, or the largest
 # buffer) gets a repeater on each of its nets with a pin over the limit,
-# placed halfway between it and its loads' centre. Only those nets are
-# repeated: a partition drives some 2,000 nets, and repeating them all put
-# 4,000 buffers into the round and left global route with an overflow of
-# 162,000 (GRT-0232, run 40's first top layout, where a partition's output
-# was over the bound).
+# placed toward its loads' centre, halfway or at most eco_repeater_reach
+# from the driver. Only those nets are repeated: a partition drives some
+# 2,000 nets, and repeating them all put 4,000 buffers into the round and
+# left global route with an overflow of 162,000 (GRT-0232, run 40 trial B).
+# Halfway, the repeater of partition 0's scan_out[8] left that pin at
+# 367 ps against the limit of 320 (run 40 trial C), since the partition's
+# output cell still drove half of a long wire.
 proc eco_repeat_nets {inst over_nets} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -202,8 +205,12 @@ proc eco_repeat_nets {inst over_nets} {
     if {![llength $loads] || "NULL" in $loads || "" in $loads} continue
     lassign [$iterm getAvgXY] ok dx dy
     if {!$ok} { lassign [$inst getLocation] dx dy }
-    set mx [expr {($dx + $sx / [llength $loads]) / 2.0 / $dbu}]
-    set my [expr {($dy + $sy / [llength $loads]) / 2.0 / $dbu}]
+    set cx [expr {double($sx) / [llength $loads]}]
+    set cy [expr {double($sy) / [llength $loads]}]
+    set length [expr {hypot($cx - $dx, $cy - $dy) / $dbu}]
+    set share [expr {$length > 2.0 * $::eco_repeater_reach ? $::eco_repeater_reach / $length : 0.5}]
+    set mx [expr {($dx + $share * ($cx - $dx)) / $dbu}]
+    set my [expr {($dy + $share * ($cy - $dy)) / $dbu}]
     set buffer [insert_buffer -buffer_cell $::eco_repeater_cell -load_pins $loads -location [list $mx $my] \
       -buffer_name slew_repeater -net_name slew_repeater_net]
     eco_note_net $net
