@@ -8,6 +8,7 @@ FRAME_WORDS = 956
 ROW_WORDS = 239
 LANES = 16
 SLOTS = 80
+TRIBUTARIES = 80
 JC_WORD = 717
 TRIB_NONE = 127
 
@@ -29,6 +30,8 @@ FAULT_CRC = 1
 FAULT_MFAS = 2
 FAULT_OMFI = 4
 FAULT_NO_SOF = 8
+# the OMFI byte is replaced by bits 15 to 8 of the fault word
+FAULT_OMFI_BYTE = 16
 
 # slot maps
 MAP_NONE = 0
@@ -36,7 +39,11 @@ MAP_DIRECT = 1
 MAP_ROTATED = 2
 MAP_MOVED = 3
 MAP_TWENTY = 4
-MAP_COUNT = 5
+MAP_RANGE = 5
+MAP_COUNT = 6
+
+# occupied entries naming tributaries beyond the last one
+RANGE_ENTRIES = {3: 0xD0, 4: 0xEC, 5: 0xFF}
 
 
 def mix(value):
@@ -57,6 +64,8 @@ def map_entry(map_id, slot):
         return 0x80 | (9 if slot == 5 else slot)
     if map_id == MAP_TWENTY:
         return 0x80 | (slot % 20)
+    if map_id == MAP_RANGE:
+        return RANGE_ENTRIES.get(slot, 0x80 | slot)
     return 0
 
 
@@ -98,6 +107,9 @@ class LineConfig:
     def fault(self, frame, kind):
         self.faults[frame] = self.faults.get(frame, 0) | kind
 
+    def omfi_byte(self, frame, value):
+        self.faults[frame] = (self.faults.get(frame, 0) & 0xFF) | FAULT_OMFI_BYTE | (value & 0xFF) << 8
+
     def cut(self, frame, words):
         self.cuts[frame] = words
 
@@ -113,6 +125,9 @@ class LineConfig:
         return value
 
     def omfi(self, frame):
+        fault = self.faults.get(frame, 0)
+        if fault & FAULT_OMFI_BYTE:
+            return fault >> 8 & 0xFF
         value = (self.omfi0 + frame) % SLOTS
         if self.faults.get(frame, 0) & FAULT_OMFI:
             # a different offset each frame, so errored frames never count up by one

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 import bisect
 
-from odu4 import (FRAME_WORDS, JC_WORD, SLOTS, map_entry, entry_trib, read_offset)
+from odu4 import (FRAME_WORDS, JC_WORD, SLOTS, TRIBUTARIES, map_entry, entry_trib, read_offset)
 
 # alarm bits of the partition
 ALARM_BITS = ['LOF', 'LOM', 'LOMFI', 'SLIP_INSERT', 'SLIP_DELETE', 'UNDERRUN',
@@ -37,6 +37,11 @@ EVENT_LATENCY = 40
 
 class ScenarioError(Exception):
     pass
+
+
+def beyond(entry):
+    """An occupied map entry or MSI naming a tributary that does not exist."""
+    return bool(entry & 0x80) and (entry & 0x7F) >= TRIBUTARIES
 
 
 class Timeline:
@@ -371,8 +376,7 @@ class PortModel:
                 accepted = state[0]
                 mismatch = int((accepted & 0x80) != (active & 0x80) or
                                (accepted & 0x80 and (accepted & 0x7F) != (active & 0x7F)) or
-                               (accepted & 0x80 and (accepted & 0x7F) >= SLOTS) or
-                               (active & 0x80 and (active & 0x7F) >= SLOTS))
+                               beyond(accepted) or beyond(active))
                 rose = mismatch and not state[3]
                 if rose or (mismatch and self.choice['msi_alarm'] == 'every'):
                     timeline.event(time_717, ALARM['MSI_MISMATCH'])

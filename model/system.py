@@ -3,12 +3,11 @@
 # ---------------------------------------------------------------------------
 import itertools
 
-from odu4 import FRAME_WORDS, JC_WORD, SLOTS, MAP_NONE, map_entry, entry_trib
+from odu4 import FRAME_WORDS, JC_WORD, SLOTS, TRIBUTARIES, MAP_NONE, map_entry, entry_trib
 from port_model import (ALARM, DELETE_ABOVE, DIMENSIONS, EVENT_LATENCY, LineTrace, PortModel,
                         ScenarioError, Window)
 
 PORTS = 8
-TRIBUTARIES = 80
 
 # an APB transfer starts and ends within this many core cycles
 APB_SPAN = 220
@@ -256,14 +255,18 @@ class System:
             elif kind == APB_RESET:
                 self.unknown.append(action.args[1])
                 self.apply_write(time + APB_SPAN, action.args[2], action.args[3])
-        # swap requests become swaps at the next multiframe pulse
+        # Swap requests become swaps at the next multiframe pulse. A reference
+        # sys_mfp out of the count realigns it, so its pulse sends the swap too.
+        def multiframe(index):
+            return pulses.mfp(index) or index in self.scenario.extra_mfp
+
         for time in self.swap_requests:
             index = pulses.after(time + EFFECT_SPAN)
             for near in range(len(pulses.cycle)):
-                if pulses.mfp(near) and time - 10 <= pulses.cycle[near] <= time + EFFECT_SPAN:
+                if multiframe(near) and time - 10 <= pulses.cycle[near] <= time + EFFECT_SPAN:
                     raise ScenarioError('swap request at %d meets a multiframe pulse' % time)
             resets = [c for c, _ in self.core_resets if c > time]
-            while index < len(pulses.cycle) and not pulses.mfp(index):
+            while index < len(pulses.cycle) and not multiframe(index):
                 index += 1
             if index < len(pulses.cycle) and not any(c < pulses.cycle[index] for c in resets):
                 self.swaps.append((time, index))
