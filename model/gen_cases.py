@@ -8,7 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from odu4 import (FRAME_WORDS, JC_WORD, SLOTS, LineConfig, FAULT_CRC, FAULT_MFAS, FAULT_OMFI,
-                  FAULT_NO_SOF, MAP_NONE, MAP_DIRECT, MAP_ROTATED, MAP_MOVED, MAP_TWENTY)
+                  FAULT_NO_SOF, MAP_NONE, MAP_DIRECT, MAP_ROTATED, MAP_MOVED, MAP_TWENTY, MAP_RANGE,
+                  RANGE_ENTRIES)
 from system import (Scenario, Evaluation, PORTS, APB_SPAN, READ, RANGE, IRQ, port_address)
 from port_model import DELETE_ABOVE, LineTrace, ScenarioError
 
@@ -657,8 +658,104 @@ def sram_enables():
     return s
 
 
+# ----------------------------------------------------------------------
+# corrupt OMFI bytes, in and out of range
+# ----------------------------------------------------------------------
+def word_time(line, frame, word, end):
+    trace = LineTrace(line, end)
+    return trace.arrival[trace.frames[frame][1] + word]
+
+
+def omfi_range():
+    s = Scenario('omfi_range')
+    s.set_pulses(1000, 35, mode=0, mfp_first=0)
+    common_setup(s, maps=[(ALL, MAP_DIRECT)])
+    end = s.at(34)
+
+    # (true OMFI of the corrupt frame, byte sent). Ports 0, 2, 3, 4 and 5
+    # send y - 1 + 80k for a next OMFI y, so the next frame is in sequence
+    # with the corrupt byte. The others send a byte that is not.
+    cases = [(37, 117), (37, 200), (37, 197), (15, 255), (79, 159), (0, 80), (37, 128), (37, 52)]
+    for port, (true, value) in enumerate(cases):
+        corrupt = 6 + 3 * port
+        line = LineConfig(port, start_for_fill(s, 1, 500, ODU4), *ODU4,
+                          mfas0=40, omfi0=(true - corrupt) % SLOTS)
+        line.omfi_byte(corrupt, value)
+        # one more corrupt frame two frames on, so that a count of the frame
+        # after the first would make three mismatches in a row
+        if port == 0:
+            line.fault(corrupt + 2, FAULT_OMFI)
+        s.line(line)
+
+        # alarms of the corrupt frame alone, then of the frame after it
+        first = word_time(line, corrupt, JC_WORD, end)
+        second = word_time(line, corrupt + 1, JC_WORD, end)
+        s.write(first - 1000, reg(port, ALARM), 0x7FF)
+        s.read(first + 60, reg(port, ALARM), need=0x400)
+        s.write(first + 300, reg(port, ALARM), 0x7FF)
+        s.read(second + 60, reg(port, ALARM), need=0x400)
+
+    clock = Clock(s.at(31, 100))
+    each_port_read(s, clock, STATUS)
+    each_port_read(s, clock, ALARM)
+    s.finish(s.at(33, 600))
+    return s
+
+
+# ----------------------------------------------------------------------
+# a bad frame read while a new frame takes its entry
+# ----------------------------------------------------------------------
+def cut_read():
+    s = Scenario('cut_read')
+    s.set_pulses(1000, 13, mode=0, mfp_first=0)
+    common_setup(s, maps=[(ALL, MAP_DIRECT)])
+
+    # Frame k starts a few cycles before pulse k + 1, a different lead on
+    # each port, so the port reads one frame behind the line. Frame 4 is cut
+    # after its word 0, the insert at pulse 6 puts the port a second frame
+    # behind, and frame 4 is read at pulse 7 with frames 6 and 7 unread. The
+    # start of frame 8 then takes the entry of frame 4 during its last words.
+    for port in range(PORTS):
+        line = LineConfig(port, s.at(1) - 4 - 2 * port, *ODU4, mfas0=0, omfi0=port)
+        line.cut(4, 1)
+        s.line(line)
+    clock = Clock(s.at(10, 100))
+    each_port_read(s, clock, SLIPS)
+    s.finish(s.at(12, 100))
+    return s
+
+
+# ----------------------------------------------------------------------
+# map entries and MSIs naming tributaries of 80 or more
+# ----------------------------------------------------------------------
+def msi_range():
+    s = Scenario('msi_range')
+    s.set_pulses(1000, 18, mode=0, mfp_first=0)
+
+    # Ports 0 to 3 name tributaries of 80 or more in the map and the MSI alike,
+    # ports 4 and 5 in the map only, ports 6 and 7 in the MSI only.
+    common_setup(s, maps=[(0x3F, MAP_RANGE), (0xC0, MAP_DIRECT)], msi_accept={p: 1 for p in range(PORTS)})
+    psi = [MAP_RANGE] * 4 + [MAP_DIRECT] * 2 + [MAP_RANGE] * 2
+    for port in range(PORTS):
+        s.line(LineConfig(port, start_for_fill(s, 1, 500, ODU4), *ODU4,
+                          mfas0=1, omfi0=port, psi_map=psi[port]))
+    s.clear_alarms(s.at(2, 100))
+
+    slots = sorted(RANGE_ENTRIES)
+    group = [reg(port, ALARM) for port in range(PORTS)]
+    end = s.read_group(s.at(9, 100), group, need=0x80)
+    group = [reg(port, SLOT_STATE + slot) for port in range(PORTS) for slot in slots]
+    end = s.read_group(end, group, need=0x1FF)
+    group = [reg(port, TRIB_STATUS + slot) for port in (0, 4, 6) for slot in slots]
+    group += [reg(port, TRIB_STATUS + (RANGE_ENTRIES[slot] & 0x7F)) for port in (0, 1) for slot in slots]
+    s.read_group(end, group, need=0x3)
+    s.finish(s.at(17, 100))
+    return s
+
+
 SCENARIOS = [workload, peak, power, slip, reframe, lof_lom, jc_swap, port_enable,
-             core_reset, apb_reset, mbist, late_pulse, meet, sram_enables]
+             core_reset, apb_reset, mbist, late_pulse, meet, sram_enables,
+             omfi_range, cut_read, msi_range]
 
 
 # ----------------------------------------------------------------------

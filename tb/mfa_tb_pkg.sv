@@ -5,13 +5,16 @@ package mfa_tb_pkg;
   import mfa_pkg::ROW_WORDS;
   import mfa_pkg::JC_WORD;
 
-  localparam int MAPS = 5;
+  localparam int MAPS = 6;
 
   // injected faults
   localparam int FAULT_CRC    = 1;
   localparam int FAULT_MFAS   = 2;
   localparam int FAULT_OMFI   = 4;
   localparam int FAULT_NO_SOF = 8;
+
+  // The OMFI byte is replaced by bits 15:8 of the fault word.
+  localparam int FAULT_OMFI_BYTE = 16;
 
   // frame record flags
   localparam int MAY_ABSENT = 1;
@@ -58,6 +61,14 @@ package mfa_tb_pkg;
       2: return 8'h80 | 8'((slot < 16) ? (slot + 5) % 16 : slot);
       3: return 8'h80 | 8'((slot == 5) ? 9 : slot);
       4: return 8'h80 | 8'(slot % 20);
+      5: begin
+        case (slot)
+          3: return 8'hD0;
+          4: return 8'hEC;
+          5: return 8'hFF;
+          default: return 8'h80 | 8'(slot);
+        endcase
+      end
       default: return 8'h00;
     endcase
   endfunction
@@ -146,6 +157,7 @@ package mfa_tb_pkg;
     end else if (word == JC_WORD) begin
       omfi = (line.omfi0 + frame) % 80;
       if (faults & FAULT_OMFI) omfi = (omfi + 7 + 13 * (frame % 4)) % 80;
+      if (faults & FAULT_OMFI_BYTE) omfi = (faults >> 8) & 'hFF;
       data[15:8] = psi_byte(line, frame);
       data[7:0]  = 8'(omfi);
     end
