@@ -36,7 +36,11 @@ module vellum_mfa_sram_tb;
     .mbist_start (mbist_start),
     .sys_fp      (sys_fp),
     .sys_mfp     (sys_mfp),
-    .sys_swap    (sys_swap)
+    .sys_swap    (sys_swap),
+    .cfg_req     (cfg_req),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata)
   );
 
   // The specification gives no cycle in which a partition's data path enters
@@ -46,6 +50,16 @@ module vellum_mfa_sram_tb;
   localparam int RESET_GRACE   = 8;
   localparam int EAST_DELAY    = 3;
   localparam int MBIST_SPAN    = 2564;
+
+  // A sweep restarts within RESTART_SPAN cycles of its cause. An update
+  // within SWAP_MARGIN cycles of a swap may use either map.
+  localparam int RESTART_SPAN  = 200;
+  localparam int SWAP_MARGIN   = 16;
+
+  localparam int CAUSE_SWAP   = 0;
+  localparam int CAUSE_RESET  = 1;
+  localparam int CAUSE_MBIST  = 2;
+  localparam int CAUSE_UPDATE = 3;
 
   localparam int PATH_OFF   = 0;
   localparam int PATH_WAIT  = 1;
@@ -85,8 +99,6 @@ module vellum_mfa_sram_tb;
   int      line_position[PORTS];
   int      frame_mfas   [PORTS];
   int      last_omfi    [PORTS];
-  int      sweep_next   [PORTS];
-  int      sweep_starts [PORTS];
   bit      written_valid[PORTS];
   longint  written_seq  [PORTS];
   int      written_addr [PORTS];
@@ -96,10 +108,36 @@ module vellum_mfa_sram_tb;
   int      end_time;
   longint  sram_counts  [6];
 
+  // slot checker state, kept from the partition's inputs and SRAM writes
+  logic [7:0] standby_map   [PORTS][SLOTS];
+  logic [7:0] active_map    [PORTS][SLOTS];
+  logic [7:0] former_map    [PORTS][SLOTS];
+  longint     swap_due      [PORTS];
+  longint     swap_cycle    [PORTS];
+  longint     clear_at      [PORTS];
+  bit         slot_valid    [PORTS][SLOTS];
+  bit         slot_mismatch [PORTS][SLOTS];
+  bit         slot_unsure   [PORTS][SLOTS];
+  int         sweep_last    [PORTS];
+  longint     restart_until [PORTS];
+  longint     quiet_until   [PORTS];
+  int         quiet_cause   [PORTS];
+  int         quiet_count   [3];
+  int         quiet_reads;
+
   function automatic string access_name(input bit write);
     string name;
     name = write ? "written" : "read";
     return name;
+  endfunction
+
+  function automatic string cause_name(input int cause);
+    case (cause)
+      CAUSE_SWAP:  return "map swap";
+      CAUSE_RESET: return "core reset";
+      CAUSE_MBIST: return "MBIST run";
+      default:     return "slot update";
+    endcase
   endfunction
 
   function automatic string ram_name(input int ram);
@@ -126,9 +164,17 @@ module vellum_mfa_sram_tb;
       frame_mfas[port]    = -1;
       last_omfi[port]     = -1;
       written_valid[port] = 1'b0;
-      sweep_next[port]    = -2;
-      sweep_starts[port]  = 1;
+      swap_due[port]      = -1;
+      swap_cycle[port]    = -(64'd1 << 40);
+      clear_at[port]      = -1;
+      sweep_last[port]    = -1;
+      restart_until[port] = -1;
+      quiet_until[port]   = -1;
+      clear_maps(port);
+      clear_flags(port);
     end
+    for (int cause = 0; cause < 3; cause++) quiet_count[cause] = 0;
+    quiet_reads = 0;
     idle_from = -1;
     idle_to   = -1;
     end_time  = -1;
@@ -158,30 +204,56 @@ module vellum_mfa_sram_tb;
     cycle = entry.edge_index;
     if (port < 0 || port >= PORTS) return;
 
+    // A reset or MBIST clears the flags once accesses of the running path
+    // have stopped, and a core reset also clears the maps.
+    if (clear_at[port] >= 0 && cycle >= clear_at[port]) begin
+      if (in_reset[port]) clear_maps(port);
+      clear_flags(port);
+      clear_at[port] = -1;
+    end
+
+    // standby writes, and the swap that copies those up to the cycle after it
+    if (entry.cfg_req === 1'b1 && entry.cfg_write === 1'b1 && entry.cfg_addr >= 10'h080
+        && entry.cfg_addr < 10'h080 + 10'(SLOTS))
+      standby_map[port][int'(entry.cfg_addr) - 'h80] = entry.cfg_wdata[7:0];
+    if (swap_due[port] == cycle) begin
+      former_map[port] = active_map[port];
+      active_map[port] = standby_map[port];
+      swap_cycle[port] = cycle;
+      swap_due[port]   = -1;
+    end
+    if (entry.swap === 1'b1 && entry.core_rst_n === 1'b1) begin
+      swap_due[port] = cycle + 1;
+      sweep_restart(port, cycle, CAUSE_SWAP);
+    end
+
     // core reset, with the partition's own reset pipeline as grace
-    if (entry.swap === 1'b1) sweep_starts[port]++;
     if (entry.core_rst_n !== 1'b1) begin
-      if (!in_reset[port]) path_stop(port, cycle + RESET_GRACE, PATH_OFF);
-      sweep_starts[port] = 1;
+      if (!in_reset[port]) begin
+        path_stop(port, cycle + RESET_GRACE, PATH_OFF);
+        clear_at[port] = cycle + RESET_GRACE + 1;
+      end
       in_reset[port]    = 1'b1;
       enable_last[port] = 1'b0;
       mbist_until[port] = -1;
       path_state[port]  = PATH_OFF;
+      swap_due[port]    = -1;
       return;
     end
+    if (in_reset[port]) sweep_restart(port, cycle, CAUSE_RESET);
     in_reset[port] = 1'b0;
 
     // MBIST accesses run from 2 cycles after the start until 2,564 cycles after
-  // it, with the data path in reset
+    // it, with the data path in reset
     if (path_state[port] == PATH_MBIST && cycle >= mbist_until[port]) begin
-      path_state[port]   = enable_last[port] ? PATH_WAIT : PATH_OFF;
-      sweep_starts[port] = 1;
-      sweep_next[port]   = -2;
+      path_state[port] = enable_last[port] ? PATH_WAIT : PATH_OFF;
+      sweep_restart(port, cycle, CAUSE_MBIST);
     end
     if (entry.mbist_start === 1'b1 && path_state[port] != PATH_MBIST) begin
       path_stop(port, cycle + 2, PATH_MBIST);
       mbist_from[port]  = cycle + 2;
       mbist_until[port] = cycle + MBIST_SPAN;
+      clear_at[port]    = cycle + 2;
     end
 
     // port disable: in reset from 2 cycles after port_en falls
@@ -295,31 +367,113 @@ module vellum_mfa_sram_tb;
     which = (entry.ram == sram_probe_pkg::RAM_STATE) ? 0 : 1;
     sram_counts[2 + which]++;
     if (take_grant(port, which, int'(entry.address), entry.write, functional)) begin
-      if (which == 0 && entry.write) sweep_starts[port]++;
-    end else if (which == 0 && !entry.write && sweep_read(port, int'(entry.address))) begin
-      sram_counts[4]++;
+      if (which == 0 && entry.write) state_update(port, int'(entry.address), entry.wdata[7:0], cycle);
+    end else if (which == 0 && !entry.write) begin
+      sweep_read(port, int'(entry.address), cycle);
     end else begin
       bench.fail($sformatf("port %0d: %s %s at slot %0d without a frame update, sweep or register read", port,
                      ram_name(entry.ram), access_name(entry.write), entry.address));
     end
   endtask
 
-  // The tributary sweep reads slots 0 to 79 in order after a change of the
-  // slot state (update write, swap, reset or MBIST), and a new change
-  // starts it again at slot 0. The sweeps that follow the first reset and
-  // MBIST may be under way when the check starts or the MBIST window ends.
-  function automatic bit sweep_read(input int port, input int address);
-    if (address == 0 && sweep_starts[port] > 0) begin
-      sweep_starts[port] = 0;
-      sweep_next[port]   = 1;
-      return 1'b1;
+  // ---------------------------------------------------------------------------
+  // tributary sweep
+  // ---------------------------------------------------------------------------
+  task automatic clear_maps(input int port);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      standby_map[port][slot] = 8'h00;
+      active_map[port][slot]  = 8'h00;
+      former_map[port][slot]  = 8'h00;
     end
-    if (address == sweep_next[port] || sweep_next[port] == -2) begin
-      sweep_next[port] = (address == 79) ? -1 : address + 1;
-      return 1'b1;
+  endtask
+
+  task automatic clear_flags(input int port);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_valid[port][slot]    = 1'b0;
+      slot_mismatch[port][slot] = 1'b0;
+      slot_unsure[port][slot]   = 1'b0;
+    end
+  endtask
+
+  function automatic bit entry_mismatch(input logic [7:0] accepted, input logic [7:0] entry);
+    bit beyond;
+    beyond = (accepted[7] && accepted[6:0] >= 7'(TRIBUTARIES)) || (entry[7] && entry[6:0] >= 7'(TRIBUTARIES));
+    return (accepted[7] != entry[7]) || (accepted[7] && entry[7] && accepted[6:0] != entry[6:0]) || beyond;
+  endfunction
+
+  // valid and mismatching for certain, or possibly
+  function automatic bit slot_flagged(input int port, input int slot);
+    return slot_valid[port][slot] && slot_mismatch[port][slot] && !slot_unsure[port][slot];
+  endfunction
+
+  function automatic bit slot_readable(input int port, input int slot);
+    return (slot_valid[port][slot] && slot_mismatch[port][slot]) || slot_unsure[port][slot];
+  endfunction
+
+  function automatic bit any_readable(input int port);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (slot_readable(port, slot)) return 1'b1;
     end
     return 1'b0;
   endfunction
+
+  // Each cause sends the sweep back to slot 0. In a port with no slot to
+  // read, the sweep that follows must leave the SRAM disabled.
+  task automatic sweep_restart(input int port, input longint cycle, input int cause);
+    restart_until[port] = cycle + RESTART_SPAN;
+    if (cause != CAUSE_UPDATE && !any_readable(port)) begin
+      quiet_until[port] = cycle + RESTART_SPAN;
+      quiet_cause[port] = cause;
+      quiet_count[cause]++;
+    end
+  endtask
+
+  // A frame update writes the accepted MSI, which the slot checker compares
+  // with the active map. A change of the mismatch flag restarts the sweep.
+  task automatic state_update(input int port, input int slot, input logic [7:0] accepted, input longint cycle);
+    bit mismatch;
+    bit unsure;
+    mismatch = entry_mismatch(accepted, active_map[port][slot]);
+    unsure   = (cycle >= swap_cycle[port] - 2 && cycle <= swap_cycle[port] + SWAP_MARGIN)
+               && entry_mismatch(accepted, former_map[port][slot]) != mismatch;
+    if (mismatch != slot_mismatch[port][slot] || unsure || slot_unsure[port][slot])
+      sweep_restart(port, cycle, CAUSE_UPDATE);
+    slot_valid[port][slot]    = 1'b1;
+    slot_mismatch[port][slot] = mismatch;
+    slot_unsure[port][slot]   = unsure;
+    if (slot_readable(port, slot)) quiet_until[port] = -1;
+  endtask
+
+  // The sweep reads only slots whose valid and mismatch flags are set, in
+  // rising order from slot 0. A read either follows the last one with no
+  // such slot between them, or starts a new sweep after a cause.
+  task automatic sweep_read(input int port, input int slot, input longint cycle);
+    bit following;
+    bit restarting;
+    if (cycle <= quiet_until[port]) begin
+      quiet_reads++;
+      bench.fail($sformatf("port %0d: slot state SRAM read at slot %0d within %0d cycles of a %s, with no valid mismatching slot",
+                     port, slot, RESTART_SPAN, cause_name(quiet_cause[port])));
+      return;
+    end
+    if (slot >= SLOTS || !slot_readable(port, slot)) begin
+      bench.fail($sformatf("port %0d: slot state SRAM read at slot %0d, whose valid and mismatch flags are not both set",
+                     port, slot));
+      return;
+    end
+    following = slot > sweep_last[port];
+    for (int other = sweep_last[port] + 1; other < slot && following; other++) begin
+      if (slot_flagged(port, other)) following = 1'b0;
+    end
+    restarting = cycle <= restart_until[port];
+    for (int other = 0; other < slot && restarting; other++) begin
+      if (slot_flagged(port, other)) restarting = 1'b0;
+    end
+    if (!following && !restarting)
+      bench.fail($sformatf("port %0d: sweep read at slot %0d out of order after slot %0d", port, slot, sweep_last[port]));
+    sweep_last[port] = slot;
+    sram_counts[4]++;
+  endtask
 
   // east port word of the current cycle against the bank read 3 cycles before
   task automatic east_step(input int port, input longint now);
@@ -364,7 +518,7 @@ module vellum_mfa_sram_tb;
             && sram_probe_pkg::edge_count > path_grace[port]) continue;
         taken[port].push_back('{data, line_seq[port], sram_probe_pkg::edge_count});
         if (line_position[port] == 0) frame_mfas[port] = int'(data[127 - 8 * 6 -: 8]);
-        if (line_position[port] == 2 * ROW_WORDS && last_omfi[port] >= 0 && last_omfi[port] < 80) begin
+        if (line_position[port] == 2 * ROW_WORDS && last_omfi[port] >= 0) begin
           grant(port, 1, (last_omfi[port] + 1) % 80, sram_probe_pkg::edge_count + UPDATE_WINDOW, 1'b0, 1'b0);
           grant(port, 1, (last_omfi[port] + 1) % 80, sram_probe_pkg::edge_count + UPDATE_WINDOW, 1'b1, 1'b0);
         end
@@ -438,6 +592,8 @@ module vellum_mfa_sram_tb;
   task automatic sram_report();
     $display("SRAM enables: %0d bank writes, %0d bank reads, %0d slot state (%0d in sweeps) and %0d JC history accesses, %0d in MBIST",
              sram_counts[0], sram_counts[1], sram_counts[2], sram_counts[4], sram_counts[3], sram_counts[5]);
+    $display("SRAM enables: %0d sweep reads within %0d cycles of %0d map swaps, %0d core resets and %0d MBIST runs of ports with no valid mismatching slot",
+             quiet_reads, RESTART_SPAN, quiet_count[CAUSE_SWAP], quiet_count[CAUSE_RESET], quiet_count[CAUSE_MBIST]);
   endtask
 
 endmodule

@@ -24,13 +24,17 @@ package sram_probe_pkg;
 
   // the partition's north inputs in one cycle
   typedef struct {
-    int      port;
-    longint  edge_index;
-    logic    core_rst_n;
-    logic    port_en;
-    logic    mbist_start;
-    logic    sys_fp;
-    logic    swap;
+    int          port;
+    longint      edge_index;
+    logic        core_rst_n;
+    logic        port_en;
+    logic        mbist_start;
+    logic        sys_fp;
+    logic        swap;
+    logic        cfg_req;
+    logic        cfg_write;
+    logic [9:0]  cfg_addr;
+    logic [31:0] cfg_wdata;
   } boundary_t;
 
   access_t   accesses [$];
