@@ -432,8 +432,13 @@ def port_enable():
     s.read(clock.take(), reg(6, STATUS))
     s.read(clock.take(), PORT_EN)
 
-    # every port off and on again
+    # Every port off and on again. A map swap is sent while every port is
+    # disabled, by a reference sys_mfp at pulse 16, and the frames after the
+    # enable are tagged with the new map.
+    s.standby(s.at(11, 100), ALL, MAP_MOVED, deadline=s.at(11, 100 + PORTS * APB_SPAN), base_map=MAP_DIRECT)
     s.write(s.at(15, 300), PORT_EN, 0x00)
+    s.write(s.at(15, 600), SWAP_REQ, 1)
+    s.misplaced_mfp(16)
     s.read_group(s.at(16, 300), [reg(port, STATUS) for port in range(PORTS)], need=0x8)
     s.write(s.at(18, 300), PORT_EN, ALL)
     s.read_group(s.at(20, 300), [reg(port, STATUS) for port in range(PORTS)], need=0x8)
