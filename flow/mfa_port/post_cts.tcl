@@ -74,6 +74,37 @@ report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Output port buffers
+# Placement may leave an output's buffer at its driver, far from the pin,
+# and the buffer then drives the wire to the pin and the top's load at once
+# (scan_out[8]'s buffer stood 145 um from its pin, which the top read at
+# 0.35 ns against the limit of 0.32 ns, run 40). Each output buffer more than
+# 10 um from its pin is set beside it, and the repair below mends the wire
+# that its driver now has.
+set core [$block getCoreArea]
+set row_height 270
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![regexp {^output\d+$} [$driver getName]]} continue
+  set box [$bterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [$driver getLocation] dx dy
+  if {abs($dx - $px) + abs($dy - $py) <= 10000} continue
+  set x [expr {min(max($px, [$core xMin]), [$core xMax] - [[$driver getMaster] getWidth])}]
+  set y [expr {min(max($py, [$core yMin]), [$core yMax] - $row_height)}]
+  $driver setLocation $x $y
+  incr moved
+}
+puts "post_cts: $moved output buffers set beside their pins"
+
 # Scan enable and test mode are held by case analysis, under which the
 # timer gives their nets no slew and repair leaves them alone. Sign-off
 # times their slew all the same, so their trees are repaired with the case
