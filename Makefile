@@ -29,8 +29,11 @@ include scripts/checks.mk
 # ---------------------------------------------------------------------------
 CI_CORES ?= 12
 
+# The sign-off bench takes at most 12 runs of each level; every run of the
+# testbench, those three beyond it among them, runs here in Verilator.
+
 .PHONY: ci ci-signoff ci-flow ci-early-top
-ci: ci-signoff ci-flow equivalence-mfa_port early-mfa_port ci-early-top test-scripts
+ci: ci-signoff bench-verilator ci-flow equivalence-mfa_port early-mfa_port ci-early-top test-scripts
 
 # The top's constraints are judged on its synthesized netlist, with the
 # partition's views taken from its placement, the last stage CI builds.
