@@ -83,3 +83,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 39_port_buffers_at_pins,2026-12-21,vellum_mfa,signoff,7.3,,8.2,,0,2447.2,"run 39: make signoff in a clean clone: SIGNOFF PASS, 30 passed; GDS SHA-256 c25a6b4c...; 653.7 ps latency, 132.6 mW, drop 1.346%"
 39_port_buffers_at_pins,2026-12-21,vellum_mfa,release,7.3,,8.2,,0,2447.2,"release 1.1 (tag v1.1 on commit d17e770): signoff run --release: SIGNOFF PASS, 30 passed, record 24 of 24, 93.7 min on 5 cores"
 39_port_buffers_at_pins,2026-12-21,vellum_mfa,drc,,,,,0,,"run 39's top GDS (SHA-256 c25a6b4c...): deck check seeds 1 and 2 PASS (6116 s and 6165 s on 4 cores each)"
+40_rtl_repairs,2026-12-22,mfa_port,signoff,21.8,,10.9,,0,3689.9,"run 40 trial E (layout of commit 78777e7): signoff run --record: SIGNOFF PASS, 28 passed; 15.92 mW, drop 0.20%"
+40_rtl_repairs,2026-12-22,vellum_mfa,signoff,2.6,,-7.1,,,2344.9,"run 40 trial E: signoff run --record: SIGNOFF FAIL, slack: hold -7.1 ps at FF on line_valid[5]; 133.8 mW"
