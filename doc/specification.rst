@@ -484,9 +484,9 @@ the sign-off command's clock checks, at every corner.
 The partition's budgets are derived from the top level's by adding 50 ps of top
 wire and port buffer on each side, and the 40 ps allowance of section 5.2. The
 ``sys_*`` and ``cfg_*`` inputs and the north outputs are budgeted from the last
-distribution register in the channel beside the partition. Every minimum delay
-is -40 ps, so hold is met with the partition's clock up to 40 ps away from the
-top's either way. The following table gives the budgets. Port delays count from
+distribution register in the channel beside the partition. Every other minimum
+delay is -40 ps, so hold is met with the partition's clock up to 40 ps away from
+the top's either way. The following table gives the budgets. Port delays count from
 the mean clock arrival at the partition's registers.
 
 .. list-table::
@@ -498,9 +498,9 @@ the mean clock arrival at the partition's registers.
      - Min (ps)
      - Derivation and time left inside the partition
    * - ``line_*`` in
-     - 450
-     - -40
-     - 400 + 50 = 450, leaving 889 - 27 - 450 = 412
+     - 490
+     - -90
+     - 400 + 50 + 40 = 490, leaving 889 - 27 - 490 = 372
    * - ``tdm_*`` out
      - 540
      - -40
@@ -521,14 +521,16 @@ the mean clock arrival at the partition's registers.
      - -40
      - 444 in func and 5,000 in shift and capture
 
-The line inputs carry no allowance for an early partition clock. With a
-minimum delay of -40 ps they need hold buffers inside the partition (about
-230 ps of them at SS on ``line_data[116]`` in the signed-off layout), which
-the partition's timing view carries in its setup arc. The top level's tree
-therefore places the partition's registers one insertion delay after its
-clock pin, so that the view's arcs hold at the top level without further
-hold buffers. Flat timing across both levels (``make flat-timing``) checks
-the allowance and the derived budgets at SS and FF.
+The line inputs carry the allowance on the setup side too, and 50 ps more on
+the hold side, because the top level drives them from its input buffers at the
+west edge with almost no wire. Timed with the partitions' views on run 41's
+first top layout, which had budgets of 450 and -40 ps, the top level delivered
+them up to 484 ps after the partition's mean clock arrival at SS and 81 ps
+before it at FF, and hold at the top failed on ``line_valid[5]``. The minimum
+of -90 ps needs hold buffers inside the partition, which the partition's timing
+view carries in its setup arc. Flat timing across both levels
+(``make flat-timing``) checks the allowance and the derived budgets at SS and
+FF.
 
 5.4 SRAM paths
 --------------
