@@ -186,7 +186,7 @@ if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $hold_margin} {
   # the round is timed again on the same extraction.
   set swaps [tune_partition_clock_stages $::env(LINE_WINDOW_TARGET) flavours]
   if {[worst_slack -max] < $::env(CLOSING_SLACK_MARGIN)} {
-    incr swaps [vt_upgrade_paths $::env(CLOSING_SLACK_MARGIN)]
+    incr swaps [vt_upgrade_paths $::env(CLOSING_SLACK_MARGIN) $hold_margin]
   }
   if {$swaps > 0} {
     stage_summary 5_6_eco_flavour

@@ -283,10 +283,26 @@ proc eco_fast_launch {inst} {
   return 1
 }
 
-proc vt_upgrade_paths {margin_ps} {
+# After the round's last route no hold repair follows, so there a swap is
+# taken back if it leaves the hold slack through the cell below both its
+# slack before and hold_floor_ps: the closing swaps on run 41's first top
+# layout sped up the input buffer of line_valid[5], whose setup was 1.1 ps,
+# and took its hold from -1.2 to -5.7 ps at FF.
+proc eco_hold_through {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc vt_upgrade_paths {margin_ps {hold_floor_ps {}}} {
   set swapped 0
   set failed 0
   set launches 0
+  set held [dict create]
   for {set round 0} {$round < 4} {incr round} {
     set before [expr {$swapped + $launches}]
     foreach path_end [eco_setup_ends $margin_ps 8] {
@@ -299,15 +315,25 @@ proc vt_upgrade_paths {margin_ps} {
           break
         }
         if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $cell -> base]} continue
+        if {[dict exists $held [$inst getName]]} continue
         set fast "${base}_ASAP7_75t_SL"
         if {[sta::find_liberty_cell $fast] eq "NULL" || [[ord::get_db] findMaster $fast] eq "NULL"} continue
+        if {$hold_floor_ps ne ""} { set hold [eco_hold_through $inst] }
         if {[catch {replace_cell $inst $fast}]} { incr failed; continue }
+        if {$hold_floor_ps ne ""} {
+          set after [eco_hold_through $inst]
+          if {$after < $hold && $after < $hold_floor_ps} {
+            replace_cell $inst $cell
+            dict set held [$inst getName] 1
+            continue
+          }
+        }
         incr swapped
       }
     }
     if {$swapped + $launches == $before} break
   }
-  puts "eco: $swapped cells on paths within $margin_ps ps of setup swapped to the fastest flavour, $failed refused"
+  puts "eco: $swapped cells on paths within $margin_ps ps of setup swapped to the fastest flavour, $failed refused, [dict size $held] kept for hold"
   puts "eco: $launches launching registers of those paths swapped to the fastest flavour"
   return [expr {$swapped + $launches}]
 }
