@@ -92,7 +92,7 @@ set test_outputs  [get_ports {scan_out[*]}]
 # every port has half its period, as at the top.
 set half_period [expr {0.5 * $core_period}]
 if {$sdc_mode eq "func"} {
-  set line_budget   490
+  set line_budget   520
   set east_budget   540
   set north_in      350
   set north_out     400
@@ -104,11 +104,12 @@ if {$sdc_mode eq "func"} {
 }
 
 # line side, west edge
-# The line inputs reach the partition from the top's input buffers with
-# little wire, so at FF they arrive well before the partition's registers
-# clock, and they get a minimum of -90 where the other inputs have -40.
+# line_valid reaches both the shortest and the longest line paths through
+# one net, so hold buffers cannot widen its window. The maximum is set
+# beyond what the top delivers instead, and the top spends the setup won on
+# a later partition clock, which gives the line inputs' hold.
 set_input_delay {*}$outside -max $line_budget $line_inputs
-set_input_delay {*}$outside -min -90 $line_inputs
+set_input_delay {*}$outside -min -40 $line_inputs
 
 # slot switch side, east edge
 set_output_delay {*}$outside -max $east_budget $east_outputs

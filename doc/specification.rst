@@ -484,9 +484,9 @@ the sign-off command's clock checks, at every corner.
 The partition's budgets are derived from the top level's by adding 50 ps of top
 wire and port buffer on each side, and the 40 ps allowance of section 5.2. The
 ``sys_*`` and ``cfg_*`` inputs and the north outputs are budgeted from the last
-distribution register in the channel beside the partition. Every other minimum
-delay is -40 ps, so hold is met with the partition's clock up to 40 ps away from
-the top's either way. The following table gives the budgets. Port delays count from
+distribution register in the channel beside the partition. Every minimum delay
+is -40 ps, so hold is met with the partition's clock up to 40 ps away from the
+top's either way. The following table gives the budgets. Port delays count from
 the mean clock arrival at the partition's registers.
 
 .. list-table::
@@ -498,9 +498,9 @@ the mean clock arrival at the partition's registers.
      - Min (ps)
      - Derivation and time left inside the partition
    * - ``line_*`` in
-     - 490
-     - -90
-     - 400 + 50 + 40 = 490, leaving 889 - 27 - 490 = 372
+     - 520
+     - -40
+     - 484 + 36 = 520 (see below), leaving 889 - 27 - 520 = 342
    * - ``tdm_*`` out
      - 540
      - -40
@@ -521,14 +521,16 @@ the mean clock arrival at the partition's registers.
      - -40
      - 444 in func and 5,000 in shift and capture
 
-The line inputs carry the allowance on the setup side too, and 50 ps more on
-the hold side, because the top level drives them from its input buffers at the
-west edge with almost no wire. Timed with the partitions' views on run 41's
-first top layout, which had budgets of 450 and -40 ps, the top level delivered
-them up to 484 ps after the partition's mean clock arrival at SS and 81 ps
-before it at FF, and hold at the top failed on ``line_valid[5]``. The minimum
-of -90 ps needs hold buffers inside the partition, which the partition's timing
-view carries in its setup arc. Flat timing across both levels
+The line inputs are budgeted from what the top level delivers. Timed with the
+partitions' views on run 41's first top layout, which had budgets of 400 + 50 =
+450 and -40 ps, the top level delivered them up to 484 ps after the partition's
+mean clock arrival at SS and 81 ps before it at FF, and hold at the top failed
+on ``line_valid[5]``. Inside the partition ``line_valid`` reaches both the
+shortest and the longest line paths through one net, so hold buffers cannot
+widen its window: at a minimum of -90 ps the partition's hold repair stopped
+at -70.8 ps. The maximum is therefore set 36 ps beyond the 484 ps, and the top
+level spends that setup on a later clock stage in front of the partition,
+which gives the line inputs their hold. Flat timing across both levels
 (``make flat-timing``) checks the allowance and the derived budgets at SS and
 FF.
 

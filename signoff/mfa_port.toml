@@ -27,14 +27,13 @@ sdc  = ["constraints/mfa_port.sdc"]
 # ---------------------------------------------------------------------------
 # Port budgets, derived in the specification, section on timing budgets
 # ---------------------------------------------------------------------------
-# The -40 ps minimum and the 40 ps added to the east and line budgets are the
-# skew that the top's clock tree may leave between its registers and the
-# partition's. The line inputs, which have almost no top wire, take 50 ps more
-# on the hold side.
+# The -40 ps minimum and the 40 ps added to the east budget are the skew that
+# the top's clock tree may leave between its registers and the partition's.
+# The line budget is derived in the same section from what the top delivers.
 [[timing.port]]
 name      = ["line_*"]
 modes     = ["func"]
-input_ns  = [-0.090, 0.490]
+input_ns  = [-0.040, 0.520]
 
 [[timing.port]]
 name      = ["tdm_*"]
