@@ -51,8 +51,9 @@ module vellum_mfa_sram_tb;
   localparam int EAST_DELAY    = 3;
   localparam int MBIST_SPAN    = 2564;
 
-  // A sweep restarts within RESTART_SPAN cycles of its cause. An update
-  // within SWAP_MARGIN cycles of a swap may use either map.
+  // A sweep that may read ends within RESTART_SPAN cycles of the update or
+  // swap that restarted it. An update within SWAP_MARGIN cycles of a swap may
+  // use either map.
   localparam int RESTART_SPAN  = 200;
   localparam int SWAP_MARGIN   = 16;
 
@@ -118,12 +119,14 @@ module vellum_mfa_sram_tb;
   bit         slot_valid    [PORTS][SLOTS];
   bit         slot_mismatch [PORTS][SLOTS];
   bit         slot_unsure   [PORTS][SLOTS];
+  logic [7:0] slot_accepted [PORTS][SLOTS];
   int         sweep_last    [PORTS];
   longint     restart_until [PORTS];
-  longint     quiet_until   [PORTS];
-  int         quiet_cause   [PORTS];
+  longint     reading_until [PORTS];
+  int         last_cause    [PORTS];
   int         quiet_count   [3];
-  int         quiet_reads;
+  int         flagged_swaps;
+  int         late_reads;
 
   function automatic string access_name(input bit write);
     string name;
@@ -169,12 +172,14 @@ module vellum_mfa_sram_tb;
       clear_at[port]      = -1;
       sweep_last[port]    = -1;
       restart_until[port] = -1;
-      quiet_until[port]   = -1;
+      reading_until[port] = -1;
+      last_cause[port]    = CAUSE_RESET;
       clear_maps(port);
       clear_flags(port);
     end
     for (int cause = 0; cause < 3; cause++) quiet_count[cause] = 0;
-    quiet_reads = 0;
+    flagged_swaps = 0;
+    late_reads    = 0;
     idle_from = -1;
     idle_to   = -1;
     end_time  = -1;
@@ -392,6 +397,7 @@ module vellum_mfa_sram_tb;
       slot_valid[port][slot]    = 1'b0;
       slot_mismatch[port][slot] = 1'b0;
       slot_unsure[port][slot]   = 1'b0;
+      slot_accepted[port][slot] = 8'h00;
     end
   endtask
 
@@ -417,48 +423,58 @@ module vellum_mfa_sram_tb;
     return 1'b0;
   endfunction
 
-  // Each cause sends the sweep back to slot 0. In a port with no slot to
-  // read, the sweep that follows must leave the SRAM disabled.
+  // Every cause sends the sweep back to slot 0, but only an MSI update that
+  // changes a mismatch flag or an accepted MSI starts a sweep that reads. A
+  // swap that comes while such a sweep may still run starts it again. A swap
+  // alone, a reset or MBIST starts a sweep that reads nothing.
   task automatic sweep_restart(input int port, input longint cycle, input int cause);
-    restart_until[port] = cycle + RESTART_SPAN;
-    if (cause != CAUSE_UPDATE && !any_readable(port)) begin
-      quiet_until[port] = cycle + RESTART_SPAN;
-      quiet_cause[port] = cause;
-      quiet_count[cause]++;
+    bit reading;
+    reading = cause == CAUSE_UPDATE || (cause == CAUSE_SWAP && cycle <= reading_until[port]);
+    last_cause[port] = cause;
+    if (reading) begin
+      restart_until[port] = cycle + RESTART_SPAN;
+      reading_until[port] = cycle + RESTART_SPAN;
+      return;
     end
+    if (cause != CAUSE_SWAP) reading_until[port] = -1;
+    quiet_count[cause]++;
+    if (cause == CAUSE_SWAP && any_readable(port)) flagged_swaps++;
   endtask
 
   // A frame update writes the accepted MSI, which the slot checker compares
-  // with the active map. A change of the mismatch flag restarts the sweep.
+  // with the active map. An entry that is not valid reads as an accepted MSI
+  // of 0.
   task automatic state_update(input int port, input int slot, input logic [7:0] accepted, input longint cycle);
     bit mismatch;
     bit unsure;
     mismatch = entry_mismatch(accepted, active_map[port][slot]);
     unsure   = (cycle >= swap_cycle[port] - 2 && cycle <= swap_cycle[port] + SWAP_MARGIN)
                && entry_mismatch(accepted, former_map[port][slot]) != mismatch;
-    if (mismatch != slot_mismatch[port][slot] || unsure || slot_unsure[port][slot])
+    if (mismatch != slot_mismatch[port][slot] || unsure || slot_unsure[port][slot]
+        || accepted != slot_accepted[port][slot])
       sweep_restart(port, cycle, CAUSE_UPDATE);
     slot_valid[port][slot]    = 1'b1;
     slot_mismatch[port][slot] = mismatch;
     slot_unsure[port][slot]   = unsure;
-    if (slot_readable(port, slot)) quiet_until[port] = -1;
+    slot_accepted[port][slot] = accepted;
   endtask
 
   // The sweep reads only slots whose valid and mismatch flags are set, in
-  // rising order from slot 0. A read either follows the last one with no
-  // such slot between them, or starts a new sweep after a cause.
+  // rising order from slot 0, and only in a sweep that an MSI update started.
+  // A read either follows the last one with no such slot between them, or
+  // starts a new sweep after an update or a swap.
   task automatic sweep_read(input int port, input int slot, input longint cycle);
     bit following;
     bit restarting;
-    if (cycle <= quiet_until[port]) begin
-      quiet_reads++;
-      bench.fail($sformatf("port %0d: slot state SRAM read at slot %0d within %0d cycles of a %s, with no valid mismatching slot",
-                     port, slot, RESTART_SPAN, cause_name(quiet_cause[port])));
-      return;
-    end
     if (slot >= SLOTS || !slot_readable(port, slot)) begin
       bench.fail($sformatf("port %0d: slot state SRAM read at slot %0d, whose valid and mismatch flags are not both set",
                      port, slot));
+      return;
+    end
+    if (cycle > reading_until[port]) begin
+      late_reads++;
+      bench.fail($sformatf("port %0d: slot state SRAM read at slot %0d in a sweep after a %s, with no MSI update that changed a mismatch flag or an accepted MSI within %0d cycles",
+                     port, slot, cause_name(last_cause[port]), RESTART_SPAN));
       return;
     end
     following = slot > sweep_last[port];
@@ -592,8 +608,8 @@ module vellum_mfa_sram_tb;
   task automatic sram_report();
     $display("SRAM enables: %0d bank writes, %0d bank reads, %0d slot state (%0d in sweeps) and %0d JC history accesses, %0d in MBIST",
              sram_counts[0], sram_counts[1], sram_counts[2], sram_counts[4], sram_counts[3], sram_counts[5]);
-    $display("SRAM enables: %0d sweep reads within %0d cycles of %0d map swaps, %0d core resets and %0d MBIST runs of ports with no valid mismatching slot",
-             quiet_reads, RESTART_SPAN, quiet_count[CAUSE_SWAP], quiet_count[CAUSE_RESET], quiet_count[CAUSE_MBIST]);
+    $display("SRAM enables: %0d sweep reads with no MSI update that changed a flag, after %0d map swaps (%0d with a valid mismatching slot), %0d core resets and %0d MBIST runs that start a sweep that reads nothing",
+             late_reads, quiet_count[CAUSE_SWAP], flagged_swaps, quiet_count[CAUSE_RESET], quiet_count[CAUSE_MBIST]);
   endtask
 
 endmodule
