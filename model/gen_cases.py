@@ -343,7 +343,7 @@ def lof_lom():
 # ----------------------------------------------------------------------
 def jc_swap():
     s = Scenario('jc_swap')
-    s.set_pulses(1000, 122, mode=1, mfp_first=0, stretch=(2, 24))
+    s.set_pulses(1000, 136, mode=1, mfp_first=0, stretch=(2, 24))
     common_setup(s, maps=[(ALL, MAP_DIRECT)], msi_accept={p: 1 for p in range(PORTS)}, full=True)
     s.setup_write(FP_WINDOW, (1000 << 16) | 956)
     # ports 1, 3 and 7 settle by an insert and gain 24 words in the long frame after pulse 2
@@ -384,16 +384,21 @@ def jc_swap():
     s.read(clock.take(), reg(3, ACTIVE + 5))
     s.read(clock.take(), reg(3, STANDBY + 5))
 
-    # tributary flags: all of port 0, ten of each other port
-    group = [reg(0, TRIB_STATUS + trib) for trib in range(80)]
-    group += [reg(port, TRIB_STATUS + trib) for port in range(1, PORTS) for trib in range(8 * port, 8 * port + 10)]
-    end = s.read_group(s.at(92, 100), group, need=0x3)
-    clock = Clock(end)
-    s.write(clock.take(), reg(0, TRIB_STATUS + 16), 0x2)
+    # One JC bit cleared in each port, and a write of the read-only bit 0
+    # that clears nothing. The tributary flags are then read: all of port 0,
+    # and of each other port two slices of ten, 40 apart, so that a clear
+    # that reaches a tributary other than its own shows.
+    clock = Clock(s.at(92, 100))
+    for port in range(PORTS):
+        trib = 16 if port == 0 else 8 * port + 8 + port % 2
+        s.write(clock.take(), reg(port, TRIB_STATUS + trib), 0x2)
     s.write(clock.take(), reg(0, TRIB_STATUS + 17), 0x1)
-    s.read(clock.take(), reg(0, TRIB_STATUS + 16), need=0x3)
-    s.read(clock.take(), reg(0, TRIB_STATUS + 17), need=0x3)
-    s.finish(s.at(120, 100))
+    group = [reg(0, TRIB_STATUS + trib) for trib in range(80)]
+    for port in range(1, PORTS):
+        for first in (8 * port, 8 * port + 40):
+            group += [reg(port, TRIB_STATUS + trib % 80) for trib in range(first, first + 10)]
+    end = s.read_group(clock.time, group, need=0x3)
+    s.finish(end + 100)
     return s
 
 

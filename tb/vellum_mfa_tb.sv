@@ -7,7 +7,7 @@ module vellum_mfa_tb;
   import mfa_pkg::*;
   import mfa_tb_pkg::*;
 
-  localparam int MAX_PULSES  = 128;
+  localparam int MAX_PULSES  = 160;
   localparam int MAX_ACTIONS = 2048;
   localparam int MAX_SHIFTS  = 4;
   localparam int MAX_ERRORS  = 30;
@@ -222,6 +222,10 @@ module vellum_mfa_tb;
       end else if (word == "pulses") begin
         count = $fscanf(fd, "%d %d %d %d %d %d", pulse_first, pulse_count, pulse_mode, mfp_first,
                         stretch_index, stretch_cycles);
+        if (pulse_count > MAX_PULSES) begin
+          abort($sformatf("%s: %0d pulses, at most %0d", path, pulse_count, MAX_PULSES));
+          return;
+        end
       end else if (word == "line") begin
         count = $fscanf(fd, "%d %d %d %d %d %d %d %d %d %d", v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9]);
         line_on[v[0]]          = 1'b1;
