@@ -105,6 +105,46 @@ foreach bterm [$block getBTerms] {
 }
 puts "post_cts: $moved output buffers set beside their pins"
 
+# Clock buffers beside the SRAMs
+# A row that ends at an SRAM's halo has no via between its rails and the
+# M5 strap over the halo, so the first strap pitch of the row is fed along
+# the thin rails alone. The tree's buffers there drew the partition's worst
+# drop (VSS 0.43% at sram_gate_buffer3730 and clkbuf_2_0_0_core_clk beside
+# bank 2, limit 0.4%, trial C of run 41). Each clock buffer
+# within two strap pitches of a halo's east or west side is moved two pitches
+# further out, and the legalization below places it.
+set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set reach [expr {round(2 * $::env(PDN_M5_PITCH) * $dbu)}]
+set halos {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend halos [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set shifted 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|sram_gate_buffer|sram_clock_buffer)} [$inst getName]]} continue
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  foreach h $halos {
+    lassign $h hx0 hy0 hx1 hy1
+    if {[$box yMax] <= $hy0 || [$box yMin] >= $hy1} continue
+    if {[$box xMin] >= $hx1 && [$box xMin] < $hx1 + $reach} {
+      $inst setLocation [expr {$hx1 + $reach}] [$box yMin]
+      incr shifted
+      break
+    }
+    if {[$box xMax] <= $hx0 && [$box xMax] > $hx0 - $reach} {
+      $inst setLocation [expr {$hx0 - $reach - $width}] [$box yMin]
+      incr shifted
+      break
+    }
+  }
+}
+puts "post_cts: $shifted clock buffers moved off the row ends beside the SRAMs"
+
 # Scan enable and test mode are held by case analysis, under which the
 # timer gives their nets no slew and repair leaves them alone. Sign-off
 # times their slew all the same, so their trees are repaired with the case
