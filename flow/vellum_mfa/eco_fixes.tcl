@@ -630,6 +630,28 @@ proc eco_place_beside_pin {stage inst iterm} {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$group eq "NULL" ? "none" : [$group getName]}]]
 }
 
+# A stage also sets the partition's registers later against the top's mean
+# arrival, which the specification bounds at 40 ps. On trial D of run 41 a
+# stage that widened port 0's line window from 5.5 to 11.8 ps left its
+# registers +50.1 ps from the mean at SS on this reading, and flat timing
+# read 48.3 ps at FF. A candidate whose registers read more than
+# ::eco_offset_limit_ps from the mean is not taken; the 12 ps below the
+# bound cover flat timing's reading at FF, up to 11.8 ps later than this one
+# on trial C.
+set ::eco_offset_limit_ps 28.0
+
+proc eco_top_mean {} {
+  set arrivals [top_clock_arrivals]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+proc eco_partition_offset {inst mean} {
+  set name [string map {\\ ""} [$inst getName]]
+  set pin [get_pins $name/core_clk]
+  set slew [get_property $pin slew_max_rise]
+  expr {[get_property $pin arrival_max_rise] + [partition_insertion $::env(MFA_PORT_LIB) $slew] - $mean}
+}
+
 proc shift_partition_clocks {target_ps spef} {
   set block [ord::get_db_block]
   set partitions {}
@@ -657,6 +679,7 @@ proc shift_partition_clocks {target_ps spef} {
   # their partitions' line inputs after the route than foreseen, and
   # tune_partition_clock_stages sizes them again on the extraction.
   estimate_parasitics -placement
+  set mean [eco_top_mean]
   set added 0
   foreach partition $partitions {
     lassign $partition inst port pins window
@@ -669,6 +692,11 @@ proc shift_partition_clocks {target_ps spef} {
     set best_hold -1e9
     foreach cell $::eco_line_stage_cells {
       replace_cell [get_cells $name] $cell
+      set offset [eco_partition_offset $inst $mean]
+      if {$offset > $::eco_offset_limit_ps} {
+        puts [format "eco: partition %d stage %s: registers %+.1f ps from the mean, not taken" $port $cell $offset]
+        continue
+      }
       set trial [eco_window_add $window $estimate [eco_partition_window $pins]]
       set score [eco_window_score $trial]
       set hold [lindex $trial 1]
@@ -735,6 +763,8 @@ proc tune_partition_clock_stages {target_ps kind} {
     set best $first
     set best_score [eco_window_score $window]
     set best_hold [lindex $window 1]
+    set mean [eco_top_mean]
+    if {[eco_partition_offset $inst $mean] > $::eco_offset_limit_ps} { set best_score -1e9 }
     puts [format "eco: partition %d clock stage %s: line setup %.1f, hold %.1f, other hold %.1f, outputs %.1f ps after the route" \
       $port $first {*}$window]
     if {$kind eq "sizes"} {
@@ -748,6 +778,7 @@ proc tune_partition_clock_stages {target_ps kind} {
     foreach cell $cells {
       if {$cell eq $first} continue
       replace_cell [get_cells $name] $cell
+      if {[eco_partition_offset $inst $mean] > $::eco_offset_limit_ps} continue
       set trial [eco_partition_window $pins]
       set score [eco_window_score $trial]
       set hold [lindex $trial 1]
