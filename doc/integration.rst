@@ -13,15 +13,17 @@ above a strip of shared logic. Ports, registers and behaviour are specified in
 the Vellum-MFA interface specification, and structure, budgets and floorplan
 in the Vellum-MFA specification.
 
-Release 1.1 is commit d17e770 (tag ``v1.1``), built and signed off from a
-clean clone, and passed under the sign-off command's release bars, in run 39
-(``runs/39_port_buffers_at_pins.rst``). It changed the macro's layout from
-release 1.0 (commit 4fd9df0, tag ``v1.0``, run 38): the port buffers of the
-south edge stand beside their pins, and the placement repair's cells stay in
-the strip. The partition is unchanged (its sign-off figures are run 35's).
-These notes give the macro's figures of run 39 where they changed; where a
-section names run 37 or 38 for the macro, the figure is that of the release
-1.0 layout.
+The current layout is run 41's (``runs/41_line_window.rst``): the RTL with
+the repairs of run 40, the partition of commit a44b1f2 and the top of commit
+fb30086, built in one clone and signed off at both levels. No release was
+cut from it. It changes the partition's line input budget (Vellum-MFA
+specification, section 5.3), and the partition's clock buffers beside its
+SRAMs. Release 1.1 is commit d17e770 (tag ``v1.1``), built and signed off
+from a clean clone, and passed under the sign-off command's release bars, in
+run 39, on the RTL before the repairs; release 1.0 is commit 4fd9df0 (tag
+``v1.0``, run 38). These notes give run 41's figures for the clock, the port
+delays, the hand-off files and power; where a section names an earlier run,
+the figure is of that run's layout and was not measured again.
 
 1. Instantiation
 ================
@@ -62,10 +64,10 @@ run 37, at SS, the partitions' clock pins see 428 to 454 ps from the macro's
 pin and the macro's own registers 703 ps on average (623 to 749 ps), and the
 partitions' registers stand +9.7 to +37.7 ps from that mean (the repair
 round's timing on the OpenRCX extraction of the clean route, with each
-partition's insertion delay from its view). The layout of run 39 has the same
-trunk; sign-off reads the mean clock latency of the macro's registers at
-653.7 ps at SS (run 38: 655.2 ps). Ports 3, 4, 5 and 7 have a clock
-stage in front of their clock pin, sized for their line inputs (Vellum-MFA
+partition's insertion delay from its view). The layouts of runs 39 and 41
+have the same trunk; sign-off reads the mean clock latency of the macro's
+registers at 663.3 ps at SS on run 41 (run 39: 653.7 ps). On run 41 no
+partition has a clock stage in front of its clock pin (Vellum-MFA
 specification, section 5.6).
 
 Both resets are active low, asserted asynchronously and released through a
@@ -117,16 +119,15 @@ each taken midway between its early and late arrival, without macros and
 clock gates, as the sign-off tools' helper ``mean_clock_arrival`` gives it. It
 is measured with the committed constraints on the final layout, in each mode
 and at each corner, by ``flow/common/handoff_sdc.py``. The following table
-gives A on the top's layout of run 39 and on the partition's signed-off
-layout of run 35 (with its views of run 39, which read as those of run 37).
-It is the same in func, shift and capture.
+gives A on the top's and the partition's layouts of run 41. It is the same
+in func, shift and capture.
 
 ==============  ==========  ============  ============  ============
 Level           Clock       Slow (ps)     Typical (ps)  Fast (ps)
 ==============  ==========  ============  ============  ============
-``vellum_mfa``  core_clk    653.9         474.0         370.1
-``vellum_mfa``  pclk        122.4         83.4          62.0
-``mfa_port``    core_clk    260.5         187.2         145.8
+``vellum_mfa``  core_clk    663.5         482.8         377.9
+``vellum_mfa``  pclk        114.3         78.1          58.4
+``mfa_port``    core_clk    274.4         195.9         151.7
 ==============  ==========  ============  ============  ============
 
 The following table gives the macro's delays in func mode that follow
@@ -135,13 +136,13 @@ The following table gives the macro's delays in func mode that follow
 =========================  ===================  ==================  =================
 Pins                       Slow                 Typical             Fast
 =========================  ===================  ==================  =================
-``line_*`` in              1,053.9 / 653.9      874.0 / 474.0       770.1 / 370.1
-``sys_fp``, ``sys_mfp``    1,133.9 / 653.9      954.0 / 474.0       850.1 / 370.1
-``tdm_*`` out              -203.9 / -653.9      -24.0 / -474.0      79.9 / -370.1
-``apb_*`` in               4,122.4 / 122.4      4,083.4 / 83.4      4,062.0 / 62.0
-``apb_*`` out              3,877.6 / -122.4     3,916.6 / -83.4     3,938.0 / -62.0
-Other core_clk inputs      1,098.3 / 653.9      918.5 / 474.0       814.5 / 370.1
-``irq``, core scan out     -209.4 / -653.9      -29.6 / -474.0      74.4 / -370.1
+``line_*`` in              1,063.5 / 663.5      882.8 / 482.8       777.9 / 377.9
+``sys_fp``, ``sys_mfp``    1,143.5 / 663.5      962.8 / 482.8       857.9 / 377.9
+``tdm_*`` out              -213.5 / -663.5      -32.8 / -482.8      72.1 / -377.9
+``apb_*`` in               4,114.3 / 114.3      4,078.1 / 78.1      4,058.4 / 58.4
+``apb_*`` out              3,885.7 / -114.3     3,921.9 / -78.1     3,941.6 / -58.4
+Other core_clk inputs      1,107.9 / 663.5      927.3 / 482.8       822.4 / 377.9
+``irq``, core scan out     -219.0 / -663.5      -38.4 / -482.8      66.5 / -377.9
 =========================  ===================  ==================  =================
 
 Note that these numbers carry no derate. The committed constraints count from
@@ -156,7 +157,8 @@ files read the top's worst setup 0.6 ps better at SS (up to 14 ps worse at
 TT) and its worst hold up to 11.5 ps better at FF than the committed
 constraints did, both timed on the views' OpenRCX extraction, which reads
 as sign-off does (``make views-vellum_mfa``); on run 39, with A at 653.9 ps,
-setup 13.3 ps better at SS and hold 6.9 ps better at FF. The partition's worst setup
+setup 13.3 ps better at SS and hold 6.9 ps better at FF; on run 41, with A at
+663.5 ps, setup 21.7 ps better at SS and hold 0.5 ps better at FF. The partition's worst setup
 slack reads 2 to 11 ps better (section 10). The chip's timing must keep that much margin at
 the macro's ports.
 
@@ -284,25 +286,25 @@ corner, with the SRAM power of the Vellum-MFA specification, section 7.1. The
 standard-cell power of the three loads comes from ``make power-loads``, which
 runs the testbench on the final netlists of both levels and takes the
 activity of the top level and of each partition from those runs. The
-figures are given in the following table (the partition of run 35 and the
-top of run 39, estimates, since the SRAM views are typical only).
+figures are given in the following table (run 41, estimates, since the
+SRAM views are typical only).
 
 ============================================  ================  ==================
 Load                                          Power             Limit
 ============================================  ================  ==================
-Full load, one partition                      15.71 mW
-Full load, macro                              132.6 mW
-Standard cells, full load, macro              81.81 mW
-Standard cells, no port enabled               7.27 mW (8.9%)    15% of full load
-Standard cells, two ports of 20 tributaries   25.52 mW (31.2%)  40% of full load
+Full load, one partition                      16.00 mW
+Full load, macro                              134.6 mW
+Standard cells, full load, macro              82.83 mW
+Standard cells, no port enabled               7.98 mW (9.6%)    15% of full load
+Standard cells, two ports of 20 tributaries   26.01 mW (31.4%)  40% of full load
 ============================================  ================  ==================
 
 Static drop is limited to 3% on each rail at 1.25 times full load, that is
 2.4% at full load, of which 0.4% is allotted inside a partition and 2.0% to
-the macro's top level. At full load the partition drops 0.24% and the top
-level 1.35% on the layouts of runs 35 (partition) and 39 (top), with the partitions at
-15.71 mW each, 1.58% together, or 1.98% at 1.25 times full load (1.62% and
-2.32% on the layout of run 25). ``scripts/ir_map.py`` draws the drop map of each rail of each level
+the macro's top level. At full load the partition drops 0.15% and the top
+level 1.39% on the layouts of run 41, with the partitions at 16.00 mW each,
+1.53% together, or 1.92% at 1.25 times full load (1.98% on run 39, 2.32% on
+run 25). ``scripts/ir_map.py`` draws the drop map of each rail of each level
 into ``doc/img`` from the sign-off output and sums the worst drops of the
 levels.
 
@@ -330,7 +332,7 @@ File                            Content
 ==============================  ================================================================
 
 The macro's mean arrivals and port delays in section 3.1 come from the top's
-layout of run 39, whose route is clean (0 router markers).
+layout of run 41, whose route is clean (0 router markers).
 
 The GDS of each level carries zero dates in its library header and in every
 cell, so a stream of the same database gives the same bytes, and a checksum
@@ -353,19 +355,18 @@ The SDC files stand alone. They are generated by ``make handoff-sdc-NAME``
 Their port delays are numbers from the clock's edge at its pin (section 3.1).
 Each file is read back on the layout, and the summary gives its worst slack
 beside that of the committed constraints. The func files give the slack in
-the following table (ps), on the partition's layout of run 35 and the top's
-of run 39, both with their views of run 39.
+the following table (ps), on the layouts of run 41 with their views.
 
 ==============  =======  ==================  ==================
 Level           Corner   Committed SDC       Hand-off SDC
                          (setup / hold)      (setup / hold)
 ==============  =======  ==================  ==================
-``mfa_port``    slow     34.6 / 27.7         46.0 / 27.7
-``mfa_port``    typical  138.9 / 15.8        141.3 / 15.8
-``mfa_port``    fast     186.9 / 10.4        193.7 / 10.4
-``vellum_mfa``  slow     7.3 / 35.4          20.6 / 35.4
-``vellum_mfa``  typical  134.8 / 23.8        158.0 / 27.1
-``vellum_mfa``  fast     193.6 / 8.2         210.4 / 15.1
+``mfa_port``    slow     6.2 / 34.4          27.9 / 34.4
+``mfa_port``    typical  113.3 / 21.4        128.8 / 21.4
+``mfa_port``    fast     169.9 / 11.2        181.5 / 12.6
+``vellum_mfa``  slow     5.0 / 40.3          26.7 / 40.3
+``vellum_mfa``  typical  137.9 / 25.7        151.7 / 25.7
+``vellum_mfa``  fast     192.5 / 14.6        209.3 / 15.1
 ==============  =======  ==================  ==================
 
 10.1 Timing models against their layout
@@ -468,9 +469,12 @@ view's pin capacitance is that of the buffer and a short wire.
 
 Each item stands in ``signoff/pending`` with its figure and cause.
 
-* The hand-off SDC of the macro reads hold 15.1 ps at FF on its layout,
-  where the committed constraints read 8.2 ps, and setup 20.6 against
-  7.3 ps at SS, since its port delays count from the mean arrival with no
-  derate (section 3.1; run 39).
-* Margins on the macro: setup +7.3 ps at SS and hold +8.2 ps at FF
-  (sign-off, run 39).
+* The hand-off SDC of the macro reads setup 26.7 ps at SS on its layout,
+  where the committed constraints read 5.0 ps, and hold 15.1 against
+  14.6 ps at FF, since its port delays count from the mean arrival with no
+  derate (section 3.1; run 41).
+* Margins on the macro: setup +5.2 ps at SS and hold +14.6 ps at FF
+  (sign-off, run 41).
+* Flat timing reads the partitions' port registers 44.5 ps from the macro's
+  own registers at FF (28.5 ps at SS), against the 40 ps of the Vellum-MFA
+  specification, section 5.2 (run 41). Setup and hold pass in flat timing.

@@ -529,8 +529,8 @@ on ``line_valid[5]``. Inside the partition ``line_valid`` reaches both the
 shortest and the longest line paths through one net, so hold buffers cannot
 widen its window: at a minimum of -90 ps the partition's hold repair stopped
 at -70.8 ps. The maximum is therefore set 36 ps beyond the 484 ps, and the top
-level spends that setup on a later clock stage in front of the partition,
-which gives the line inputs their hold. Flat timing across both levels
+level spends that setup on hold buffers in front of the partition's line pins
+(run 41), or on a later clock stage at its clock pin (section 5.6). Flat timing across both levels
 (``make flat-timing``) checks the allowance and the derived budgets at SS and
 FF.
 
@@ -601,15 +601,19 @@ The repair round therefore puts one stage, in the channel beside the pin, in
 front of each partition whose window is short on the setup side and wider on
 the hold side, and sizes it after the route, on the extraction, to the least
 delay that leaves both sides 6 ps, or failing that to the best window. On
-run 37 ports 3, 4 and 7 took a ``BUFx6f_ASAP7_75t_SL`` and port 5 its LVT
-flavour, which left those four at least 6.6 ps on both sides at the round's
-reading; ports 1, 2 and 6 had 4.6 ps of setup or more and kept no stage.
-Port 0, whose pin came latest (454 ps), keeps no stage and the thinnest hold
-of the macro (2.4 ps at FF, sign-off's figure). The stages
-leave the partitions' registers 10 to 38 ps after the top's mean at SS, within
-the 40 ps of section 5.2, on the round's reading (each partition's insertion
-delay from its view added to its pin's arrival); the project's flat timing
-(section 5.3) reads the port registers themselves.
+run 37 four ports took a stage. A stage is not taken when it would set the
+partition's registers more than 28 ps after the top's mean on the round's
+reading, which leaves 12 ps for flat timing's reading at FF. Since the line
+budget of section 5.3 was raised to 520 ps, the round reads the line inputs
+of ports 1 to 7 at 8.2 to 33.3 ps of setup and 15.1 to 20.8 ps of hold after
+its first route, and port 0 at 5.5 ps of setup and 18.0 ps of hold, whose stage candidates all
+set its registers over 28 ps late. No partition takes a stage, and sign-off
+reads the macro's setup at SS at +5.2 ps and its hold at FF at +14.6 ps
+(run 41). Flat timing (section 5.3) reads the partitions' port registers
+28.5 ps from the top's at SS and 44.5 ps at FF, over the 40 ps of section
+5.2 at FF: partition 0's clock pin comes 22 ps after the median of the
+eight, and the flow has no step that brings a late pin earlier after the
+route.
 
 6. Floorplan
 ============

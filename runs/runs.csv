@@ -85,3 +85,16 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 39_port_buffers_at_pins,2026-12-21,vellum_mfa,drc,,,,,0,,"run 39's top GDS (SHA-256 c25a6b4c...): deck check seeds 1 and 2 PASS (6116 s and 6165 s on 4 cores each)"
 40_rtl_repairs,2026-12-22,mfa_port,signoff,21.8,,10.9,,0,3689.9,"run 40 trial E (layout of commit 78777e7): signoff run --record: SIGNOFF PASS, 28 passed; 15.92 mW, drop 0.20%"
 40_rtl_repairs,2026-12-22,vellum_mfa,signoff,2.6,,-7.1,,,2344.9,"run 40 trial E: signoff run --record: SIGNOFF FAIL, slack: hold -7.1 ps at FF on line_valid[5]; 133.8 mW"
+41_line_window,2026-12-22,mfa_port,final,23.6,0.0,10.8,,,3689.9,"trial A (commit 614af44 rebuilt): the partition of run 40"
+41_line_window,2026-12-22,vellum_mfa,final,0.7,0.0,-5.7,,0,2344.9,"trial A: line windows 7 to 20 ps; closing swaps took line_valid[5]'s input buffer to SLVT, hold -1.2 to -5.7 ps"
+41_line_window,2026-12-22,mfa_port,eco,0.8,0.0,-70.8,,,3724.5,"trial B (line budget 490 ps, minimum -90 ps): hold repair stopped on line_valid's shared tree (RSZ-0064); not taken to the top"
+41_line_window,2026-12-22,mfa_port,final,13.0,0.0,11.0,,,3666.7,"trial C (line budget 520 ps, minimum -40 ps, commit 6090c5c)"
+41_line_window,2026-12-22,vellum_mfa,final,26.0,0.0,14.9,,0,2508.1,"trial C: line setup 25.8 to 36.9 ps, hold 15.0 to 20.0 ps after the first route, no clock stage"
+41_line_window,2026-12-22,mfa_port,signoff,18.0,,9.4,,0,3666.7,"trial C: signoff run --record: SIGNOFF FAIL, ir: VSS 0.427% at sram_gate_buffer3730 beside bank 2 (limit 0.4%); 16.02 mW"
+41_line_window,2026-12-22,vellum_mfa,signoff,26.0,,14.4,,0,2508.1,"trial C: signoff run --record: SIGNOFF FAIL, levels only (no passing partition run on its GDS); drc passes on its default draw"
+41_line_window,2026-12-22,mfa_port,final,6.0,0.0,10.9,,,3678.6,"trial D (clock buffers off the row ends beside the SRAMs, commit a44b1f2): 77 moved; drop item alone 0.15% on both rails"
+41_line_window,2026-12-22,vellum_mfa,final,8.2,0.0,11.8,,0,2357.3,"trial D: one clock stage (port 0)"
+41_line_window,2026-12-22,mfa_port,signoff,6.3,,11.2,,0,3678.6,"trial D: signoff run --record: SIGNOFF PASS, 28 passed; 16.00 mW, drop 0.15%, mutants 96.7% / 90.0%"
+41_line_window,2026-12-22,vellum_mfa,signoff,8.1,,11.3,,0,2357.3,"trial D: signoff run --record, started before the partition's run ended: SIGNOFF FAIL, levels only; flat timing port skew 48.3 ps at FF"
+41_line_window,2026-12-22,vellum_mfa,final,6.3,0.0,15.1,,0,2357.1,"trial E (no stage that sets a partition's registers over 28 ps late, commit fb30086): no clock stage; worst partition offset +35.9 ps at SS"
+41_line_window,2026-12-22,vellum_mfa,signoff,5.2,,14.6,,0,2357.1,"trial E: signoff run --record: SIGNOFF PASS, 29 passed; 134.6 mW, drop 1.30% / 1.39%; flat timing port skew 44.5 ps at FF (limit 40)"

@@ -8,18 +8,18 @@ mfa_port,bench_peak_words_per_cycle,1
 mfa_port,bench_two_ports_end_ns,31726.5
 mfa_port,bench_two_ports_start_ns,23561.3
 mfa_port,bench_words_per_cycle,0.727741
-mfa_port,cell_area_um2,3689.88
+mfa_port,cell_area_um2,3678.62
 mfa_port,core_area_um2,18348.6
 mfa_port,die_area_um2,18973.8
 mfa_port,excepted_endpoints,0
 mfa_port,exceptions,6
-mfa_port,hold_slack_ns,0.010853
+mfa_port,hold_slack_ns,0.011165
 mfa_port,period_ns,0.8889
-mfa_port,power_mw,15.9177
-mfa_port,setup_slack_ns,0.021796
-mfa_port,synth_cells,20910
+mfa_port,power_mw,15.9985
+mfa_port,setup_slack_ns,0.006274
+mfa_port,synth_cells,20914
 mfa_port,timed_endpoints,30465
-mfa_port,wire_length_um,290369
+mfa_port,wire_length_um,295546
 vellum_mfa,bench_cycles,113209
 vellum_mfa,bench_full_load_end_ns,148834
 vellum_mfa,bench_full_load_start_ns,57845.2
@@ -29,16 +29,16 @@ vellum_mfa,bench_peak_words_per_cycle,1
 vellum_mfa,bench_two_ports_end_ns,31726.5
 vellum_mfa,bench_two_ports_start_ns,23561.3
 vellum_mfa,bench_words_per_cycle,0.727741
-vellum_mfa,cell_area_um2,2344.87
+vellum_mfa,cell_area_um2,2357.15
 vellum_mfa,core_area_um2,190935
 vellum_mfa,die_area_um2,190935
 vellum_mfa,excepted_endpoints,522
 vellum_mfa,exceptions,15
-vellum_mfa,hold_slack_ns,-0.007132
+vellum_mfa,hold_slack_ns,0.014639
 vellum_mfa,max_delays_ns,10.8889
 vellum_mfa,period_ns,0.8889
-vellum_mfa,power_mw,133.819
-vellum_mfa,setup_slack_ns,0.002603
-vellum_mfa,synth_cells,4966
+vellum_mfa,power_mw,134.557
+vellum_mfa,setup_slack_ns,0.005243
+vellum_mfa,synth_cells,4943
 vellum_mfa,timed_endpoints,24670
-vellum_mfa,wire_length_um,703499
+vellum_mfa,wire_length_um,706886
