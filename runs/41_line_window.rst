@@ -8,9 +8,11 @@ Run 41: the line inputs' window, and both levels signed off on the mended RTL
 
 Run 40 left the top one hold end short: ``line_valid[5]`` into partition 5,
 -7.1 ps at FF in every mode. This run finds the cause in the partition's
-line budget, changes it, lays both levels out again in one clone
-(``/var/cache/vellum-mfa/run41``) and signs both off. The RTL is that of
-run 40.
+line budget, changes it, lays both levels out again and signs both off.
+Trials A to C ran in one clone (``/var/cache/vellum-mfa/run41``), trials D
+and E in another (``/var/cache/vellum-mfa/run41b``), each trial from the
+first stage whose inputs changed. The RTL is that of run 40, with the
+testbench of commits 0df8d72 to 22cd08c.
 
 1. Cause
 ========
