@@ -163,8 +163,9 @@ The pictures and drop maps in ``doc/img`` were drawn again from this
 layout (``make image-mfa_port image-vellum_mfa image-routed-vellum_mfa``
 and ``scripts/ir_map.py``). The deck check's further draws of the
 partition's GDS passed (``make drc-seeds-mfa_port``, seeds 1 and 2, 547 s
-and 553 s). Not run to its end on this layout: the top's further draws.
-Not run: a single ``make signoff`` from a clean clone, and a release run.
+and 553 s), and so did the top's (``make drc-seeds-vellum_mfa``, seed 1 in
+2719 s on 4 cores, seed 2 in 1156 s on 12 cores). Not run on this layout: a
+single ``make signoff`` from a clean clone, and a release run.
 
 CI (``.ci/run``, with an empty HOME and CI_CORES=8) passed on clean clones
 of commits 5fdf4ff and 3c9a2b4, in 15 minutes each.

@@ -99,3 +99,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 41_line_window,2026-12-22,vellum_mfa,final,6.3,0.0,15.1,,0,2357.1,"trial E (no stage that sets a partition's registers over 28 ps late, commit fb30086): no clock stage; worst partition offset +35.9 ps at SS"
 41_line_window,2026-12-22,vellum_mfa,signoff,5.2,,14.6,,0,2357.1,"trial E: signoff run --record: SIGNOFF PASS, 29 passed; 134.6 mW, drop 1.30% / 1.39%; flat timing port skew 44.5 ps at FF (limit 40)"
 41_line_window,2026-12-22,mfa_port,drc,,,,,0,,"trial D's partition GDS: make drc-seeds-mfa_port, seeds 1 and 2 PASS (547 s and 553 s on 2 cores each)"
+41_line_window,2026-12-22,vellum_mfa,drc,,,,,0,,"trial E's top GDS: make drc-seeds-vellum_mfa, seeds 1 and 2 PASS (2719 s on 4 cores, 1156 s on 12 cores)"

@@ -56,7 +56,7 @@ the layout before the RTL repairs and were not measured again.
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +6.3 ps, hold +11.2 ps | sign-off, run 41 |
 | Clock, top level | 0.8889 ns, every mode and corner | setup +5.2 ps at SS, hold +14.6 ps at FF | sign-off, run 41 |
-| Top level route | no marker | 0 router markers; deck check passes on its default draw of windows (the partition's also on seeds 1 and 2); LVS passes | sign-off and `make drc-seeds-mfa_port`, run 41 (the top's seeds last drawn on run 39) |
+| Top level route | no marker | 0 router markers; deck check passes on its default draw of windows and on seeds 1 and 2, at both levels; LVS passes | sign-off and `make drc-seeds-mfa_port`, `make drc-seeds-vellum_mfa`, run 41 |
 | Slew, top level | within the libraries' limits | no pin over at any corner; clock slew 27.6 ps | sign-off, run 41 |
 | Partition size (placed cells) | about 23,000 | 23,522 at `TRIBUTARIES` = 80 | runs/10_clock_tree |
 | Partition utilization | 53% | 55.0% final | `make utilization`, run 41 |
@@ -109,8 +109,8 @@ and cause.
   update, where the specification bounds the sweep at 128 cycles.
 - The runs `omfi_range`, `cut_read` and `msi_range` are outside the
   sign-off bench (at most 12 runs a level); `make ci` runs them.
-- The deck check's further draws of the top (seeds 1 and 2) and a release
-  run were not made on run 41's layout.
+- No single `make signoff` from a clean clone and no release run were made
+  on run 41's layout; release 1.1 remains the last release.
 
 ## Use
 
