@@ -10,22 +10,16 @@ ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![mfa_port placed](doc/img/mfa_port_place.png)
 
-**Status: run 41 (layout of commit fb30086): both levels signed off on
-the mended RTL.** Run 40 mended three faults of the partition's RTL (the
-OMFI prediction after a byte of 80 or more, the rest of a cut frame read
-as valid words, and slots whose sides name the same tributary of 80 or
-more) and made the tributary sweep enable the slot state SRAM only after
-an MSI update. Run 41 (`runs/41_line_window.rst`) raised the partition's
-line input budget to what the top delivers, which closed the top's hold
-miss on `line_valid[5]`, moved the partition's clock buffers off the row
-ends beside its SRAMs, which closed a local drop of 0.43%, and laid both
-levels out again. `signoff run` gave SIGNOFF PASS for `mfa_port` (28
-passed) and for `vellum_mfa` (29 passed). The project's flat timing still
-reads the partitions' registers 44.5 ps from the top's at FF, against the
-specification's 40 ps (`signoff/pending`). No release was cut from this
-layout: release 1.1 (tag `v1.1`, commit d17e770) is the signed-off layout
-of the RTL before the repairs, and release 1.0 (tag `v1.0`, commit
-4fd9df0) the one before it.
+**Status: not signed off.** The requirements sign the design off on one
+`make signoff` run from a clean checkout that gives SIGNOFF PASS at every
+level with every project script passing. No such run has been made on the
+current RTL. On run 41's layout (commit fb30086; `runs/41_line_window.rst`)
+`signoff run` gave SIGNOFF PASS for `mfa_port` and for `vellum_mfa`, each
+started by hand, and the project's flat timing fails: the partitions'
+registers stand 44.5 ps from the top's at FF, against the specification's
+40 ps (`signoff/pending`, `flat_timing`). Release 1.1 (tag `v1.1`, commit
+d17e770) is the last release; it is a layout of the RTL before commits
+bf0d91e, ecdd4ad and f53f54f.
 
 ![vellum_mfa routed](doc/img/vellum_mfa_route.png)
 
