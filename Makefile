@@ -54,18 +54,30 @@ ci-signoff:
 # ---------------------------------------------------------------------------
 # Rebuilds both levels to GDS, runs the sign-off command on each, the
 # partition first, writes the top's views, then the project's own checks on
-# the final netlists. Every step runs even when one before it failed, and the
-# target fails at the end.
-SIGNOFF_CORES ?= 8
+# the final netlists. The partition's sign-off runs beside the top's layout,
+# which reads only the partition's views; the top's sign-off starts once
+# both have ended, since its level check reads the partition's run. The
+# project's checks run side by side (CHECK_JOBS), each in its own folder.
+# Every step runs even when one before it failed, and the target fails at
+# the end. SIGNOFF_FLAGS=--record writes each run's figures to
+# runs/signoff.csv.
+SIGNOFF_CORES      ?= 8
+SIGNOFF_PORT_CORES ?= 6
+SIGNOFF_FLAGS      ?=
+CHECK_JOBS         ?= 4
 
 .PHONY: signoff
 signoff: views-mfa_port
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/mfa_port.toml -j $(SIGNOFF_CORES) --out build/signoff/mfa_port || status=1; \
+	signoff run signoff/mfa_port.toml -j $(SIGNOFF_PORT_CORES) $(SIGNOFF_FLAGS) --out build/signoff/mfa_port \
+	  > build/signoff/mfa_port.log 2>&1 & port=$$!; \
 	$(MAKE) --no-print-directory final-vellum_mfa sources-check-vellum_mfa || status=1; \
-	signoff run signoff/vellum_mfa.toml -j $(SIGNOFF_CORES) --out build/signoff/vellum_mfa || status=1; \
+	wait $$port || status=1; \
+	cat build/signoff/mfa_port.log; \
+	signoff run signoff/vellum_mfa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/vellum_mfa || status=1; \
 	$(MAKE) --no-print-directory views-vellum_mfa || status=1; \
-	$(MAKE) --no-print-directory project-checks CHECK_PORT_NETLIST=build/mfa_port/final/mfa_port.v \
+	$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) -O project-checks CHECK_PORT_NETLIST=build/mfa_port/final/mfa_port.v \
 	  CHECK_PORT_DEF=build/mfa_port/final/mfa_port.def || status=1; \
 	exit $$status
 
