@@ -122,9 +122,21 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 25
 export CTS_CLOCK_LAYER        = M5
 export CLOCK_TRUNK_CELL       = BUFx16f_ASAP7_75t_R
-export CLOCK_CHAIN_CELL       = BUFx2_ASAP7_75t_R
-export CLOCK_CHAIN_STAGES     = 9
-export CLOCK_STAGE_PS         = 25
+# Each tap's delay chain stands in for the partition's own tree, and the
+# top's registers should keep to the partitions' at both corners. The
+# partition's tree carries more wire, whose delay is the same at SS and FF,
+# so it slows less from FF to SS than a chain of gates. With RVT stages
+# (BUFx2_ASAP7_75t_R, 0.56 of their SS delay at FF) the chains tuned to the
+# partitions at SS left the partitions' port registers 3.7 ps before the
+# top's mean at SS and 24.3 ps after it at FF, and up to 44.5 ps after it
+# (flat timing, run 41). SLVT stages keep 0.62 of their SS delay at FF (the
+# libraries' tables at their least load), which sets the top's registers
+# about 14 ps later at FF for the same arrival at SS. The stage count
+# starts near the RVT chain's delay (CLOCK_STAGE_PS is one stage's delay
+# with its wire), and the chains are tuned from there as before.
+export CLOCK_CHAIN_CELL       = BUFx2_ASAP7_75t_SL
+export CLOCK_CHAIN_STAGES     = 14
+export CLOCK_STAGE_PS         = 17
 # Extra make-up stages for every tap but the strip's. Two were needed while
 # the strip's clock cells stood outside its boxes (run 31); with them in
 # place the strip no longer lags, and the two stages only added 170 ps of
