@@ -295,12 +295,16 @@ testbench, unless the entry names a check of the flow.
        partition's tree from corner to corner, which was not shown.
      - Medium
      - The FF arrivals of the built tree are given in section 5.2, and the
-       rule is checked at SS and FF.
+       rule is checked at SS and FF. The chain follows the partition's tree
+       only roughly: the tree carries more wire and slows less from FF to
+       SS, so the chain's stages are SLVT, which slow less than RVT ones
+       (section 5.2).
      - Flat timing at SS and FF, and sign-off hold at FF (run 29: open; run
-       38: flat hold +13.1 ps at SS and +10.4 ps at FF, port registers 22.0
-       and 39.6 ps from the top's mean; sign-off hold +2.4 ps at FF; run 39:
-       flat hold +27.7 ps at SS and +10.4 ps at FF, port registers 20.2 and
-       31.8 ps from the top's mean; sign-off hold +8.2 ps at FF)
+       39: flat hold +27.7 ps at SS and +10.4 ps at FF, port registers 20.2
+       and 31.8 ps from the top's mean; run 41, RVT chain: port registers
+       28.5 and 44.5 ps from the top's mean, open; run 42, SLVT chain: flat
+       hold +32.8 ps at SS and +12.6 ps at FF, port registers 28.0 and
+       34.1 ps from the top's mean, sign-off hold +14.5 ps at FF)
    * - R-27
      - Section 6.1's rule that rows under 14 um beside a macro get no tap
        would leave the 9.99 um side channels without cells, yet every top

@@ -13,17 +13,13 @@ above a strip of shared logic. Ports, registers and behaviour are specified in
 the Vellum-MFA interface specification, and structure, budgets and floorplan
 in the Vellum-MFA specification.
 
-The current layout is run 41's (``runs/41_line_window.rst``): the RTL with
-the repairs of run 40, the partition of commit a44b1f2 and the top of commit
-fb30086, built in one clone and signed off at both levels. No release was
-cut from it. It changes the partition's line input budget (Vellum-MFA
-specification, section 5.3), and the partition's clock buffers beside its
-SRAMs. Release 1.1 is commit d17e770 (tag ``v1.1``), built and signed off
-from a clean clone, and passed under the sign-off command's release bars, in
-run 39, on the RTL before the repairs; release 1.0 is commit 4fd9df0 (tag
-``v1.0``, run 38). These notes give run 41's figures for the clock, the port
-delays, the hand-off files and power; where a section names an earlier run,
-the figure is of that run's layout and was not measured again.
+The current layout is run 42's (``runs/42_chain_corners.rst``), built from a
+clean checkout of commit 7c35d53 by one ``make signoff``, which gave SIGNOFF
+PASS at both levels with every project check passing. No release has been
+cut from it; the last release, 1.1 (tag ``v1.1``), is a layout of an earlier
+RTL. These notes give run 42's figures for the clock, the port delays, the
+hand-off files and power; where a section names an earlier run, the figure
+is of that run's layout and was not measured again.
 
 1. Instantiation
 ================
@@ -60,15 +56,13 @@ other. In shift and capture the tester drives both at 100 MHz.
 clock buffers brings it up and down the column (Vellum-MFA specification,
 section 5.2). The chip's clock should reach that pin with no more skew to
 the macro's data pins than the port budgets allow. On the routed layout of
-run 37, at SS, the partitions' clock pins see 428 to 454 ps from the macro's
-pin and the macro's own registers 703 ps on average (623 to 749 ps), and the
-partitions' registers stand +9.7 to +37.7 ps from that mean (the repair
-round's timing on the OpenRCX extraction of the clean route, with each
-partition's insertion delay from its view). The layouts of runs 39 and 41
-have the same trunk; sign-off reads the mean clock latency of the macro's
-registers at 663.3 ps at SS on run 41 (run 39: 653.7 ps). On run 41 no
-partition has a clock stage in front of its clock pin (Vellum-MFA
-specification, section 5.6).
+run 42, at SS, the partitions' clock pins see 419 to 447 ps from the macro's
+pin and the macro's own registers 705 ps on average (631 to 758 ps), and the
+partitions' registers stand +3.9 to +35.2 ps from that mean (the repair
+round's timing on its last OpenRCX extraction, with each partition's
+insertion delay from its view). Sign-off reads the mean clock latency of the
+macro's registers at 657.6 ps at SS. No partition has a clock stage in front
+of its clock pin (Vellum-MFA specification, section 5.6).
 
 Both resets are active low, asserted asynchronously and released through a
 synchronizer in their own domain. Every other register of the macro resets
@@ -119,14 +113,14 @@ each taken midway between its early and late arrival, without macros and
 clock gates, as the sign-off tools' helper ``mean_clock_arrival`` gives it. It
 is measured with the committed constraints on the final layout, in each mode
 and at each corner, by ``flow/common/handoff_sdc.py``. The following table
-gives A on the top's and the partition's layouts of run 41. It is the same
+gives A on the top's and the partition's layouts of run 42. It is the same
 in func, shift and capture.
 
 ==============  ==========  ============  ============  ============
 Level           Clock       Slow (ps)     Typical (ps)  Fast (ps)
 ==============  ==========  ============  ============  ============
-``vellum_mfa``  core_clk    663.5         482.8         377.9
-``vellum_mfa``  pclk        114.3         78.1          58.4
+``vellum_mfa``  core_clk    657.7         486.2         386.7
+``vellum_mfa``  pclk        113.6         77.7          58.2
 ``mfa_port``    core_clk    274.4         195.9         151.7
 ==============  ==========  ============  ============  ============
 
@@ -136,31 +130,25 @@ The following table gives the macro's delays in func mode that follow
 =========================  ===================  ==================  =================
 Pins                       Slow                 Typical             Fast
 =========================  ===================  ==================  =================
-``line_*`` in              1,063.5 / 663.5      882.8 / 482.8       777.9 / 377.9
-``sys_fp``, ``sys_mfp``    1,143.5 / 663.5      962.8 / 482.8       857.9 / 377.9
-``tdm_*`` out              -213.5 / -663.5      -32.8 / -482.8      72.1 / -377.9
-``apb_*`` in               4,114.3 / 114.3      4,078.1 / 78.1      4,058.4 / 58.4
-``apb_*`` out              3,885.7 / -114.3     3,921.9 / -78.1     3,941.6 / -58.4
-Other core_clk inputs      1,107.9 / 663.5      927.3 / 482.8       822.4 / 377.9
-``irq``, core scan out     -219.0 / -663.5      -38.4 / -482.8      66.5 / -377.9
+``line_*`` in              1,057.7 / 657.7      886.2 / 486.2       786.7 / 386.7
+``sys_fp``, ``sys_mfp``    1,137.7 / 657.7      966.2 / 486.2       866.7 / 386.7
+``tdm_*`` out              -207.7 / -657.7      -36.2 / -486.2      63.3 / -386.7
+``apb_*`` in               4,113.6 / 113.6      4,077.7 / 77.7      4,058.2 / 58.2
+``apb_*`` out              3,886.4 / -113.6     3,922.3 / -77.7     3,941.8 / -58.2
+Other core_clk inputs      1,102.2 / 657.7      930.7 / 486.2       831.1 / 386.7
+``irq``, core scan out     -213.3 / -657.7      -41.8 / -486.2      57.8 / -386.7
 =========================  ===================  ==================  =================
 
 Note that these numbers carry no derate. The committed constraints count from
 the arrival at one register, which takes the same 5% derate as the registers
 that a port path meets, so sign-off launches and captures at the ports about
-5% of the clock latency later or earlier than the numbers do. On the top's
-layout of run 25, with A near 1 ns, the hand-off files read the top's worst
-setup slack 33 to 60 ps better and its worst hold slack 43 to 75 ps better
-than sign-off did; on run 29, with A at 758 ps, they read setup up to 36 ps
-and hold up to 11 ps better; on run 37, with A at 655 ps, the hand-off
-files read the top's worst setup 0.6 ps better at SS (up to 14 ps worse at
-TT) and its worst hold up to 11.5 ps better at FF than the committed
-constraints did, both timed on the views' OpenRCX extraction, which reads
-as sign-off does (``make views-vellum_mfa``); on run 39, with A at 653.9 ps,
-setup 13.3 ps better at SS and hold 6.9 ps better at FF; on run 41, with A at
-663.5 ps, setup 21.7 ps better at SS and hold 0.5 ps better at FF. The partition's worst setup
-slack reads 2 to 11 ps better (section 10). The chip's timing must keep that much margin at
-the macro's ports.
+5% of the clock latency later or earlier than the numbers do. On run 42's
+layout, with A at 657.7 ps, the hand-off files read the top's worst setup
+18.2 ps better at SS and its worst hold 0.4 ps better at FF than the
+committed constraints do, both timed on the views' OpenRCX extraction, which
+reads as sign-off does (``make views-vellum_mfa``). The partition's worst
+setup slack reads 11.6 to 21.7 ps better (section 10). The chip's timing
+must keep that much margin at the macro's ports.
 
 4. Latency
 ==========
@@ -286,7 +274,7 @@ corner, with the SRAM power of the Vellum-MFA specification, section 7.1. The
 standard-cell power of the three loads comes from ``make power-loads``, which
 runs the testbench on the final netlists of both levels and takes the
 activity of the top level and of each partition from those runs. The
-figures are given in the following table (run 41, estimates, since the
+figures are given in the following table (run 42, estimates, since the
 SRAM views are typical only).
 
 ============================================  ================  ==================
@@ -294,17 +282,16 @@ Load                                          Power             Limit
 ============================================  ================  ==================
 Full load, one partition                      16.00 mW
 Full load, macro                              134.6 mW
-Standard cells, full load, macro              82.83 mW
-Standard cells, no port enabled               7.98 mW (9.6%)    15% of full load
-Standard cells, two ports of 20 tributaries   26.01 mW (31.4%)  40% of full load
+Standard cells, full load, macro              82.84 mW
+Standard cells, no port enabled               8.02 mW (9.7%)    15% of full load
+Standard cells, two ports of 20 tributaries   26.05 mW (31.4%)  40% of full load
 ============================================  ================  ==================
 
 Static drop is limited to 3% on each rail at 1.25 times full load, that is
 2.4% at full load, of which 0.4% is allotted inside a partition and 2.0% to
 the macro's top level. At full load the partition drops 0.15% and the top
-level 1.39% on the layouts of run 41, with the partitions at 16.00 mW each,
-1.53% together, or 1.92% at 1.25 times full load (1.98% on run 39, 2.32% on
-run 25). ``scripts/ir_map.py`` draws the drop map of each rail of each level
+level 1.39% on the layouts of run 42, with the partitions at 16.00 mW each,
+1.53% together, or 1.92% at 1.25 times full load. ``scripts/ir_map.py`` draws the drop map of each rail of each level
 into ``doc/img`` from the sign-off output and sums the worst drops of the
 levels.
 
@@ -332,7 +319,7 @@ File                            Content
 ==============================  ================================================================
 
 The macro's mean arrivals and port delays in section 3.1 come from the top's
-layout of run 41, whose route is clean (0 router markers).
+layout of run 42, whose route is clean (0 router markers).
 
 The GDS of each level carries zero dates in its library header and in every
 cell, so a stream of the same database gives the same bytes, and a checksum
@@ -347,15 +334,15 @@ The macro's Liberty views are timed on its SPEF.
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold one extraction. It is OpenRCX's, on the level's final DEF, with the
 platform's resistance for each via (``flow/common/rcx_spef.tcl``), which is
-how sign-off extracts; every Liberty view is timed on it. Since run 37 the
-router's own extraction, which counts the vias at 0 ohm, serves no view.
+how sign-off extracts; every Liberty view is timed on it. The router's own
+extraction, which counts the vias at 0 ohm, serves no view.
 
 The SDC files stand alone. They are generated by ``make handoff-sdc-NAME``
 (part of the views) from the committed constraints and name their generator.
 Their port delays are numbers from the clock's edge at its pin (section 3.1).
 Each file is read back on the layout, and the summary gives its worst slack
 beside that of the committed constraints. The func files give the slack in
-the following table (ps), on the layouts of run 41 with their views.
+the following table (ps), on the layouts of run 42 with their views.
 
 ==============  =======  ==================  ==================
 Level           Corner   Committed SDC       Hand-off SDC
@@ -364,9 +351,9 @@ Level           Corner   Committed SDC       Hand-off SDC
 ``mfa_port``    slow     6.2 / 34.4          27.9 / 34.4
 ``mfa_port``    typical  113.3 / 21.4        128.8 / 21.4
 ``mfa_port``    fast     169.9 / 11.2        181.5 / 12.6
-``vellum_mfa``  slow     5.0 / 40.3          26.7 / 40.3
-``vellum_mfa``  typical  137.9 / 25.7        151.7 / 25.7
-``vellum_mfa``  fast     192.5 / 14.6        209.3 / 15.1
+``vellum_mfa``  slow     14.7 / 32.8         32.9 / 32.8
+``vellum_mfa``  typical  142.3 / 23.1        157.8 / 23.1
+``vellum_mfa``  fast     202.8 / 14.4        219.3 / 14.8
 ==============  =======  ==================  ==================
 
 10.1 Timing models against their layout
@@ -469,12 +456,7 @@ view's pin capacitance is that of the buffer and a short wire.
 
 Each item stands in ``signoff/pending`` with its figure and cause.
 
-* The hand-off SDC of the macro reads setup 26.7 ps at SS on its layout,
-  where the committed constraints read 5.0 ps, and hold 15.1 against
-  14.6 ps at FF, since its port delays count from the mean arrival with no
-  derate (section 3.1; run 41).
-* Margins on the macro: setup +5.2 ps at SS and hold +14.6 ps at FF
-  (sign-off, run 41).
-* Flat timing reads the partitions' port registers 44.5 ps from the macro's
-  own registers at FF (28.5 ps at SS), against the 40 ps of the Vellum-MFA
-  specification, section 5.2 (run 41). Setup and hold pass in flat timing.
+* The hand-off SDC of the macro reads setup 32.9 ps at SS on its layout,
+  where the committed constraints read 14.7 ps, and hold 14.8 against
+  14.4 ps at FF, since its port delays count from the mean arrival with no
+  derate (section 3.1; run 42).

@@ -428,9 +428,8 @@ estimated from the placement and again on global routes:
    the mean of the partition pin arrivals plus the insertion delay from the
    partition's own timing view, at SS.
 
-The following table gives the main sizes of the tree. Stage delays are from
-the tree stage on wires estimated from the placement, and arrivals from the
-repair round's timing of the routed layout of run 37 on its OpenRCX
+The following table gives the main sizes of the tree, from the repair
+round's timing of the routed layout of run 42 on its last OpenRCX
 extraction, at SS.
 
 ======================================================  ==========================
@@ -440,16 +439,18 @@ Trunk, make-up and tap cell                             ``BUFx16f_ASAP7_75t_R``
 Trunk hop, one partition and one channel                108 um, M7 up and down,
                                                         M6 along the channels
 Stages from the pin to a partition's clock pin          7 (root, run, 4, tap)
-Trunk stage at SS, with its hop                         about 75 ps
-Partition clock pin arrival at SS                       428 to 454 ps
-Partition insertion delay at SS (its view)              279 to 286 ps
-Top register arrival at SS, mean (range)                703 (623 to 749) ps
-Partitions' registers from the top's mean at SS         +9.7 to +37.7 ps
-Chain cell and stage at SS                              ``BUFx2_ASAP7_75t_R``, 25 ps
-Trim cell at a partition pin                            ``BUFx8_ASAP7_75t_R``
-Line stage at a partition pin (section 5.6)             ``BUFx6f_ASAP7_75t_SL``,
-                                                        ports 3, 4 and 7 (LVT
-                                                        on port 5)
+Trunk stage at SS, with its hop                         62 to 68 ps
+Partition clock pin arrival at SS                       419 to 447 ps
+Partition insertion delay at SS (its view)              290 to 293 ps
+Top register arrival at SS, mean (range)                705 (631 to 758) ps
+Partitions' registers from the top's mean at SS         +3.9 to +35.2 ps
+Chain cell and stage at SS                              ``BUFx2_ASAP7_75t_SL``,
+                                                        17 to 23 ps; 3 to 9
+                                                        stages a tap
+Stages in front of clock gates and registers            230
+Trim cell at a partition pin                            ``BUFx8_ASAP7_75t_R``,
+                                                        ports 2 and 3
+Line stage at a partition pin (section 5.6)             none
 ======================================================  ==========================
 
 The 5% derates apply to the parts of two clock paths that are not shared.
@@ -465,12 +466,19 @@ setup at SS by up to 22 ps. The stock tree of the earlier layouts had its
 partition pins at 755 to 885 ps and the top level's registers at 1,110 to
 1,200 ps, and lost about 93 ps there.
 
-Because a partition's own tree and the chain are both made of cells, their
-delays follow each other from corner to corner. With the stock tree the wire
-from the root to the partition pins did not shrink at the fast corner: a
-partition pin stood 355 ps ahead of the line inputs' reference register at
-SS but only 2 ps ahead at FF (run 25), so the line inputs needed hold buffers
-at the top level, which then cost their setup at SS.
+A partition's own tree and the chain are both made mostly of cells, so their
+delays follow each other from corner to corner, but not exactly: the
+partition's tree carries more wire, whose delay is the same at every corner,
+so it slows less from FF to SS than a chain of gates does. The chain's
+stages are SLVT, which keep 0.62 of their SS delay at FF, against 0.56 for
+RVT stages (the libraries' tables at their least load), so that chains tuned
+to the partitions at SS also keep the top's registers near the partitions'
+at FF. Flat timing (section 5.3) reads the partitions' port registers
+within 28.0 ps of the top's mean arrival at SS and 34.1 ps at FF (run 42).
+Wire from the root to the partition pins that did not shrink at the fast
+corner would leave the line inputs needing hold buffers at the top level,
+which then cost their setup at SS; the trunk is made of stages for that
+reason.
 
 Lowering the partition's own insertion delay would shorten both derated parts
 of every crossing by the same amount, so a cut of 100 ps would gain 10 ps per
@@ -521,16 +529,15 @@ the mean clock arrival at the partition's registers.
      - -40
      - 444 in func and 5,000 in shift and capture
 
-The line inputs are budgeted from what the top level delivers. Timed with the
-partitions' views on run 41's first top layout, which had budgets of 400 + 50 =
-450 and -40 ps, the top level delivered them up to 484 ps after the partition's
-mean clock arrival at SS and 81 ps before it at FF, and hold at the top failed
-on ``line_valid[5]``. Inside the partition ``line_valid`` reaches both the
-shortest and the longest line paths through one net, so hold buffers cannot
-widen its window: at a minimum of -90 ps the partition's hold repair stopped
-at -70.8 ps. The maximum is therefore set 36 ps beyond the 484 ps, and the top
-level spends that setup on hold buffers in front of the partition's line pins
-(run 41), or on a later clock stage at its clock pin (section 5.6). Flat timing across both levels
+The line inputs are budgeted from what the top level delivers: timed with the
+partitions' views, the top level delivers them up to 484 ps after the
+partition's mean clock arrival at SS and up to 81 ps before it at FF (run 41).
+The maximum is set 36 ps beyond the 484 ps, and the top level spends that
+setup on hold buffers in front of the partition's line pins, or on a later
+clock stage at its clock pin (section 5.6). The minimum stays at -40 ps:
+inside the partition ``line_valid`` reaches both the shortest and the
+longest line paths through one net, so the partition's hold buffers cannot
+widen its window further. Flat timing across both levels
 (``make flat-timing``) checks the allowance and the derived budgets at SS and
 FF.
 
@@ -581,7 +588,7 @@ threshold flavour counts as no change. The round then extracts again, sizes
 the partitions' clock stages on the extraction and routes a stage of a new
 size again, and last gives each stage its best flavour and the fastest
 flavour to the paths of ends within 3 ps of setup, which needs no route. On
-run 37 the round routed 4,108 nets again in its first route and 6 in its
+run 42 the round routed 1,486 nets again in its first route and 5 in its
 second, and left no router marker.
 
 5.6 Line inputs at the partitions' clock pins
@@ -600,20 +607,12 @@ partition's outputs setup by the same.
 The repair round therefore puts one stage, in the channel beside the pin, in
 front of each partition whose window is short on the setup side and wider on
 the hold side, and sizes it after the route, on the extraction, to the least
-delay that leaves both sides 6 ps, or failing that to the best window. On
-run 37 four ports took a stage. A stage is not taken when it would set the
-partition's registers more than 28 ps after the top's mean on the round's
-reading, which leaves 12 ps for flat timing's reading at FF. Since the line
-budget of section 5.3 was raised to 520 ps, the round reads the line inputs
-of ports 1 to 7 at 8.2 to 33.3 ps of setup and 15.1 to 20.8 ps of hold after
-its first route, and port 0 at 5.5 ps of setup and 18.0 ps of hold, whose stage candidates all
-set its registers over 28 ps late. No partition takes a stage, and sign-off
-reads the macro's setup at SS at +5.2 ps and its hold at FF at +14.6 ps
-(run 41). Flat timing (section 5.3) reads the partitions' port registers
-28.5 ps from the top's at SS and 44.5 ps at FF, over the 40 ps of section
-5.2 at FF: partition 0's clock pin comes 22 ps after the median of the
-eight, and the flow has no step that brings a late pin earlier after the
-route.
+delay that leaves both sides 6 ps, or failing that to the best window. A
+stage is not taken when it would set the partition's registers more than
+28 ps after the top's mean on the round's reading, which leaves 12 ps for
+flat timing's reading at FF. On run 42 the round reads every partition's line
+inputs at 33.7 to 46.1 ps of setup at SS and 15.1 to 33.0 ps of hold at FF
+after its first route, so no partition takes a stage.
 
 6. Floorplan
 ============

@@ -10,16 +10,12 @@ ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C).
 
 ![mfa_port placed](doc/img/mfa_port_place.png)
 
-**Status: not signed off.** The requirements sign the design off on one
-`make signoff` run from a clean checkout that gives SIGNOFF PASS at every
-level with every project script passing. No such run has been made on the
-current RTL. On run 41's layout (commit fb30086; `runs/41_line_window.rst`)
-`signoff run` gave SIGNOFF PASS for `mfa_port` and for `vellum_mfa`, each
-started by hand, and the project's flat timing fails: the partitions'
-registers stand 44.5 ps from the top's at FF, against the specification's
-40 ps (`signoff/pending`, `flat_timing`). Release 1.1 (tag `v1.1`, commit
-d17e770) is the last release; it is a layout of the RTL before commits
-bf0d91e, ecdd4ad and f53f54f.
+**Status: signed off (run 42).** One `make signoff` from a clean checkout
+of commit 7c35d53 (`runs/42_chain_corners.rst`) rebuilt both levels to GDS
+and gave SIGNOFF PASS for `mfa_port` (28 passed) and for `vellum_mfa` (29
+passed), and every project check passed. No release has been cut from this
+layout; the last release, 1.1 (tag `v1.1`, commit d17e770), is a layout of
+an earlier RTL.
 
 ![vellum_mfa routed](doc/img/vellum_mfa_route.png)
 
@@ -30,7 +26,7 @@ has changed in commits bf0d91e, ecdd4ad and f53f54f, each for a fault that
 a testbench run now shows (runs `omfi_range`, `cut_read`, `msi_range` and
 the SRAM enable bench) or that reading the sweep found; an RTL change still
 needs a reason from a report, a review or a failing test. The outlines are
-as the following table gives, measured on the final layouts of run 41.
+as the following table gives, measured on the final layouts of run 42.
 
 | Level | Die (um) | Die area (um2) | Core utilization |
 |---|---|---|---|
@@ -40,56 +36,48 @@ as the following table gives, measured on the final layouts of run 41.
 ## Targets and results
 
 Each figure names the run that gave it; run records are in `runs/`. Run
-41's layout is trial E of that run: the partition of trial D (commit
-a44b1f2) and the top of commit fb30086, built in one clone, each level
-signed off with `--record` (the partition before the top), and the
-project's checks run on the final netlists. Rows that name run 39 are of
-the layout before the RTL repairs and were not measured again.
+42 is the one `make signoff` of commit 7c35d53 from a clean checkout, each
+sign-off run with `--record`. Rows that name an earlier run are of a
+layout before it and were not measured again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +6.3 ps, hold +11.2 ps | sign-off, run 41 |
-| Clock, top level | 0.8889 ns, every mode and corner | setup +5.2 ps at SS, hold +14.6 ps at FF | sign-off, run 41 |
-| Top level route | no marker | 0 router markers; deck check passes on its default draw of windows and on seeds 1 and 2, at both levels; LVS passes | sign-off and `make drc-seeds-mfa_port`, `make drc-seeds-vellum_mfa`, run 41 |
-| Slew, top level | within the libraries' limits | no pin over at any corner; clock slew 27.6 ps | sign-off, run 41 |
+| Clock, SS 0.63 V 100 C, partition | 0.8889 ns, every mode and corner | setup +6.3 ps, hold +11.2 ps | sign-off, run 42 |
+| Clock, top level | 0.8889 ns, every mode and corner | setup +32.6 ps at SS, hold +14.5 ps at FF | sign-off, run 42 |
+| Top level route | no marker | 0 router markers; deck check passes on its default draw of windows at both levels, and on seeds 1 and 2 of the top; the partition's GDS is byte for byte run 41's, on which seeds 1 and 2 passed; LVS passes | sign-off and `make drc-seeds-vellum_mfa`, run 42; `make drc-seeds-mfa_port`, run 41 |
+| Slew, top level | within the libraries' limits | no pin over at any corner; clock slew 30.0 ps | sign-off, run 42 |
 | Partition size (placed cells) | about 23,000 | 23,522 at `TRIBUTARIES` = 80 | runs/10_clock_tree |
-| Partition utilization | 53% | 55.0% final | `make utilization`, run 41 |
-| Top's own cells | about 14,000 | 18,775 final (clock trunk, port buffers, repair and scan repeaters) | run 41 |
-| SLVT share | at most 32% | 1.61% partition, 13.65% top (final) | `make slvt-share`, run 41 |
-| Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, run 41 |
-| SRAM enables | only for valid words, never in idle | every access of the six SRAMs of each port, over every run of the SRAM bench, is one that the specification calls for; a sweep read needs an MSI update that changed a mismatch flag or an accepted MSI within 200 cycles, and a swap, reset or MBIST alone allows none | SRAM bench on the RTL of commit 0df8d72, `make sram-enables-netlist` on run 41 |
-| Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run, run 41 |
-| Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run, run 41 |
-| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, run 41 |
-| Partition static IR drop | 0.4% | 0.15% on each rail (with SRAM power, full-load window) | sign-off, run 41 |
-| Top static IR drop | 2.0% | 1.30% VDD, 1.39% VSS with the partitions at 16.00 mW | sign-off, run 41 |
-| Static IR drop, both levels at 1.25 times full load | 3% | 1.92% (0.15% partition and 1.39% top, summed at full load, times 1.25) | `scripts/ir_map.py`, run 41 |
-| Partition power, full load (typical) | planned 25 to 30 mW | 16.00 mW (estimate) | sign-off, run 41 |
-| Macro power, full load (typical) | planned 210 to 250 mW | 134.6 mW (estimate) | sign-off, run 41 |
-| Standard-cell power, no port enabled | at most 15% of full load | 9.6% of the macro (7.98 of 82.83 mW) | `make power-loads`, run 41 |
-| Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.4% of the macro (26.01 of 82.83 mW) | `make power-loads`, run 41 |
-| Flat timing, port skew | within 40 ps | missed: 44.5 ps at FF (28.5 ps at SS); flat func setup +6.5 ps at SS, hold +12.6 ps at FF | `make flat-timing`, run 41 |
-| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition, in place at the top: every pin within +6.0 ps; top: every pin within +0.6 ps | `make model-timing`, run 41 |
+| Partition utilization | 53% | 55.0% final | `make utilization`, run 42 |
+| Top's own cells | about 14,000 | 18,435 final (clock trunk and chains, port buffers, repair and scan repeaters) | run 42 |
+| SLVT share | at most 32% | 1.61% partition, 13.24% top (final) | `make slvt-share`, run 42 |
+| Gated flops | at least 90% | 98.9% partition, 96.9% top (final) | `make gated-flops`, run 42 |
+| SRAM enables | only for valid words, never in idle | every access of the six SRAMs of each port, over every run of the SRAM bench, is one that the specification calls for; a sweep read needs an MSI update that changed a mismatch flag or an accepted MSI within 200 cycles, and a swap, reset or MBIST alone allows none | SRAM bench on the RTL of commit 0df8d72, `make sram-enables-netlist` on run 42 |
+| Sustained throughput | at least 0.727 words/cycle | 0.72774 | sign-off bench, workload run, run 42 |
+| Peak throughput | 1.0 words/cycle | 1.0 | sign-off bench, peak run, run 42 |
+| Latency sys_fp to first word | fixed, at most 8, equal in all eight | 6 cycles in the partition, 10 from the top's pins, equal in all eight on the final netlists | sign-off bench, `make latency-netlist`, run 42 |
+| Partition static IR drop | 0.4% | 0.15% on each rail (with SRAM power, full-load window) | sign-off, run 42 |
+| Top static IR drop | 2.0% | 1.30% VDD, 1.39% VSS with the partitions at 16.00 mW | sign-off, run 42 |
+| Static IR drop, both levels at 1.25 times full load | 3% | 1.92% (0.15% partition and 1.39% top, summed at full load, times 1.25) | `scripts/ir_map.py`, run 42 |
+| Partition power, full load (typical) | planned 25 to 30 mW | 16.00 mW (estimate) | sign-off, run 42 |
+| Macro power, full load (typical) | planned 210 to 250 mW | 134.6 mW (estimate) | sign-off, run 42 |
+| Standard-cell power, no port enabled | at most 15% of full load | 9.7% of the macro (8.02 of 82.84 mW) | `make power-loads`, run 42 |
+| Standard-cell power, two ports of 20 tributaries | at most 40% of full load | 31.4% of the macro (26.05 of 82.84 mW) | `make power-loads`, run 42 |
+| Flat timing, port skew | within 40 ps | 28.0 ps at SS, 34.1 ps at FF; flat func setup +30.4 ps at SS, hold +12.6 ps at FF | `make flat-timing`, run 42 |
+| Timing models against their layout | no limit; allowance 15 ps better than the netlist | partition, in place at the top: every pin within +6.0 ps; top: every pin within +0.6 ps | `make model-timing`, run 42 |
 | Top outline | at most 191,000 um2, channels at most 10 um | 190,935 um2; channels 9.99 um, side channels 9.936 and 9.99 um | runs/26, run 39 |
-| Top clock, partitions' registers from the top's mean | within 40 ps | missed at FF: 44.5 ps (flat timing); 28.5 ps at SS; sign-off's clock checks pass at every corner (mean latency 663.3 ps at SS, port registers 33.0 ps apart) | run 41 |
-| Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 282, all shift on the final netlists | `make scan-shift`, run 41 |
-| MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, run 41 |
-| Mutants, general / control | 26 of 30 / 14 of 20 | partition 30 / 19 with the SRAM bench (96.7% / 90.0% by its own bench), top 28 / 20 | sign-off, run 41 |
+| Top clock, partitions' registers from the top's mean | within 40 ps | 28.0 ps at SS, 34.1 ps at FF (flat timing); sign-off's clock checks pass at every corner (mean latency 657.6 ps at SS, port registers 24.4 ps apart) | run 42 |
+| Scan chains | at most 400 flops | 16 a partition, 137 at the top, longest 282, all shift on the final netlists | `make scan-shift`, run 42 |
+| MBIST | passes on every SRAM | passes on the final netlists | `make latency-netlist`, run 42 |
+| Mutants, general / control | 26 of 30 / 14 of 20 | partition 30 / 19 with the SRAM bench (96.7% / 90.0% by its own bench), top 28 / 20 | sign-off, run 42 |
 
 ## Open items
 
 The following items are open; `signoff/pending` holds each with its figure
 and cause.
 
-- Flat timing (`make flat-timing`) reads the partitions' port registers
-  44.5 ps from the top's registers at FF on run 41 (28.5 ps at SS), against
-  the specification's 40 ps. Partition 0's clock pin comes latest (455.6 ps
-  at SS on the layout flow's reading, 22 ps after the median of the eight),
-  and the flow has no step that brings a late partition pin earlier after
-  the route. Setup and hold pass in flat timing.
 - The hand-off SDC of the top reads setup better at SS and hold better at
   FF than the committed constraints, since its port delays carry no derate
-  (`doc/integration.rst`, section 3.1; run 41).
+  (`doc/integration.rst`, section 3.1; run 42).
 - Three mutant survivors have no test that can catch them: partition
   control mutant 101 (`rtl/port_control.sv:45`, `control_reset` stuck at
   0), and top survivors at `rtl/port_control.sv:118` and
@@ -103,8 +91,8 @@ and cause.
   update, where the specification bounds the sweep at 128 cycles.
 - The runs `omfi_range`, `cut_read` and `msi_range` are outside the
   sign-off bench (at most 12 runs a level); `make ci` runs them.
-- No single `make signoff` from a clean clone and no release run were made
-  on run 41's layout; release 1.1 remains the last release.
+- No release has been cut from run 42's layout (release 1.1 remains the
+  last release).
 
 ## Use
 
@@ -130,7 +118,7 @@ early constraint check and the project's script tests.
 | `make model-timing` | each level's timing model against its netlist and SPEF (`scripts/checks.mk`) |
 | `make project-checks` | the project's own checks of both levels (`scripts/checks.mk`), among them `sram-enables-netlist`, `power-loads`, `flat-timing` and `model-timing` |
 | `make image-routed-vellum_mfa` | the picture of the routed top in `doc/img/vellum_mfa_route.png` |
-| `make signoff` | both levels to GDS, the sign-off command on each, the top's views, then the project's checks (`scripts/checks.mk`); from a clean checkout about three hours on 15 cores (runs 38 and 39) |
+| `make signoff` | both levels to GDS, the sign-off command on each, the top's views, then the project's checks (`scripts/checks.mk`); from a clean checkout 55 minutes on 15 cores with `SIGNOFF_CORES=12` (run 42); `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 | `make drc-seeds-mfa_port`, `make drc-seeds-vellum_mfa` | the deck check on two further draws of windows (seeds 1 and 2) of the GDS in `build/`, each in `build/signoff/LEVEL.drc-seedN` |
 | `make model` | regenerates `tests/cases/` from the reference model |
 | `make -f tools/sim.mk bench-verilator` | every testbench run |
