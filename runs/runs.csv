@@ -100,3 +100,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 41_line_window,2026-12-22,vellum_mfa,signoff,5.2,,14.6,,0,2357.1,"trial E: signoff run --record: SIGNOFF PASS, 29 passed; 134.6 mW, drop 1.30% / 1.39%; flat timing port skew 44.5 ps at FF (limit 40)"
 41_line_window,2026-12-22,mfa_port,drc,,,,,0,,"trial D's partition GDS: make drc-seeds-mfa_port, seeds 1 and 2 PASS (547 s and 553 s on 2 cores each)"
 41_line_window,2026-12-22,vellum_mfa,drc,,,,,0,,"trial E's top GDS: make drc-seeds-vellum_mfa, seeds 1 and 2 PASS (2719 s on 4 cores, 1156 s on 12 cores)"
+42_chain_corners,2026-12-22,vellum_mfa,final,30.8,0.0,14.8,,0,2351.4,"trial on run 41's partition (SLVT chain cells, commit 7c35d53): no clock stage; flat timing port skew 28.0 ps at SS, 34.1 ps at FF"
+42_chain_corners,2026-12-22,mfa_port,signoff,6.3,,11.2,,0,3678.6,"make signoff from a clean checkout of 7c35d53, --record: SIGNOFF PASS, 28 passed; netlist, view and GDS as run 41's"
+42_chain_corners,2026-12-22,vellum_mfa,signoff,32.6,,14.5,,0,2351.4,"make signoff from a clean checkout of 7c35d53, --record: SIGNOFF PASS, 29 passed; 134.6 mW, drop 1.30% / 1.39%; every project check passes, flat timing port skew 28.0 / 34.1 ps at SS / FF"
+42_chain_corners,2026-12-22,vellum_mfa,drc,,,,,0,,"run 42's top GDS: make drc-seeds-vellum_mfa DRC_CORES=6, seeds 1 and 2 PASS (2218 s and 2249 s, side by side)"

@@ -29,16 +29,16 @@ vellum_mfa,bench_peak_words_per_cycle,1
 vellum_mfa,bench_two_ports_end_ns,31726.5
 vellum_mfa,bench_two_ports_start_ns,23561.3
 vellum_mfa,bench_words_per_cycle,0.727741
-vellum_mfa,cell_area_um2,2357.15
+vellum_mfa,cell_area_um2,2351.42
 vellum_mfa,core_area_um2,190935
 vellum_mfa,die_area_um2,190935
 vellum_mfa,excepted_endpoints,522
 vellum_mfa,exceptions,15
-vellum_mfa,hold_slack_ns,0.014639
+vellum_mfa,hold_slack_ns,0.014458
 vellum_mfa,max_delays_ns,10.8889
 vellum_mfa,period_ns,0.8889
-vellum_mfa,power_mw,134.557
-vellum_mfa,setup_slack_ns,0.005243
+vellum_mfa,power_mw,134.586
+vellum_mfa,setup_slack_ns,0.032597
 vellum_mfa,synth_cells,4943
 vellum_mfa,timed_endpoints,24670
-vellum_mfa,wire_length_um,706886
+vellum_mfa,wire_length_um,705298
