@@ -30,7 +30,7 @@ include scripts/checks.mk
 CI_CORES ?= 12
 
 # The sign-off bench takes at most 12 runs of each level; every run of the
-# testbench, those three beyond it among them, runs here in Verilator.
+# testbench, those beyond the twelve among them, runs here in Verilator.
 
 .PHONY: ci ci-signoff ci-flow ci-early-top
 ci: ci-signoff bench-verilator ci-flow equivalence-mfa_port early-mfa_port ci-early-top test-scripts

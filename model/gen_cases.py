@@ -501,6 +501,54 @@ def core_reset():
 
 
 # ----------------------------------------------------------------------
+# core reset against the justification sideband
+# ----------------------------------------------------------------------
+# Each port reads at its own RATE, so word 717 of the frame read at pulse 6
+# leaves port p in cycle 986 - p after the pulse's cadence start: the eight
+# sidebands leave in eight cycles in a row, port 7 first. The core reset is
+# timed so that the data path reset begins in one of those cycles. The port
+# whose sideband was due in the cycle after the reset began holds it in the
+# last stage of the tag pipeline when the reset comes, and its east port must
+# still give no sideband when it leaves reset. The testbench checks that the
+# reset cut between two of the sidebands, so the run fails if a change of
+# latency moves the reset out of the eight cycles.
+JC_RESET_PULSE = 6
+JC_RESET_OFFSETS = [986 - port for port in range(PORTS)]
+# Cycles from the core reset action to the first cycle of the data path reset
+# in the partitions, read from the slot tagger's reset in a simulation of this
+# case. The testbench's check fails if it is wrong by more than three cycles
+# either way.
+CORE_RESET_DELAY = 8
+
+
+def fraction_for(offset):
+    """Largest RATE.FRACTION that reads word 717 at `offset`: 47,704 at 986."""
+    return -(-65536 * JC_WORD // (offset - 1)) - 1
+
+
+def jc_reset():
+    s = Scenario('jc_reset')
+    s.set_pulses(1000, 14, mode=0, mfp_first=0)
+    for port in range(PORTS):
+        s.setup_write(reg(port, RATE), fraction_for(JC_RESET_OFFSETS[port]))
+    common_setup(s, maps=[(ALL, MAP_DIRECT)], msi_accept={p: 1 for p in range(PORTS)})
+    fills = [500, 520, 540, 560, 580, 600, 620, 640]
+    for port in range(PORTS):
+        s.line(LineConfig(port, start_for_fill(s, 1, fills[port], ODU4), *ODU4,
+                          mfas0=40, omfi0=3 * port, psi_map=MAP_DIRECT, cm_base=0x0800 + 0x40 * port))
+    order = sorted(range(PORTS), key=lambda port: JC_RESET_OFFSETS[port])
+    s.jc_cut(JC_RESET_PULSE, order)
+    # the reset begins in the cycle before port 3's sideband
+    due = s.at(JC_RESET_PULSE, 10 + JC_RESET_OFFSETS[3])
+    s.core_reset(due - 1 - CORE_RESET_DELAY, 40, IRQ_MASK, 0x0FF)
+    s.write(s.at(8, 200), PORT_EN, ALL)
+    clock = Clock(s.at(12, 200))
+    each_port_read(s, clock, STATUS)
+    s.finish(s.at(13, 1400))
+    return s
+
+
+# ----------------------------------------------------------------------
 # APB reset alone
 # ----------------------------------------------------------------------
 def apb_reset():
@@ -765,7 +813,7 @@ def msi_range():
 
 SCENARIOS = [workload, peak, power, slip, reframe, lof_lom, jc_swap, port_enable,
              core_reset, apb_reset, mbist, late_pulse, meet, sram_enables,
-             omfi_range, cut_read, msi_range]
+             omfi_range, cut_read, msi_range, jc_reset]
 
 
 # ----------------------------------------------------------------------
@@ -781,6 +829,8 @@ def case_text(scenario, evaluation):
         out.append('early %d' % time)
     for index in scenario.extra_mfp:
         out.append('mfp %d' % index)
+    for pulse, ports in scenario.jc_cuts:
+        out.append('jccut %d %s' % (pulse, ' '.join(str(p) for p in ports)))
     for line in scenario.lines:
         if line is None:
             continue

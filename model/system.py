@@ -101,6 +101,7 @@ class Scenario:
         self.note = []
         self.early = []
         self.extra_mfp = []
+        self.jc_cuts = []
 
     # stimulus
     def line(self, config):
@@ -118,6 +119,14 @@ class Scenario:
 
     def misplaced_mfp(self, pulse):
         self.extra_mfp.append(pulse)
+
+    def jc_cut(self, pulse, ports):
+        """Ports whose sidebands of `pulse` leave one cycle apart, in that order.
+
+        The testbench checks that a reset cuts between two of them: the ports
+        before the cut give their sideband and those after it do not.
+        """
+        self.jc_cuts.append((pulse, list(ports)))
 
     def irq(self, time, level):
         self.add(time, IRQ, [level], deadline=time + 10)

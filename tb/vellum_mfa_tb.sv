@@ -120,6 +120,13 @@ module vellum_mfa_tb;
   int    early_count;
   int    early_cycle [8];
 
+  // Reset cuts of the justification sideband: a pulse and the ports whose
+  // sidebands of that pulse leave one cycle apart, in that order
+  localparam int MAX_JC_CUTS = 4;
+  int    jc_cut_count;
+  int    jc_cut_pulse [MAX_JC_CUTS];
+  int    jc_cut_order [MAX_JC_CUTS][PORTS];
+
   // line stimulus
   bit     line_on       [PORTS];
   int     line_start    [PORTS];
@@ -246,6 +253,19 @@ module vellum_mfa_tb;
       end else if (word == "mfp") begin
         count = $fscanf(fd, "%d", v[0]);
         pulse_mfp[v[0]] = 1'b1;
+      end else if (word == "jccut") begin
+        count = $fscanf(fd, "%d %d %d %d %d %d %d %d %d", v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8]);
+        if (count != 1 + PORTS) begin
+          abort($sformatf("%s: jccut record with %0d of %0d fields", path, count, 1 + PORTS));
+          return;
+        end
+        if (jc_cut_count == MAX_JC_CUTS) begin
+          abort($sformatf("%s: more than %0d jccut records", path, MAX_JC_CUTS));
+          return;
+        end
+        jc_cut_pulse[jc_cut_count] = v[0];
+        for (int i = 0; i < PORTS; i++) jc_cut_order[jc_cut_count][i] = v[1 + i];
+        jc_cut_count++;
       end else if (word == "cut") begin
         count = $fscanf(fd, "%d %d %d", v[0], v[1], v[2]);
         cut_length[key_of(v[0], v[1])] = v[2];
@@ -398,6 +418,7 @@ module vellum_mfa_tb;
   bit mon_stopped [PORTS];
   int frames_read [PORTS];
   int frames_ins  [PORTS];
+  bit jc_seen     [PORTS][MAX_PULSES];
   int words_seen  [PORTS];
   int out_pulse;
   int sent_pulse;
@@ -504,6 +525,7 @@ module vellum_mfa_tb;
     end
 
     // justification sideband with word 717
+    if (word == JC_WORD && tdm_jc_valid[port] === 1'b1) jc_seen[port][index] = 1'b1;
     if (word == JC_WORD && mon_token[port] >= 0) begin
       if (rec_jc_chk[port][index] == 1) begin
         if (tdm_jc_valid[port] !== 1'b1
@@ -853,8 +875,41 @@ module vellum_mfa_tb;
     endcase
   endtask
 
+  // A reset that cuts between the sidebands of two ports, one cycle apart,
+  // began in the cycle before the later one's sideband was due: that port
+  // held the sideband in the last stage of its tag pipeline. The ports before
+  // the cut must have given their sidebands and none after it.
+  task automatic check_jc_cuts();
+    int cut;
+    bit seen;
+    bit mixed;
+    for (int k = 0; k < jc_cut_count; k++) begin
+      cut   = -1;
+      mixed = 1'b0;
+      for (int i = 0; i < PORTS; i++) begin
+        seen = jc_seen[jc_cut_order[k][i]][jc_cut_pulse[k]];
+        if (!seen && cut < 0) cut = i;
+        else if (seen && cut >= 0) begin
+          fail($sformatf("pulse %0d: sideband of port %0d after the cut at port %0d", jc_cut_pulse[k],
+                         jc_cut_order[k][i], jc_cut_order[k][cut]));
+          mixed = 1'b1;
+          break;
+        end
+      end
+      if (mixed) continue;
+      if (cut == 0)
+        fail($sformatf("pulse %0d: reset before the first sideband (port %0d)", jc_cut_pulse[k], jc_cut_order[k][0]));
+      else if (cut < 0)
+        fail($sformatf("pulse %0d: reset after the last sideband (port %0d)", jc_cut_pulse[k], jc_cut_order[k][PORTS - 1]));
+      else
+        $display("pulse %0d: the reset held the sideband of port %0d in the tag pipeline", jc_cut_pulse[k],
+                 jc_cut_order[k][cut]);
+    end
+  endtask
+
   task automatic finish_run();
     real ratio;
+    check_jc_cuts();
     for (int port = 0; port < PORTS; port++)
       $display("port %0d: %0d frames read, %0d inserted, %0d words checked", port, frames_read[port],
                frames_ins[port], words_seen[port]);
@@ -1222,6 +1277,7 @@ module vellum_mfa_tb;
     measure_words  = 0;
     apb_abort   = 1'b0;
     early_count = 0;
+    jc_cut_count = 0;
     for (int i = 0; i < 8; i++) early_cycle[i] = 0;
     for (int j = 0; j < MAX_PULSES; j++) pulse_mfp[j] = 1'b0;
     for (int port = 0; port < PORTS; port++) begin
@@ -1249,6 +1305,7 @@ module vellum_mfa_tb;
       frames_ins[port]  = 0;
       words_seen[port]  = 0;
       for (int j = 0; j < MAX_PULSES; j++) begin
+        jc_seen[port][j]   = 1'b0;
         rec_on[port][j]    = 1'b0;
         rec_flags[port][j] = 0;
         rec_tok_a[port][j] = -1;

@@ -89,8 +89,11 @@ and cause.
   whose JC bit the run never sets, would also pass.
 - The SRAM enable check allows a sweep read up to 200 cycles after an MSI
   update, where the specification bounds the sweep at 128 cycles.
-- The runs `omfi_range`, `cut_read` and `msi_range` are outside the
-  sign-off bench (at most 12 runs a level); `make ci` runs them.
+- The runs `meet`, `omfi_range`, `cut_read`, `msi_range` and `jc_reset`
+  are outside the sign-off bench (at most 12 runs a level); `make ci` runs
+  them. Of the runs in `tb/runs.txt`, only `jc_reset` catches a slot tagger
+  whose last two JC sideband stages take no reset (`tb/README.rst`,
+  section 3).
 - No release has been cut from run 42's layout (release 1.1 remains the
   last release).
 
