@@ -87,6 +87,9 @@ Ports 4 and 0 swapped in ``jccut``       pulse 6: sideband of port 4 after the c
   Verilator.
 - ``python3 model/gen_cases.py`` writes every other case file byte for byte
   as committed.
+- CI (``.ci/run`` with an empty HOME, ``CI_CORES=8``) passed on a clean
+  clone of commit 6776be7 in 23.0 minutes, exit 0, with ``jc_reset`` among
+  its runs.
 
 Not run: sign-off (its bench takes the first twelve runs, and ``jc_reset`` is
 not among them) and the layout, which this run does not change.
